@@ -1,0 +1,247 @@
+Design review
+=============
+
+The plan of the track-segment finder was reviewed against the requirements
+before design work began. Each finding below was shown on a concrete case
+worked through the plan, and the specification carries every accepted fix.
+Bench runs are runs of `tsf_tb`. Flow and sign-off runs are named by what they
+check.
+
+The review also recomputed these and found that they close: the write offsets
+of 16 and 48 bits, the strip windows against shifts of up to 8 (strip columns
+7 to 120 needed, 0 to 127 stored), 8,192 vote cycles at four lanes, the SRAM
+read path, 5.2 ns inside for the candidate link, the broadcast within E5, the
+pin counts on every edge, and via current density at 70% of the limit.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - `hit_` was valid/ready with registers on both sides of the boundary.
+       An engine saw a fall of ready two cycles late and had already launched
+       up to three more records into a register that was no longer emptied,
+       so records were overwritten while the engine counted them as sent.
+       This happens whenever two engines hit in the same cycles.
+     - high
+     - `hit_` is credit based. Each engine starts with four credits,
+       `cand_merge` has a four-entry buffer per engine and returns one credit
+       per record taken.
+     - backpressure, with dense rows in all four strips and cand_ready
+       toggling
+   * - DR-2
+     - Tile N ends with records queued behind a low cand_ready, and
+       bist_start arrives with the engines idle. The march writes every FIFO
+       word, the host later receives march patterns, and tile N's
+       end-of-tile record is lost. A host read during the march can also meet
+       a port-A write to the same word.
+     - high
+     - BIST starts only with the engines idle and the FIFO empty, and
+       img_ready is held low while it runs. DR-15 widened the start
+       conditions.
+     - bist, with bist_start issued while records are queued
+   * - DR-3
+     - A 0.88 x 1.6 mm partition at 53% holds about 428,000 um2 of cells.
+       About 7,000 scan flops alone take about 442,000 um2, and the engine
+       needs about 660,000 um2.
+     - high
+     - First floorplan at about 1.0 x 1.85 mm per partition and
+       4.2 x 2.2 mm for the die. The outline and `LANES` are set from the
+       first synthesis and placement.
+     - first synthesis cell count per level in runs/, placed utilization
+   * - DR-4
+     - With each partition a black box, all north-south current of the top
+       flows in the TopMetal1 trunks of the 40 um channels. At 1.25x peak an
+       18 um trunk drops about 32 mV, and even a 40 um trunk about 14.6 mV,
+       against 15 mV for the top.
+     - high
+     - The top's TopMetal1 straps also run over every partition, drawn
+       exactly on its full-height TopMetal1 supply pins, so the top's own
+       database carries the north-south current and its IR analysis counts
+       it.
+     - the top's sign-off IR (1.0% at the workload's power), the project's
+       IR and current-density script at 1.25x peak
+   * - DR-5
+     - nx = 2 with slopes 0 and +8, ny = 1, threshold 5. A grain sits at
+       column 0 on layers 0 to 5 and at columns 4, 4, 5, 5, 6, 6, 7 on layers
+       9 to 15. Column 0 reaches 6 with column 1 at 0, so it is a candidate,
+       but the engine computes column -1 at slope +8 from the shifted grains,
+       gets a larger height and suppresses column 0. Column 383 fails in the
+       same way at slope -8. The identical engines do not know their strip.
+     - high
+     - Static `strip_id` port on each engine, tied at the top. Every slot
+       outside the tile is forced to height 0 before the peak test.
+     - edges, with this case at both tile edges and tracks across each
+       strip boundary
+   * - DR-6
+     - img_ready comes from a flip-flop and is still 1 in the cycle after the
+       6,144th word. A sender that goes straight on has tile N+1's header
+       accepted there, it is classified during tile N's vote, and tile N's
+       records get tile number N+1.
+     - medium
+     - A one-word skid register in `link_rx` holds such a word unparsed
+       until the receiver reopens. `tile_ctrl` latches the tile number at
+       `seq_start`.
+     - back2back, with no idle cycle between a tile's last pixel word and
+       the next header
+   * - DR-7
+     - The lanes of a pass share iy, so a row takes ny x ceil(8 / LANES)
+       passes. With 5 or 6 lanes that is still 16 passes and 8,192 cycles,
+       and vote cycles x lanes is 40,960 or 49,152 against 40,000.
+     - medium
+     - `LANES` takes 2, 3 or 4.
+     - workload, by its vote_cycles and lanes figures
+   * - DR-8
+     - The FIFO is empty with both pointers at 6 (Gray 0101). A core reset
+       alone clears the write pointer to 0000, two bits at once. The host's
+       synchronizer can capture 0100 or 0001, the FIFO looks non-empty, and
+       the framer sends entry 6 of an earlier tile.
+     - medium
+     - First fixed by giving each side's `reset_sync` the AND of both raw
+       resets. That fix failed in its turn (DR-14) and was replaced by the
+       alive-flag scheme, in which a side that does not see the other alive
+       stops and clears its own pointer.
+     - reset_core, reset_host, with the pointers at a multi-bit Gray step
+       and an access in the first cycle after release
+   * - DR-9
+     - Alternating full and empty columns give 48 candidates per strip row,
+       192 a row and 12,288 a tile. The merger writes one a cycle and the
+       host drains 0.868 a core cycle, so the end-of-tile record enters the
+       FIFO near cycle 13,700, beyond the 10,000-cycle bound.
+     - medium
+     - None in the datapath, because the candidate link itself carries one
+       record a cycle. The specification states the density up to which the
+       bound holds (6,000 candidates, at most 128 in a row), the workload
+       stays within it, and a denser tile must lose, repeat and hang nothing.
+     - backpressure, with a dense striped tile checked record for record and
+       its vote time printed, and workload for the figure
+   * - DR-10
+     - If scan_en, test_mode and rst_core_n were registered at the
+       partition's pins like data ports, those registers would be chain flops
+       themselves and follow the shifted data. Flops would capture instead of
+       shift, memory enables would open during shift, and case analysis
+       would stop at the register.
+     - medium
+     - `clk_core`, `rst_core_n` (through its own `reset_sync`), `scan_en`,
+       `test_mode`, `scan_in`, `scan_out` and `strip_id` are not registered
+       at the partition's pins.
+     - scan shift simulation through every chain on the final netlists, at
+       both levels
+   * - DR-11
+     - In strip 0, tile columns 48 to 63 of word 0 were held for half 1 and
+       written at E5, the edge at which word 1 writes tile columns 64 to 111
+       into the same half at its own E4. One write is lost on every row of
+       strips 0, 1 and 2.
+     - medium
+     - The held part is merged into the next word's write (same address,
+       disjoint columns). It is written alone one cycle later only when no
+       word follows.
+     - stalls, with the link stalling between the two words of a straddle,
+       and back2back, both with pixels in the straddled columns that change
+       the candidates
+   * - DR-12
+     - With the top's tree balanced to about 2.9 ns and the output budget
+       taken from the pin, img_ready needs 1.05 x 2.9 + 0.47 + 0.05 + 5.64 =
+       9.21 ns against 8.42 ns.
+     - rejected
+     - Port delays count from the mean clock arrival at the top's registers,
+       so the insertion delay cancels except for its 5% derate (about
+       0.15 ns). An early clock branch for the link registers would instead
+       break the rule that port registers lie near the mean arrival.
+     - sign-off timing at the top, with the port registers within 0.3 ns of
+       the mean
+
+Review of the specification
+---------------------------
+
+A later review worked cases through the specification as it then stood. Each
+case held for the text as written, and the specification as it stands carries
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - The host holds cand_ready low for longer than a tile load. Tile N's
+       last records wait in the merger while tile N+1 loads and its
+       `seq_start` latches the new tile number, so the waiting records leave
+       with N+1's number.
+     - high
+     - img_ready stays low from a tile's last pixel word until that tile's
+       end-of-tile record is in the FIFO.
+     - backpressure
+   * - DR-14
+     - The AND of both raw resets cleared the FIFO state of both sides
+       asynchronously. A reset of one domain alone therefore changed
+       flip-flops that the other domain's running logic was sampling, which
+       could leave it metastable or with a partial pointer.
+     - high
+     - Each side's FIFO logic is reset only by its own reset. Each side keeps
+       an alive flag that the other synchronizes in two stages against three
+       for the pointers, stops and clears its own pointer synchronously while
+       the other is not seen alive, and resumes when both are. Each reset
+       lasts at least 100 ns.
+     - reset_core, reset_host, reset_both. RTL simulation shows no
+       metastability, so the structure is also held by the sign-off crossing
+       check.
+   * - DR-15
+     - BIST started when the engines were idle and the FIFO empty. The
+       engines are idle while a tile loads, so a BIST could start in the
+       middle of a load and overwrite the pixels already stored, and records
+       still in the merger buffers were not taken into account.
+     - high
+     - BIST starts only between packets with img_ready low, the link and
+       write pipelines empty, no tile loaded or voting, the merger buffers
+       empty and the FIFO empty. An earlier request stays pending, and the
+       receiver stops at the end of any packet while one is pending.
+     - bist
+   * - DR-16
+     - The march reached the FIFO macros through their A-side BIST pins only,
+       with the B side tied off. Port B, the only port that reads in
+       operation, was never tested, so a fault on its read path would pass.
+     - medium
+     - A port-B pass on clk_host through the B-side BIST pins follows the
+       march, with a checkerboard background and its inverse written through
+       port A, so every B data bit is read as 0 and as 1.
+     - bist. No bench run injects a port-B defect, because the macro model
+       cannot be faulted from the bench, so only the passing case is shown.
+   * - DR-17
+     - Tile geometry was a configuration register with no defined effect. A
+       tile narrower or shorter than 384 x 64 had no stated packet length,
+       stored columns, rows voted or edge rule.
+     - medium
+     - The GEOMETRY register gives columns (1 to 384) and rows (1 to 64). A
+       tile packet is 96 x rows words long. Columns outside the width are
+       written as 0 and forced to 0 in the peak test, and rows outside are
+       not read.
+     - config, edges
+   * - DR-18
+     - After a core reset in mid-packet the image source went on with the
+       rest of its packet, and the receiver parsed its pixel words as
+       headers.
+     - medium
+     - The image source abandons its packet at a core reset, so the first
+       word after release is a header. The link has no start-of-packet, so
+       this is a rule of integration, given in the Integration notes,
+       section Resets.
+     - reset_core
+
+Status
+------
+
+None of the covering runs has been run yet. Their results go into runs/ and
+the bench as they are made.

@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assertion, release on the second clock edge.
+module reset_sync (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire test_mode,
+    output wire rst_n_out
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // test_mode holds the reset released so that scan controls every flop
+    assign rst_n_out = stage2 | test_mode;
+
+endmodule
