@@ -1,0 +1,445 @@
+// S0: the vote sequencer. For each row y below rows it runs ny * P passes
+// (P = ceil(nx / LANES)), iy outer, pass p inner; lane k takes
+// ix = p * LANES + k and is idle when that is nx or more. A pass is 8 cycles:
+// in cycle 2k+h macro m reads layer 4m+k, row y + dy(iy, 4m+k), half h, and
+// makes no read when that row lies outside 0 to rows-1 (the word is zeroed).
+//
+// Besides the read addresses it delivers, at the stage where each is used,
+// the valid flags of the pipeline, the shift value per lane and macro, the
+// zero flags, and the pass and row markers for best_track and peak_find.
+//
+// Stages (registers loaded at the edge after the issue cycle):
+//   p1  dy per macro           p2  read address and enable (S0 output)
+//   p3  macro read (S1)        p4  rd_word loads (rd_pend)
+//   p5  row_fetch loads; shift, zero flags and half for lane_shift
+//   p6  lane_shift loads; first-of-pass for lane_accum
+//   p7  lane_accum loads; pass end, angle and row markers for best_track
+//
+// A new row starts only when the best registers will be free for it: no
+// earlier row is still waiting to move into the peak buffer, or only the
+// previous one is and the buffer is free (scan low), so it moves as soon as
+// it is complete, before the new row's first pass reaches best_track.
+module vote_seq #(
+    parameter LANES = 4
+) (
+    input  wire                clk,
+    input  wire                rst_n,
+    input  wire                scan_en,
+    input  wire                seq_start,      // pin
+    input  wire                hit_last,       // the hit_last output register
+    input  wire [3:0]          nx,
+    input  wire [3:0]          ny,
+    input  wire [39:0]         slope_x,
+    input  wire [39:0]         slope_y,
+    input  wire [6:0]          rows,
+    input  wire                xfer,           // a row moves into the peak buffer
+    input  wire                scan,           // the peak buffer is busy
+    output reg                 seq_busy,
+    output reg                 start,          // seq_start registered at its pin
+    output reg  [3:0]          rd_men,         // p2: read macro m in this cycle
+    output reg  [35:0]         rd_addr,        // p2: macro m at [9m+8:9m]
+    output reg  [3:0]          rd_pend,        // p3: macro m is reading; rd_word loads
+    output reg                 fetch_valid,    // p4: row_fetch loads
+    output reg                 shift_valid,    // p5: lane_shift loads
+    output reg  [20*LANES-1:0] shift,          // p5: lane k, macro m at [5(4k+m)+4:5(4k+m)]
+    output reg  [4*LANES-1:0]  live,           // p5: lane k, macro m at [4k+m]
+    output reg                 half,           // p5
+    output reg                 accum_valid,    // p6: lane_accum loads
+    output reg                 accum_first,    // p6: first cycle of a pass
+    output reg                 pass_end,       // p7: the lane sums hold a finished pass
+    output reg                 row_first,      // p7: first pass of a row
+    output reg                 row_last,       // p7: last pass of a row
+    output reg  [2:0]          pass_iy,        // p7
+    output reg  [3*LANES-1:0]  lane_ix         // p7: ix of lane k at [3k+2:3k]
+);
+
+    // ---- round(slope * layer / 15), half away from zero
+    // magnitude table: for each layer the results for |slope| = 0 .. 8, 4 bits each
+    function [3:0] shift_mag;
+        input [3:0] mag;
+        input [3:0] layer;
+        reg   [35:0] tbl;
+        begin
+            case (layer)
+                4'd0:    tbl = 36'h000000000;
+                4'd1:    tbl = 36'h100000000;
+                4'd2:    tbl = 36'h111110000;
+                4'd3:    tbl = 36'h211111000;
+                4'd4:    tbl = 36'h222111100;
+                4'd5:    tbl = 36'h322211100;
+                4'd6:    tbl = 36'h332221100;
+                4'd7:    tbl = 36'h433221100;
+                4'd8:    tbl = 36'h443322110;
+                4'd9:    tbl = 36'h544322110;
+                4'd10:   tbl = 36'h554332110;
+                4'd11:   tbl = 36'h654432110;
+                4'd12:   tbl = 36'h665432210;
+                4'd13:   tbl = 36'h765433210;
+                4'd14:   tbl = 36'h776543210;
+                default: tbl = 36'h876543210;
+            endcase
+            case (mag)
+                4'd0:    shift_mag = tbl[3:0];
+                4'd1:    shift_mag = tbl[7:4];
+                4'd2:    shift_mag = tbl[11:8];
+                4'd3:    shift_mag = tbl[15:12];
+                4'd4:    shift_mag = tbl[19:16];
+                4'd5:    shift_mag = tbl[23:20];
+                4'd6:    shift_mag = tbl[27:24];
+                4'd7:    shift_mag = tbl[31:28];
+                default: shift_mag = tbl[35:32];
+            endcase
+        end
+    endfunction
+
+    // signed shift (-8 .. 8) of a layer for a two's complement slope
+    function [4:0] shift_of;
+        input [4:0] slope;
+        input [3:0] layer;
+        reg   [3:0] mag;
+        reg   [3:0] q;
+        begin
+            mag      = (slope[3:0] ^ {4{slope[4]}}) + {3'd0, slope[4]};
+            q        = shift_mag(mag, layer);
+            shift_of = slope[4] ? (5'd0 - {1'b0, q}) : {1'b0, q};
+        end
+    endfunction
+
+    // slope i of a packed slope register
+    function [4:0] pick;
+        input [39:0] v;
+        input [2:0]  i;
+        begin
+            case (i)
+                3'd0:    pick = v[4:0];
+                3'd1:    pick = v[9:5];
+                3'd2:    pick = v[14:10];
+                3'd3:    pick = v[19:15];
+                3'd4:    pick = v[24:20];
+                3'd5:    pick = v[29:25];
+                3'd6:    pick = v[34:30];
+                default: pick = v[39:35];
+            endcase
+        end
+    endfunction
+
+    // ---- seq_start at its pin, seq_busy
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start    <= 1'b0;
+            seq_busy <= 1'b0;
+        end else begin
+            start    <= seq_start;
+            seq_busy <= seq_start | (seq_busy & ~hit_last);
+        end
+    end
+
+    // ---- counters: c = 2k+h within the pass, ixb = p * LANES, iy, y
+    reg       run;
+    reg [2:0] c;
+    reg [2:0] ixb;
+    reg [2:0] iy;
+    reg [5:0] y;
+    reg [1:0] rows_out;     // rows started and not yet moved to the peak buffer
+
+    wire [3:0] ixb_end   = {1'b0, ixb} + LANES[3:0];
+    wire       last_c    = (c == 3'd7);
+    wire       last_p    = (ixb_end >= nx);
+    wire       last_iy   = ({1'b0, iy} == ny - 4'd1);
+    wire       last_y    = ({1'b0, y} == rows - 7'd1);
+    wire       row_start = (c == 3'd0) & (ixb == 3'd0) & (iy == 3'd0);
+    wire       can_start = (rows_out == 2'd0) | ((rows_out == 2'd1) & ~scan);
+    wire       go        = run & (~row_start | can_start);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run      <= 1'b0;
+            c        <= 3'd0;
+            ixb      <= 3'd0;
+            iy       <= 3'd0;
+            y        <= 6'd0;
+            rows_out <= 2'd0;
+        end else begin
+            rows_out <= rows_out + {1'b0, go & row_start} - {1'b0, xfer};
+            if (start) begin
+                run <= 1'b1;
+                c   <= 3'd0;
+                ixb <= 3'd0;
+                iy  <= 3'd0;
+                y   <= 6'd0;
+            end else if (go) begin
+                c <= c + 3'd1;
+                if (last_c) begin
+                    if (!last_p) begin
+                        ixb <= ixb_end[2:0];
+                    end else begin
+                        ixb <= 3'd0;
+                        if (!last_iy) begin
+                            iy <= iy + 3'd1;
+                        end else begin
+                            iy <= 3'd0;
+                            if (last_y) begin
+                                run <= 1'b0;
+                            end else begin
+                                y <= y + 6'd1;
+                            end
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // ---- valid flags and read enables (control, reset)
+    reg       v1;
+    reg       v2;
+    reg       v3;
+    reg [3:0] men4;
+
+    // ---- p1: dy per macro
+    reg [2:0]  c1;
+    reg [2:0]  ixb1;
+    reg [2:0]  iy1;
+    reg [5:0]  y1;
+    reg        rf1;
+    reg        rl1;
+    reg [19:0] dy1;
+
+    wire [4:0] slope_iy = pick(slope_y, iy);
+    wire [19:0] dy_next;
+
+    genvar k, m;
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : g_dy
+            localparam [1:0] MM = m;
+            assign dy_next[5*m +: 5] = shift_of(slope_iy, {MM, c[2:1]});
+        end
+    endgenerate
+
+    wire gclk_p1;
+
+    clock_gate u_cg_p1 (
+        .clk         (clk),
+        .enable      (run),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_p1)
+    );
+
+    always @(posedge gclk_p1) begin
+        c1   <= c;
+        ixb1 <= ixb;
+        iy1  <= iy;
+        y1   <= y;
+        rf1  <= (ixb == 3'd0) & (iy == 3'd0);
+        rl1  <= last_p & last_iy;
+        dy1  <= dy_next;
+    end
+
+    // ---- p2: read rows, addresses and enables
+    reg [2:0] c2;
+    reg [2:0] ixb2;
+    reg [2:0] iy2;
+    reg       rf2;
+    reg       rl2;
+
+    wire [3:0]  men_next;
+    wire [35:0] addr_next;
+
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : g_row
+            wire [4:0] dy  = dy1[5*m +: 5];
+            wire [7:0] r   = {2'b00, y1} + {{3{dy[4]}}, dy};
+            assign men_next[m] = v1 & ~r[7] & (r[6:0] < rows);
+            assign addr_next[9*m +: 9] = {c1[2:1], r[5:0], c1[0]};
+        end
+    endgenerate
+
+    wire gclk_p2;
+
+    clock_gate u_cg_p2 (
+        .clk         (clk),
+        .enable      (v1),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_p2)
+    );
+
+    always @(posedge gclk_p2) begin
+        rd_addr <= addr_next;
+        c2      <= c1;
+        ixb2    <= ixb1;
+        iy2     <= iy1;
+        rf2     <= rf1;
+        rl2     <= rl1;
+    end
+
+    // ---- p3, p4: carried while the read goes through the macro and rd_word
+    reg [2:0] c3;
+    reg [2:0] ixb3;
+    reg [2:0] iy3;
+    reg       rf3;
+    reg       rl3;
+    reg [2:0] c4;
+    reg [2:0] ixb4;
+    reg [2:0] iy4;
+    reg       rf4;
+    reg       rl4;
+
+    wire gclk_p3;
+    wire gclk_p4;
+
+    clock_gate u_cg_p3 (
+        .clk         (clk),
+        .enable      (v2),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_p3)
+    );
+
+    clock_gate u_cg_p4 (
+        .clk         (clk),
+        .enable      (v3),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_p4)
+    );
+
+    always @(posedge gclk_p3) begin
+        c3   <= c2;
+        ixb3 <= ixb2;
+        iy3  <= iy2;
+        rf3  <= rf2;
+        rl3  <= rl2;
+    end
+
+    always @(posedge gclk_p4) begin
+        c4   <= c3;
+        ixb4 <= ixb3;
+        iy4  <= iy3;
+        rf4  <= rf3;
+        rl4  <= rl3;
+    end
+
+    // ---- p5: shift per lane and macro, zero flags, half
+    reg       first5;
+    reg       last5;
+    reg [2:0] ixb5;
+    reg [2:0] iy5;
+    reg       rf5;
+    reg       rl5;
+
+    wire [20*LANES-1:0] shift_next;
+    wire [4*LANES-1:0]  live_next;
+
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : g_lane
+            localparam [3:0] KK = k;
+            wire [3:0] ix    = {1'b0, ixb4} + KK;
+            wire [4:0] slope = pick(slope_x, ix[2:0]);
+            wire       act   = (ix < nx);
+            for (m = 0; m < 4; m = m + 1) begin : g_mac
+                localparam [1:0] MM = m;
+                // sh = dx + 8
+                assign shift_next[5*(4*k+m) +: 5] = shift_of(slope, {MM, c4[2:1]}) + 5'd8;
+                assign live_next[4*k+m] = men4[m] & act;
+            end
+        end
+    endgenerate
+
+    wire gclk_p5;
+
+    clock_gate u_cg_p5 (
+        .clk         (clk),
+        .enable      (fetch_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_p5)
+    );
+
+    always @(posedge gclk_p5) begin
+        shift  <= shift_next;
+        live   <= live_next;
+        half   <= c4[0];
+        first5 <= (c4 == 3'd0);
+        last5  <= (c4 == 3'd7);
+        ixb5   <= ixb4;
+        iy5    <= iy4;
+        rf5    <= rf4;
+        rl5    <= rl4;
+    end
+
+    // ---- p6
+    reg       last6;
+    reg [2:0] ixb6;
+    reg [2:0] iy6;
+    reg       rf6;
+    reg       rl6;
+
+    wire gclk_p6;
+
+    clock_gate u_cg_p6 (
+        .clk         (clk),
+        .enable      (shift_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_p6)
+    );
+
+    always @(posedge gclk_p6) begin
+        accum_first <= first5;
+        last6       <= last5;
+        ixb6        <= ixb5;
+        iy6         <= iy5;
+        rf6         <= rf5;
+        rl6         <= rl5;
+    end
+
+    // ---- p7: markers and angles for best_track
+    wire [3*LANES-1:0] lane_ix_next;
+
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : g_ix
+            localparam [2:0] KK = k;
+            assign lane_ix_next[3*k +: 3] = ixb6 + KK;
+        end
+    endgenerate
+
+    wire gclk_p7;
+
+    clock_gate u_cg_p7 (
+        .clk         (clk),
+        .enable      (accum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_p7)
+    );
+
+    always @(posedge gclk_p7) begin
+        lane_ix   <= lane_ix_next;
+        pass_iy   <= iy6;
+        row_first <= rf6;
+        row_last  <= rl6;
+    end
+
+    // ---- control pipeline
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            v1          <= 1'b0;
+            v2          <= 1'b0;
+            rd_men      <= 4'd0;
+            v3          <= 1'b0;
+            rd_pend     <= 4'd0;
+            fetch_valid <= 1'b0;
+            men4        <= 4'd0;
+            shift_valid <= 1'b0;
+            accum_valid <= 1'b0;
+            pass_end    <= 1'b0;
+        end else begin
+            v1          <= go;
+            v2          <= v1;
+            rd_men      <= men_next;
+            v3          <= v2;
+            rd_pend     <= rd_men;
+            fetch_valid <= v3;
+            men4        <= rd_pend;
+            shift_valid <= fetch_valid;
+            accum_valid <= shift_valid;
+            pass_end    <= accum_valid & last6;
+        end
+    end
+
+endmodule
