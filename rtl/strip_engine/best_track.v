@@ -1,32 +1,24 @@
-// S5: at the end of each pass the lanes' sums are compared with the running
-// best of each slot. Lanes are taken in order of ix and a later angle wins
-// only with a strictly greater height, so on a tie the first angle is kept.
-//
-// The lanes are reduced in a tree (later operand wins only when strictly
-// greater, which keeps the first maximum), then the winner is compared with
-// the running best. In the first pass of a row the winner is taken whatever
-// its height: the best starts at height 0, so the height is the same as the
-// rule gives, and the angle kept with height 0 is never reported.
-// Idle lanes carry a sum of 0 and can never win.
+// Running best height and angle of each slot, updated at the end of a pass.
 module best_track #(
     parameter LANES = 4
 ) (
     input  wire               clk,
     input  wire               scan_en,
     input  wire               pass_end,     // lane sums hold a finished pass
-    input  wire               row_first,    // it is the first pass of a row
+    input  wire               row_first,    // first pass of a row
     input  wire [2:0]         iy,           // iy of the pass
-    input  wire [3*LANES-1:0] lane_ix,      // ix of lane k at [3k+2:3k]
+    input  wire [3*LANES-1:0] lane_ix,      // lane k at [3k+2:3k]
     input  wire [490*LANES-1:0] sum,        // lane k, slot j at [5(98k+j)+4:5(98k+j)]
     output reg  [489:0]       best_h,       // slot j at [5j+4:5j], slots 0 to 97
     output reg  [287:0]       best_ix,      // slot j at [3(j-1)+2:3(j-1)], slots 1 to 96
     output reg  [287:0]       best_iy       // as best_ix
 );
 
-    // tree over NP leaves, a power of two; missing lanes are height 0
+    // tree of NP leaves, a power of two
     localparam LV = (LANES > 4) ? 3 : ((LANES > 2) ? 2 : 1);
     localparam NP = 1 << LV;
 
+    // CLOCK GATE
     wire gclk;
 
     clock_gate u_cg (
@@ -55,14 +47,16 @@ module best_track #(
         end
     endfunction
 
+    // LANE TREE PER SLOT
     genvar j, n;
     generate
         for (j = 0; j < 98; j = j + 1) begin : g_slot
-            // heap of {height, lane}: node n has children 2n+1 (earlier lanes)
-            // and 2n+2; at slots 0 and 97 the winner's lane is not kept
+            // Slots 0 and 97 keep no angle, so the lane bits of their root are unused.
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [(5+LV)*(2*NP-1)-1:0] node;
+            wire [(5+LV)*(2*NP-1)-1:0] node;    // {height, lane} heap
             /* verilator lint_on UNUSEDSIGNAL */
+
+            // leaves, idle lanes at height 0
             for (n = 0; n < NP; n = n + 1) begin : g_leaf
                 localparam [LV-1:0] NN = n;
                 if (n < LANES) begin : g_lane
@@ -71,14 +65,21 @@ module best_track #(
                     assign node[(5+LV)*(NP-1+n) +: 5+LV] = {5'd0, NN};
                 end
             end
+
+            // Child 2n+2 holds later lanes than 2n+1 and wins only when strictly higher.
+            // A tie therefore keeps the lowest ix, as the first angle must win.
             for (n = 0; n < NP - 1; n = n + 1) begin : g_node
                 wire [4+LV:0] lo = node[(5+LV)*(2*n+1) +: 5+LV];
                 wire [4+LV:0] hi = node[(5+LV)*(2*n+2) +: 5+LV];
                 assign node[(5+LV)*n +: 5+LV] = (hi[4+LV:LV] > lo[4+LV:LV]) ? hi : lo;
             end
+
+            // The first pass of a row takes the winner at any height. Against a best of 0
+            // the height is the same, and an angle kept at height 0 is not reported.
             wire [4:0] win_h = node[4+LV:LV];
             wire       take  = row_first | (win_h > best_h[5*j +: 5]);
             assign best_h_next[5*j +: 5] = take ? win_h : best_h[5*j +: 5];
+
             if (j >= 1 && j <= 96) begin : g_angle
                 assign best_ix_next[3*(j-1) +: 3] = take ? ix_of(lane_ix, node[LV-1:0]) : best_ix[3*(j-1) +: 3];
                 assign best_iy_next[3*(j-1) +: 3] = take ? iy : best_iy[3*(j-1) +: 3];
@@ -86,6 +87,7 @@ module best_track #(
         end
     endgenerate
 
+    // BEST REGISTERS
     always @(posedge gclk) begin
         best_h  <= best_h_next;
         best_ix <= best_ix_next;

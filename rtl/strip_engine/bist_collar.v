@@ -1,31 +1,11 @@
-// Collar of one macro: the logic that sits at the macro's pins.
-//
-// Function side: memory enable (blanked around a BIST enable change), the
-// write bit mask expanded from the column range, and the rd_word register
-// straight at DOUT.
-//
-// BIST side: drives the macro's BIST pins from the bist_ pin registers,
-// expands the 2-bit background (0 zeros, 1 ones, 2 checkerboard with bit i of
-// the word at address a equal to (i + a) mod 2, 3 its inverse) for writes and
-// for the compare, compares the data of each read flagged with bist_check when
-// it arrives in rd_word, and keeps a sticky fail bit, cleared when the BIST
-// enable rises.
-//
-// The macro needs MEN and BIST_MEN low in the cycle before and the cycle
-// after A_BIST_EN changes: A_BIST_EN is the pin register delayed by one
-// cycle, and both enables are blanked while the pin register, A_BIST_EN and
-// A_BIST_EN delayed once more disagree.
-//
-// Timing from a bist_read sampled at the pins at edge P0: the macro reads at
-// P1, rd_word loads at P2, the compare runs in the cycle after P2 and fail
-// loads at P3.
+// Function and BIST logic at the pins of one layer macro.
 module bist_collar (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
     // function side
     input  wire        f_men,          // read or write in this cycle
-    input  wire        f_rd_pend,      // the macro is reading for the vote: rd_word loads
+    input  wire        f_rd_pend,      // vote read at the macro, rd_word loads
     input  wire [5:0]  wr_first,       // column range of the write
     input  wire [5:0]  wr_last,
     output wire        men,
@@ -51,19 +31,23 @@ module bist_collar (
     output reg         fail
 );
 
-    // ---- enable change and blanking
+    // ENABLE BLANKING
+    // The macro needs MEN and BIST_MEN low in the cycle before and the cycle after
+    // A_BIST_EN changes. Both are blanked while b_enable, bist_en and en_d2 disagree.
     reg  en_d2;
     wire blank = (b_enable ^ bist_en) | (bist_en ^ en_d2);
 
     assign men = f_men & ~blank;
 
-    // ---- write mask from the column range
+    // WRITE MASK
     wire [63:0] from_first = {64{1'b1}} << wr_first;
     wire [63:0] to_last    = {64{1'b1}} >> (6'd63 - wr_last);
 
     assign bm = from_first & to_last;
 
-    // ---- background: value of the even and of the odd bits of a word
+    // BIST BACKGROUND
+    // Patterns 0 and 1 are all zeros and all ones. Pattern 2 is a checkerboard with
+    // bit i at address a equal to (i + a) mod 2, and pattern 3 is its inverse.
     function [1:0] background;
         input [1:0] pattern;
         input       a0;
@@ -74,7 +58,7 @@ module bist_collar (
         end
     endfunction
 
-    wire [1:0] bg = background(b_pattern, b_addr[0]);
+    wire [1:0] bg = background(b_pattern, b_addr[0]);   // {odd bits, even bits}
 
     assign bist_men  = (b_read | b_write) & ~blank;
     assign bist_wen  = b_write;
@@ -83,8 +67,10 @@ module bist_collar (
     assign bist_din  = {32{bg}};
     assign bist_bm   = {64{1'b1}};
 
-    // ---- compare pipeline
-    reg       rd1;      // a BIST read is at the macro: rd_word loads
+    // COMPARE
+    // A read taken at the pins at edge P0 reaches rd_word at P2, so the check flag
+    // and the expected background are delayed by two cycles and fail loads at P3.
+    reg       rd1;      // BIST read at the macro
     reg       chk1;
     reg       chk2;
     reg [1:0] exp1;
@@ -106,6 +92,8 @@ module bist_collar (
             rd1     <= b_read & ~blank;
             chk1    <= b_read & b_check;
             chk2    <= chk1;
+
+            // sticky fail, cleared as b_enable rises
             if (b_enable & ~bist_en) begin
                 fail <= 1'b0;
             end else if (chk2 & mismatch) begin
@@ -114,13 +102,15 @@ module bist_collar (
         end
     end
 
-    // expected background, read only with chk2
+    // exp1 and exp2 need no reset because they are read only with chk2.
     always @(posedge clk) begin
         exp1 <= bg;
         exp2 <= exp1;
     end
 
-    // ---- rd_word straight at DOUT
+    // READ REGISTER
+    // rd_word loads straight from DOUT, because the macro's 6.5 ns access time leaves
+    // only about 1.3 ns of the cycle.
     wire rd_load = f_rd_pend | rd1;
     wire gclk_rd;
 

@@ -1,7 +1,4 @@
-// Configuration shadow registers, written over cfg_ at tile start and read by
-// the sequencer and the peak finder from seq_start on. cfg_ is registered at
-// the pins. Addresses and fields as the top's registers 8'h00 to 8'h04; the
-// top checks the ranges.
+// Configuration shadow registers of one strip engine.
 module cfg_shadow (
     input  wire        clk,
     input  wire        rst_n,
@@ -18,10 +15,10 @@ module cfg_shadow (
     output reg  [6:0]  rows
 );
 
-    // slopes -7, -5, -3, -1, 1, 3, 5, 7 for index 0 to 7
+    // reset slopes -7, -5, -3, -1, 1, 3, 5, 7
     localparam [39:0] SLOPE_RESET = 40'h39461ff779;
 
-    // ---- pin registers
+    // PIN REGISTERS
     reg        valid_q;
     reg [2:0]  addr_q;
     reg [39:0] data_q;
@@ -48,7 +45,9 @@ module cfg_shadow (
         data_q <= cfg_data;
     end
 
-    // ---- shadow registers, one gated bank per address
+    // WRITE ENABLES
+    // Addresses 0 to 4 match the top's registers 8'h00 to 8'h04. The top has
+    // already checked the field ranges, so the data is taken as written.
     wire [4:0] we;
     wire [4:0] gclk_reg;
 
@@ -56,6 +55,8 @@ module cfg_shadow (
     generate
         for (a = 0; a < 5; a = a + 1) begin : g_we
             localparam [2:0] AA = a;
+
+            // one gated bank per address
             assign we[a] = valid_q & (addr_q == AA);
             clock_gate u_cg (
                 .clk         (clk),
@@ -66,6 +67,7 @@ module cfg_shadow (
         end
     endgenerate
 
+    // THRESHOLD
     always @(posedge gclk_reg[0] or negedge rst_n) begin
         if (!rst_n) begin
             threshold <= 5'd10;
@@ -74,6 +76,7 @@ module cfg_shadow (
         end
     end
 
+    // GRID
     always @(posedge gclk_reg[1] or negedge rst_n) begin
         if (!rst_n) begin
             nx <= 4'd8;
@@ -84,6 +87,7 @@ module cfg_shadow (
         end
     end
 
+    // SLOPE_X
     always @(posedge gclk_reg[2] or negedge rst_n) begin
         if (!rst_n) begin
             slope_x <= SLOPE_RESET;
@@ -92,6 +96,7 @@ module cfg_shadow (
         end
     end
 
+    // SLOPE_Y
     always @(posedge gclk_reg[3] or negedge rst_n) begin
         if (!rst_n) begin
             slope_y <= SLOPE_RESET;
@@ -100,6 +105,7 @@ module cfg_shadow (
         end
     end
 
+    // GEOMETRY
     always @(posedge gclk_reg[4] or negedge rst_n) begin
         if (!rst_n) begin
             columns <= 9'd384;

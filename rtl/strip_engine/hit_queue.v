@@ -1,12 +1,4 @@
-// S7: sends the flagged slots of the buffer, one a cycle, lowest column
-// first, and after the last row the end-of-tile marker. hit_ is credit based:
-// four credits after reset, one spent per transfer (marker included), one back
-// per hit_credit.
-//
-// Pipeline: cycle 1 picks the lowest flag (two-level priority encoder over
-// 12 groups of 8) and clears it; cycle 2 reads the buffer at the registered
-// index into the output registers. The buffer stays until the cycle after
-// the last pick, which is when scan falls.
+// Candidate queue that sends the flagged slots of the peak buffer on hit_.
 module hit_queue (
     input  wire         clk,
     input  wire         rst_n,
@@ -25,13 +17,13 @@ module hit_queue (
     output reg  [23:0]  hit_data
 );
 
-    // ---- credits
+    // CREDITS
     reg        credit_q;
     reg  [2:0] credits;
-    wire       cok = |credits;
+    wire       cok = |credits;      // a transfer may go
 
-    // ---- flags of the buffer row
-    reg  [95:0] pend;
+    // PICK STAGE
+    reg  [95:0] pend;               // flags not yet sent
 
     // lowest set bit of a group of 8
     function [2:0] low8;
@@ -71,6 +63,7 @@ module hit_queue (
         end
     endfunction
 
+    // two-level priority encoder, 12 groups of 8
     wire [11:0] gany;
     wire [2:0]  lidx;
     wire [11:0] lidx_t0;
@@ -93,10 +86,12 @@ module hit_queue (
     wire [6:0] idx  = {gidx, lidx};
     wire       fany = |gany;
 
+    // lowest flag or end marker
     wire pick   = scan & cok;
     wire pop    = pick & fany;
     wire marker = pick & ~fany & last_row;
 
+    // load at the move, clear at a pick
     wire [95:0] pend_next;
     generate
         for (i = 0; i < 96; i = i + 1) begin : g_clr
@@ -114,12 +109,13 @@ module hit_queue (
         .gated_clk   (gclk_pend)
     );
 
-    // pend is written at the move before scan lets anything read it
+    // pend needs no reset because it is loaded at the move, before scan lets a pick
+    // use it.
     always @(posedge gclk_pend) begin
         pend <= pend_next;
     end
 
-    // ---- pick stage
+    // picked index
     reg       pv;
     reg       pk;
     reg [6:0] idx_q;
@@ -136,6 +132,8 @@ module hit_queue (
         idx_q <= idx;
     end
 
+    // The buffer is released when scan falls, one cycle after the last pick, which
+    // leaves the read stage time to sample it. The end marker also spends a credit.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             credit_q  <= 1'b0;
@@ -148,11 +146,13 @@ module hit_queue (
         end else begin
             credit_q  <= hit_credit;
             credits   <= credits + {2'b00, credit_q} - {2'b00, pop | marker};
+
             if (xfer) begin
                 scan <= 1'b1;
             end else if (scan & ~fany & (~last_row | cok)) begin
                 scan <= 1'b0;
             end
+
             pv        <= pop;
             pk        <= marker;
             hit_valid <= pv | pk;
@@ -160,7 +160,8 @@ module hit_queue (
         end
     end
 
-    // ---- read stage: buffer at the picked slot
+    // READ STAGE
+    // bit columns of the buffer
     wire [95:0] col_h0;
     wire [95:0] col_h1;
     wire [95:0] col_h2;
@@ -189,6 +190,7 @@ module hit_queue (
         end
     endgenerate
 
+    // buffer at the picked slot
     wire [4:0] sel_h  = {col_h4[idx_q], col_h3[idx_q], col_h2[idx_q], col_h1[idx_q], col_h0[idx_q]};
     wire [2:0] sel_ix = {col_x2[idx_q], col_x1[idx_q], col_x0[idx_q]};
     wire [2:0] sel_iy = {col_y2[idx_q], col_y1[idx_q], col_y0[idx_q]};
@@ -202,7 +204,7 @@ module hit_queue (
         .gated_clk   (gclk_out)
     );
 
-    // hit_data is meaningful with hit_valid and no hit_last
+    // hit_data has no reset and is valid only with hit_valid and not hit_last.
     always @(posedge gclk_out) begin
         hit_data <= {row, idx_q, sel_ix, sel_iy, sel_h};
     end

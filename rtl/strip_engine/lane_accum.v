@@ -1,6 +1,4 @@
-// S4, one lane: per slot the four macros' bits of this cycle are counted and
-// added into a 5-bit sum. The first cycle of a pass starts the sum afresh;
-// after the eighth cycle the sum is the lane's pulse height (0 to 16).
+// Pulse-height sums of one lane, one per slot.
 module lane_accum (
     input  wire         clk,
     input  wire         scan_en,
@@ -10,6 +8,7 @@ module lane_accum (
     output reg  [489:0] sum             // slot j at [5j+4:5j]
 );
 
+    // CLOCK GATE
     wire gclk;
 
     clock_gate u_cg (
@@ -19,12 +18,18 @@ module lane_accum (
         .gated_clk   (gclk)
     );
 
+    // SLOT SUMS
+    // The first cycle of a pass restarts the sum, and after the eighth cycle it holds
+    // the pulse height (0 to 16).
     wire [489:0] sum_next;
 
     genvar j;
     generate
         for (j = 0; j < 98; j = j + 1) begin : g_slot
+            // bits of the four macros
             wire [2:0] cnt = {2'b00, slot_bits[j]} + {2'b00, slot_bits[98 + j]} + {2'b00, slot_bits[196 + j]} + {2'b00, slot_bits[294 + j]};
+
+            // add to the running sum
             wire [4:0] base = sum[5*j +: 5] & {5{~first}};
             assign sum_next[5*j +: 5] = base + {2'b00, cnt};
         end

@@ -1,8 +1,4 @@
-// S1: the four macros, macro m holding layers 4m to 4m+3 at address
-// {layer[1:0], row[5:0], half}, each with its collar. The bist_ inputs are
-// registered here at the pins and shared by the four collars. Writes (from
-// wr_port) and vote reads (from vote_seq) never overlap, so the address is
-// the write address while a write is at the pins.
+// The four layer macros of one strip engine with their collars.
 module layer_mem (
     input  wire         clk,
     input  wire         rst_n,
@@ -11,7 +7,7 @@ module layer_mem (
     // vote reads
     input  wire [3:0]   rd_men,         // read macro m in this cycle
     input  wire [35:0]  rd_addr,        // macro m at [9m+8:9m]
-    input  wire [3:0]   rd_pend,        // macro m is reading: its rd_word loads
+    input  wire [3:0]   rd_pend,        // macro m reading, rd_word loads
     // writes
     input  wire         wr_act,
     input  wire [3:0]   wr_sel,
@@ -27,11 +23,12 @@ module layer_mem (
     input  wire [1:0]   bist_pattern,
     input  wire         bist_check,
     output wire [3:0]   bist_fail,
-    // read words, macro m at [64m+63:64m]
-    output wire [255:0] rd_word
+    // read words
+    output wire [255:0] rd_word         // macro m at [64m+63:64m]
 );
 
-    // ---- bist_ pin registers
+    // BIST PIN REGISTERS
+    // shared by the four collars
     reg       b_enable;
     reg       b_write;
     reg       b_read;
@@ -62,13 +59,16 @@ module layer_mem (
         .gated_clk   (gclk_b)
     );
 
-    // read only with b_read or b_write, which come only while bist_enable is 1
+    // b_addr and b_pattern need no reset because they are used only with b_read or
+    // b_write, which arrive only while bist_enable is high.
     always @(posedge gclk_b) begin
         b_addr    <= bist_addr;
         b_pattern <= bist_pattern;
     end
 
-    // ---- macro 0: layers 0 to 3
+    // MACRO 0, LAYERS 0 TO 3
+    // Macro m holds layers 4m to 4m+3 at address {layer[1:0], row[5:0], half}. Writes
+    // and vote reads never overlap, so the address is the write address during wr_act.
     wire        men0;
     wire [63:0] bm0;
     wire [63:0] dout0;
@@ -127,7 +127,7 @@ module layer_mem (
         .bist_bm   (bist_bm0)
     );
 
-    // ---- macro 1: layers 4 to 7
+    // MACRO 1, LAYERS 4 TO 7
     wire        men1;
     wire [63:0] bm1;
     wire [63:0] dout1;
@@ -186,7 +186,7 @@ module layer_mem (
         .bist_bm   (bist_bm1)
     );
 
-    // ---- macro 2: layers 8 to 11
+    // MACRO 2, LAYERS 8 TO 11
     wire        men2;
     wire [63:0] bm2;
     wire [63:0] dout2;
@@ -245,7 +245,7 @@ module layer_mem (
         .bist_bm   (bist_bm2)
     );
 
-    // ---- macro 3: layers 12 to 15
+    // MACRO 3, LAYERS 12 TO 15
     wire        men3;
     wire [63:0] bm3;
     wire [63:0] dout3;

@@ -1,5 +1,4 @@
-// S2, one lane: a private copy of the four macro words, so that the shifters
-// of a lane load only this lane's registers and no net fans out to all lanes.
+// Copy of the four macro words for one lane.
 module row_fetch (
     input  wire         clk,
     input  wire         scan_en,
@@ -17,6 +16,8 @@ module row_fetch (
         .gated_clk   (gclk)
     );
 
+    // Each lane keeps a private copy so that rd_word does not fan out to the shifters
+    // of all lanes. The far macros' words cross the side channels in this cycle.
     always @(posedge gclk) begin
         word <= rd_word;
     end

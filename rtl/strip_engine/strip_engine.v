@@ -1,35 +1,28 @@
-// Hardened partition of the track-segment finder: one strip's engine.
-//
-//   wr_port     write pin registers (E3), macro write at E4
-//   cfg_shadow  configuration shadow registers
-//   vote_seq    S0 sequencer: counters, read addresses, shifts, markers
-//   layer_mem   S1 four macros u_mem0..u_mem3 with collars and rd_word
-//   row_fetch   S2 per-lane copy of the read words
-//   lane_shift  S3 per lane and macro, 17-position shifter into 98 slots
-//   lane_accum  S4 per lane and slot, 5-bit pulse-height sum
-//   best_track  S5 running best (height, ix, iy) per slot
-//   peak_find   S6 second buffer, tile window, peak tests
-//   hit_queue   S7 one candidate a cycle on hit_, then hit_last
+// Strip engine, the hardened partition of the track-segment finder.
 module strip_engine #(
     parameter LANES = 2
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,
     input  wire [1:0]  strip_id,
+    // layer writes
     input  wire        wr_valid,
     input  wire [10:0] wr_addr,
     input  wire [63:0] wr_data,
     input  wire [5:0]  wr_first,
     input  wire [5:0]  wr_last,
+    // configuration
     input  wire        cfg_valid,
     input  wire [2:0]  cfg_addr,
     input  wire [39:0] cfg_data,
+    // sequencer and hits
     input  wire        seq_start,
     output wire        seq_busy,
     output wire        hit_valid,
     output wire        hit_last,
     output wire [23:0] hit_data,
     input  wire        hit_credit,
+    // memory BIST
     input  wire        bist_enable,
     input  wire [8:0]  bist_addr,
     input  wire        bist_write,
@@ -37,6 +30,7 @@ module strip_engine #(
     input  wire [1:0]  bist_pattern,
     input  wire        bist_check,
     output wire [3:0]  bist_fail,
+    // scan
     input  wire        scan_en,
     input  wire        test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -45,8 +39,10 @@ module strip_engine #(
     output wire [15:0] scan_out
 );
 
+    // scan_out stays tied low until the chains are stitched after synthesis.
     assign scan_out = 16'd0;
 
+    // CLOCK AND RESET
     wire clk = clk_core;
     wire rst_n;
 
@@ -57,7 +53,7 @@ module strip_engine #(
         .rst_n_out (rst_n)
     );
 
-    // ---- configuration
+    // CONFIGURATION
     wire [4:0]  threshold;
     wire [3:0]  nx;
     wire [3:0]  ny;
@@ -82,7 +78,7 @@ module strip_engine #(
         .rows      (rows)
     );
 
-    // ---- writes
+    // WRITES
     wire        wr_act;
     wire [3:0]  wr_sel;
     wire [8:0]  wr_maddr;
@@ -107,7 +103,7 @@ module strip_engine #(
         .last     (wr_mlast)
     );
 
-    // ---- S0 sequencer
+    // S0 SEQUENCER
     wire                xfer;
     wire                scan;
     wire                start;
@@ -161,7 +157,7 @@ module strip_engine #(
         .lane_ix     (lane_ix)
     );
 
-    // ---- S1 memories
+    // S1 MEMORIES
     wire [255:0] rd_word;
 
     layer_mem u_mem (
@@ -188,7 +184,7 @@ module strip_engine #(
         .rd_word      (rd_word)
     );
 
-    // ---- S2 to S4, one set per lane
+    // S2 TO S4 PER LANE
     wire [490*LANES-1:0] sum;
 
     genvar k;
@@ -227,7 +223,7 @@ module strip_engine #(
         end
     endgenerate
 
-    // ---- S5 best
+    // S5 BEST TRACK
     wire [489:0] best_h;
     wire [287:0] best_ix;
     wire [287:0] best_iy;
@@ -247,7 +243,7 @@ module strip_engine #(
         .best_iy   (best_iy)
     );
 
-    // ---- S6 peaks
+    // S6 PEAKS
     wire [95:0]  flags;
     wire [479:0] buf_h;
     wire [287:0] buf_ix;
@@ -279,7 +275,7 @@ module strip_engine #(
         .last_row  (last_row)
     );
 
-    // ---- S7 hits
+    // S7 HITS
     hit_queue u_hits (
         .clk        (clk),
         .rst_n      (rst_n),

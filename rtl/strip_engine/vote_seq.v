@@ -1,24 +1,4 @@
-// S0: the vote sequencer. For each row y below rows it runs ny * P passes
-// (P = ceil(nx / LANES)), iy outer, pass p inner; lane k takes
-// ix = p * LANES + k and is idle when that is nx or more. A pass is 8 cycles:
-// in cycle 2k+h macro m reads layer 4m+k, row y + dy(iy, 4m+k), half h, and
-// makes no read when that row lies outside 0 to rows-1 (the word is zeroed).
-//
-// Besides the read addresses it delivers, at the stage where each is used,
-// the valid flags of the pipeline, the shift value per lane and macro, the
-// zero flags, and the pass and row markers for best_track and peak_find.
-//
-// Stages (registers loaded at the edge after the issue cycle):
-//   p1  dy per macro           p2  read address and enable (S0 output)
-//   p3  macro read (S1)        p4  rd_word loads (rd_pend)
-//   p5  row_fetch loads; shift, zero flags and half for lane_shift
-//   p6  lane_shift loads; first-of-pass for lane_accum
-//   p7  lane_accum loads; pass end, angle and row markers for best_track
-//
-// A new row starts only when the best registers will be free for it: no
-// earlier row is still waiting to move into the peak buffer, or only the
-// previous one is and the buffer is free (scan low), so it moves as soon as
-// it is complete, before the new row's first pass reaches best_track.
+// Vote sequencer of one strip engine, with the read addresses and pipeline markers.
 module vote_seq #(
     parameter LANES = 4
 ) (
@@ -26,7 +6,7 @@ module vote_seq #(
     input  wire                rst_n,
     input  wire                scan_en,
     input  wire                seq_start,      // pin
-    input  wire                hit_last,       // the hit_last output register
+    input  wire                hit_last,       // hit_last output register
     input  wire [3:0]          nx,
     input  wire [3:0]          ny,
     input  wire [39:0]         slope_x,
@@ -36,25 +16,26 @@ module vote_seq #(
     input  wire                scan,           // the peak buffer is busy
     output reg                 seq_busy,
     output reg                 start,          // seq_start registered at its pin
-    output reg  [3:0]          rd_men,         // p2: read macro m in this cycle
-    output reg  [35:0]         rd_addr,        // p2: macro m at [9m+8:9m]
-    output reg  [3:0]          rd_pend,        // p3: macro m is reading; rd_word loads
-    output reg                 fetch_valid,    // p4: row_fetch loads
-    output reg                 shift_valid,    // p5: lane_shift loads
-    output reg  [20*LANES-1:0] shift,          // p5: lane k, macro m at [5(4k+m)+4:5(4k+m)]
-    output reg  [4*LANES-1:0]  live,           // p5: lane k, macro m at [4k+m]
+    output reg  [3:0]          rd_men,         // p2, read macro m in this cycle
+    output reg  [35:0]         rd_addr,        // p2, macro m at [9m+8:9m]
+    output reg  [3:0]          rd_pend,        // p3, macro m reading, rd_word loads
+    output reg                 fetch_valid,    // p4, row_fetch loads
+    output reg                 shift_valid,    // p5, lane_shift loads
+    output reg  [20*LANES-1:0] shift,          // p5, lane k, macro m at [5(4k+m)+4:5(4k+m)]
+    output reg  [4*LANES-1:0]  live,           // p5, lane k, macro m at [4k+m]
     output reg                 half,           // p5
-    output reg                 accum_valid,    // p6: lane_accum loads
-    output reg                 accum_first,    // p6: first cycle of a pass
-    output reg                 pass_end,       // p7: the lane sums hold a finished pass
-    output reg                 row_first,      // p7: first pass of a row
-    output reg                 row_last,       // p7: last pass of a row
+    output reg                 accum_valid,    // p6, lane_accum loads
+    output reg                 accum_first,    // p6, first cycle of a pass
+    output reg                 pass_end,       // p7, lane sums hold a finished pass
+    output reg                 row_first,      // p7, first pass of a row
+    output reg                 row_last,       // p7, last pass of a row
     output reg  [2:0]          pass_iy,        // p7
-    output reg  [3*LANES-1:0]  lane_ix         // p7: ix of lane k at [3k+2:3k]
+    output reg  [3*LANES-1:0]  lane_ix         // p7, ix of lane k at [3k+2:3k]
 );
 
-    // ---- round(slope * layer / 15), half away from zero
-    // magnitude table: for each layer the results for |slope| = 0 .. 8, 4 bits each
+    // SHIFT TABLE
+    // The shift is round(slope * layer / 15) with halves rounded away from zero. Each
+    // word holds the magnitudes for |slope| 0 to 8 in four bits each, lowest first.
     function [3:0] shift_mag;
         input [3:0] mag;
         input [3:0] layer;
@@ -92,7 +73,7 @@ module vote_seq #(
         end
     endfunction
 
-    // signed shift (-8 .. 8) of a layer for a two's complement slope
+    // signed shift of a layer
     function [4:0] shift_of;
         input [4:0] slope;
         input [3:0] layer;
@@ -105,7 +86,7 @@ module vote_seq #(
         end
     endfunction
 
-    // slope i of a packed slope register
+    // slope i of a packed register
     function [4:0] pick;
         input [39:0] v;
         input [2:0]  i;
@@ -123,7 +104,7 @@ module vote_seq #(
         end
     endfunction
 
-    // ---- seq_start at its pin, seq_busy
+    // START AND BUSY
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             start    <= 1'b0;
@@ -134,7 +115,9 @@ module vote_seq #(
         end
     end
 
-    // ---- counters: c = 2k+h within the pass, ixb = p * LANES, iy, y
+    // COUNTERS
+    // In cycle c = 2k+h of a pass, macro m reads layer 4m+k, half h. Within each iy
+    // the passes step ixb by LANES, and lane k (ix = ixb + k) is idle from nx on.
     reg       run;
     reg [2:0] c;
     reg [2:0] ixb;
@@ -142,6 +125,9 @@ module vote_seq #(
     reg [5:0] y;
     reg [1:0] rows_out;     // rows started and not yet moved to the peak buffer
 
+    // A new row starts only when no earlier row waits to move into the peak buffer, or
+    // only the previous one does and scan is low. The waiting row then moves before the
+    // new row's first pass reaches best_track.
     wire [3:0] ixb_end   = {1'b0, ixb} + LANES[3:0];
     wire       last_c    = (c == 3'd7);
     wire       last_p    = (ixb_end >= nx);
@@ -161,6 +147,7 @@ module vote_seq #(
             rows_out <= 2'd0;
         end else begin
             rows_out <= rows_out + {1'b0, go & row_start} - {1'b0, xfer};
+
             if (start) begin
                 run <= 1'b1;
                 c   <= 3'd0;
@@ -190,13 +177,14 @@ module vote_seq #(
         end
     end
 
-    // ---- valid flags and read enables (control, reset)
+    // VALID FLAGS AND READ ENABLES
+    // Stage pN registers load at the Nth edge after the counters issue a read.
     reg       v1;
     reg       v2;
     reg       v3;
     reg [3:0] men4;
 
-    // ---- p1: dy per macro
+    // P1, DY PER MACRO
     reg [2:0]  c1;
     reg [2:0]  ixb1;
     reg [2:0]  iy1;
@@ -235,7 +223,8 @@ module vote_seq #(
         dy1  <= dy_next;
     end
 
-    // ---- p2: read rows, addresses and enables
+    // P2, READ ADDRESSES AND ENABLES
+    // A row outside 0 to rows-1 is not read, and its live flag later zeroes the word.
     reg [2:0] c2;
     reg [2:0] ixb2;
     reg [2:0] iy2;
@@ -248,7 +237,7 @@ module vote_seq #(
     generate
         for (m = 0; m < 4; m = m + 1) begin : g_row
             wire [4:0] dy  = dy1[5*m +: 5];
-            wire [7:0] r   = {2'b00, y1} + {{3{dy[4]}}, dy};
+            wire [7:0] r   = {2'b00, y1} + {{3{dy[4]}}, dy};     // row y + dy
             assign men_next[m] = v1 & ~r[7] & (r[6:0] < rows);
             assign addr_next[9*m +: 9] = {c1[2:1], r[5:0], c1[0]};
         end
@@ -272,7 +261,7 @@ module vote_seq #(
         rl2     <= rl1;
     end
 
-    // ---- p3, p4: carried while the read goes through the macro and rd_word
+    // P3 AND P4, MACRO READ AND RD_WORD
     reg [2:0] c3;
     reg [2:0] ixb3;
     reg [2:0] iy3;
@@ -317,7 +306,7 @@ module vote_seq #(
         rl4  <= rl3;
     end
 
-    // ---- p5: shift per lane and macro, zero flags, half
+    // P5, SHIFTS, LIVE FLAGS AND HALF
     reg       first5;
     reg       last5;
     reg [2:0] ixb5;
@@ -364,7 +353,7 @@ module vote_seq #(
         rl5    <= rl4;
     end
 
-    // ---- p6
+    // P6, FIRST OF PASS
     reg       last6;
     reg [2:0] ixb6;
     reg [2:0] iy6;
@@ -389,7 +378,7 @@ module vote_seq #(
         rl6         <= rl5;
     end
 
-    // ---- p7: markers and angles for best_track
+    // P7, MARKERS AND ANGLES
     wire [3*LANES-1:0] lane_ix_next;
 
     generate
@@ -415,7 +404,7 @@ module vote_seq #(
         row_last  <= rl6;
     end
 
-    // ---- control pipeline
+    // CONTROL PIPELINE
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             v1          <= 1'b0;

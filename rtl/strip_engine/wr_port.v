@@ -1,14 +1,10 @@
-// Write port: the wr_ inputs are registered at the pins (E3) and drive the
-// macros' write pins, so that the macro writes at E4. wr_addr is
-// {layer[3:0], row[5:0], half}: layer[3:2] picks the macro and
-// {layer[1:0], row, half} is the macro address. The column range goes to each
-// macro, whose collar expands it into the bit mask.
+// Write port of one strip engine, registered at the pins.
 module wr_port (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        wr_valid,
-    input  wire [10:0] wr_addr,
+    input  wire [10:0] wr_addr,        // {layer[3:0], row[5:0], half}
     input  wire [63:0] wr_data,
     input  wire [5:0]  wr_first,
     input  wire [5:0]  wr_last,
@@ -16,10 +12,13 @@ module wr_port (
     output wire [3:0]  sel,            // macro m is written
     output wire [8:0]  addr,
     output reg  [63:0] data,
-    output reg  [5:0]  first,
+    output reg  [5:0]  first,          // column range, expanded by the collars
     output reg  [5:0]  last
 );
 
+    // PIN REGISTERS
+    // The wr_ inputs are registered at the pins (E3) and drive the macros' write pins,
+    // so the macro writes at E4.
     reg [10:0] addr_q;
 
     always @(posedge clk or negedge rst_n) begin
@@ -46,6 +45,8 @@ module wr_port (
         last   <= wr_last;
     end
 
+    // MACRO SELECT
+    // layer[3:2] selects the macro, and the low nine bits are the macro address.
     assign addr = addr_q[8:0];
 
     genvar m;
