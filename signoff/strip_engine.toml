@@ -17,6 +17,27 @@ sdc = ["sdc/strip_engine.func.sdc"]
 name = "shift"
 sdc = ["sdc/strip_engine.shift.sdc"]
 
+# PORT BUDGETS
+# Every partition port is registered on both sides of the boundary, with the
+# top's register placed next to the partition edge, so half of the period is
+# given to the outside in function and 40% of the scan period in shift.
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
 # MACROS
 
 [[macro]]

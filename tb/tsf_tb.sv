@@ -14,6 +14,7 @@ module tsf_tb;
   localparam logic [15:0] CMD_HOST_STALL = 16'h0031;
   localparam logic [15:0] CMD_RESET      = 16'h0040;
   localparam logic [15:0] CMD_SEGMENT    = 16'h0041;
+  localparam logic [15:0] CMD_TEST_MODE  = 16'h0050;
   localparam logic [15:0] CMD_END        = 16'h00FF;
 
   localparam int FLAG_MEASURE         = 1;
@@ -42,11 +43,12 @@ module tsf_tb;
 
   localparam int STIM_DEPTH       = 65536;
   localparam int EXPECT_DEPTH     = 32768;
-  localparam int TILE_LIMIT       = 64;
+  localparam int TILE_LIMIT       = 128;
   localparam int WATCHDOG         = 60000;    // clk_core cycles without progress
   localparam int CYCLE_LIMIT      = 3000000;
   localparam int HELD_LIMIT       = 516;      // FIFO words and framer registers
   localparam int CALIBRATION_STEP = 512;      // 8 more rows, 8 angles in y, 8 cycles a pass
+  localparam int ROW_RECORDS      = 128;      // candidates a row at the stated density
   localparam int MARCH_ACCESSES   = 10 * 512;
   localparam int PORT_B_WORDS     = 2 * 512;
 
@@ -64,6 +66,7 @@ module tsf_tb;
   wire         cand_last;
   logic        cand_ready = 1'b0;
   logic        bist_start = 1'b0;
+  logic        test_mode = 1'b0;
   wire         bist_done;
   wire         bist_fail;
   wire  [71:0] scan_out;
@@ -84,7 +87,7 @@ module tsf_tb;
     .bist_done  (bist_done),
     .bist_fail  (bist_fail),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (72'b0),
     .scan_out   (scan_out)
   );
@@ -114,6 +117,7 @@ module tsf_tb;
   int          strip_first [TILE_LIMIT][4];
   int          strip_total [TILE_LIMIT][4];
   int          tile_candidates [TILE_LIMIT];
+  int          tile_rows [TILE_LIMIT];
 
   // tiles as the run goes
   bit          tile_sent [TILE_LIMIT];
@@ -507,6 +511,7 @@ module tsf_tb;
       end
       if (!bist_done && previous_done) begin
         progress_cycle = core_cycle;
+        if (verbose) $display("%0.1f ns: bist_done fell", $realtime);
         if (requests_since_rise == 0) fail("a BIST started with no request pending");
         if (!loaded_tiles_read()) fail("a BIST started while records were still to be read");
         bist_running = 1'b1;
@@ -710,6 +715,7 @@ module tsf_tb;
       tile_flags[t] = flags;
       current_tile = t;
       pixels_left = word[15:0];
+      tile_rows[t] = pixels_left / 96;
       pixels_sent = 0;
       // a header taken in the cycle after a tile's last pixel word waits in the skid register
       held = 0;
@@ -829,6 +835,10 @@ module tsf_tb;
           host_percent = arg[7:0];
         end
         CMD_HOST_STALL: stall_until = core_cycle + data;
+        CMD_TEST_MODE: begin
+          idle_source();
+          test_mode = arg[0];
+        end
         CMD_RESET: begin
           automatic logic [31:0] reset_arg = arg;
           automatic logic [63:0] reset_data = data;
@@ -915,6 +925,18 @@ module tsf_tb;
                          (long_vote - short_vote) / CALIBRATION_STEP));
         end
       endcase
+      // Each row's records leave while the next row is voted, so a measured tile may end later than
+      // an empty tile of its height only by its last row's records at the host's rate, and by
+      // 16 cycles of crossing jitter.
+      for (int t = 0; t < tile_count; t++)
+        if (tile_ended[t] && (tile_flags[t] & FLAG_MEASURE)) begin
+          real vote = (end_time[t] - last_pixel_time[t]) / period_ns;
+          real empty = short_vote + (tile_rows[t] - 8) * (long_vote - short_vote) / 8.0;
+          real limit = empty + ROW_RECORDS * 10.0 / period_ns + 16.0;
+          if (vote > limit)
+            fail($sformatf("tile %h took %0.0f cycles to its end record, above %0.0f for its density",
+                           tile_number[t], vote, limit));
+        end
       $display("vote_cycles is measured to the end-of-tile record's transfer at the candidate port");
       $display("calibration: %0.0f and %0.0f cycles for 8 and 16 rows", short_vote, long_vote);
       $display("FIGURE vote_cycles %0d", $rtoi(worst_vote));
