@@ -1,0 +1,64 @@
+source flow/common/settings.tcl
+set design strip_engine
+set view $::env(VIEW)
+set abstract_dir $build_dir/abstract
+file mkdir $abstract_dir
+
+# LEF
+# The LEF needs only the outline, the pins and the supply straps, so it is written from the power grid stage.
+if {$view eq "lef"} {
+    read_kit slow
+    read_db $build_dir/pdn.odb
+    set raw $abstract_dir/$design.raw.lef
+    write_abstract_lef -bloat_occupied_layers $raw
+
+    # The bloated obstruction reaches past the outline on the south and west and stops short of the
+    # east edge. Metal1 to Metal5 are blocked exactly over the outline instead, and TopMetal1 keeps
+    # only its supply pins, on which the top draws its own straps.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outline [format "%.3f %.3f %.3f %.3f" 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    set obstruction "  OBS\n"
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        append obstruction "    LAYER $layer ;\n     RECT $outline ;\n"
+    }
+    append obstruction "  END\n"
+    set channel [open $raw]
+    set text [read $channel]
+    close $channel
+    if {[regsub {  OBS\n.*?  END\n} $text $obstruction text] != 1} {
+        error "no obstruction section in $raw"
+    }
+    set channel [open $abstract_dir/$design.lef w]
+    puts -nonewline $channel $text
+    close $channel
+    file delete $raw
+    puts "STAGE abstract lef DONE"
+    exit
+}
+
+# LIBERTY
+# One corner a session, because with several loaded every view takes the slow clock to output.
+read_kit $view
+read_db $build_dir/place.odb
+
+# The clock port's driving cell would be counted into every arc of the model, so the
+# view is timed from a copy of the SDC without that one line.
+set channel [open sdc/$design.func.sdc]
+set text [read $channel]
+close $channel
+set kept [regsub -all -line {^set_driving_cell .*\[get_ports clk_core\]$} $text "" text]
+if {$kept != 1} {
+    error "sdc/$design.func.sdc has $kept driving cells on clk_core, not one"
+}
+set view_sdc $abstract_dir/${design}_$view.sdc
+set channel [open $view_sdc w]
+puts -nonewline $channel $text
+close $channel
+
+read_constraints $view_sdc
+set_layer_parasitics
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$view -cell_name $design $abstract_dir/${design}_$view.lib
+puts "STAGE abstract $view DONE"

@@ -1,0 +1,224 @@
+source flow/common/settings.tcl
+source flow/common/partition_grid.tcl
+set design strip_engine
+
+read_kit
+read_verilog $build_dir/synth.v
+link_design $design
+read_constraints sdc/$design.func.sdc
+set_layer_parasitics
+set_repair_limits
+
+# SCAN FLOPS
+# Flops become scan flops here, before the power grid, because scan_replace fails once the grid exists.
+set_dft_config -max_length 500 -clock_mixing no_mix
+scan_replace
+
+# Flops without a reset have RESET_B tied high, and each gets a tie cell of its own.
+repair_tie_fanout -separation 4.8 [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_tie_fanout -separation 4.8 [get_lib_pins */sg13g2_tielo/L_LO]
+
+# OUTLINE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 3.78
+set site_width 0.48
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        if {![regexp {u_mem(\d)\.} [$inst getName] -> index]} {
+            error "macro [$inst getName] is not one of u_mem0 to u_mem3"
+        }
+        set macro($index) $inst
+        set macro_width [expr {double([$master getWidth]) / $dbu}]
+        set macro_height [expr {double([$master getHeight]) / $dbu}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[array size macro] != 4} {
+    error "expected four macros, found [array size macro]"
+}
+
+# The core height is sized from the netlist so that the first placement, after repair, sits near 45%
+# of the core less the macros. Repair adds about two points.
+set first_utilization 0.43
+set die_width $partition_grid_die_width
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_needed [expr {$cell_area / $first_utilization + 4 * $macro_width * $macro_height}]
+set core_rows [expr {int(ceil($core_needed / $core_width / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "OUTLINE cells %.0f um2, die %.2f x %.2f um" $cell_area $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$margin_y + $core_height}]]
+
+# Tracks on the cells' own grid of 0.48 um in x and 0.42 um in y.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# MACROS
+# North to south: port band, u_mem2, register band, u_mem0, datapath band, u_mem1, register band, u_mem3.
+# Each far macro sits one register band from its neighbour, and both bottoms stay on the row grid.
+set port_band [expr {17 * $row_height}]
+set pair_pitch [expr {62 * $row_height}]
+set macro_x [expr {round((($die_width - $macro_width) / 2) / $site_width) * $site_width}]
+
+set macro_y(3) $margin_y
+set macro_y(1) [expr {$macro_y(3) + $pair_pitch}]
+set macro_y(2) [expr {$margin_y + floor(($core_height - $port_band - $macro_height) / $row_height) * $row_height}]
+set macro_y(0) [expr {$macro_y(2) - $pair_pitch}]
+set orientation(0) R0
+set orientation(1) MX
+set orientation(2) R0
+set orientation(3) MX
+
+foreach index {0 1 2 3} {
+    place_macro -macro_name [$macro($index) getName] -location [list $macro_x $macro_y($index)] -orientation $orientation($index) -exact
+    $macro($index) setPlacementStatus FIRM
+}
+set datapath_band [expr {$macro_y(0) - $macro_y(1) - $macro_height}]
+puts [format "OUTLINE datapath band %.2f um, side channels %.2f um" $datapath_band [expr {$macro_x - $margin_x}]]
+
+# KEEP-OUTS
+# Rows stop 3.78 um from the pin edge, so the pin escapes on Metal2 stay clear, and 1.92 um from the other edges.
+cut_rows -halo_width_x 1.92 -halo_width_y 3.78
+
+# The macro's LEF leaves gaps in its Metal2 obstruction, which the global router takes as vertical
+# tracks over the array. Metal2 and Metal4 are blocked over every macro, so that vertical wires
+# take the side channels and only Metal5 crosses a macro.
+set tech [$block getTech]
+foreach index {0 1 2 3} {
+    set box [$macro($index) getBBox]
+    foreach layer {Metal2 Metal4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# CHANNELS AND BANDS
+# The placer spreads datapath logic into every free row, and nets from there cross the macros,
+# where Metal2 to Metal4 are blocked. The side channels and the register bands keep room for
+# the far macros' buses and the cells that belong at their pins.
+set channel_density 30  ;# percent of the rows
+set band_density 30
+set core_box [$block getCoreArea]
+foreach index {0 1 2 3} {
+    set box [$macro($index) getBBox]
+    create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -max_density $channel_density
+    create_blockage -region [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$core_box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -max_density $channel_density
+}
+foreach {upper lower} {2 0 1 3} {
+    set y0 [expr {double([[$macro($lower) getBBox] yMax]) / $dbu}]
+    set y1 [expr {double([[$macro($upper) getBBox] yMin]) / $dbu}]
+    create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] $y0 [expr {double([$core_box xMax]) / $dbu}] $y1] -max_density $band_density
+}
+
+# READ REGISTERS
+# Each rd_word register is placed under its macro's DOUT pin, even bits in the first row outside
+# the halo and odd bits in the next, and held there through global placement. The read leaves
+# about 1.3 ns after the macro's clock to output, so no wire may stand in front of the register.
+set core_x [expr {double([$core_box xMin]) / $dbu}]
+foreach index {0 1 2 3} {
+    set inst $macro($index)
+    set box [$inst getBBox]
+    set facing_down [expr {$orientation($index) eq "R0"}]
+    set placed {}
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+        set flop ""
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] ne $inst && [[$load getMTerm] getName] eq "D"} {
+                set flop [$load getInst]
+            }
+        }
+        if {$flop eq ""} {
+            error "u_mem$index/A_DOUT\[$bit\] drives no register"
+        }
+        set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+        set width [expr {double([[$flop getMaster] getWidth]) / $dbu}]
+        set rows {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMin] > $pin_x * $dbu || [$row_box xMax] < $pin_x * $dbu} continue
+            if {$facing_down && [$row_box yMax] <= [$box yMin]} {
+                lappend rows [list [expr {[$box yMin] - [$row_box yMax]}] $row]
+            } elseif {!$facing_down && [$row_box yMin] >= [$box yMax]} {
+                lappend rows [list [expr {[$row_box yMin] - [$box yMax]}] $row]
+            }
+        }
+        set row [lindex [lsort -integer -index 0 $rows] [expr {$bit % 2}] 1]
+        set x [expr {$core_x + round(($pin_x - $width / 2 - $core_x) / $site_width) * $site_width}]
+        $flop setOrient [$row getOrient]
+        $flop setLocation [expr {round($x * $dbu)}] [[$row getBBox] yMin]
+        $flop setPlacementStatus FIRM
+        lappend placed $flop
+    }
+    if {[llength $placed] != 64} {
+        error "u_mem$index has [llength $placed] rd_word registers placed, not 64"
+    }
+    set boxes [lsort -integer -index 0 [lmap flop $placed {
+        set flop_box [$flop getBBox]
+        list [$flop_box xMin] [$flop_box yMin] [$flop_box xMax]
+    }]]
+    foreach first $boxes {
+        foreach second $boxes {
+            if {$first ne $second && [lindex $first 1] == [lindex $second 1] && [lindex $first 0] < [lindex $second 2] && [lindex $second 0] < [lindex $first 2]} {
+                error "rd_word registers of u_mem$index overlap"
+            }
+        }
+    }
+}
+
+# PINS
+# Every pin is on the north edge, grouped by interface, with the clock at the middle of the edge.
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+set pin_groups [list \
+    [concat bist_enable [bus bist_addr 9] bist_write bist_read [bus bist_pattern 2] bist_check [bus bist_fail 4]] \
+    [concat wr_valid [bus wr_addr 11] [bus wr_first 6] [bus wr_last 6] [bus wr_data 64]] \
+    [concat clk_core rst_core_n [bus strip_id 2]] \
+    [list seq_start seq_busy] \
+    [concat hit_credit hit_valid hit_last [bus hit_data 24]] \
+    [concat cfg_valid [bus cfg_addr 3] [bus cfg_data 40]] \
+    [concat scan_en test_mode [bus scan_in 16] [bus scan_out 16]]]
+
+set pin_pitch [expr {6 * $site_width}]
+set group_gap [expr {4 * $pin_pitch}]
+set pin_count [llength [concat {*}$pin_groups]]
+if {$pin_count != [llength [$block getBTerms]]} {
+    error "the pin plan has $pin_count pins and the netlist [llength [$block getBTerms]]"
+}
+set span [expr {($pin_count - 1) * $pin_pitch + ([llength $pin_groups] - 1) * $group_gap}]
+set x [expr {round(($die_width - $span) / 2 / $pin_pitch) * $pin_pitch}]
+set layer_index 0
+foreach group $pin_groups {
+    foreach pin $group {
+        set layer [lindex {Metal2 Metal4} [expr {$layer_index % 2}]]
+        place_pin -pin_name $pin -layer $layer -location [list $x [expr {$die_height - 0.39}]] -pin_size {0.26 0.78} -placed_status
+        incr layer_index
+        set x [expr {$x + $pin_pitch}]
+    }
+    set x [expr {$x + $group_gap}]
+}
+
+# REPORTS
+report_design_area
+check_constraints $reports/floorplan_constraints.rpt
+check_macros
+
+finish_stage floorplan
