@@ -18,6 +18,7 @@ $(HASH_DIR)/%.sha256: % FORCE
 FORCE:
 
 -include flow/tsf_top/tsf_top.mk
+-include flow/ci.mk
 
 # STRIP ENGINE
 STRIP_DIR := build/strip_engine
@@ -71,7 +72,7 @@ strip_engine-floorplan: $(STRIP_DIR)/floorplan.odb
 strip_engine-pdn: $(STRIP_DIR)/pdn.odb
 strip_engine-place: $(STRIP_DIR)/place.odb
 strip_engine-abstract: $(STRIP_DIR)/abstract/strip_engine.lef $(STRIP_DIR)/abstract/strip_engine_slow.lib \
-    $(STRIP_DIR)/abstract/strip_engine_fast.lib
+    $(STRIP_DIR)/abstract/strip_engine_fast.lib $(STRIP_DIR)/abstract/strip_engine_typ.lib
 strip_engine-picture: $(STRIP_DIR)/place.png
 strip_engine-check: $(STRIP_DIR)/check_floorplan.ok
 

@@ -15,6 +15,9 @@ set corner_libs(slow) [list \
 set corner_libs(fast) [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+set corner_libs(typ) [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
 
 # Clock gates come from the RTL only. The bus holder and dfrbp_2 stay out, as in the kit's platform.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) for setup and at the fast corner for hold, with 5% derates and
+the setup uncertainty of 3% of the period. Before a clock tree the clocks are
+ideal and hold is not repaired, so hold figures before CTS only show where the
+tree and its repair will have work. Area is standard-cell area without the
+macros. The record of each run is named in the last column.
+
+================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
+Level             Run                                          Stage     WNS (ns) TNS (ns) Hold     Overflow  DRC  Area (um2)   Record
+================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
+strip_engine      first synthesis, LANES = 2                   synthesis                                              494,492      strip_engine_lanes.rst
+strip_engine      first synthesis, LANES = 3                   synthesis                                              659,580      strip_engine_lanes.rst
+strip_engine      first synthesis, LANES = 4                   synthesis                                              794,638      strip_engine_lanes.rst
+strip_engine      first RTL, 45% outline                       placement -1.24    -19.43   -0.39    not run   no   not recorded strip_engine_place.rst
+strip_engine      committed RTL, 43% outline                   placement +0.30    0        -0.41    10,705    no   not recorded strip_engine_place.rst
+strip_engine      channel and band blockages, density 0.72     placement -0.04    -0.04    -0.38    6,047     no   636,000      strip_engine_place.rst
+tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
+tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
+tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
+tsf_top           partition abstract, spine 400.68 um          placement +0.791   0        -0.140   0         no   170,349      tsf_top_spine.rst
+================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
+
+Overflow is from a global route run on the placed database. For strip_engine
+that run was made beside the flow, which does not yet route. "no" under DRC
+means the run stopped before detailed routing.
