@@ -25,66 +25,23 @@ module hit_queue (
     // PICK STAGE
     reg  [95:0] pend;               // flags not yet sent
 
-    // lowest set bit of a group of 8
-    function [2:0] low8;
-        input [7:0] v;
-        begin
-            casez (v)
-                8'b???????1: low8 = 3'd0;
-                8'b??????10: low8 = 3'd1;
-                8'b?????100: low8 = 3'd2;
-                8'b????1000: low8 = 3'd3;
-                8'b???10000: low8 = 3'd4;
-                8'b??100000: low8 = 3'd5;
-                8'b?1000000: low8 = 3'd6;
-                default:     low8 = 3'd7;
-            endcase
-        end
-    endfunction
-
-    // lowest set bit of the 12 group flags
-    function [3:0] low12;
-        input [11:0] v;
-        begin
-            casez (v)
-                12'b???????????1: low12 = 4'd0;
-                12'b??????????10: low12 = 4'd1;
-                12'b?????????100: low12 = 4'd2;
-                12'b????????1000: low12 = 4'd3;
-                12'b???????10000: low12 = 4'd4;
-                12'b??????100000: low12 = 4'd5;
-                12'b?????1000000: low12 = 4'd6;
-                12'b????10000000: low12 = 4'd7;
-                12'b???100000000: low12 = 4'd8;
-                12'b??1000000000: low12 = 4'd9;
-                12'b?10000000000: low12 = 4'd10;
-                default:          low12 = 4'd11;
-            endcase
-        end
-    endfunction
-
-    // two-level priority encoder, 12 groups of 8
+    // lowest pending flag as a mask, 12 groups of 8
     wire [11:0] gany;
-    wire [2:0]  lidx;
-    wire [11:0] lidx_t0;
-    wire [11:0] lidx_t1;
-    wire [11:0] lidx_t2;
+    wire [11:0] gfirst;
+    wire [95:0] mask;
 
-    genvar g, i;
+    genvar g, i, b;
     generate
         for (g = 0; g < 12; g = g + 1) begin : g_grp
-            wire [2:0] l = low8(pend[8*g +: 8]);
-            assign gany[g]    = |pend[8*g +: 8];
-            assign lidx_t0[g] = l[0];
-            assign lidx_t1[g] = l[1];
-            assign lidx_t2[g] = l[2];
+            assign gany[g]   = |pend[8*g +: 8];
+            assign gfirst[g] = gany[g] & ~|(gany & ((12'd1 << g) - 12'd1));
+            for (i = 0; i < 8; i = i + 1) begin : g_bit
+                assign mask[8*g+i] = gfirst[g] & pend[8*g+i] & ~|(pend[8*g +: 8] & ((8'd1 << i) - 8'd1));
+            end
         end
     endgenerate
 
-    wire [3:0] gidx = low12(gany);
-    assign lidx = {lidx_t2[gidx], lidx_t1[gidx], lidx_t0[gidx]};
-    wire [6:0] idx  = {gidx, lidx};
-    wire       fany = |gany;
+    wire fany = |gany;
 
     // lowest flag or end marker
     wire pick   = scan & cok;
@@ -92,12 +49,7 @@ module hit_queue (
     wire marker = pick & ~fany & last_row;
 
     // load at the move, clear at a pick
-    wire [95:0] pend_next;
-    generate
-        for (i = 0; i < 96; i = i + 1) begin : g_clr
-            assign pend_next[i] = xfer ? flags[i] : (pend[i] & (idx != i));
-        end
-    endgenerate
+    wire [95:0] pend_next = xfer ? flags : (pend & ~mask);
 
     wire pend_en = xfer | pick;
     wire gclk_pend;
@@ -115,11 +67,11 @@ module hit_queue (
         pend <= pend_next;
     end
 
-    // picked index
-    reg       pv;
-    reg       pk;
-    reg [6:0] idx_q;
-    wire      gclk_idx;
+    // picked slot
+    reg        pv;
+    reg        pk;
+    reg [95:0] mask_q;
+    wire       gclk_idx;
 
     clock_gate u_cg_idx (
         .clk         (clk),
@@ -129,7 +81,7 @@ module hit_queue (
     );
 
     always @(posedge gclk_idx) begin
-        idx_q <= idx;
+        mask_q <= mask;
     end
 
     // The buffer is released when scan falls, one cycle after the last pick, which
@@ -161,6 +113,16 @@ module hit_queue (
     end
 
     // READ STAGE
+    // slots whose number has a given bit set
+    function [95:0] slots_with_bit;
+        input integer position;
+        integer n;
+        begin
+            for (n = 0; n < 96; n = n + 1)
+                slots_with_bit[n] = ((n >> position) & 1) == 1;
+        end
+    endfunction
+
     // bit columns of the buffer
     wire [95:0] col_h0;
     wire [95:0] col_h1;
@@ -190,10 +152,18 @@ module hit_queue (
         end
     endgenerate
 
-    // buffer at the picked slot
-    wire [4:0] sel_h  = {col_h4[idx_q], col_h3[idx_q], col_h2[idx_q], col_h1[idx_q], col_h0[idx_q]};
-    wire [2:0] sel_ix = {col_x2[idx_q], col_x1[idx_q], col_x0[idx_q]};
-    wire [2:0] sel_iy = {col_y2[idx_q], col_y1[idx_q], col_y0[idx_q]};
+    // buffer at the picked slot, and its column
+    wire [4:0] sel_h  = {|(col_h4 & mask_q), |(col_h3 & mask_q), |(col_h2 & mask_q),
+                         |(col_h1 & mask_q), |(col_h0 & mask_q)};
+    wire [2:0] sel_ix = {|(col_x2 & mask_q), |(col_x1 & mask_q), |(col_x0 & mask_q)};
+    wire [2:0] sel_iy = {|(col_y2 & mask_q), |(col_y1 & mask_q), |(col_y0 & mask_q)};
+    wire [6:0] column;
+
+    generate
+        for (b = 0; b < 7; b = b + 1) begin : g_column
+            assign column[b] = |(mask_q & slots_with_bit(b));
+        end
+    endgenerate
 
     wire gclk_out;
 
@@ -206,7 +176,7 @@ module hit_queue (
 
     // hit_data has no reset and is valid only with hit_valid and not hit_last.
     always @(posedge gclk_out) begin
-        hit_data <= {row, idx_q, sel_ix, sel_iy, sel_h};
+        hit_data <= {row, column, sel_ix, sel_iy, sel_h};
     end
 
 endmodule

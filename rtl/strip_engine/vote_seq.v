@@ -73,16 +73,35 @@ module vote_seq #(
         end
     endfunction
 
+    // magnitude of a slope, 0 to 8 in the specified range
+    function [3:0] magnitude;
+        input [4:0] slope;
+        begin
+            magnitude = (slope[3:0] ^ {4{slope[4]}}) + {3'd0, slope[4]};
+        end
+    endfunction
+
     // signed shift of a layer
     function [4:0] shift_of;
-        input [4:0] slope;
+        input [3:0] mag;
+        input       neg;
         input [3:0] layer;
-        reg   [3:0] mag;
         reg   [3:0] q;
         begin
-            mag      = (slope[3:0] ^ {4{slope[4]}}) + {3'd0, slope[4]};
             q        = shift_mag(mag, layer);
-            shift_of = slope[4] ? (5'd0 - {1'b0, q}) : {1'b0, q};
+            shift_of = neg ? (5'd0 - {1'b0, q}) : {1'b0, q};
+        end
+    endfunction
+
+    // signed shift of a layer plus 8, which keeps it positive
+    function [4:0] shift_biased;
+        input [3:0] mag;
+        input       neg;
+        input [3:0] layer;
+        reg   [3:0] q;
+        begin
+            q            = shift_mag(mag, layer);
+            shift_biased = neg ? (5'd8 - {1'b0, q}) : (5'd8 + {1'b0, q});
         end
     endfunction
 
@@ -137,6 +156,10 @@ module vote_seq #(
     wire       can_start = (rows_out == 2'd0) | ((rows_out == 2'd1) & ~scan);
     wire       go        = run & (~row_start | can_start);
 
+    // next iy, which also selects the y slope
+    wire       iy_step = go & last_c & last_p;
+    wire [2:0] iy_next = start ? 3'd0 : ~iy_step ? iy : last_iy ? 3'd0 : iy + 3'd1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run      <= 1'b0;
@@ -147,12 +170,12 @@ module vote_seq #(
             rows_out <= 2'd0;
         end else begin
             rows_out <= rows_out + {1'b0, go & row_start} - {1'b0, xfer};
+            iy       <= iy_next;
 
             if (start) begin
                 run <= 1'b1;
                 c   <= 3'd0;
                 ixb <= 3'd0;
-                iy  <= 3'd0;
                 y   <= 6'd0;
             end else if (go) begin
                 c <= c + 3'd1;
@@ -161,10 +184,7 @@ module vote_seq #(
                         ixb <= ixb_end[2:0];
                     end else begin
                         ixb <= 3'd0;
-                        if (!last_iy) begin
-                            iy <= iy + 3'd1;
-                        end else begin
-                            iy <= 3'd0;
+                        if (last_iy) begin
                             if (last_y) begin
                                 run <= 1'b0;
                             end else begin
@@ -175,6 +195,19 @@ module vote_seq #(
                 end
             end
         end
+    end
+
+    // Y SLOPE
+    // The slope of iy is registered from the counter's next value, which leaves only
+    // the shift table in p1. It follows a slope_y write one cycle late, which is
+    // harmless because the shadow registers change only between tiles.
+    reg  [3:0] dy_mag;
+    reg        dy_neg;
+    wire [4:0] slope_iy = pick(slope_y, iy_next);
+
+    always @(posedge clk) begin
+        dy_mag <= magnitude(slope_iy);
+        dy_neg <= slope_iy[4];
     end
 
     // VALID FLAGS AND READ ENABLES
@@ -193,14 +226,13 @@ module vote_seq #(
     reg        rl1;
     reg [19:0] dy1;
 
-    wire [4:0] slope_iy = pick(slope_y, iy);
     wire [19:0] dy_next;
 
     genvar k, m;
     generate
         for (m = 0; m < 4; m = m + 1) begin : g_dy
             localparam [1:0] MM = m;
-            assign dy_next[5*m +: 5] = shift_of(slope_iy, {MM, c[2:1]});
+            assign dy_next[5*m +: 5] = shift_of(dy_mag, dy_neg, {MM, c[2:1]});
         end
     endgenerate
 
@@ -273,6 +305,21 @@ module vote_seq #(
     reg       rf4;
     reg       rl4;
 
+    // x slope of each lane, a stage ahead of its shift table in p5
+    reg  [4*LANES-1:0] dx_mag4;
+    reg  [LANES-1:0]   dx_neg4;
+    wire [4*LANES-1:0] dx_mag3;
+    wire [LANES-1:0]   dx_neg3;
+
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : g_dx
+            localparam [2:0] KK = k;
+            wire [4:0] slope = pick(slope_x, ixb3 + KK);
+            assign dx_mag3[4*k +: 4] = magnitude(slope);
+            assign dx_neg3[k]        = slope[4];
+        end
+    endgenerate
+
     wire gclk_p3;
     wire gclk_p4;
 
@@ -299,11 +346,13 @@ module vote_seq #(
     end
 
     always @(posedge gclk_p4) begin
-        c4   <= c3;
-        ixb4 <= ixb3;
-        iy4  <= iy3;
-        rf4  <= rf3;
-        rl4  <= rl3;
+        c4      <= c3;
+        ixb4    <= ixb3;
+        iy4     <= iy3;
+        rf4     <= rf3;
+        rl4     <= rl3;
+        dx_mag4 <= dx_mag3;
+        dx_neg4 <= dx_neg3;
     end
 
     // P5, SHIFTS, LIVE FLAGS AND HALF
@@ -320,13 +369,11 @@ module vote_seq #(
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_lane
             localparam [3:0] KK = k;
-            wire [3:0] ix    = {1'b0, ixb4} + KK;
-            wire [4:0] slope = pick(slope_x, ix[2:0]);
-            wire       act   = (ix < nx);
+            wire [3:0] ix  = {1'b0, ixb4} + KK;
+            wire       act = (ix < nx);
             for (m = 0; m < 4; m = m + 1) begin : g_mac
                 localparam [1:0] MM = m;
-                // sh = dx + 8
-                assign shift_next[5*(4*k+m) +: 5] = shift_of(slope, {MM, c4[2:1]}) + 5'd8;
+                assign shift_next[5*(4*k+m) +: 5] = shift_biased(dx_mag4[4*k +: 4], dx_neg4[k], {MM, c4[2:1]});
                 assign live_next[4*k+m] = men4[m] & act;
             end
         end

@@ -78,7 +78,11 @@ module cand_fifo (
         end
     end
 
-    assign full    = ~host_alive_seen | (write_gray == {~release_gray_seen[9:8], release_gray_seen[7:0]});
+    // Full is reported from 511 records on, which leaves room for the write that
+    // cand_merge holds in its register.
+    assign full    = ~host_alive_seen
+                   | (write_gray == {~release_gray_seen[9:8], release_gray_seen[7:0]})
+                   | (write_gray_next == {~release_gray_seen[9:8], release_gray_seen[7:0]});
     assign drained = write_gray == release_gray_seen;
 
     // READ SIDE

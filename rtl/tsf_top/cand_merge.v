@@ -13,8 +13,8 @@ module cand_merge (
     input  wire [7:0]  packet_errors,
 
     input  wire        fifo_full,
-    output wire        fifo_write,
-    output wire [63:0] fifo_data,
+    output reg         fifo_write,
+    output reg  [63:0] fifo_data,
     output reg         eot_written
 );
 
@@ -89,10 +89,8 @@ module cand_merge (
             marker_seen <= 4'd0;
             count       <= 14'd0;
             hit_credit  <= 4'd0;
-            eot_written <= 1'b0;
         end else begin
             hit_credit  <= take;
-            eot_written <= eot_write;
             if (pick_take)
                 last_pick <= pick;
             if (eot_write)
@@ -115,7 +113,33 @@ module cand_merge (
     wire [63:0] cand_record = {2'b01, vote_tile, pick_row, head_column[pick], pick_track, pick, 18'd0};
     wire [63:0] tile_end    = {2'b10, vote_tile, count, packet_errors, 24'd0};
 
-    assign fifo_write = cand_write | eot_write;
-    assign fifo_data  = markers_done ? tile_end : cand_record;
+    wire record_write = cand_write | eot_write;
+
+    // FIFO WRITE REGISTER
+
+    // The write reaches the macros one cycle after the take, and cand_fifo reports
+    // full one record early to cover it. eot_written follows the macro write of the
+    // end record.
+    wire write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (record_write),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk)
+        fifo_data <= markers_done ? tile_end : cand_record;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_write  <= 1'b0;
+            eot_written <= 1'b0;
+        end else begin
+            fifo_write  <= record_write;
+            eot_written <= fifo_write & fifo_data[63];      // kind 2'b10
+        end
+    end
 
 endmodule

@@ -53,16 +53,24 @@ module link_rx (
     always @(posedge in_clk)
         in_data <= img_data;
 
-    // img_ready and its copy share one D so the pin flop drives only the pin
+    // img_ready and its copy share one D. Both flops carry keep, because synthesis
+    // would otherwise merge them and the pin flop must drive only the pin.
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             img_ready  <= 1'b0;
             ready_copy <= 1'b0;
-            ready_seen <= 1'b0;
-            in_valid   <= 1'b0;
         end else begin
             img_ready  <= ready_next;
             ready_copy <= ready_next;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_seen <= 1'b0;
+            in_valid   <= 1'b0;
+        end else begin
             ready_seen <= ready_copy;
             in_valid   <= img_valid;
         end

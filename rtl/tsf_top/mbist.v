@@ -7,7 +7,7 @@ module mbist (
     input  wire        bist_start,
     output reg         bist_done,
     output reg         bist_fail,
-    output wire        bist_hold,
+    output reg         bist_hold,
 
     input  wire        rx_idle,
     input  wire        tile_busy,
@@ -63,8 +63,6 @@ module mbist (
     wire idle  = state == IDLE;
     wire start = pending & idle & rx_idle & ~tile_busy & fifo_drained;
 
-    assign bist_hold = pending | ~idle;
-
     sync_2ff #(.WIDTH(2), .STAGES(2)) u_ack_sync (
         .clk   (clk),
         .rst_n (rst_n),
@@ -84,6 +82,7 @@ module mbist (
     wire [8:0] march_addr  = descending ? ~index : index;
     wire       address_end = index == 9'd511;
     wire       wait_end    = wait_count == 2'd2;
+    wire       leave_end   = (state == LEAVE) && wait_end;
 
     // SEQUENCE
 
@@ -101,8 +100,13 @@ module mbist (
             bist_fail     <= 1'b0;
             bist_enable   <= 1'b0;
             portb_request <= 2'd0;
+            bist_hold     <= 1'b0;
         end else begin
             pending <= ~start & (pending | (bist_start & idle));
+            // The hold is loaded with the next cycle's pending | ~idle. The receiver
+            // sees it in the same cycles as the former decode, which keeps the
+            // packet-boundary rule.
+            bist_hold <= pending | (idle ? bist_start : ~leave_end);
             if (mismatch)
                 fail_flag <= 1'b1;
             case (state)

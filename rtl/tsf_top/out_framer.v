@@ -18,52 +18,80 @@ module out_framer (
 
     // RECORD STORAGE
 
-    // The output register and one skid register cover the read issued in the
-    // cycle in which the host stops, so the link runs one record a cycle.
+    // A read reaches the read register two cycles after it is issued. The read, skid
+    // and output registers hold the two reads in flight when the host stops, and the
+    // link still runs one record a cycle.
+    reg        read_pending;
+    reg        read_valid;
+    reg [63:0] read_word;
+    reg        skid_valid;
+    reg [63:0] skid_data;
     reg        out_valid;
     reg        out_last;
     reg [62:0] out_data;
-    reg        skid_valid;
-    reg [63:0] skid_data;
-    reg        read_pending;
 
-    wire take     = out_valid & cand_ready;
-    wire out_free = ~out_valid | take;
-    wire room     = ~(out_valid & (skid_valid | read_pending)) | take;
+    wire       take     = out_valid & cand_ready;
+    wire       out_free = ~out_valid | take;
+    wire [2:0] held     = {2'd0, read_pending} + {2'd0, read_valid} + {2'd0, skid_valid} + {2'd0, out_valid};
+    wire       room     = (held < 3'd3) | take;
 
     assign fifo_read    = ~fifo_empty & room;
     assign fifo_release = take;
 
     // CONTROL
 
+    // The read word moves to the output register when that is free and the skid
+    // register is empty, else to the skid register when that is free or moving.
+    wire read_to_skid = read_valid & (skid_valid == out_free);
+    wire read_moves   = read_valid & (out_free | ~skid_valid);
+
     // A core side seen down withdraws the held records together with the pointers.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid    <= 1'b0;
-            skid_valid   <= 1'b0;
             read_pending <= 1'b0;
+            read_valid   <= 1'b0;
+            skid_valid   <= 1'b0;
+            out_valid    <= 1'b0;
         end else if (!core_alive_seen) begin
-            out_valid    <= 1'b0;
-            skid_valid   <= 1'b0;
             read_pending <= 1'b0;
+            read_valid   <= 1'b0;
+            skid_valid   <= 1'b0;
+            out_valid    <= 1'b0;
         end else begin
             read_pending <= fifo_read;
+            read_valid   <= read_pending | (read_valid & ~read_moves);
             if (out_free) begin
-                out_valid  <= skid_valid | read_pending;
-                skid_valid <= skid_valid & read_pending;
+                out_valid  <= skid_valid | read_valid;
+                skid_valid <= skid_valid & read_valid;
             end else begin
-                skid_valid <= skid_valid | read_pending;
+                skid_valid <= skid_valid | read_valid;
             end
         end
     end
 
     // DATA
 
-    wire        out_load  = out_free & (skid_valid | read_pending);
-    wire        skid_load = read_pending & (skid_valid | ~out_free);
-    wire [63:0] next_out  = skid_valid ? skid_data : fifo_read_data;
-    wire        out_clk;
+    // The read register takes B_DOUT with nothing in front of it and belongs at the
+    // macro pins.
+    wire        out_load = out_free & (skid_valid | read_valid);
+    wire [63:0] next_out = skid_valid ? skid_data : read_word;
+    wire        read_clk;
     wire        skid_clk;
+    wire        out_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (read_to_skid),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
 
     clock_gate u_out_gate (
         .clk         (clk),
@@ -72,12 +100,11 @@ module out_framer (
         .gated_clk   (out_clk)
     );
 
-    clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
+    always @(posedge read_clk)
+        read_word <= fifo_read_data;
+
+    always @(posedge skid_clk)
+        skid_data <= read_word;
 
     always @(posedge out_clk)
         out_data <= next_out[62:0];
@@ -90,9 +117,6 @@ module out_framer (
         else if (out_load)
             out_last <= next_out[63];
     end
-
-    always @(posedge skid_clk)
-        skid_data <= fifo_read_data;
 
     assign cand_valid = out_valid;
     assign cand_last  = out_last;
