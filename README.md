@@ -23,8 +23,10 @@ yet.
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/` at commit 63a511a (flow) and
-6fc1291 (bench and mutants). Timing before a clock tree uses ideal clocks.
+Placed figures are from the runs recorded in `runs/` at commit 63a511a; the
+bench and mutant figures are from the RTL of commit 3fe886a, whose timing
+changes have not been placed yet. Timing before a clock tree uses ideal
+clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,14 +35,14 @@ Figures are from the runs recorded in `runs/` at commit 63a511a (flow) and
 | Hold | 50 ps uncertainty, fast corner | not repaired (no clock tree yet) | open |
 | Port budgets | image link 65%, candidate link 45%, test pins 40% | SDC held to them by `signoff --early`: PARTIAL, sdc passes at both levels | make ci |
 | Tile load | at most 6,144 cycles | 6,144 | bench workload (signoff bench) |
-| Vote time x lanes | at most 40,000 | 16,439 x 2 = 32,878 | bench workload (signoff bench) |
+| Vote time x lanes | at most 40,000 | 16,442 x 2 = 32,884 | bench workload (signoff bench) |
 | Cells | about 18,000 per engine, 14,000 at the top | 32,051 per engine, 5,080 at the top (first synthesis) | runs/strip_engine_lanes.rst, runs/tsf_top_first_place.rst |
 | Utilization | 53% in routed partitions | 44.6% placed, not routed | runs/strip_engine_place.rst |
 | Channels between partitions | at most 40 um | 39.36 um | runs/tsf_top_spine.rst |
 | Die aspect | about 2:1 | 4158.72 x 2475.90 um, 1.68:1 | runs/tsf_top_spine.rst (open) |
 | Static IR drop | at most 24 mV per rail at 1.25x peak | estimates only (2.1 / 2.8 mV top, 2.1 / 1.1 mV partition, at assumed power) | runs/tsf_top_grid.rst, runs/strip_engine_grid.rst (open) |
 | Strap and via current density | under 70% of the LEF DC limit | hand estimate only | runs/tsf_top_grid.rst (open) |
-| Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 16 of 20 | doc/verification.rst |
+| Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 18 of 20 | runs/rtl_timing_fixes.rst, doc/verification.rst |
 
 ## Closed and open
 
