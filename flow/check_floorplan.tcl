@@ -312,13 +312,28 @@ if {$stitched == 0} {
         set length 0
         set net [$bterm getNet]
         while {$net ne "NULL"} {
+            # The next SCD may sit behind port buffers and repeaters, so the buffer tree is searched.
             set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    set next [[[$iterm getInst] findITerm Q] getNet]
-                    incr length
-                    break
+            set frontier [list $net]
+            while {$next eq "NULL" && [llength $frontier]} {
+                set deeper {}
+                foreach tree_net $frontier {
+                    foreach iterm [$tree_net getITerms] {
+                        set pin [[$iterm getMTerm] getName]
+                        if {$pin eq "SCD"} {
+                            set next [[[$iterm getInst] findITerm Q] getNet]
+                            break
+                        }
+                        if {$pin eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                            lappend deeper [[[$iterm getInst] findITerm X] getNet]
+                        }
+                    }
+                    if {$next ne "NULL"} break
                 }
+                set frontier $deeper
+            }
+            if {$next ne "NULL"} {
+                incr length
             }
             set net $next
             if {$length > 100000} break

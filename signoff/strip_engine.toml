@@ -17,6 +17,36 @@ sdc = ["sdc/strip_engine.func.sdc"]
 name = "shift"
 sdc = ["sdc/strip_engine.shift.sdc"]
 
+# SCAN
+# The chains are stitched after placement. Function mode holds scan_en low, so equivalence
+# compares the netlist without them.
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset is released through the partition's own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "test_mode holds the reset_sync output released while the chains shift"
+
+# POWER
+# The testbench runs the partition inside the top, so its power is that of u_strip0 in the workload.
+
+[power]
+workload = "test=workload"
+
 # PORT BUDGETS
 # Every partition port is registered on both sides of the boundary, with the
 # top's register placed next to the partition edge, so half of the period is

@@ -4,10 +4,10 @@ set partition_grid_layer     TopMetal1
 set partition_grid_nets      {VDD VSS}
 set partition_grid_width     6.0        ;# strap width
 set partition_grid_pitch     37.8       ;# VDD to VDD
-set partition_grid_offset    15.21      ;# west edge of the first VDD strap
+set partition_grid_offset    8.43       ;# west edge of the first VDD strap
 set partition_grid_spacing   12.9       ;# VDD east edge to VSS west edge
-set partition_grid_count     26         ;# straps of each net
-set partition_grid_die_width 1000.32
+set partition_grid_count     29         ;# straps of each net
+set partition_grid_die_width 1100.16
 
 # {net x_west x_east} of every strap, west to east
 proc partition_grid_straps {} {

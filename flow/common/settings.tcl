@@ -19,6 +19,14 @@ set corner_libs(typ) [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
 
+# The platform's GDS of the cells and the kit's of the SRAM, which the stream merges by name.
+set kit_gds [list \
+    $platform_dir/gds/sg13g2_stdcell.gds \
+    $kit_ref/sg13g2_sram/gds/$sram_cell.gds]
+set corner_libs(typ) [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
+
 # Clock gates come from the RTL only. The bus holder and dfrbp_2 stay out, as in the kit's platform.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -145,6 +153,13 @@ proc check_macros {} {
     if {[llength $faults]} {
         error "macro placement: [join $faults {; }]"
     }
+}
+
+# Extraction with the platform's rules, which have one model for every corner. The database and DEF
+# must be written first, because extraction drops the router's patches.
+proc extract_corners {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
 proc finish_stage {stage} {

@@ -5,10 +5,9 @@ set abstract_dir $build_dir/abstract
 file mkdir $abstract_dir
 
 # LEF
-# The LEF needs only the outline, the pins and the supply straps, so it is written from the power grid stage.
 if {$view eq "lef"} {
     read_kit slow
-    read_db $build_dir/pdn.odb
+    read_db $build_dir/final.odb
     set raw $abstract_dir/$design.raw.lef
     write_abstract_lef -bloat_occupied_layers $raw
 
@@ -41,7 +40,7 @@ if {$view eq "lef"} {
 # LIBERTY
 # One corner a session, because with several loaded every view takes the slow clock to output.
 read_kit $view
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # The clock port's driving cell would be counted into every arc of the model, so the
 # view is timed from a copy of the SDC without that one line.
@@ -57,8 +56,9 @@ set channel [open $view_sdc w]
 puts -nonewline $channel $text
 close $channel
 
+set ::clock_tree_built 1
 read_constraints $view_sdc
 set_layer_parasitics
-estimate_parasitics -placement
+extract_corners
 write_timing_model -library_name ${design}_$view -cell_name $design $abstract_dir/${design}_$view.lib
 puts "STAGE abstract $view DONE"

@@ -70,8 +70,11 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # MACROS
 # North to south: port band, u_mem2, register band, u_mem0, datapath band, u_mem1, register band, u_mem3.
 # Each far macro sits one register band from its neighbour, and both bottoms stay on the row grid.
+# A register band carries its far macro's write bus, BIST bus and read word between the macro's pins
+# and the side channels, about 330 east-west nets, so it is 80 rows of pitch (111 um) rather than
+# the 43 um that its registers alone would need.
 set port_band [expr {17 * $row_height}]
-set pair_pitch [expr {62 * $row_height}]
+set pair_pitch [expr {80 * $row_height}]
 set macro_x [expr {round((($die_width - $macro_width) / 2) / $site_width) * $site_width}]
 
 set macro_y(3) $margin_y
@@ -106,16 +109,17 @@ foreach index {0 1 2 3} {
 }
 
 # CHANNELS AND BANDS
-# The placer spreads datapath logic into every free row, and nets from there cross the macros,
-# where Metal2 to Metal4 are blocked. The side channels and the register bands keep room for
-# the far macros' buses and the cells that belong at their pins.
-set channel_density 30  ;# percent of the rows
-set band_density 30
+# The side channels beside the macros are routing corridors only. Every net between the port band,
+# the far macros and the datapath band passes there on Metal2 and Metal4, and cells in a corridor
+# take those tracks for their own pins and wires, so the corridors are hard blockages that stay
+# through legalization. The register bands keep room for the far macros' buses and the cells that
+# belong at their pins, so global placement fills only 30% of them.
+set band_density 30  ;# percent of the rows
 set core_box [$block getCoreArea]
 foreach index {0 1 2 3} {
     set box [$macro($index) getBBox]
-    create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -max_density $channel_density
-    create_blockage -region [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$core_box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -max_density $channel_density
+    create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    create_blockage -region [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$core_box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 foreach {upper lower} {2 0 1 3} {
     set y0 [expr {double([[$macro($lower) getBBox] yMax]) / $dbu}]
@@ -179,8 +183,84 @@ foreach index {0 1 2 3} {
     }
 }
 
+# FETCH REGISTERS
+# Each lane copies every macro's read word into its word register. The placer puts the copies of
+# the far macros (u_mem2, u_mem3) half way between their rd_word registers and the shifters, which
+# is in a corridor or a register band, so that both copies of a bit crossed the near macro's rows.
+# They are placed instead at the datapath band's mouth in the channel nearer their DOUT pin, from
+# the seventh row off the near macro (the channel repeaters take rows three to five), and held
+# there through global placement. One rd_word net a bit then runs down each corridor.
+set fetch_pitch [expr {16.8 + 2 * $site_width}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set core_y [$core_box yMin]
+set row_orient {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] xMin] == [$core_box xMin]} {
+        dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+    }
+}
+foreach {index near} {2 0 3 1} {
+    set near_box_y0 [[$macro($near) getBBox] yMin]
+    set near_box_y1 [[$macro($near) getBBox] yMax]
+    set facing_down [expr {$orientation($near) eq "R0"}]
+    foreach side {west east} {
+        set copies($side) {}
+    }
+    foreach iterm [$macro($index) getITerms] {
+        if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+        set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+        set side [expr {$pin_x < $die_width / 2 ? "west" : "east"}]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] eq $macro($index) || [[$load getMTerm] getName] ne "D"} continue
+            foreach copy [[[[$load getInst] findITerm Q] getNet] getITerms] {
+                if {[[$copy getMTerm] getName] eq "D" && [string match {*u_fetch.word*} [[$copy getInst] getName]]} {
+                    lappend copies($side) [list $pin_x [$copy getInst]]
+                }
+            }
+        }
+    }
+    set placed 0
+    foreach side {west east} {
+        if {$side eq "west"} {
+            set x_inner [expr {$macro_x - 12.0 - 16.8}]
+            set x_step [expr {-$fetch_pitch}]
+            set x_limit [expr {$core_x}]
+        } else {
+            set x_inner [expr {$macro_x + $macro_width + 12.0}]
+            set x_step $fetch_pitch
+            set x_limit [expr {$die_width - $margin_x - 16.8}]
+        }
+        set slot 0
+        set row_index 6
+        set x $x_inner
+        foreach copy [lsort -real -index 0 $copies($side)] {
+            if {($x_step < 0 && $x < $x_limit) || ($x_step > 0 && $x > $x_limit)} {
+                incr row_index
+                set x $x_inner
+            }
+            if {$facing_down} {
+                set y [expr {$core_y + (($near_box_y0 - $core_y) / $row_dbu - $row_index - 1) * $row_dbu}]
+            } else {
+                set y [expr {$core_y + (($near_box_y1 - $core_y + $row_dbu - 1) / $row_dbu + $row_index) * $row_dbu}]
+            }
+            set flop [lindex $copy 1]
+            set site_x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+            $flop setOrient [dict get $row_orient $y]
+            $flop setLocation [expr {round($site_x * $dbu)}] $y
+            $flop setPlacementStatus FIRM
+            set x [expr {$x + $x_step}]
+            incr placed
+        }
+    }
+    if {$placed != 128} {
+        error "u_mem$index has $placed word copies placed at the mouth, not 128"
+    }
+}
+
 # PINS
-# Every pin is on the north edge, grouped by interface, with the clock at the middle of the edge.
+# All pins are on the north edge, grouped by interface and spread over its whole width. The hit link
+# and sequencer pins sit at the east end and the scan and BIST pins at the west end, because their
+# logic lies south of the macros and reaches the port band through the side channels.
 proc bus {name width} {
     set bits {}
     for {set bit 0} {$bit < $width} {incr bit} {
@@ -189,22 +269,22 @@ proc bus {name width} {
     return $bits
 }
 set pin_groups [list \
+    [concat scan_en test_mode [bus scan_in 16] [bus scan_out 16]] \
     [concat bist_enable [bus bist_addr 9] bist_write bist_read [bus bist_pattern 2] bist_check [bus bist_fail 4]] \
     [concat wr_valid [bus wr_addr 11] [bus wr_first 6] [bus wr_last 6] [bus wr_data 64]] \
     [concat clk_core rst_core_n [bus strip_id 2]] \
-    [list seq_start seq_busy] \
-    [concat hit_credit hit_valid hit_last [bus hit_data 24]] \
     [concat cfg_valid [bus cfg_addr 3] [bus cfg_data 40]] \
-    [concat scan_en test_mode [bus scan_in 16] [bus scan_out 16]]]
+    [list seq_start seq_busy] \
+    [concat hit_credit hit_valid hit_last [bus hit_data 24]]]
 
 set pin_pitch [expr {6 * $site_width}]
-set group_gap [expr {4 * $pin_pitch}]
 set pin_count [llength [concat {*}$pin_groups]]
 if {$pin_count != [llength [$block getBTerms]]} {
     error "the pin plan has $pin_count pins and the netlist [llength [$block getBTerms]]"
 }
-set span [expr {($pin_count - 1) * $pin_pitch + ([llength $pin_groups] - 1) * $group_gap}]
-set x [expr {round(($die_width - $span) / 2 / $pin_pitch) * $pin_pitch}]
+set pin_end [expr {$margin_x + 4 * $pin_pitch}]
+set group_gap [expr {floor(($die_width - 2 * $pin_end - ($pin_count - 1) * $pin_pitch) / ([llength $pin_groups] - 1) / $pin_pitch) * $pin_pitch}]
+set x $pin_end
 set layer_index 0
 foreach group $pin_groups {
     foreach pin $group {
@@ -215,6 +295,7 @@ foreach group $pin_groups {
     }
     set x [expr {$x + $group_gap}]
 }
+puts [format "OUTLINE pins from %.2f to %.2f um, groups %.2f um apart" $pin_end [expr {$x - $group_gap - $pin_pitch}] $group_gap]
 
 # REPORTS
 report_design_area

@@ -1,4 +1,6 @@
 source flow/common/settings.tcl
+source flow/strip_engine/scan.tcl
+source flow/strip_engine/channels.tcl
 set design strip_engine
 
 read_kit
@@ -6,6 +8,7 @@ read_db $build_dir/pdn.odb
 read_constraints sdc/$design.func.sdc
 set_layer_parasitics
 set_repair_limits
+free_test_controls
 
 # ROUTING MODEL
 # Placement estimates congestion with the same layer adjustments that global routing will use.
@@ -15,20 +18,31 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # GLOBAL PLACEMENT
-# The channels and bands take only 30% of their rows, so the rest packs to 0.72.
+# The bands take only 30% of their rows and the corridors none, so the rest packs to 0.72.
 set place_density 0.72
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
-# The partial blockages over the side channels and register bands steer global placement only.
-# The legalizer takes them as hard and would empty those rows, so they go before it runs.
+# The partial blockages over the register bands steer global placement only. The legalizer takes
+# them as hard and would empty those rows, so they go before it runs. The corridors stay.
 foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
 }
 
-# REPAIR AND LEGALIZATION
+# SCAN CHAINS
+stitch_scan_chains 16 500 20.0 $reports/scan_chains.rpt
+
+# REPAIR
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-detailed_placement
+
+# SIDE CHANNELS
+file delete $reports/channels.rpt
+clear_macro_crossings $reports/channels.rpt
+
+# LEGALIZATION
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/place_legality.rpt
 global_connect

@@ -1,0 +1,184 @@
+source flow/common/settings.tcl
+source flow/strip_engine/scan.tcl
+source flow/strip_engine/channels.tcl
+set design strip_engine
+
+read_kit
+read_db $build_dir/place.odb
+read_constraints sdc/$design.func.sdc
+set_layer_parasitics
+set_repair_limits
+free_test_controls
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own with its own latency. They leave the
+# clock net here and join the register tree afterwards, ahead of their rd_word registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk_core] getNet]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $clock_net} {
+            error "[$inst getName]/$pin is not on clk_core"
+        }
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -obstruction_aware
+detailed_placement
+
+# Tree nets that cross a macro get a repeater in a side channel, as the data nets did.
+file delete $reports/cts_channels.rpt
+route_through_channels sg13g2_buf_8 $reports/cts_channels.rpt 1
+detailed_placement
+
+# Each macro's clock hangs one buffer off the ungated net that feeds its rd_word clock gate, or off the
+# net above it where that net has no room under the fanout limit. The macro is then clocked no later
+# than its rd_word registers, which sit behind the gate and its leaf buffers.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set row [expr {round(3.78 * $dbu)}]
+foreach macro $macros {
+    set register ""
+    foreach iterm [$macro getITerms] {
+        if {[string match {A_DOUT*} [[$iterm getMTerm] getName]]} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "D"} {
+                    set register [$load getInst]
+                }
+            }
+            break
+        }
+    }
+    if {$register eq ""} {
+        error "no rd_word register at [$macro getName]"
+    }
+
+    # up the tree to the clock gate, then to its ungated input
+    set net [[$register findITerm CLK] getNet]
+    set gate ""
+    for {set level 0} {$level < 10 && $gate eq ""} {incr level} {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL"} {
+            error "the clock of [$register getName] has no gate"
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set gate $inst
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    set net [[$gate findITerm CLK] getNet]
+    while {[llength [$net getITerms]] > 8} {
+        set net [[[clock_driver $net] getInst] findITerm A]
+        set net [$net getNet]
+    }
+
+    set name [string map {. _} [$macro getName]]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buf]
+    set macro_clock [odb::dbNet_create $block ${name}_clock]
+    $macro_clock setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $macro_clock
+    foreach pin {A_CLK A_BIST_CLK} {
+        [$macro findITerm $pin] connect $macro_clock
+    }
+    set pin_box [[$macro findITerm A_CLK] getBBox]
+    set macro_box [$macro getBBox]
+    if {[$macro getOrient] eq "MX"} {
+        set y [expr {[$macro_box yMax] + 2 * $row}]
+    } else {
+        set y [expr {[$macro_box yMin] - 3 * $row}]
+    }
+    $buffer setLocation [$pin_box xMin] $y
+    $buffer setPlacementStatus PLACED
+    puts "CLOCK [$macro getName] on [$net getName], [llength [$net getITerms]] pins"
+}
+detailed_placement
+
+# TIMING REPAIR
+# The constraints are read again with the tree built, so that clocks are propagated and the port
+# delays follow the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints sdc/$design.func.sdc
+free_test_controls
+estimate_parasitics -placement
+tee -file $reports/cts_skew.rpt {report_clock_skew}
+tee -file $reports/cts_before_repair.rpt {report_wns -max}
+tee -append -file $reports/cts_before_repair.rpt {report_tns -max}
+tee -append -file $reports/cts_before_repair.rpt {report_wns -min}
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+
+# Repair buffers can again leave a net with pins on both sides of a macro.
+clear_macro_crossings $reports/cts_channels.rpt
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+clear_macro_crossings $reports/cts_channels.rpt
+
+# INPUT DIODES
+# The abstract carries no antenna values, so the top's wires reach these gates unchecked. A diode
+# beside each input buffer covers them.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" && [$bterm getSigType] ne "CLOCK"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set load [lindex [$net getITerms] 0]
+    set diode [odb::dbInst_create $block $diode_master port_diode_$diodes]
+    [$diode findITerm A] connect $net
+    set box [[$load getInst] getBBox]
+    $diode setLocation [$box xMax] [$box yMin]
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+puts "DIODES $diodes input ports"
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/cts_legality.rpt
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+tee -file $reports/cts_timing.rpt {report_wns -max}
+tee -append -file $reports/cts_timing.rpt {report_tns -max}
+tee -append -file $reports/cts_timing.rpt {report_wns -min}
+tee -append -file $reports/cts_timing.rpt {report_tns -min}
+tee -file $reports/cts_skew.rpt {report_clock_skew}
+tee -file $reports/cts_setup.rpt {report_checks -path_delay max -group_path_count 10 -scenes slow -fields {slew cap fanout} -format full_clock_expanded}
+tee -file $reports/cts_hold.rpt {report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded}
+tee -file $reports/cts_checks.rpt {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+
+# CHECKS
+check_constraints $reports/cts_constraints.rpt
+check_supplies $reports/cts_grid
+check_macros
+
+finish_stage cts

@@ -1,0 +1,71 @@
+source flow/common/settings.tcl
+source flow/strip_engine/scan.tcl
+set design strip_engine
+
+read_kit
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints sdc/$design.func.sdc
+free_test_controls
+set_layer_parasitics
+set_repair_limits
+
+# GLOBAL ROUTE
+# Metal2 keeps a third of its tracks for pin access and Metal3 half, which halves detailed routing.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# global_route stops on congestion without writing anything, so it is allowed here and the
+# overflow is read from its verbose report. Detailed routing starts only from none.
+proc route_overflow {command} {
+    tee -variable log $command
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+        error "no overflow total in the global route report"
+    }
+    return $overflow
+}
+set overflow [route_overflow {global_route -allow_congestion -verbose -congestion_report_file $reports/groute_congestion.rpt}]
+puts "GROUTE overflow $overflow"
+if {$overflow} {
+    write_db $build_dir/groute_failed.odb
+    error "global routing leaves $overflow overflow, see $reports/groute_congestion.rpt"
+}
+
+# TIMING
+estimate_parasitics -global_routing
+tee -file $reports/groute_before_repair.rpt {report_wns -max}
+tee -append -file $reports/groute_before_repair.rpt {report_tns -max}
+tee -append -file $reports/groute_before_repair.rpt {report_wns -min}
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+set overflow [route_overflow {global_route -end_incremental -verbose}]
+if {$overflow} {
+    error "global routing after repair leaves $overflow overflow"
+}
+
+# ANTENNAS
+# repair_antennas places its diodes and routes their nets itself.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose -report_file_name $reports/groute_legality.rpt
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+tee -file $reports/groute_timing.rpt {report_wns -max}
+tee -append -file $reports/groute_timing.rpt {report_tns -max}
+tee -append -file $reports/groute_timing.rpt {report_wns -min}
+tee -append -file $reports/groute_timing.rpt {report_tns -min}
+tee -file $reports/groute_setup.rpt {report_checks -path_delay max -group_path_count 10 -scenes slow -fields {slew cap fanout} -format full_clock_expanded}
+tee -file $reports/groute_hold.rpt {report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded}
+tee -file $reports/groute_checks.rpt {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+
+check_constraints $reports/groute_constraints.rpt
+check_supplies $reports/groute_grid
+
+finish_stage groute
