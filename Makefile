@@ -81,6 +81,20 @@ $(STRIP_DIR)/abstract/strip_engine.lef: $(call hashed,$(STRIP_DIR)/final.odb flo
 $(STRIP_DIR)/abstract/strip_engine_%.lib: $(call hashed,$(STRIP_DIR)/final.odb flow/strip_engine/abstract.tcl $(STRIP_COMMON))
 	$(STRIP_ENV) VIEW=$* timeout 1800 $(OPENROAD) -log $(STRIP_DIR)/logs/abstract_$*.log flow/strip_engine/abstract.tcl > /dev/null
 
+# Early views from the placed database, for the top's synthesis and early sign-off in CI.
+EARLY_ABSTRACT := $(STRIP_DIR)/early_abstract
+EARLY_ENV := $(STRIP_ENV) ABSTRACT_SOURCE=$(STRIP_DIR)/place.odb ABSTRACT_DIR=$(EARLY_ABSTRACT)
+
+$(EARLY_ABSTRACT)/strip_engine.lef: $(call hashed,$(STRIP_DIR)/place.odb flow/strip_engine/abstract.tcl $(STRIP_COMMON))
+	$(EARLY_ENV) VIEW=lef timeout 600 $(OPENROAD) -log $(STRIP_DIR)/logs/early_abstract_lef.log flow/strip_engine/abstract.tcl > /dev/null
+
+$(EARLY_ABSTRACT)/strip_engine_%.lib: $(call hashed,$(STRIP_DIR)/place.odb flow/strip_engine/abstract.tcl $(STRIP_COMMON))
+	$(EARLY_ENV) VIEW=$* timeout 1800 $(OPENROAD) -log $(STRIP_DIR)/logs/early_abstract_$*.log flow/strip_engine/abstract.tcl > /dev/null
+
+.PHONY: strip_engine-early-abstract
+strip_engine-early-abstract: $(EARLY_ABSTRACT)/strip_engine.lef $(EARLY_ABSTRACT)/strip_engine_slow.lib \
+    $(EARLY_ABSTRACT)/strip_engine_fast.lib $(EARLY_ABSTRACT)/strip_engine_typ.lib
+
 # The GUI does not leave on an error, so the time limit ends a failed picture.
 $(STRIP_DIR)/%.png: $(call hashed,$(STRIP_DIR)/%.odb flow/common/picture.tcl)
 	$(STRIP_ENV) PICTURE_DB=$(STRIP_DIR)/$*.odb PICTURE=$@ PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \

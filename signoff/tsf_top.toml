@@ -2,6 +2,10 @@ include = "signoff/tsf_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The partition's views: the routed ones, or the placed ones by -D abstract=... in early runs
+[vars]
+abstract = "build/strip_engine/abstract"
+
 [files]
 synth = "build/tsf_top/synth.v"
 odb = "build/tsf_top/final.odb"
@@ -27,6 +31,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "strip_engine"
-lef = "build/strip_engine/abstract/strip_engine.lef"
+lef = "$abstract/strip_engine.lef"
 gds = "build/strip_engine/final.gds"
-lib = { slow = "build/strip_engine/abstract/strip_engine_slow.lib", fast = "build/strip_engine/abstract/strip_engine_fast.lib", typical = "build/strip_engine/abstract/strip_engine_typ.lib" }
+lib = { slow = "$abstract/strip_engine_slow.lib", fast = "$abstract/strip_engine_fast.lib", typical = "$abstract/strip_engine_typ.lib" }

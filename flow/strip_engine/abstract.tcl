@@ -1,13 +1,22 @@
 source flow/common/settings.tcl
 set design strip_engine
 set view $::env(VIEW)
+# The views come from the final database. The early views that CI gives the top come from
+# the placed one, written into a folder of their own.
+set source_db $build_dir/final.odb
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+    set source_db $::env(ABSTRACT_SOURCE)
+}
 set abstract_dir $build_dir/abstract
+if {[info exists ::env(ABSTRACT_DIR)]} {
+    set abstract_dir $::env(ABSTRACT_DIR)
+}
 file mkdir $abstract_dir
 
 # LEF
 if {$view eq "lef"} {
     read_kit slow
-    read_db $build_dir/final.odb
+    read_db $source_db
     set raw $abstract_dir/$design.raw.lef
     write_abstract_lef -bloat_occupied_layers $raw
 
@@ -40,7 +49,7 @@ if {$view eq "lef"} {
 # LIBERTY
 # One corner a session, because with several loaded every view takes the slow clock to output.
 read_kit $view
-read_db $build_dir/final.odb
+read_db $source_db
 
 # The clock port's driving cell would be counted into every arc of the model, so the
 # view is timed from a copy of the SDC without that one line.
