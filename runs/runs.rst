@@ -17,12 +17,24 @@ strip_engine      first synthesis, LANES = 4                   synthesis        
 strip_engine      first RTL, 45% outline                       placement -1.24    -19.43   -0.39    not run   no   not recorded strip_engine_place.rst
 strip_engine      committed RTL, 43% outline                   placement +0.30    0        -0.41    10,705    no   not recorded strip_engine_place.rst
 strip_engine      channel and band blockages, density 0.72     placement -0.04    -0.04    -0.38    6,047     no   636,000      strip_engine_place.rst
+strip_engine      RTL timing changes, 1000 um outline (CI)     placement -0.65    -0.65    -0.41    not run   no   not recorded this page
+strip_engine      1100 um outline, channel repeaters           placement 0.00     0.00     -0.25    2,699     no   not recorded strip_engine_route.rst
+strip_engine      clock tree, setup and hold repair            cts       0.00     0.00     0.00     3,290     no   not recorded strip_engine_route.rst
+strip_engine      repeaters spread over the channels           cts       0.00     0.00     0.00     3,526     no   not recorded strip_engine_route.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
 tsf_top           partition abstract, spine 400.68 um          placement +0.791   0        -0.140   0         no   170,349      tsf_top_spine.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
-Overflow is from a global route run on the placed database. For strip_engine
-that run was made beside the flow, which does not yet route. "no" under DRC
+Overflow is from a global route run on the placed or clock-tree database. The
+first strip_engine routes ran beside the flow; global routing is now a stage
+of its own, which stops while any overflow is left. "no" under DRC
 means the run stopped before detailed routing.
+
+The row marked CI is the placed report of a CI run from a clean clone at
+commit 3fe886a, the first with the RTL timing changes on the 1000 um outline.
+Its one failing endpoint is hit_data[4], behind the new column encoder of
+hit_queue, where a nand4_1 drives 0.14 pF with a 2.45 ns slew because the
+place stage of that flow ran no timing repair. The 1100 um flow that followed
+repairs timing after the clock tree and meets it there.

@@ -11,35 +11,37 @@ memory BIST. Four copies (`u_strip0` to `u_strip3`) of the hardened partition
 `strip_engine` each store one strip of the tile in four single-port SRAM
 macros and vote it with `LANES` = 2 angle lanes.
 
-![strip_engine placed](runs/strip_engine_place.png)
+![strip_engine after its clock tree](runs/strip_engine_cts.png)
 
-The partition placed (`runs/strip_engine_place.png`, 1000 x 2053 um): the
-macro pairs at the north and south, the datapath between them. The placed top
-is in `runs/tsf_top_place.png`.
+The partition after its clock tree (`runs/strip_engine_cts.png`, 1100 x
+1852 um): the macro pairs at the north and south with their register bands,
+the datapath between them, and the side channels. The placed top, on the
+first partition outline, is in `runs/tsf_top_place.png`.
 
-The design is **not signed off**. Both levels are placed at 8.68 ns; clock
-trees, routing, GDS and the sign-off runs of layout and timing are not done
-yet.
+The design is **not signed off**. Both levels are placed at 8.68 ns, and the
+partition has its scan chains and a repaired clock tree. Its global route
+still overflows, so routing, GDS and the sign-off runs of layout and timing
+are not done yet; `signoff/pending` lists every open check of the partition.
 
 ## Targets and results
 
-Placed figures are from the runs recorded in `runs/` at commit 63a511a; the
-bench and mutant figures are from the RTL of commit 3fe886a, whose timing
-changes have not been placed yet. Timing before a clock tree uses ideal
-clocks.
+The partition's figures are from its flow at commit 8f9f4f1, the top's placed
+figures from commit 63a511a (on the first partition outline), and the bench
+and mutant figures from the RTL of commit 3fe886a. Timing before a clock tree
+uses ideal clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 8.68 ns, slow corner, 5% OCV, 3% setup uncertainty | placed WNS -0.04 ns (strip_engine), +0.791 ns (tsf_top) | runs/strip_engine_place.rst, runs/tsf_top_spine.rst |
+| clk_core | 8.68 ns, slow corner, 5% OCV, 3% setup uncertainty | strip_engine: placed WNS -0.04 ns (CI run at 386b98f), after the clock tree and repair 0.00 ns (placement parasitics); tsf_top: placed WNS +0.791 ns (ideal clocks) | runs/strip_engine_route.rst, runs/tsf_top_spine.rst |
 | clk_host | 10.0 ns | placed WNS +0.791 ns | runs/tsf_top_spine.rst |
-| Hold | 50 ps uncertainty, fast corner | not repaired (no clock tree yet) | open |
+| Hold | 50 ps uncertainty, fast corner | strip_engine 0.00 ns after the clock tree and repair; tsf_top not repaired (no tree yet) | runs/strip_engine_route.rst |
 | Port budgets | image link 65%, candidate link 45%, test pins 40% | SDC held to them by `signoff --early`: PARTIAL, sdc passes at both levels | make ci |
 | Tile load | at most 6,144 cycles | 6,144 | bench workload (signoff bench) |
 | Vote time x lanes | at most 40,000 | 16,442 x 2 = 32,884 | bench workload (signoff bench) |
-| Cells | about 18,000 per engine, 14,000 at the top | 32,051 per engine, 5,080 at the top (first synthesis) | runs/strip_engine_lanes.rst, runs/tsf_top_first_place.rst |
-| Utilization | 53% in routed partitions | 44.6% placed, not routed | runs/strip_engine_place.rst |
+| Cells | about 18,000 per engine, 14,000 at the top | 30,053 per engine, 5,137 at the top (32,051 and 5,080 at the first synthesis) | runs/rtl_timing_fixes.rst, runs/strip_engine_lanes.rst |
+| Utilization | 53% in routed partitions | 45.6% placed, 50.0% after the clock tree, not routed | runs/strip_engine_route.rst |
 | Channels between partitions | at most 40 um | 39.36 um | runs/tsf_top_spine.rst |
-| Die aspect | about 2:1 | 4158.72 x 2475.90 um, 1.68:1 | runs/tsf_top_spine.rst (open) |
+| Die aspect | about 2:1 | 4158.72 x 2475.90 um (1.68:1) as placed on the first partition outline; the partition is now 1100.16 x 1852.20 um, for a die of about 4.56 x 2.27 mm (2.0:1), and the top is not yet placed on it | runs/tsf_top_spine.rst, runs/strip_engine_route.rst (open) |
 | Static IR drop | at most 24 mV per rail at 1.25x peak | estimates only (2.1 / 2.8 mV top, 2.1 / 1.1 mV partition, at assumed power) | runs/tsf_top_grid.rst, runs/strip_engine_grid.rst (open) |
 | Strap and via current density | under 70% of the LEF DC limit | hand estimate only | runs/tsf_top_grid.rst (open) |
 | Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 18 of 20 | runs/rtl_timing_fixes.rst, doc/verification.rst |
@@ -49,13 +51,16 @@ clocks.
 Closed: the specification and interface (`doc/`), the reference model and
 generated cases, the twelve runs of `tsf_tb` at both levels, mutants at both
 levels, the RTL of both levels at full size, the constraints of both levels in
-`func` and `shift`, and the flow of both levels through placement on their
-designed floorplans within 5% of the period.
+`func` and `shift`, the flow of both levels through placement on their
+designed floorplans within 5% of the period, and the partition's scan chains
+and clock tree.
 
-Open: clock trees, hold repair, routing (the partition's global route still
-overflows over its macros), GDS, abstract views from a routed partition, the
-whole sign-off runs, the die aspect (1.68:1 against about 2:1), and IR drop and
-current density on a routed top.
+Open: the partition's global route (3,526 overflow over u_mem0 and at the
+channel mouths), detailed routing and GDS of both levels, the top's scan
+connection of the engine chains and its clock tree, abstract views from a
+routed partition, the whole sign-off runs (`signoff/pending`), the top placed
+on the 1100 um partition for a 2:1 die, IR drop and current density on a
+routed top, and the project's own sign-off scripts.
 
 ## Tools
 
@@ -69,7 +74,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its stage checks and the floorplan check, and `signoff run --early` on each level |
-| `make strip_engine` | the partition from RTL to placement, its abstract views and picture |
+| `make strip_engine-cts` | the partition from RTL through scan stitching and its clock tree |
 | `make tsf_top-place` | the top from RTL to placement |
 | `bash tb/run_bench.sh` | the twelve bench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
