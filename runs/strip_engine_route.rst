@@ -29,9 +29,8 @@ top die (estimate)   4.16 x 2.48 mm    4.56 x 2.27 mm
 
 The straps keep their width, pitch and spacing and are centred on the new
 width (first VDD strap at 8.43 um), so that no rail runs more than 23 um past
-its last strap. The pins are spread over the whole north edge, with the scan
-and BIST groups at the west end and the sequencer and hit link groups at the
-east end, because their logic lies south of the macros.
+its last strap. The pins sit over the mouths of the two side channels, as
+described below.
 
 Side channels
 -------------
@@ -97,6 +96,129 @@ The next fixes, in the order we would try them:
   mouth (in place of the two copies that cross now), with the read pipeline in
   vote_seq one cycle longer.
 
+Corridors, word copies and pins
+-------------------------------
+
+The congestion report of the last database above showed where the overflow
+came from. The west channel beside u_mem0 was full over its whole width, with
+15 to 17 tracks a gcell and 16 to 19 in use, while the east channel beside it
+had 4 overflow in all. 127 nets ran straight over u_mem0 instead, one per
+gcell column, which is the 1,972 of vertical overflow
+over the macro::
+
+    Vertical congestion  capacity:17 usage:19 overflow:2  (21.6, 1260.0)  west channel, u_mem0
+    Vertical congestion  capacity:0  usage:1  overflow:1  u_mem0, 26 gcells for each of 127 nets
+    over u_mem0 V 1,972   west channel u_mem0 V 331   datapath mouth V 248   east channel u_mem0 V 4
+
+In those databases 430 nets had pins both above and below u_mem0's rows, 302
+of them with their pins' centre on the west half. The channel held 438 cells
+beside u_mem0 on the west, among them 87 of the lanes' word copies
+(g_lane[*].u_fetch.word). Each lane copies all four macros' words, and the
+placer puts the copies of u_mem2 and u_mem3 half way between the rd_word
+registers and the shifters, which is in a channel. Their inputs and outputs then both ran along the channel, and
+the cells' own pins and local nets took its tracks.
+
+We made three changes, each tried at global route with 10 congestion
+iterations:
+
+- The side channels beside the macros are hard placement blockages from the
+  floorplan on, and stay through legalization. They carry wires only. The
+  register bands keep their partial blockage (30%), which place.tcl still
+  removes before legalization.
+- The 128 word copies of each far macro are placed at the datapath band's
+  mouth by the floorplan stage, in the channel nearer the bit's DOUT pin, from
+  the seventh row off the near macro, and held there (FIRM) like the rd_word
+  registers. One rd_word net a bit then runs down the corridor, and the copies
+  fan out inside the band.
+- All 218 pins sit over the two corridor mouths at a pitch of 1.44 um (2.88 um
+  on each layer): BIST and the write port over the west corridor, and the
+  configuration, sequencer, hit link and scan groups over the east one. The
+  clock, reset and strip_id stay at the middle of the edge.
+
+With the first two changes the overflow over u_mem0 went away (19 left), and
+it moved to the port band. The band is 64 um tall and holds about 200
+east-west tracks, and every pin net must reach a corridor through it, because
+u_mem2 faces its pins south. The report showed the configuration registers at
+x = 800 um, with cfg_data and u_cfg.data_q in most of the overflowing gcells,
+and u_seq.addr_next and rd_addr going straight over u_mem2::
+
+    port band H 618 (422 between x = 800 and 900)   over u_mem2 V 878   over u_mem2 H 366
+
+With the pins over the corridors the nets drop straight down, and the total
+fell to 169 on the placed database, in 29 s of routing.
+
+A trial that raised Metal2 in the corridors (an adjustment of 0.15 there and
+0.6 by region elsewhere) was dropped. set_global_routing_region_adjustment
+gave Metal2 42,082,698 resources in place of about 126,000, so its result
+(1,979) means nothing.
+
+The pins at the mouths crowd the port band's corners, and hold repair adds
+about 160 buffers at the input registers there. In the clock tree stage the
+legalizer then moved cells up to 268 um out of a corner's channel column into
+the band beside it, and each pass of the channel repeaters found a new net
+that crossed u_mem2. The pass ran out of its five rounds and stopped the
+stage. A pin in a band within 40 um of a corridor now counts as a channel pin,
+since the router reaches the corridor from there in a few gcells, and a pass
+that does not converge leaves a warning and the listed nets to global route,
+which stops on any overflow.
+
+================================================ ======= ===== ===== ===== ===== ==============================
+Database (global route, 10 iterations)           Total   M2    M3    M4    M5    Where
+================================================ ======= ===== ===== ===== ===== ==============================
+before: channels at 30%, pins spread, cts        3,526   617   472   2,121 316   over u_mem0, west channel
+corridors, word copies at the mouths, cts        2,005   126   613   786   480   over u_mem2, port band
+pins over the corridors, placed                  169     2     63    14    90    port band
+same with the 40 um reach, cts                   9,314   958   3,413 3,147 1,796 port band corners, over u_mem2
+================================================ ======= ===== ===== ===== ===== ==============================
+
+The placed database with the pins at the mouths routed well, but the one
+after the clock tree did not. Its overflow sits in the two port band corners
+and over both ends of u_mem2, in rows where each corner's 153 x 64 um holds
+about 107 input buffers, their 107 diodes, the input registers and the hold
+buffers that repair put on the input paths. The corners leave too few tracks
+for the pin nets, so they go over u_mem2. The flow's groute stage on that
+database had not ended its first round of 50 iterations after 11 minutes and
+was stopped.
+
+The scripts were therefore left with the corridors, the word copies and the
+40 um reach, and with the previous pin plan (groups spread over the edge).
+That combination is the second row above apart from the reach. Its placement
+(make ci-strip_engine, 2 min 18 s, floorplan check passed) took 615 crossing
+nets and 646 repeaters and reads -0.06 ns of setup and -0.33 ns of hold before
+the tree. Its clock tree and global route were not run. Timing in the runs:
+
+================================================ ========= ========= =========
+Database                                         WNS (ns)  TNS (ns)  Hold (ns)
+================================================ ========= ========= =========
+corridors and copies, placed                     -0.04     -0.04     -0.26
+corridors and copies, after tree and repair      0.00      0.00      0.00
+pins over the corridors, placed                  -1.29     -4.70     -0.30
+pins over the corridors, after tree and repair   0.00      0.00      0.00
+================================================ ========= ========= =========
+
+The -1.29 ns at placement ran from the configuration register columns to
+u_peak.n_in through five channel repeaters, and setup repair in the clock tree
+stage took it to +0.07 ns. The corridors take about 70,000 um2 from global
+placement, which now reads a minimum density of 0.80 and packs the datapath
+band to it.
+
+With the word copies at the mouths, u_mem2's read word passes u_mem0's rows
+once a bit, and u_mem0 carried 19 overflow in the second run. The register
+stage for u_mem2's rd_word at the channel mouth is therefore not needed, and
+no RTL change is proposed.
+
+What is left, in the order we would try it:
+
+- Spread each pin span over its corridor and about 150 um of the port band
+  beside it, so that the input buffers, diodes, registers and hold buffers
+  have room, and route the placed and the clock tree databases again.
+- With pins spread over the edge as now, the overflow is in the port band at
+  the configuration group (cfg_data, u_cfg.data_q near x = 800 um) and over
+  u_mem2 from u_seq.addr_next and rd_addr. Moving only the configuration and
+  hit link groups over the east corridor is a smaller step than moving all
+  pins.
+- Detailed routing (route.tcl) has not run.
+
 Scan
 ----
 
@@ -139,15 +261,21 @@ puts the 32 clock gates at about 1.3 ns and the registers behind them at up to
 Run times
 ---------
 
-On 8 threads: synthesis about 70 s, floorplan and power grid about 40 s,
-placement with the channel passes about 3 min and the clock tree stage with
-repair about 1 min. A global route of the post-tree database took 7 min 30 s
-to 7 min 46 s at 10 congestion iterations, and the groute stage at the default
-50 had not ended after 45 minutes, when we stopped it.
+On 8 threads: synthesis about 70 s, floorplan and power grid about 10 s,
+placement with the channel passes about 3 min 30 s and the clock tree stage
+with repair 2 to 4 min. A global route at 10 congestion iterations took
+7 min 30 s before the corridors, 4 min 25 s with them, 29 s for the placed
+database with the pins at the mouths and 5 min 46 s for the same after the
+tree. The groute stage at the default 50 iterations has not yet ended on any
+database (45 minutes before, 11 minutes on the last one). Two place runs from
+the same power grid database wrote identical place.odb files.
 
 Not done or not checked
 -----------------------
 
+- Global route of the final scripts after the clock tree. The cts.odb in the
+  build folder is from the run with the pins over the corridors, and make
+  rebuilds it from the new place.odb.
 - Detailed routing, antenna repair, fill, final.odb, the DEF, the GDS and its
   check, and the abstract LEF and Liberty from the final database. The scripts
   exist (route.tcl, finish.tcl, flow/common/stream_gds.py, abstract.tcl) but

@@ -230,7 +230,6 @@ foreach {index near} {2 0 3 1} {
             set x_step $fetch_pitch
             set x_limit [expr {$die_width - $margin_x - 16.8}]
         }
-        set slot 0
         set row_index 6
         set x $x_inner
         foreach copy [lsort -real -index 0 $copies($side)] {
