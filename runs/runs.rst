@@ -21,10 +21,17 @@ strip_engine      RTL timing changes, 1000 um outline (CI)     placement -0.65  
 strip_engine      1100 um outline, channel repeaters           placement 0.00     0.00     -0.25    2,699     no   not recorded strip_engine_route.rst
 strip_engine      clock tree, setup and hold repair            cts       0.00     0.00     0.00     3,290     no   not recorded strip_engine_route.rst
 strip_engine      repeaters spread over the channels           cts       0.00     0.00     0.00     3,526     no   not recorded strip_engine_route.rst
+strip_engine      channels blocked, word copies at the mouths  cts       0.00     0.00     0.00     2,005     no   not recorded strip_engine_route.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
 tsf_top           partition abstract, spine 400.68 um          placement +0.791   0        -0.140   0         no   170,349      tsf_top_spine.rst
+tsf_top           widened partition, 4558.08 x 2268.00 die     placement +0.857   0        -0.192   0         no   178,185      tsf_top_route.rst
+tsf_top           first clock tree                             cts       -0.889            +0.022             no                tsf_top_route.rst
+tsf_top           buffers at the clock ports                   cts       -1.296            +0.017             no                tsf_top_route.rst
+tsf_top           reset bound from the mean arrival            cts       +0.105   0        +0.017             no                tsf_top_route.rst
+tsf_top           setup repair in function mode                groute    +0.275   0        -0.155   0         no                tsf_top_route.rst
+tsf_top           diodes on long nets, routed                  finish    +0.324   0        -0.616   0         0    228,262      tsf_top_route.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The

@@ -55,8 +55,8 @@ levels, the RTL of both levels at full size, the constraints of both levels in
 designed floorplans within 5% of the period, and the partition's scan chains
 and clock tree.
 
-Open: the partition's global route (3,526 overflow over u_mem0 and at the
-channel mouths), detailed routing and GDS of both levels, the top's scan
+Open: the partition's global route (2,005 overflow after the clock tree, in
+the port band and over u_mem2), detailed routing and GDS of both levels, the top's scan
 connection of the engine chains and its clock tree, abstract views from a
 routed partition, the whole sign-off runs (`signoff/pending`), the top placed
 on the 1100 um partition for a 2:1 die, IR drop and current density on a
