@@ -74,14 +74,19 @@ set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[71]}]
 # RESETS
 # The resets are asserted asynchronously and reach only the reset synchronizers, whose
 # release is retimed there. Recovery is bounded by one period of the own clock, and
-# removal is not checked because the assertion has no clock relation.
+# removal is not checked because the assertion has no clock relation. The input delay
+# counts from the register at the mean arrival, whose latency the bound does not ignore,
+# so the mean arrival is added to the period (one corner per session at sign-off, the
+# slow one in the flow).
 set core_reset_pins [get_pins {u_core_reset.*/RESET_B}]
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_pins
+set core_reset_bound [expr {8.68 + [mean_clock_arrival clk_core slow]}]
+set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_pins
 
 # The host reset is bounded in the same way, by one clk_host period.
 set host_reset_pins [get_pins {u_host_reset.*/RESET_B}]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_host_n] -to $host_reset_pins
+set host_reset_bound [expr {10.0 + [mean_clock_arrival clk_host slow]}]
+set_max_delay $host_reset_bound -ignore_clock_latency -from [get_ports rst_host_n] -to $host_reset_pins
 set_false_path -hold -from [get_ports rst_host_n] -to $host_reset_pins
 
 # CLOCK DOMAIN CROSSINGS

@@ -58,13 +58,38 @@ set_output_delay {*}$host_outside -min 0.0 $host_outputs
 
 # RESETS
 # The resets are asserted asynchronously and reach only the reset synchronizers, whose
-# release is retimed there. Recovery is bounded by one scan clock period, and removal
-# is not checked because the assertion has no clock relation.
+# release is retimed there. Recovery is bounded by one scan clock period from the mean
+# arrival, as in function mode, and removal is not checked because the assertion has no
+# clock relation.
 set core_reset_pins [get_pins {u_core_reset.*/RESET_B}]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_pins
+set core_reset_bound [expr {40.0 + [mean_clock_arrival clk_core slow]}]
+set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_pins
 
 # The host reset is bounded in the same way, by one scan clock period.
 set host_reset_pins [get_pins {u_host_reset.*/RESET_B}]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_host_n] -to $host_reset_pins
+set host_reset_bound [expr {40.0 + [mean_clock_arrival clk_host slow]}]
+set_max_delay $host_reset_bound -ignore_clock_latency -from [get_ports rst_host_n] -to $host_reset_pins
 set_false_path -hold -from [get_ports rst_host_n] -to $host_reset_pins
+
+# CLOCK DOMAIN CROSSINGS
+# While the chains shift, every synchronizer flop takes its scan input, and its data pin
+# still joins the two scan clock ports, whose trees differ by about 1.5 ns. The crossings
+# keep the bound of one scan period, and hold has no meaning on them, as in function mode.
+proc bound_crossing {capture period} {
+    set launch [get_fanin -to $capture -startpoints_only -only_cells -flat]
+    set_max_delay $period -ignore_clock_latency -from $launch -to $capture
+    set_false_path -hold -from $launch -to $capture
+}
+
+# write pointer and core alive flag into clk_host
+bound_crossing [get_pins {u_cand_fifo.u_write_sync.stage[0]*/D}] 40.0
+bound_crossing [get_pins {u_cand_fifo.u_core_alive_sync.stage[0]*/D}] 40.0
+
+# release pointer and host alive flag into clk_core
+bound_crossing [get_pins {u_cand_fifo.u_release_sync.stage[0]*/D}] 40.0
+bound_crossing [get_pins {u_cand_fifo.u_host_alive_sync.stage[0]*/D}] 40.0
+
+# port-B BIST request into clk_host and its acknowledge into clk_core
+bound_crossing [get_pins {u_mbist_portb.u_request_sync.stage[0]*/D}] 40.0
+bound_crossing [get_pins {u_mbist.u_ack_sync.stage[0]*/D}] 40.0

@@ -34,3 +34,59 @@ name = "strip_engine"
 lef = "$abstract/strip_engine.lef"
 gds = "build/strip_engine/final.gds"
 lib = { slow = "$abstract/strip_engine_slow.lib", fast = "$abstract/strip_engine_fast.lib", typical = "$abstract/strip_engine_typ.lib" }
+
+# SCAN
+# The top's own chains are stitched after global placement and the engines' chains run
+# port to port through the partitions. Function mode holds scan_en low, so equivalence
+# compares the netlist without them.
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["func"]
+reason = "each reset is released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["shift"]
+reason = "test_mode holds the reset synchronizers released while the chains shift"
+
+# Synthesis names the write pointer's register after the synchronizer input, and merges
+# the top bit of the release pointer's Gray code with its binary count.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cand_fifo.u_write_sync.d", "u_cand_fifo.release_gray", "u_cand_fifo.release_bin[9]"]
+stages = 3
+reason = "Gray-coded FIFO pointers, one bit changing per write or release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cand_fifo.u_core_alive_sync.d", "u_cand_fifo.u_host_alive_sync.d"]
+stages = 2
+reason = "alive flags, levels that rise once after each reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["portb_request", "portb_ack_pass", "portb_ack_fail"]
+stages = 2
+reason = "port-B BIST request and acknowledge, levels held until the other side answers"
+
+# POWER
+# The bench prints no time for the start and end of the voting phase, so the whole
+# workload run gives the activity. Each rail is fed at the six TopMetal2 taps of the pdn stage.
+
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 1139.52, 21.78], ["TopMetal2", 2279.04, 21.78], ["TopMetal2", 3418.56, 21.78],
+               ["TopMetal2", 1139.52, 2221.88], ["TopMetal2", 2279.04, 2221.88], ["TopMetal2", 3418.56, 2221.88]]
+sources.VSS = [["TopMetal2", 1139.52, 45.78], ["TopMetal2", 2279.04, 45.78], ["TopMetal2", 3418.56, 45.78],
+               ["TopMetal2", 1139.52, 2245.88], ["TopMetal2", 2279.04, 2245.88], ["TopMetal2", 3418.56, 2245.88]]

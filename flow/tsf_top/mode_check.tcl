@@ -2,6 +2,9 @@ source flow/tsf_top/settings.tcl
 
 set stage $::env(STAGE)
 set mode $::env(MODE)
+if {$stage in {cts route final}} {
+    set ::clock_tree_built 1
+}
 read_checkpoint $stage
 require_constraints sdc/tsf_top.$mode.sdc
 require_constrained

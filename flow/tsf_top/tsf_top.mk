@@ -40,12 +40,17 @@ define tsf_top_stage
 		> $(TSF_TOP_BUILD)/logs/$(1)_shift.log 2>&1 || { tail -20 $(TSF_TOP_BUILD)/logs/$(1)_shift.log; exit 1; }
 endef
 
-.PHONY: tsf_top-synth tsf_top-floorplan tsf_top-pdn tsf_top-place
+.PHONY: tsf_top-synth tsf_top-floorplan tsf_top-pdn tsf_top-place tsf_top-cts tsf_top-route \
+	tsf_top-finish tsf_top-gds
 
 tsf_top-synth: $(TSF_TOP_BUILD)/synth.odb
 tsf_top-floorplan: $(TSF_TOP_BUILD)/floorplan.odb
 tsf_top-pdn: $(TSF_TOP_BUILD)/pdn.odb
 tsf_top-place: $(TSF_TOP_BUILD)/place.odb
+tsf_top-cts: $(TSF_TOP_BUILD)/cts.odb
+tsf_top-route: $(TSF_TOP_BUILD)/route.odb
+tsf_top-finish: $(TSF_TOP_BUILD)/final.odb
+tsf_top-gds: $(TSF_TOP_BUILD)/final.gds
 
 # PARTITION STAND-IN
 $(TSF_TOP_SCRATCH)/abstract/%.lef $(TSF_TOP_SCRATCH)/abstract/%_slow.lib $(TSF_TOP_SCRATCH)/abstract/%_fast.lib: \
@@ -71,3 +76,33 @@ $(TSF_TOP_BUILD)/pdn.odb: $(call hashed,$(TSF_TOP_BUILD)/floorplan.odb $(TSF_TOP
 $(TSF_TOP_BUILD)/place.odb: $(call hashed,$(TSF_TOP_BUILD)/pdn.odb $(TSF_TOP_COMMON) \
 		flow/tsf_top/place.tcl flow/tsf_top/scan_chains.tcl)
 	$(call tsf_top_stage,place,place,3600)
+
+$(TSF_TOP_BUILD)/cts.odb: $(call hashed,$(TSF_TOP_BUILD)/place.odb $(TSF_TOP_COMMON) \
+		flow/tsf_top/cts.tcl flow/tsf_top/clocks.tcl)
+	$(call tsf_top_stage,cts,cts,3600)
+
+$(TSF_TOP_BUILD)/route.odb: $(call hashed,$(TSF_TOP_BUILD)/cts.odb $(TSF_TOP_COMMON) flow/tsf_top/route.tcl)
+	$(call tsf_top_stage,route,route,10800)
+
+# The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.
+$(TSF_TOP_BUILD)/final.odb: $(call hashed,$(TSF_TOP_BUILD)/route.odb $(TSF_TOP_COMMON) \
+		flow/tsf_top/finish.tcl flow/tsf_top/clocks.tcl)
+	$(call tsf_top_stage,final,finish,3600)
+
+# GDS
+# The partition's GDS is merged once its flow has written one. Until then its cell stays empty.
+TSF_TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TSF_TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TSF_TOP_PARTITION_GDS := $(wildcard build/strip_engine/final.gds)
+TSF_TOP_LEFS := $(TSF_TOP_PLATFORM)/lef/sg13g2_tech.lef $(TSF_TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(TSF_TOP_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(TSF_TOP_ABSTRACT)/strip_engine.lef
+TSF_TOP_GDS := $(TSF_TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TSF_TOP_SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+	$(TSF_TOP_PARTITION_GDS)
+
+$(TSF_TOP_BUILD)/final.gds: $(call hashed,$(TSF_TOP_BUILD)/final.odb flow/tsf_top/stream_gds.py $(TSF_TOP_PARTITION_GDS))
+	timeout 3600 klayout -zz -rd tech=$(TSF_TOP_PLATFORM)/sg13g2.lyt -rd layer_map=$(TSF_TOP_PLATFORM)/sg13g2.map \
+		-rd def=$(TSF_TOP_BUILD)/final.def -rd gds=$@ -rd top=tsf_top -rd lefs="$(TSF_TOP_LEFS)" \
+		-rd cells="$(TSF_TOP_GDS)" -rd partition=strip_engine \
+		-rd counts=$(TSF_TOP_BUILD)/final_cells.txt -rd ports=$(TSF_TOP_BUILD)/final_ports.txt \
+		-r flow/tsf_top/stream_gds.py > $(TSF_TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TSF_TOP_BUILD)/logs/gds.log; exit 1; }
+	@test -s $@
