@@ -19,29 +19,31 @@ the datapath between them, and the side channels. The placed top, on the
 first partition outline, is in `runs/tsf_top_place.png`.
 
 The design is **not signed off**. Both levels are placed at 8.68 ns, and the
-partition has its scan chains and a repaired clock tree. Its global route
-still overflows, so routing, GDS and the sign-off runs of layout and timing
-are not done yet; `signoff/pending` lists every open check of the partition.
+partition has its scan chains and a repaired clock tree, but its global route
+still overflows. The top is routed to GDS on the partition's placed-stage
+abstract (`runs/tsf_top_final.png`, 4558.08 x 2268.00 um), and its first whole
+sign-off run fails. `signoff/pending` lists every open check of both levels
+with its figure.
 
 ## Targets and results
 
-The partition's figures are from its flow at commit 8f9f4f1, the top's placed
-figures from commit 63a511a (on the first partition outline), and the bench
-and mutant figures from the RTL of commit 3fe886a. Timing before a clock tree
+The partition's figures are from its flow at commits 8f9f4f1 and d140d33, the
+top's routed figures from commit b96a124, and the bench and mutant figures
+from the RTL of commit 3fe886a. Timing before a clock tree
 uses ideal clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 8.68 ns, slow corner, 5% OCV, 3% setup uncertainty | strip_engine: placed WNS -0.04 ns (CI run at 386b98f), after the clock tree and repair 0.00 ns (placement parasitics); tsf_top: placed WNS +0.791 ns (ideal clocks) | runs/strip_engine_route.rst, runs/tsf_top_spine.rst |
-| clk_host | 10.0 ns | placed WNS +0.791 ns | runs/tsf_top_spine.rst |
-| Hold | 50 ps uncertainty, fast corner | strip_engine 0.00 ns after the clock tree and repair; tsf_top not repaired (no tree yet) | runs/strip_engine_route.rst |
+| clk_core | 8.68 ns, slow corner, 5% OCV, 3% setup uncertainty | strip_engine: placed WNS -0.04 ns (CI run at 386b98f), after the clock tree and repair 0.00 ns (placement parasitics); tsf_top: routed, sign-off's extraction, WNS -0.471 ns on one endpoint | runs/strip_engine_route.rst, runs/tsf_top_route.rst |
+| clk_host | 10.0 ns | placed WNS +0.791 ns; routed within the top's -0.471 ns above | runs/tsf_top_spine.rst, runs/tsf_top_route.rst |
+| Hold | 50 ps uncertainty, fast corner | strip_engine 0.00 ns after the clock tree and repair; tsf_top routed -0.205 ns at fast (70 endpoints, no repair after routing yet) | runs/strip_engine_route.rst, runs/tsf_top_route.rst |
 | Port budgets | image link 65%, candidate link 45%, test pins 40% | SDC held to them by `signoff --early`: PARTIAL, sdc passes at both levels | make ci |
 | Tile load | at most 6,144 cycles | 6,144 | bench workload (signoff bench) |
 | Vote time x lanes | at most 40,000 | 16,442 x 2 = 32,884 | bench workload (signoff bench) |
 | Cells | about 18,000 per engine, 14,000 at the top | 30,053 per engine, 5,137 at the top (32,051 and 5,080 at the first synthesis) | runs/rtl_timing_fixes.rst, runs/strip_engine_lanes.rst |
 | Utilization | 53% in routed partitions | 45.6% placed, 50.0% after the clock tree, not routed | runs/strip_engine_route.rst |
 | Channels between partitions | at most 40 um | 39.36 um | runs/tsf_top_spine.rst |
-| Die aspect | about 2:1 | 4158.72 x 2475.90 um (1.68:1) as placed on the first partition outline; the partition is now 1100.16 x 1852.20 um, for a die of about 4.56 x 2.27 mm (2.0:1), and the top is not yet placed on it | runs/tsf_top_spine.rst, runs/strip_engine_route.rst (open) |
+| Die aspect | about 2:1 | 4558.08 x 2268.00 um (2.01:1), routed on the 1100.16 x 1844.64 um placed-stage partition abstract | runs/tsf_top_route.rst |
 | Static IR drop | at most 24 mV per rail at 1.25x peak | estimates only (2.1 / 2.8 mV top, 2.1 / 1.1 mV partition, at assumed power) | runs/tsf_top_grid.rst, runs/strip_engine_grid.rst (open) |
 | Strap and via current density | under 70% of the LEF DC limit | hand estimate only | runs/tsf_top_grid.rst (open) |
 | Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 18 of 20 | runs/rtl_timing_fixes.rst, doc/verification.rst |
