@@ -19,6 +19,7 @@ FORCE:
 
 -include flow/tsf_top/tsf_top.mk
 -include flow/ci.mk
+-include flow/checks.mk
 
 # STRIP ENGINE
 STRIP_DIR := build/strip_engine

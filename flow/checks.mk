@@ -1,0 +1,130 @@
+# OWN CHECKS
+# Each check reads the final views by default, with the netlists, parasitics and IR results
+# that a whole sign-off run leaves under build/signoff/NAME. The OWN_ variables on make's
+# command line point it at other files (OWN_TOP_DB=build/tsf_top/cts.odb).
+
+OWN_DIR      := build/own_checks
+OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+OWN_SIGNOFF  := build/signoff
+OWN_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+OWN_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OWN_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+OWN_STA      := sta -no_init -no_splash -threads 2 -exit
+
+OWN_TOP_DB        ?= build/tsf_top/final.odb
+OWN_STRIP_DB      ?= build/strip_engine/final.odb
+OWN_TOP_GDS       ?= build/tsf_top/final.gds
+OWN_TOP_NETLIST   ?= $(OWN_SIGNOFF)/tsf_top/layout/final.v
+OWN_STRIP_NETLIST ?= $(OWN_SIGNOFF)/strip_engine/layout/final.v
+OWN_TOP_IR        ?= $(OWN_SIGNOFF)/tsf_top/ir
+OWN_STRIP_IR      ?= $(OWN_SIGNOFF)/strip_engine/ir
+OWN_TOP_CONFIG    ?= signoff/tsf_top.toml
+
+# Parasitics of each corner: MODULE:FILE for the top and the partition, or none
+OWN_CORNER_slow := slow_1p08V_125C
+OWN_CORNER_typ  := typ_1p20V_25C
+OWN_CORNER_fast := fast_1p32V_m40C
+own_spef = tsf_top:$(OWN_SIGNOFF)/tsf_top/parasitics/$(OWN_CORNER_$(1)).spef \
+    strip_engine:$(OWN_SIGNOFF)/strip_engine/parasitics/$(OWN_CORNER_$(1)).spef
+OWN_SPEF_slow ?= $(call own_spef,slow)
+OWN_SPEF_typ  ?= $(call own_spef,typ)
+OWN_SPEF_fast ?= $(call own_spef,fast)
+OWN_CLOCK_TREE_BUILT ?= 1
+
+OWN_FLAT_ENV = TOP=tsf_top NETLISTS="$(OWN_TOP_NETLIST) $(OWN_STRIP_NETLIST)" CLOCK_TREE_BUILT=$(OWN_CLOCK_TREE_BUILT)
+
+# A flat sta session: log name, script, corner, SDC. The paths go to a report beside the log,
+# and the console shows the log without the tool's warnings. Every session of a target runs,
+# and own_verdict then fails the target if one of them failed.
+define own_sta
+	@mkdir -p $(OWN_DIR)/logs; rm -f $(OWN_DIR)/logs/$(1).failed; \
+	    $(OWN_FLAT_ENV) CORNER=$(3) SDC=$(4) SPEF="$(OWN_SPEF_$(3))" REPORT=$(OWN_DIR)/logs/$(1).rpt \
+	    timeout 3600 $(OWN_STA) checks/$(2).tcl > $(OWN_DIR)/logs/$(1).log 2>&1 || touch $(OWN_DIR)/logs/$(1).failed; \
+	    grep -v '^Warning' $(OWN_DIR)/logs/$(1).log
+endef
+
+define own_verdict
+	@failed=""; for run in $(1); do [ ! -e $(OWN_DIR)/logs/$$run.failed ] || failed="$$failed $$run"; done; \
+	    if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+endef
+
+# An openroad session: log name, then the command. The console shows the log without the
+# tool's messages.
+define own_openroad
+	@mkdir -p $(OWN_DIR)/logs
+	@$(2) > $(OWN_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	    grep -v -E '^(\[(INFO|WARNING) |OpenROAD |Features included)' $(OWN_DIR)/logs/$(1).log; exit $$status
+endef
+
+OWN_CHECKS := own-scan-shift own-reset-x own-flat-timing own-utilization own-channels own-supply \
+    own-tm2-spacing own-taps own-aspect own-port-skew own-clock-slew
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and the target fails at the end if any of them failed.
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS"
+
+# SCAN SHIFT
+own-scan-shift:
+	TMPDIR=/tmp timeout 7200 python3 checks/scan_shift.py --top tsf_top \
+	    --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_STRIP_NETLIST) \
+	    --liberty $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --macro-liberty $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	    --macro-liberty $(OWN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	    --model tb/models/sg13g2_slgcp_1.v --clock clk_core --clock clk_host \
+	    --hold scan_en=1 --hold test_mode=1 --hold rst_core_n=1 --hold rst_host_n=1 \
+	    --jobs 2 --work $(OWN_DIR)/scan_shift
+
+# RESET AND UNKNOWNS
+own-reset-x:
+	timeout 900 python3 checks/reset_x.py --work $(OWN_DIR)/reset_x
+
+# FLAT TIMING
+# Setup at slow and hold at fast, in both modes
+own-flat-timing:
+	$(call own_sta,flat_func_slow,flat_timing,slow,sdc/tsf_top.func.sdc)
+	$(call own_sta,flat_func_fast,flat_timing,fast,sdc/tsf_top.func.sdc)
+	$(call own_sta,flat_shift_slow,flat_timing,slow,sdc/tsf_top.shift.sdc)
+	$(call own_sta,flat_shift_fast,flat_timing,fast,sdc/tsf_top.shift.sdc)
+	$(call own_verdict,flat_func_slow flat_func_fast flat_shift_slow flat_shift_fast)
+
+# PORT AND BOUNDARY REGISTERS
+own-port-skew:
+	$(call own_sta,skew_slow,port_skew,slow,sdc/tsf_top.func.sdc)
+	$(call own_sta,skew_fast,port_skew,fast,sdc/tsf_top.func.sdc)
+	$(call own_verdict,skew_slow skew_fast)
+
+# CLOCK SLEW
+own-clock-slew:
+	$(call own_sta,slew_func_slow,clock_slew,slow,sdc/tsf_top.func.sdc)
+	$(call own_sta,slew_func_typ,clock_slew,typ,sdc/tsf_top.func.sdc)
+	$(call own_sta,slew_func_fast,clock_slew,fast,sdc/tsf_top.func.sdc)
+	$(call own_sta,slew_shift_slow,clock_slew,slow,sdc/tsf_top.shift.sdc)
+	$(call own_sta,slew_shift_typ,clock_slew,typ,sdc/tsf_top.shift.sdc)
+	$(call own_sta,slew_shift_fast,clock_slew,fast,sdc/tsf_top.shift.sdc)
+	$(call own_verdict,slew_func_slow slew_func_typ slew_func_fast slew_shift_slow slew_shift_typ slew_shift_fast)
+
+# FLOORPLAN
+own-utilization:
+	$(call own_openroad,utilization,DB=$(OWN_STRIP_DB) timeout 600 $(OWN_OPENROAD) checks/utilization.tcl)
+
+own-channels:
+	$(call own_openroad,channels,DB=$(OWN_TOP_DB) timeout 600 $(OWN_OPENROAD) checks/channels.tcl)
+
+own-aspect:
+	$(call own_openroad,aspect,DB=$(OWN_TOP_DB) timeout 600 $(OWN_OPENROAD) checks/die_aspect.tcl)
+
+# SUPPLY
+own-supply:
+	timeout 3600 python3 checks/supply_limits.py --level strip_engine $(OWN_STRIP_IR) $(OWN_STRIP_DB) \
+	    --level tsf_top $(OWN_TOP_IR) $(OWN_TOP_DB) --tech-lef $(OWN_PLATFORM)/lef/sg13g2_tech.lef
+
+own-taps:
+	timeout 600 python3 checks/supply_taps.py --config $(OWN_TOP_CONFIG) --db $(OWN_TOP_DB)
+
+own-tm2-spacing:
+	timeout 1800 $(PYTHON_EXE) checks/topmetal2_spacing.py --gds $(OWN_TOP_GDS) --top tsf_top

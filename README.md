@@ -78,6 +78,7 @@ platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make ci` | the test command that `.ci/run` calls: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its stage checks and the floorplan check, and `signoff run --early` on each level |
 | `make strip_engine-cts` | the partition from RTL through scan stitching and its clock tree |
 | `make tsf_top-place` | the top from RTL to placement |
+| `make own-checks` | the project's own checks of what the sign-off command does not measure (scan shift through every chain, a four-state reset simulation, flat timing, routed utilization, channels, IR drop and current density at 1.25x peak, TopMetal2 spacing, taps, die aspect, port-register skew, clock-pin slew); results so far in `runs/own_checks.rst` |
 | `bash tb/run_bench.sh` | the twelve bench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
