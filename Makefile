@@ -20,6 +20,8 @@ FORCE:
 -include flow/tsf_top/tsf_top.mk
 -include flow/ci.mk
 -include flow/checks.mk
+-include flow/signoff.mk
+-include flow/handoff.mk
 
 # STRIP ENGINE
 STRIP_DIR := build/strip_engine
@@ -133,3 +135,4 @@ ci-strip_engine: strip_engine-place strip_engine-check
 ci: ci-strip_engine
 
 all: strip_engine
+all: handoff

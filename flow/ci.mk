@@ -11,8 +11,8 @@ CI_DIR := build/ci
 ci-function:
 	@mkdir -p $(CI_DIR)
 	signoff lock
-	signoff run signoff/strip_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/strip_engine_function
-	signoff run signoff/tsf_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/tsf_top_function
+	signoff run signoff/strip_engine.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/strip_engine_function
+	signoff run signoff/tsf_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/tsf_top_function
 
 # The engines' scan chains are stitched only after placement, so their scan_out pins have no
 # arcs in the abstract yet, and the top's synthesis check lets exactly those ports through.

@@ -51,7 +51,13 @@ set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_needed [expr {$cell_area / $first_utilization + 4 * $macro_width * $macro_height}]
-set core_rows [expr {int(ceil($core_needed / $core_width / $row_height))}]
+# The port band is 32 rows (121 um) rather than the 17 that the placement density alone would give,
+# so that the pin nets have east-west tracks to reach the side channels, and the input buffers,
+# diodes and hold buffers at the pins have room. The extra rows, with 8 more for the register
+# bands, come on top of the computed height.
+set port_rows 32
+set extra_rows 23
+set core_rows [expr {int(ceil($core_needed / $core_width / $row_height)) + $extra_rows}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "OUTLINE cells %.0f um2, die %.2f x %.2f um" $cell_area $die_width $die_height]
@@ -71,10 +77,11 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # North to south: port band, u_mem2, register band, u_mem0, datapath band, u_mem1, register band, u_mem3.
 # Each far macro sits one register band from its neighbour, and both bottoms stay on the row grid.
 # A register band carries its far macro's write bus, BIST bus and read word between the macro's pins
-# and the side channels, about 330 east-west nets, so it is 80 rows of pitch (111 um) rather than
-# the 43 um that its registers alone would need.
-set port_band [expr {17 * $row_height}]
-set pair_pitch [expr {80 * $row_height}]
+# and the side channels, about 330 east-west nets, and the channel repeaters turn into it at both
+# corners, so it is 84 rows of pitch (126 um) rather than the 43 um that its registers alone
+# would need.
+set port_band [expr {$port_rows * $row_height}]
+set pair_pitch [expr {84 * $row_height}]
 set macro_x [expr {round((($die_width - $macro_width) / 2) / $site_width) * $site_width}]
 
 set macro_y(3) $margin_y
@@ -121,6 +128,10 @@ foreach index {0 1 2 3} {
     create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     create_blockage -region [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$core_box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
+# The port band is taller than its own logic needs, so it takes the same partial blockage, and
+# the datapath stays in its band instead of spreading north over the macros.
+set top_y [expr {double([[$macro(2) getBBox] yMax]) / $dbu}]
+create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] $top_y [expr {double([$core_box xMax]) / $dbu}] [expr {double([$core_box yMax]) / $dbu}]] -max_density $band_density
 foreach {upper lower} {2 0 1 3} {
     set y0 [expr {double([[$macro($lower) getBBox] yMax]) / $dbu}]
     set y1 [expr {double([[$macro($upper) getBBox] yMin]) / $dbu}]
@@ -257,9 +268,11 @@ foreach {index near} {2 0 3 1} {
 }
 
 # PINS
-# All pins are on the north edge, grouped by interface and spread over its whole width. The hit link
-# and sequencer pins sit at the east end and the scan and BIST pins at the west end, because their
-# logic lies south of the macros and reaches the port band through the side channels.
+# All pins are on the north edge, in two blocks over the side channels, each spread over the channel
+# and about 60 um of the port band beside it. Every pin net then drops straight into its channel.
+# BIST and the write port are on the west, whose channels lead to the macros' write pins, and the
+# scan, configuration, sequencer and hit link pins on the east. Clock, reset and strip_id stay at
+# the middle of the edge, next to the reset synchronizer and the root of the tree.
 proc bus {name width} {
     set bits {}
     for {set bit 0} {$bit < $width} {incr bit} {
@@ -267,34 +280,33 @@ proc bus {name width} {
     }
     return $bits
 }
-set pin_groups [list \
-    [concat scan_en test_mode [bus scan_in 16] [bus scan_out 16]] \
-    [concat bist_enable [bus bist_addr 9] bist_write bist_read [bus bist_pattern 2] bist_check [bus bist_fail 4]] \
-    [concat wr_valid [bus wr_addr 11] [bus wr_first 6] [bus wr_last 6] [bus wr_data 64]] \
-    [concat clk_core rst_core_n [bus strip_id 2]] \
-    [concat cfg_valid [bus cfg_addr 3] [bus cfg_data 40]] \
-    [list seq_start seq_busy] \
-    [concat hit_credit hit_valid hit_last [bus hit_data 24]]]
+set west_pins [concat bist_enable [bus bist_addr 9] bist_write bist_read [bus bist_pattern 2] bist_check [bus bist_fail 4] \
+    wr_valid [bus wr_addr 11] [bus wr_first 6] [bus wr_last 6] [bus wr_data 64]]
+set middle_pins [concat clk_core rst_core_n [bus strip_id 2]]
+set east_pins [concat scan_en test_mode [bus scan_in 16] [bus scan_out 16] cfg_valid [bus cfg_addr 3] [bus cfg_data 40] \
+    seq_start seq_busy hit_credit hit_valid hit_last [bus hit_data 24]]
 
-set pin_pitch [expr {6 * $site_width}]
-set pin_count [llength [concat {*}$pin_groups]]
+set pin_count [llength [concat $west_pins $middle_pins $east_pins]]
 if {$pin_count != [llength [$block getBTerms]]} {
     error "the pin plan has $pin_count pins and the netlist [llength [$block getBTerms]]"
 }
-set pin_end [expr {$margin_x + 4 * $pin_pitch}]
-set group_gap [expr {floor(($die_width - 2 * $pin_end - ($pin_count - 1) * $pin_pitch) / ([llength $pin_groups] - 1) / $pin_pitch) * $pin_pitch}]
-set x $pin_end
+set pin_pitch [expr {4 * $site_width}]
+set pin_y [expr {$die_height - 0.39}]
 set layer_index 0
-foreach group $pin_groups {
-    foreach pin $group {
+set pin_starts [list \
+    $west_pins [expr {$margin_x + 2 * $pin_pitch}] \
+    $middle_pins [expr {round($die_width / 2 / $site_width) * $site_width - 2 * $pin_pitch}] \
+    $east_pins [expr {$die_width - $margin_x - (2 + [llength $east_pins]) * $pin_pitch}]]
+foreach {pins x} $pin_starts {
+    set first $x
+    foreach pin $pins {
         set layer [lindex {Metal2 Metal4} [expr {$layer_index % 2}]]
-        place_pin -pin_name $pin -layer $layer -location [list $x [expr {$die_height - 0.39}]] -pin_size {0.26 0.78} -placed_status
+        place_pin -pin_name $pin -layer $layer -location [list $x $pin_y] -pin_size {0.26 0.78} -placed_status
         incr layer_index
         set x [expr {$x + $pin_pitch}]
     }
-    set x [expr {$x + $group_gap}]
+    puts [format "OUTLINE pins %s to %s from %.2f to %.2f um" [lindex $pins 0] [lindex $pins end] $first [expr {$x - $pin_pitch}]]
 }
-puts [format "OUTLINE pins from %.2f to %.2f um, groups %.2f um apart" $pin_end [expr {$x - $group_gap - $pin_pitch}] $group_gap]
 
 # REPORTS
 report_design_area

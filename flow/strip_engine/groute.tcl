@@ -11,11 +11,26 @@ set_layer_parasitics
 set_repair_limits
 
 # GLOBAL ROUTE
-# Metal2 keeps a third of its tracks for pin access and Metal3 half, which halves detailed routing.
+# Global routing takes a third of Metal2's tracks and 60% of Metal3's, and leaves the rest to pin
+# access, which shortens detailed routing. Placement and the clock tree estimate congestion with
+# only half of Metal3, so the global route has that much more room at the channel mouths.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# CLOCK NET RULES
+# The tree builder gives the clock nets a non-default rule. With any overflow left, the router
+# drops those rules one net at a time, each after another round of congestion iterations, and
+# never ends on this block. The clock nets are routed on default rules instead.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "GROUTE $ndr_nets clock nets on default rules"
 
 # global_route stops on congestion without writing anything, so it is allowed here and the
 # overflow is read from its verbose report. Detailed routing starts only from none.
@@ -26,7 +41,8 @@ proc route_overflow {command} {
     }
     return $overflow
 }
-set overflow [route_overflow {global_route -allow_congestion -verbose -congestion_report_file $reports/groute_congestion.rpt}]
+set iterations [expr {[info exists ::env(GROUTE_ITERATIONS)] ? $::env(GROUTE_ITERATIONS) : 30}]
+set overflow [route_overflow "global_route -allow_congestion -congestion_iterations $iterations -verbose -congestion_report_file $reports/groute_congestion.rpt"]
 puts "GROUTE overflow $overflow"
 if {$overflow} {
     write_db $build_dir/groute_failed.odb

@@ -172,9 +172,10 @@ if {[ant::antenna_violation_count]} {
     puts "ROUTE $violations violations after antenna repair"
     tee -file $reports/route_antennas.txt {check_antennas -verbose}
 }
+# A database with markers left still goes on to fill and the GDS, so that sign-off reports every
+# check on it. The markers stay in the report and fail sign-off's routing and drc checks.
 if {$violations} {
-    write_db build/tsf_top/route_failed.odb
-    stage_fail "detailed routing leaves $violations violations, see $reports/route_drc.rpt"
+    puts "WARNING detailed routing leaves $violations violations, see $reports/route_drc.rpt"
 }
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
