@@ -467,40 +467,45 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-A `strip_engine` is about 1.0 x 1.85 mm with every port on its north edge. The
-four macros are 784.48 x 191.34 um with every signal pin on one long edge, so
-each faces logic. They are stacked from north to south as follows.
+A `strip_engine` is 1100.16 x 1939.14 um with every port on its north edge.
+The four macros are 784.48 x 191.34 um with every signal pin on one long edge,
+so each faces logic. They are stacked from north to south as follows.
 
 ==================== ========== ==================================================
 Band                 Height     Contents
 ==================== ========== ==================================================
-port band                       pins, `wr_port`, `cfg_` shadow registers, `hit_` and `bist_` port registers, `reset_sync`
+port band            120.96 um  `wr_port`, `cfg_` shadow registers, `hit_` and `bist_` port registers, `reset_sync`
 `u_mem2`, R0         191.34 um  layers 8 to 11, pins down
-register band        40 um      `rd_word` of `u_mem2`, its write mask expansion
+register band        126.18 um  `rd_word` of `u_mem2`, its write mask expansion
 `u_mem0`, R0         191.34 um  layers 0 to 3, pins down
-datapath band                   `vote_seq`, `rd_word` and write mask expansion of `u_mem0` and `u_mem1`, `row_fetch`, the lanes, `best_track`, `peak_find`, `hit_queue`
+datapath band        791.46 um  `vote_seq`, `rd_word` and write mask expansion of `u_mem0` and `u_mem1`, `row_fetch`, the lanes, `best_track`, `peak_find`, `hit_queue`
 `u_mem1`, MX         191.34 um  layers 4 to 7, pins up
-register band        40 um      `rd_word` of `u_mem3`, its write mask expansion
+register band        126.18 um  `rd_word` of `u_mem3`, its write mask expansion
 `u_mem3`, MX         191.34 um  layers 12 to 15, pins up
 ==================== ========== ==================================================
 
-The port band and the datapath band share the remaining 1,005 um of height,
-in a split that the first placement sets.
+The datapath band is sized from the synthesized cell area at a first
+utilization of 43%. The port band and register bands are sized for routing,
+and only 30% of their rows take cells in global placement.
 
-- Every `rd_word` register sits at its macro's pins.
-- The far macros' read words and the shared write bus run in side channels of
-  about 100 um along the west and east sides of the stack, on Metal2 and
-  Metal4, because nothing routes vertically over a macro below TopMetal1.
-- Each stretch of a side channel carries the write bus (about 90 signals) and
-  at most one far read word (64), about 155 signals against about 830 tracks
-  of Metal2 and Metal4 in the two channels (estimate).
+- Every `rd_word` register sits at its macro's pins, and each lane's copy of
+  a far macro's word sits at the datapath band's mouth in the nearer side
+  channel.
+- The side channels beside the macros are 153.12 um wide and hold no cells.
+  Every net between the port band, the far macros and the datapath band runs
+  there on Metal2 and Metal4, because nothing routes vertically over a macro
+  below TopMetal1. A net with pins on both sides of a macro gets a repeater at
+  the band's mouth in the nearer channel.
+- The pins sit in two groups over the side channels: BIST and the write port
+  on the west, scan, configuration, sequencer and hit link on the east. The
+  clock, reset and `strip_id` are at the middle of the edge.
 - The partition routes signals on Metal1 to Metal5 and its grid on Metal5 and
   TopMetal1.
 
 Top
 ~~~
 
-`tsf_top` is about 4.2 x 2.2 mm, about 2:1. A spine about 330 um tall runs
+`tsf_top` is 4558.08 x 2362.50 um (1.93 to 1). A spine 400.68 um tall runs
 along the north edge, and the four partitions sit below it in a row,
 `u_strip0` at the west, all in R0 with their ports facing the spine.
 
@@ -591,9 +596,9 @@ placement set the final outline and `LANES`.
 The die follows from the partitions. Channels of width c centred at a quarter,
 a half and three quarters of the die width W need a partition pitch of W / 4,
 so W = 4 x (P + c) for a partition width P, with c / 2 left at the west and
-east ends. A 1.01 mm partition with 40 um channels gives W = 4.2 mm. The height
-is the 330 um spine, the 1.85 mm partition and a narrow south margin, about
-2.2 mm, so the outline is 1.9 to 1.
+east ends. The 1100.16 um partition with 39.36 um channels gives W = 4558.08 um.
+The height is the 400.68 um spine, the 1939.14 um partition and a narrow south
+margin, 2362.50 um, so the outline is 1.93 to 1.
 
 The spine (about 1.39 mm2) holds the two FIFO macros (150,650 um2 each) and the
 top's estimated 14,000 cells, with room left for the broadcast buffers.
@@ -604,10 +609,10 @@ Pins
 ======================== ===== ============== ======================
 Edge                     Pins  Length         Average pitch
 ======================== ===== ============== ======================
-partition, north         218   1.0 mm         4.6 um
-top, west (spine)        68    330 um         4.9 um
-top, east (spine)        70    330 um         4.7 um
-top, north               149   4.2 mm         28 um
+partition, north         218   2 x 205 um     1.92 um
+top, west (spine)        68    400 um         5.9 um
+top, east (spine)        70    400 um         5.7 um
+top, north               149   4.56 mm        31 um
 ======================== ===== ============== ======================
 
 IR drop

@@ -22,6 +22,10 @@ strip_engine      1100 um outline, channel repeaters           placement 0.00   
 strip_engine      clock tree, setup and hold repair            cts       0.00     0.00     0.00     3,290     no   not recorded strip_engine_route.rst
 strip_engine      repeaters spread over the channels           cts       0.00     0.00     0.00     3,526     no   not recorded strip_engine_route.rst
 strip_engine      channels blocked, word copies at the mouths  cts       0.00     0.00     0.00     2,005     no   not recorded strip_engine_route.rst
+strip_engine      40-row port band, pins at channels           cts                                  7,954     no   not recorded strip_engine_groute.rst
+strip_engine      port band 30% blockage                       cts                                  108       no   not recorded strip_engine_groute.rst
+strip_engine      126 um register bands, 32-row port band      cts       0.00     0.00     0.00     19        no   not recorded strip_engine_groute.rst
+strip_engine      same, Metal3 at 0.4, 30 iterations           groute    0.00     0.00     -0.07    0         no   724,209      strip_engine_groute.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst

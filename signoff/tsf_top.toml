@@ -87,6 +87,6 @@ reason = "port-B BIST request and acknowledge, levels held until the other side 
 [power]
 workload = "test=workload"
 sources.VDD = [["TopMetal2", 1139.52, 21.78], ["TopMetal2", 2279.04, 21.78], ["TopMetal2", 3418.56, 21.78],
-               ["TopMetal2", 1139.52, 2221.88], ["TopMetal2", 2279.04, 2221.88], ["TopMetal2", 3418.56, 2221.88]]
+               ["TopMetal2", 1139.52, 2316.38], ["TopMetal2", 2279.04, 2316.38], ["TopMetal2", 3418.56, 2316.38]]
 sources.VSS = [["TopMetal2", 1139.52, 45.78], ["TopMetal2", 2279.04, 45.78], ["TopMetal2", 3418.56, 45.78],
-               ["TopMetal2", 1139.52, 2245.88], ["TopMetal2", 2279.04, 2245.88], ["TopMetal2", 3418.56, 2245.88]]
+               ["TopMetal2", 1139.52, 2340.38], ["TopMetal2", 2279.04, 2340.38], ["TopMetal2", 3418.56, 2340.38]]

@@ -120,6 +120,67 @@ foreach macro $macros {
 }
 detailed_placement
 
+# LONG CLOCK NETS
+# A few upper tree nets reach registers 500 um or more from their buffer, and those clock pins
+# see about 450 ps of slew at the typical corner. Each group of such far register clock pins
+# gets a buffer of its own at its centre.
+set far [expr {400 * $dbu}]
+set group_size [expr {150 * $dbu}]
+set clock_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} continue
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index 0] group_x group_y
+            if {abs($x - $group_x) + abs($y - $group_y) <= $group_size} {
+                lset groups $index 1 end+1 $iterm
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list [list $x $y] [list $iterm]]
+        }
+    }
+    foreach group $groups {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [lindex $group 1] {
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend pins [get_pins [string map {[ \[ ] \]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+        set count [llength $pins]
+        set name [string map {. _ [ _ ] _} [$net getName]]_far$clock_buffers
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {[ \[ ] \]} [$net getName]]] -load_pins $pins \
+            -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+            -buffer_name ${name}_buf -net_name $name
+        incr clock_buffers
+    }
+}
+puts "CLOCK $clock_buffers buffers at far register clock pins"
+detailed_placement
+
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that clocks are propagated and the port
 # delays follow the mean arrival at the registers.

@@ -28,6 +28,19 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "UTILIZATION %.1f%% (cells %.0f um2, core less macros %.0f um2)" \
     [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}]]
 
+# NAMES
+# The far clock buffers and their nets took their names from tree nets with escaped
+# brackets, and a backslash before an underscore breaks the SPEF that the extraction writes.
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {[string match {*_far*} $name] && [string first "\\" $name] >= 0} {
+        $object rename [string map {"\\" ""} $name]
+        incr renamed
+    }
+}
+puts "NAMES $renamed renamed"
+
 # FILL
 # Plain fill only, because the decap cells break M1.b beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -88,7 +101,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 close $channel
 
 # TIMING AND AREA
+# extract_parasitics leaves the timer without the wires (11,081 drivers unannotated at the
+# top), so the extraction is written out and read back for each corner.
 extract_corners
+write_spef $build_dir/final_extracted.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final_extracted.spef
+}
+file delete $build_dir/final_extracted.spef
 free_test_controls
 report_design_area
 tee -file $reports/final_timing.rpt {report_wns -max}

@@ -54,9 +54,19 @@ estimate_parasitics -global_routing
 tee -file $reports/groute_before_repair.rpt {report_wns -max}
 tee -append -file $reports/groute_before_repair.rpt {report_tns -max}
 tee -append -file $reports/groute_before_repair.rpt {report_wns -min}
+# Setup is repaired with a margin of 0.1 ns. Sign-off's extraction read hold 0.14 ns worse
+# than these estimates at the macros' data pins on the first route, so the macro clock pins
+# get that much more hold uncertainty here, in the flow only, and every other endpoint keeps
+# a margin of 0.05 ns. A hold margin of 0.15 ns everywhere found 2,787 endpoints and had not
+# ended after 20 minutes.
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+set_clock_uncertainty -hold 0.2 [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] -filter "name == A_CLK"]
+repair_timing -hold -hold_margin 0.05
+
+# The hold buffers take setup slack on some paths (-0.29 ns after them on the second route),
+# so setup is repaired once more.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 set overflow [route_overflow {global_route -end_incremental -verbose}]

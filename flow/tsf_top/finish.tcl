@@ -91,7 +91,14 @@ close $channel
 
 # TIMING
 # Extraction drops the router's patches, so it runs after the outputs are written.
+# extract_parasitics leaves the timer without the wires (11,081 drivers unannotated at the
+# top), so the extraction is written out and read back for each corner.
 extract_corners
+write_spef $build_dir/final_extracted.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final_extracted.spef
+}
+file delete $build_dir/final_extracted.spef
 set groups [clock_groups]
 set balance [report_clock_balance $reports/final_balance.txt $groups]
 puts [exec cat $reports/final_balance.txt]

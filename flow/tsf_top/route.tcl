@@ -100,17 +100,25 @@ if {$overflow} {
 # REPAIR AFTER GLOBAL ROUTE
 # Setup is repaired with scan enable and test mode held as in function mode, because free
 # they make the scan enable a data path into every clock gate, which no mode times and
-# which took the whole repair at the clock tree stage. Hold is repaired with both free, so
-# that shift paths are covered.
+# which took the whole repair at the clock tree stage.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 tee -file $reports/groute_before_repair.txt {report_wns -max}
 tee -append -file $reports/groute_before_repair.txt {report_tns -max}
 tee -append -file $reports/groute_before_repair.txt {report_wns -min}
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Hold is repaired in each mode's own case, function first and then shift. The first
+# route's hold repair, run with both controls free, put 1.3 ns of delay cells on a 10 ns
+# path into the FIFO data register (fifo_data[41]), which sign-off then read 2.7 ns short.
+# The margins cover the difference between these estimates and sign-off's extraction, which
+# read up to 28% more load on the drivers of diode-laden nets.
+repair_design -slew_margin 40 -cap_margin 40
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -hold -hold_margin 0.15
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
 global_connect
