@@ -71,11 +71,18 @@ set_layer_parasitics
 
 # extract_parasitics leaves the timer without the wires (44,272 drivers unannotated), so the
 # extraction is written out and read back. Without it the views carried pin loads alone,
-# and 2.72 ns of clock latency at u_rst.stage2 where sign-off reads 4.40 ns.
+# and 2.72 ns of clock latency at u_rst.stage2 where sign-off reads 4.40 ns. A placed
+# database has no wires to extract, and its early views take placement estimates instead.
 extract_corners
-write_spef $abstract_dir/${design}_$view.spef
-read_spef $abstract_dir/${design}_$view.spef
+set spef $abstract_dir/${design}_$view.spef
+file delete $spef
+write_spef $spef
+if {[file exists $spef]} {
+    read_spef $spef
+    file delete $spef
+} else {
+    estimate_parasitics -placement
+}
 tee -file $abstract_dir/${design}_${view}_annotation.rpt {report_parasitic_annotation}
-file delete $abstract_dir/${design}_$view.spef
 write_timing_model -library_name ${design}_$view -cell_name $design $abstract_dir/${design}_$view.lib
 puts "STAGE abstract $view DONE"

@@ -106,3 +106,12 @@ $(TSF_TOP_BUILD)/final.gds: $(call hashed,$(TSF_TOP_BUILD)/final.odb flow/tsf_to
 		-rd counts=$(TSF_TOP_BUILD)/final_cells.txt -rd ports=$(TSF_TOP_BUILD)/final_ports.txt \
 		-r flow/tsf_top/stream_gds.py > $(TSF_TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TSF_TOP_BUILD)/logs/gds.log; exit 1; }
 	@test -s $@
+
+# The GUI does not leave on an error, so the time limit ends a failed picture.
+$(TSF_TOP_BUILD)/final.png: $(call hashed,$(TSF_TOP_BUILD)/final.odb flow/tsf_top/picture.tcl)
+	$(TSF_TOP_ENV) PICTURE=$@ PICTURE_WIDTH=900 timeout 300 openroad -gui -log $(TSF_TOP_BUILD)/logs/picture.log \
+	    flow/tsf_top/picture.tcl > /dev/null
+	@test -s $@
+
+.PHONY: tsf_top-picture
+tsf_top-picture: $(TSF_TOP_BUILD)/final.png
