@@ -125,6 +125,20 @@ lanes               2
 With 2 lanes, vote_cycles x lanes is 32,878. Each run also prints, per tile,
 the candidate count and the load and vote cycles.
 
+Coverage and gate-level runs
+----------------------------
+
+CI runs coverage at both levels with the mutants. On the frozen RTL, all twelve
+runs together reach 100% of lines and 99.2% of branches in strip_engine, and
+98.1% and 96.9% in tsf_top (runs/rtl_freeze.rst). What is left is in the BIST
+logic: the mismatch branches, which need a macro defect that the kit's model
+cannot take, and default arms of state cases.
+
+The whole sign-off run also simulates every run on the final netlist of each
+level (gatesim), the bist run included, so memory BIST passes on the final
+netlists there. The scan shift through every chain on the final netlists is
+the own check in checks/scan_shift.py.
+
 Mutants
 -------
 

@@ -268,3 +268,39 @@ Not shown yet
 - TopMetal2 spacing ran on the top's GDS, in which the partition's cell is
   still empty. The partitions use no TopMetal2, so this leaves nothing out
   that we know of.
+
+On the final databases
+----------------------
+
+The ``make signoff`` run at commit d25be32 runs the checks on the final views
+of both levels after the two sign-off runs (build/own_checks). The figures
+below are from the same checks run on those views, while the top's DRC was
+still running (``make own-checks OWN_DIR=build/own_pre``).
+
+============= ================================== ============================================= =========
+Check         Target                             Figure                                        Verdict
+============= ================================== ============================================= =========
+scan shift    every chain shifts, at most 500    72 chains, 23,427 flops, longest 337          pass
+reset X       control outputs known after reset  0 of 773 samples X or Z                       pass
+flat timing   no negative slack                  func setup -1.676 ns (189 endpoints)          fail
+                                                 func hold -0.616 ns (174), shift hold -0.616
+utilization   53% +/- 1 in the routed partition  48.43%                                        fail
+channels      at most 40 um                      39.36 um                                      pass
+supply        24 mV a rail, 70% of the DC limit  VDD 5.02 mV, VSS 6.21 mV, worst 28.0%         pass
+TopMetal2     TM2.bR, 5 um                       closest 6.000 um                              pass
+taps          six a rail at 25, 50 and 75%       0 misses                                      pass
+die aspect    1.9 to 2.1                         1.929                                         pass
+port skew     0.3 ns                             links 0.200 ns, boundary 0.894 to 1.141 ns    fail
+clock slew    SDC clock-path limit               no limit set in the SDC                       pass
+============= ================================== ============================================= =========
+
+The taps check failed on the first run of the top on the taller die: the
+north taps in signoff/tsf_top.toml still stood at the old die height, and the
+check found all six off their straps. They were moved to the new straps.
+
+The boundary skew is between the top's registers next to each partition and
+the partition's own port registers, on sign-off's parasitics. The top's tree
+is balanced to the insertion delay in the partition's views (3.875 ns at
+slow). On sign-off's parasitics the two groups are 0.9 to 1.1 ns apart, where
+the flow's balance report after routing read 0.24 to 0.47 ns between the mean
+of the top's registers and the partition pin plus insertion.

@@ -26,6 +26,9 @@ strip_engine      40-row port band, pins at channels           cts              
 strip_engine      port band 30% blockage                       cts                                  108       no   not recorded strip_engine_groute.rst
 strip_engine      126 um register bands, 32-row port band      cts       0.00     0.00     0.00     19        no   not recorded strip_engine_groute.rst
 strip_engine      same, Metal3 at 0.4, 30 iterations           groute    0.00     0.00     -0.07    0         no   724,209      strip_engine_groute.rst
+strip_engine      first route, sign-off extraction             signoff   -0.431   -2.904   -0.138   0         0    724,209      strip_engine_signoff.rst
+strip_engine      ECO on the routed database                   eco                                            stop              strip_engine_signoff.rst
+strip_engine      second route, margins at global route        signoff   -0.664   -3.561   -0.096   0         0    729,333      strip_engine_signoff.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -36,12 +39,17 @@ tsf_top           buffers at the clock ports                   cts       -1.296 
 tsf_top           reset bound from the mean arrival            cts       +0.105   0        +0.017             no                tsf_top_route.rst
 tsf_top           setup repair in function mode                groute    +0.275   0        -0.155   0         no                tsf_top_route.rst
 tsf_top           diodes on long nets, routed                  finish    +0.324   0        -0.616   0         0    228,262      tsf_top_route.rst
+tsf_top           views of the first partition route           signoff   -2.667            -0.132   0         0                 tsf_top_signoff.rst
+tsf_top           views of the second route, make signoff      signoff   -1.403   -26.27   -0.144   0         0                 tsf_top_signoff.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The
 first strip_engine routes ran beside the flow; global routing is now a stage
 of its own, which stops while any overflow is left. "no" under DRC
-means the run stopped before detailed routing.
+means the run stopped before detailed routing, and "stop" that the router
+stopped. Rows at the sign-off stage give sign-off's own figures, with TNS as
+the sum of the misses, and 0 under DRC for no routing rule marker in the
+flow.
 
 The row marked CI is the placed report of a CI run from a clean clone at
 commit 3fe886a, the first with the RTL timing changes on the 1000 um outline.

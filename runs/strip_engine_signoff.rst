@@ -80,8 +80,43 @@ the full 3.29 m of wire. We stopped it and dropped the ECO stage.
 Second route
 ------------
 
-The repairs moved ahead of detailed routing instead. The global route stage
-now repairs setup with a margin of 0.3 ns and hold with 0.15 ns (from 0.0
-and 0.03), which covers the difference between its estimates and sign-off's
-extraction on the first route, and the clock tree stage adds the far clock
-buffers.
+The repairs moved ahead of detailed routing instead:
+
+- The clock tree stage gives each group of register clock pins that lies more
+  than 400 um from its tree buffer a buf_8 of its own (10 buffers).
+- The global route stage repairs setup with a margin of 0.1 ns, then hold with
+  0.05 ns and 0.2 ns of hold uncertainty on the macros' clock pins (flow
+  only), then setup again. A setup margin of 0.3 ns on every endpoint, and a
+  hold margin of 0.15 ns (2,787 endpoints), had each run over 20 minutes
+  without an end, and we stopped them.
+- Hold repair at global route then took 389 endpoints and 187 buffers.
+
+Detailed routing again ended with no violation and one antenna net. The
+finish stage, with the extraction now read back into both corners, read
+setup -0.16 ns and hold -0.18 ns. The partition's views now give a clock tree
+path of 1.94 to 3.81 ns at slow, against 1.43 to 2.48 ns from the views of the
+first route, which had carried pin loads alone.
+
+The sign-off run of the second route is part of the ``make signoff`` run
+(build/signoff/strip_engine, log in build/signoff_logs/strip_engine.log).
+
+=============== ================================================== ============== ==============
+Check           Worst item                                         First route    Second route
+=============== ================================================== ============== ==============
+setup           func, slow                                         -0.431 ns, 19  -0.664 ns, 13
+hold            func, fast                                         -0.138 ns, 30  -0.096 ns, 7
+hold            shift, fast                                        -0.076 ns, 6   -0.096 ns, 7
+port skew       slow, u_rst.stage2 against the mean               0.848 ns       0.985 ns
+clock slew      typical                                            445 ps, 5      156 ps, 2
+slew            slow                                               86 pins        81 pins
+capacitance     slow                                               4 pins         6 pins
+antenna         nets over the ratio                                1 (362)        1 (258)
+=============== ================================================== ============== ==============
+
+The worst setup path now runs from u_collar0.wr_first[2] to u_mem1's A_BM[54],
+a byte mask bit that crosses the datapath band to the south macro. The global
+route estimate gave it more than 0.1 ns of slack, so no margin that we can
+afford at global route reaches it. The reset synchronizer's second stage sits
+at the middle of the port band and is clocked 1 ns after the mean of the port
+registers. Both need work on the routed database that the router cannot do
+yet (above), or a placement change, and stay listed in signoff/pending.

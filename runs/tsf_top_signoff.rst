@@ -1,0 +1,96 @@
+tsf_top: routed on the routed partition, and its whole sign-off run
+===================================================================
+
+The top was rebuilt from synthesis on the routed partition's views, twice:
+first on the views of the partition's first route, then on those of its
+second route (runs/strip_engine_signoff.rst). Each build took about 14
+minutes on 4 threads to GDS, with 0 routing rule markers.
+
+First build, on views with pin loads alone
+-----------------------------------------
+
+A sign-off run without DRC and LVS (build/signoff/tsf_top_diag) read setup
+-2.667 ns on 36 endpoints, where the flow's own report had read -0.195 ns.
+The worst path ran into the FIFO data register through five delay cells that
+hold repair had put there, and through sg13g2_buf_1 fanout buffers driving
+over 200 fF::
+
+    0.6547    5.4808 v hold7610/X (sg13g2_dlygate4sd3_1)
+    1.0048    8.0950 ^ fanout7514/X (sg13g2_buf_1)        205.6 fF
+    1.1397   10.1347 ^ fanout7507/X (sg13g2_buf_1)        246.4 fF
+    1.0281   13.9761 v hold7615/X (sg13g2_dlygate4sd3_1)
+   -2.6667   slack (VIOLATED)   u_cand_merge.marker_seen[1] to fifo_data[41]
+
+The flow had timed this path at +2.164 ns after routing, and
+report_parasitic_annotation showed why::
+
+    Found 11081 unannotated drivers.
+
+extract_parasitics had left the timer without the wires. The same was true of
+the partition's views, which therefore carried pin loads alone (clock tree
+path 2.48 ns at slow, against 4.40 ns that sign-off reads at u_rst.stage2).
+The finish stages and the views now write the extraction out and read it back.
+
+Changes for the second build:
+
+- Hold is repaired in each mode's case, function first and then shift, rather
+  than with scan enable and test mode free, and setup is repaired again after
+  it.
+- Setup is repaired with a margin of 0.3 ns and hold with 0.15 ns at global
+  route (from 0.0 and 0.03 ns). The top has 14,600 cells, so both ended in
+  minutes.
+- repair_design keeps 40% of slew and capacitance in reserve (from 20%),
+  because sign-off read up to 28% more load on the drivers of nets with many
+  antenna diodes.
+
+Second build
+------------
+
+The partition's views now give an insertion delay of 3.875 ns at slow, and
+the tree builder put a chain of buf_16 delay buffers ahead of the top's
+register tree to match it. The flow's balance report after routing:
+
+==================== ======= ========== ===========================
+Group                Pins    Mean (ns)  Partition pin + insertion
+==================== ======= ========== ===========================
+u_strip0 registers   242     6.236      5.996
+u_strip1 registers   242     6.493      6.020
+u_strip2 registers   242     6.293      6.039
+u_strip3 registers   242     6.359      6.053
+link registers       66      6.209      within 0.162 of their mean
+==================== ======= ========== ===========================
+
+======================== ============ ============ ============
+Stage (flow's own timing)  Setup (ns)   Hold (ns)    Cells
+======================== ============ ============ ============
+clock tree, repaired       +0.024       +0.021       10,447
+global route, repaired     -0.643       -0.043       14,567
+routed, extracted          -1.085       -0.115
+======================== ============ ============ ============
+
+Sign-off of the second build
+----------------------------
+
+The top's part of the ``make signoff`` run (build/signoff/tsf_top, log in
+build/signoff_logs/tsf_top.log) passed equivalence, gate-level simulation of
+every testbench run, port skew, antennas, grid, power, IR drop and macros.
+Its misses:
+
+================ ==================================================== ===============================
+Check            Worst item                                           Figure
+================ ==================================================== ===============================
+setup            func, slow, e1_valid to g_steer[3] wr_addr[0]        -1.403 ns, 68 endpoints
+output setup     func, slow, img_ready                                -0.262 ns, 1 endpoint
+hold             func, fast, scan_in[70] to a cand_merge buffer SCD   -0.144 ns, 31 endpoints
+hold             func, slow, img_valid to u_link_rx.in_valid          -0.140 ns, 1 endpoint
+clock slew       typical, seq_start clock pin                         182.9 ps against 150, 7 pins
+slew             slow, partition_diode_703/A                          2.831 ns against 2.507, 21 pins
+capacitance      slow, place5395/X                                    770.7 fF against 600, 28 pins
+levels           the partition's own run                              FAIL
+================ ==================================================== ===============================
+
+Against the first build, setup improved from -2.667 to -1.403 ns and the
+delay cells are gone from the FIFO data path. The worst path is now the
+broadcast write from the link to the easternmost partition's write steering,
+which crosses the die in one cycle (the risk named in the requirements).
+The hold misses at the top were not traced further in this run.

@@ -11,75 +11,86 @@ memory BIST. Four copies (`u_strip0` to `u_strip3`) of the hardened partition
 `strip_engine` each store one strip of the tile in four single-port SRAM
 macros and vote it with `LANES` = 2 angle lanes.
 
-![strip_engine after its clock tree](runs/strip_engine_cts.png)
+![routed strip_engine](runs/strip_engine_final.png)
 
-The partition after its clock tree (`runs/strip_engine_cts.png`, 1100 x
-1852 um): the macro pairs at the north and south with their register bands,
-the datapath between them, and the side channels. The placed top, on the
-first partition outline, is in `runs/tsf_top_place.png`.
+The routed partition (`runs/strip_engine_final.png`, 1100.16 x 1939.14 um):
+the port band at the north, the macro pairs with their register bands, the
+datapath band between them, and the side channels beside the macros, which
+carry wires only. The routed top, 4558.08 x 2362.50 um with the four
+partitions below the spine and the FIFO macros at its east end, is in
+`runs/tsf_top_final.png`.
 
-The design is **not signed off**. Both levels are placed at 8.68 ns, and the
-partition has its scan chains and a repaired clock tree, but its global route
-still overflows. The top is routed to GDS on the partition's placed-stage
-abstract (`runs/tsf_top_final.png`, 4558.08 x 2268.00 um), and its first whole
-sign-off run fails. `signoff/pending` lists every open check of both levels
-with its figure.
+The design is **not signed off**. Both levels are routed to GDS with no
+routing rule marker, and the first `make signoff` run (at commit d25be32, on
+the databases that it rebuilt) gave SIGNOFF FAIL at both levels. Its misses
+are setup, hold, clock slew and port skew, slew and capacitance at some
+drivers, and one antenna net in the partition. Each stands in
+`signoff/pending` with its figure. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-The partition's figures are from its flow at commits 8f9f4f1 and d140d33, the
-top's routed figures from commit b96a124, and the bench and mutant figures
-from the RTL of commit 3fe886a. Timing before a clock tree
-uses ideal clocks.
+Figures are from the `make signoff` run at commit d25be32 (build/signoff and
+build/own_checks), unless the last column names another run. Timing is at the
+slow corner for setup and the fast corner for hold, from sign-off's own
+extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core | 8.68 ns, slow corner, 5% OCV, 3% setup uncertainty | strip_engine: placed WNS -0.04 ns (CI run at 386b98f), after the clock tree and repair 0.00 ns (placement parasitics); tsf_top: routed, sign-off's extraction, WNS -0.471 ns on one endpoint | runs/strip_engine_route.rst, runs/tsf_top_route.rst |
-| clk_host | 10.0 ns | placed WNS +0.791 ns; routed within the top's -0.471 ns above | runs/tsf_top_spine.rst, runs/tsf_top_route.rst |
-| Hold | 50 ps uncertainty, fast corner | strip_engine 0.00 ns after the clock tree and repair; tsf_top routed -0.205 ns at fast (70 endpoints, no repair after routing yet) | runs/strip_engine_route.rst, runs/tsf_top_route.rst |
-| Port budgets | image link 65%, candidate link 45%, test pins 40% | SDC held to them by `signoff --early`: PARTIAL, sdc passes at both levels | make ci |
+| clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | strip_engine -0.664 ns (13 endpoints); tsf_top -1.403 ns (68 endpoints, the broadcast write to `u_strip3`) | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
+| clk_host setup | 10.0 ns | within the top's figure above; no clk_host path in the worst list | runs/tsf_top_signoff.rst |
+| Hold | 50 ps uncertainty, fast corner | strip_engine -0.096 ns (7 endpoints); tsf_top -0.144 ns (31 endpoints) | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
+| Port budgets | image link 65%, candidate link 45%, test pins 40% | SDC held to them by sign-off (sdc passes at both levels); img_ready misses its output budget by 0.262 ns | runs/tsf_top_signoff.rst |
+| Port register skew | 0.3 ns at the top, 0.5 ns at the partition (with macros) | top: sign-off's port skew passes; partition: u_rst.stage2 0.985 ns from the mean at slow | runs/strip_engine_signoff.rst |
+| Clock-pin slew | 150 ps at typical | strip_engine 156.0 ps (2 pins), tsf_top 182.9 ps (7 pins) | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
 | Tile load | at most 6,144 cycles | 6,144 | bench workload (signoff bench) |
 | Vote time x lanes | at most 40,000 | 16,442 x 2 = 32,884 | bench workload (signoff bench) |
-| Cells | about 18,000 per engine, 14,000 at the top | 30,053 per engine, 5,137 at the top (32,051 and 5,080 at the first synthesis) | runs/rtl_timing_fixes.rst, runs/strip_engine_lanes.rst |
-| Utilization | 53% in routed partitions | 45.6% placed, 50.0% after the clock tree, not routed | runs/strip_engine_route.rst |
-| Channels between partitions | at most 40 um | 39.36 um | runs/tsf_top_spine.rst |
-| Die aspect | about 2:1 | 4558.08 x 2268.00 um (2.01:1), routed on the 1100.16 x 1844.64 um placed-stage partition abstract | runs/tsf_top_route.rst |
-| Static IR drop | at most 24 mV per rail at 1.25x peak | estimates only (2.1 / 2.8 mV top, 2.1 / 1.1 mV partition, at assumed power) | runs/tsf_top_grid.rst, runs/strip_engine_grid.rst (open) |
-| Strap and via current density | under 70% of the LEF DC limit | hand estimate only | runs/tsf_top_grid.rst (open) |
-| Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 18 of 20 | runs/rtl_timing_fixes.rst, doc/verification.rst |
+| Cells | about 18,000 per engine, 14,000 at the top | 30,053 per engine at synthesis (43,865 routed with scan, tree and repair), 5,137 at the top at synthesis | runs/rtl_timing_fixes.rst |
+| Utilization | 53% in routed partitions | 48.4% | runs/strip_engine_groute.rst, own utilization check |
+| Channels between partitions | at most 40 um | 39.36 um | own channels check |
+| Die aspect | about 2:1 | 4558.08 x 2362.50 um, 1.93:1 | own aspect check |
+| Static IR drop | at most 24 mV per rail at 1.25x peak | VDD 5.02 mV, VSS 6.21 mV, both levels together | own supply check |
+| Strap and via current density | under 70% of the LEF DC limit at 1.25x peak | worst 28.0% (tsf_top, VDD) | own supply check |
+| DRC and LVS | no error, no waiver | strip_engine: DRC and LVS pass; tsf_top: TOP_DRC_LVS | build/signoff |
+| Scan | chains of at most 500 flops | 72 chains, longest 337, shift passes through every chain on the final netlists | own scan shift check |
+| Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels (signoff gatesim) | build/signoff |
+| Coverage | 90% of lines and branches | strip_engine 100% / 99.2%, tsf_top 98.1% / 96.9% | runs/rtl_freeze.rst |
+| Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 18 of 20 | doc/verification.rst |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the reference model and
-generated cases, the twelve runs of `tsf_tb` at both levels, mutants at both
-levels, the RTL of both levels at full size, the constraints of both levels in
-`func` and `shift`, the flow of both levels through placement on their
-designed floorplans within 5% of the period, and the partition's scan chains
-and clock tree.
+generated cases, the twelve testbench runs at both levels, coverage and
+mutants (both in CI), the RTL of both levels (frozen), the constraints of both
+levels in `func` and `shift`, the flow of both levels to GDS with hand-off
+views, the partition's global route at zero overflow, and the first whole
+sign-off of both levels.
 
-Open: the partition's global route (2,005 overflow after the clock tree, in
-the port band and over u_mem2), detailed routing and GDS of both levels, the top's scan
-connection of the engine chains and its clock tree, abstract views from a
-routed partition, the whole sign-off runs (`signoff/pending`), the top placed
-on the 1100 um partition for a 2:1 die, IR drop and current density on a
-routed top, and the project's own sign-off scripts.
+Open: setup and hold closure at both levels, the partition's port skew at its
+reset synchronizer, clock-pin slew, slew and capacitance at some drivers, one
+antenna net in the partition, utilization (48.4% against 53%), and the
+project's own checks listed in `signoff/pending`. A repair on the routed
+partition database stopped in the router (runs/strip_engine_signoff.rst), so
+every repair now runs before detailed routing.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's
-sign-off), Yosys with read_slang, OpenROAD with OpenSTA, Verilator 5, KLayout,
-Python 3, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with the flow
-platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
+sign-off), Yosys with read_slang, OpenROAD with OpenSTA, Verilator 5, Icarus
+Verilog (the four-state reset check), KLayout with its Python module, Python 3,
+GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with the flow platform files
+in `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement with its stage checks and the floorplan check, and `signoff run --early` on each level |
-| `make strip_engine-cts` | the partition from RTL through scan stitching and its clock tree |
-| `make tsf_top-place` | the top from RTL to placement |
-| `make own-checks` | the project's own checks of what the sign-off command does not measure (scan shift through every chain, a four-state reset simulation, flat timing, routed utilization, channels, IR drop and current density at 1.25x peak, TopMetal2 spacing, taps, die aspect, port-register skew, clock-pin slew); results so far in `runs/own_checks.rst` |
-| `bash tb/run_bench.sh` | the twelve bench runs in Verilator |
+| `make ci` | the test command that `.ci/run` calls: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its stage checks and the floorplan check, and `signoff run --early` on each level |
+| `make` | both levels to GDS, and the hand-off views in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC) |
+| `make signoff` | rebuilds every level to GDS, then runs `signoff run` on the partition and the top and `make own-checks`; logs in `build/signoff_logs` |
+| `make strip_engine-gds` | the partition from RTL to GDS |
+| `make tsf_top-gds` | the top from RTL to GDS, on the partition's views in `build/strip_engine/abstract` |
+| `make own-checks` | the project's own checks of what the sign-off command does not measure (scan shift through every chain, a four-state reset simulation, flat timing, routed utilization, channels, IR drop and current density at 1.25x peak, TopMetal2 spacing, taps, die aspect, port-register skew, clock-pin slew) |
+| `bash tb/run_bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Build results go to `build/`, which is not committed.
