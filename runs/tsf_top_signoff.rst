@@ -89,6 +89,15 @@ capacitance      slow, place5395/X                                    770.7 fF a
 levels           the partition's own run                              FAIL
 ================ ==================================================== ===============================
 
+The DRC check ran 6,867 s and ended with an error on one of its decks::
+
+    error run: klayout exited with -9: no output; see .../drc/extra0.log
+    Out of memory: Killed process 2816 (klayout.bin) ... anon-rss:16784584kB
+
+The kernel killed it for memory while a second sign-off run and a CI run
+shared the machine. The other decks passed. LVS passed on the top's own
+cells and stays open inside the partition, whose GDS is not signed off.
+
 Against the first build, setup improved from -2.667 to -1.403 ns and the
 delay cells are gone from the FIFO data path. The worst path is now the
 broadcast write from the link to the easternmost partition's write steering,

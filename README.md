@@ -24,13 +24,16 @@ The design is **not signed off**. Both levels are routed to GDS with no
 routing rule marker, and the first `make signoff` run (at commit d25be32, on
 the databases that it rebuilt) gave SIGNOFF FAIL at both levels. Its misses
 are setup, hold, clock slew and port skew, slew and capacitance at some
-drivers, and one antenna net in the partition. Each stands in
+drivers, and one antenna net in the partition. At the top one DRC deck did
+not finish, because the kernel killed it for memory while other runs shared
+the machine. Each stands in
 `signoff/pending` with its figure. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures are from the `make signoff` run at commit d25be32 (build/signoff and
-build/own_checks), unless the last column names another run. Timing is at the
+Figures are from the `make signoff` run at commit d25be32 (build/signoff),
+and the own checks' from the same final views (runs/own_checks.rst), unless
+the last column names another run. Timing is at the
 slow corner for setup and the fast corner for hold, from sign-off's own
 extraction.
 
@@ -50,7 +53,7 @@ extraction.
 | Die aspect | about 2:1 | 4558.08 x 2362.50 um, 1.93:1 | own aspect check |
 | Static IR drop | at most 24 mV per rail at 1.25x peak | VDD 5.02 mV, VSS 6.21 mV, both levels together | own supply check |
 | Strap and via current density | under 70% of the LEF DC limit at 1.25x peak | worst 28.0% (tsf_top, VDD) | own supply check |
-| DRC and LVS | no error, no waiver | strip_engine: DRC and LVS pass; tsf_top: TOP_DRC_LVS | build/signoff |
+| DRC and LVS | no error, no waiver | strip_engine: DRC and LVS pass; tsf_top: one DRC deck was killed by the out-of-memory killer while other runs shared the machine, the others passed, and LVS waits for a signed-off partition | build/signoff |
 | Scan | chains of at most 500 flops | 72 chains, longest 337, shift passes through every chain on the final netlists | own scan shift check |
 | Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels (signoff gatesim) | build/signoff |
 | Coverage | 90% of lines and branches | strip_engine 100% / 99.2%, tsf_top 98.1% / 96.9% | runs/rtl_freeze.rst |
