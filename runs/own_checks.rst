@@ -275,7 +275,10 @@ On the final databases
 The ``make signoff`` run at commit d25be32 runs the checks on the final views
 of both levels after the two sign-off runs (build/own_checks). The figures
 below are from the same checks run on those views, while the top's DRC was
-still running (``make own-checks OWN_DIR=build/own_pre``).
+still running (``make own-checks OWN_DIR=build/own_pre``). The own-check step
+of the ``make signoff`` run then gave the same figures and the same three
+failures (build/signoff_logs/own_checks.log). The whole ``make signoff`` run
+took 164 minutes, most of it the top's DRC.
 
 ============= ================================== ============================================= =========
 Check         Target                             Figure                                        Verdict
