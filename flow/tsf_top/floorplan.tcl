@@ -104,8 +104,10 @@ foreach row [$block getRows] {
 }
 # Row pieces shorter than 40 um, as between the FIFO macros, are dropped. Rows keep two
 # row heights from a macro, because pdngen drops the rail via stacks of a row closer to
-# the partitions' pins.
-cut_rows -halo_width_x 1.92 -halo_width_y 7.56 -row_min_width 40
+# the partitions' pins. Sideways they keep 3.84 um (8 sites): at 1.92 um the sign-off
+# DRC found the cells' NWell 1.68 um from the FIFO macro's own NWell on its west edge,
+# 29 times against the 1.8 um of rule NW.b1.
+cut_rows -halo_width_x 3.84 -halo_width_y 7.56 -row_min_width 40
 
 # PINS
 proc bus {name first last} {

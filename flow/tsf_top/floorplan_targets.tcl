@@ -1,12 +1,13 @@
 # FLOORPLAN TARGETS OF TSF_TOP
-# Read by flow/check_floorplan.tcl beside the partition's own targets.
+# Not read by any check yet: flow/check_floorplan.tcl judges strip_engine alone, and
+# the top's floorplan is judged by signoff and by the own checks of flow/checks.mk.
 dict set targets tsf_top {
     utilization_placed  {0.05 0.20}
     partitions          {u_strip0 u_strip1 u_strip2 u_strip3}
     partition_cell      strip_engine
     macros              {u_strip0 R0 u_strip1 R0 u_strip2 R0 u_strip3 R0
                          u_cand_fifo.u_fifo_mem_lo.u_macro R0 u_cand_fifo.u_fifo_mem_hi.u_macro R0}
-    macro_halo          1.9
+    macro_halo          3.8
     channel_max         40.0
     channel_shares      {0.25 0.50 0.75}
     channel_tolerance   1.0
