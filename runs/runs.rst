@@ -41,6 +41,8 @@ tsf_top           setup repair in function mode                groute    +0.275 
 tsf_top           diodes on long nets, routed                  finish    +0.324   0        -0.616   0         0    228,262      tsf_top_route.rst
 tsf_top           views of the first partition route           signoff   -2.667            -0.132   0         0                 tsf_top_signoff.rst
 tsf_top           views of the second route, make signoff      signoff   -1.403   -26.27   -0.144   0         0                 tsf_top_signoff.rst
+tsf_top           make signoff again, alone on the machine     signoff   -1.403   -26.27   -0.144             29                tsf_top_signoff.rst
+tsf_top           rows 3.84 um from the FIFO macros            signoff   -2.387   -28.46   -0.128   0         0    243,003      tsf_top_signoff.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The
@@ -49,7 +51,8 @@ of its own, which stops while any overflow is left. "no" under DRC
 means the run stopped before detailed routing, and "stop" that the router
 stopped. Rows at the sign-off stage give sign-off's own figures, with TNS as
 the sum of the misses, and 0 under DRC for no routing rule marker in the
-flow.
+flow. The top's last two rows give the markers of sign-off's DRC check
+instead (29 of rule NW.b1, then none).
 
 The row marked CI is the placed report of a CI run from a clean clone at
 commit 3fe886a, the first with the RTL timing changes on the 1000 um outline.

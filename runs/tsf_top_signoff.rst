@@ -103,3 +103,77 @@ delay cells are gone from the FIFO data path. The worst path is now the
 broadcast write from the link to the easternmost partition's write steering,
 which crosses the die in one cycle (the risk named in the requirements).
 The hold misses at the top were not traced further in this run.
+
+The top's DRC alone, and a rule found there
+-------------------------------------------
+
+The same ``make signoff`` target was run again at commit 6ca5d4a, alone on
+the machine (log build/make_signoff2.log). Nothing was rebuilt: the content
+hashes of every input matched. The partition's run gave SIGNOFF OPEN. At the
+top the DRC check now finished, in 1,364 s, and the largest KLayout process
+held 1.9 GB (a memory log sampled every 30 s; the deck killed in the first run
+had held 16.8 GB). Why the first run's decks grew that far was not traced.
+LVS passed, inside the partition too, since the partition's run is no longer
+FAIL. One DRC rule failed::
+
+    fail rule/NW.b1: 29 of '5.1.NW.b1 : Min. PWell width between NWell regions
+        (different net) is 1.8 um' at (3065.40, 2336.04) in tsf_top, ...
+
+All 29 markers stand in one column, x 3064.56 to 3066.24 um, y 2129 to
+2346 um: the west edge of the low FIFO macro (``u_cand_fifo.u_fifo_mem_lo``,
+placed at x 3066.24 um), where the spine's rows ended 1.92 um short of it. The
+cells' NWell there came 1.68 um from the macro's own NWell. No rows stand in
+the 19.2 um gap between the two macros, and the high macro's east edge, with
+rows 1.92 um away, has no marker. The partition's own DRC passes.
+
+Fix (commit 8a90b3f): the rows keep 3.84 um (8 sites) from the FIFO macros
+sideways. The top was rebuilt from its floorplan.
+
+Third build and its whole sign-off run
+--------------------------------------
+
+``make signoff`` at commit d54b3e7 (log build/make_signoff3.log, reports in
+build/signoff and build/signoff_logs) rebuilt the top from its floorplan in
+13 minutes on 4 threads and ran the whole sign-off at both levels. The
+partition's databases and views were those of the second route, unchanged.
+
+At the top, DRC passed (every deck) and LVS passed, as did equivalence,
+crossings, gate-level simulation of every testbench run, port skew, antennas,
+grid, power, IR drop, macros and routing. Its verdict is SIGNOFF FAIL because
+the pending rows were still the second build's: nothing failed any more under
+the img_ready row, and the new fanout miss had none. The rows now hold these
+figures:
+
+================ ======================================================= ===============================
+Check            Worst item                                              Figure
+================ ======================================================= ===============================
+setup            func, slow, u_cand_merge.marker_seen[2] to fifo_data[42] -2.387 ns, 53 endpoints
+hold             func, fast, img_valid to u_link_rx.in_valid               -0.128 ns, 30 endpoints
+hold             func, slow, the same path                                 -0.167 ns, 11 endpoints
+clock slew       typical, e1_layer[2] clock pin                            189.1 ps against 150, 6 pins
+fanout           clkbuf_0_u_out_framer.out_clk                             16 against 8
+slew             slow, partition_diode_711/A                               2.836 ns against 2.507, 19 pins
+capacitance      slow, place5363/X                                         748.6 fF against 600, 31 pins
+levels           the partition's own run                                   OPEN
+================ ======================================================= ===============================
+
+img_ready's output budget, missed by 0.262 ns in the second build, now
+passes. The flow's own figures for this build:
+
+======================== ============ ============ ============
+Stage (flow's own timing)  Setup (ns)   Hold (ns)    Cells
+======================== ============ ============ ============
+global route, repaired     -0.384       -0.059
+routed, extracted          -2.047       -0.154
+======================== ============ ============ ============
+
+The worst setup path crosses five hold buffers (sg13g2_dlygate4sd3_1), 3.66 ns
+in all. Three of them (hold7837 to hold7839) came from the route stage's hold
+repair in function mode, which started from cfg_data[0] at -0.584 ns. In the
+flow's timing the capture register fifo_data[23], behind the merger's write
+gate, was clocked 1.2 ns after marker_seen[1] at the fast corner (a session
+on route.odb with placement estimates); sign-off clocks fifo_data[42] 0.44 ns
+before marker_seen[2] at slow. The top's flow therefore repairs hold against
+clock arrivals that sign-off does not see. The fanout miss is new: the tree
+builder hung 15 dummy loads on the gated clock of the output framer, and its
+root buffer drives 16 pins.
