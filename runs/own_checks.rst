@@ -307,3 +307,32 @@ is balanced to the insertion delay in the partition's views (3.875 ns at
 slow). On sign-off's parasitics the two groups are 0.9 to 1.1 ns apart, where
 the flow's balance report after routing read 0.24 to 0.47 ns between the mean
 of the top's registers and the partition pin plus insertion.
+
+On the third build of the top
+-----------------------------
+
+The ``make signoff`` run at commit d54b3e7 ran the checks again after the top
+was rebuilt with wider row halos at the FIFO macros (build/signoff_logs/
+own_checks.log); the partition is unchanged. Against the run above:
+
+============= ================================== ============================================= =========
+Check         Target                             Figure                                        Verdict
+============= ================================== ============================================= =========
+scan shift    every chain shifts, at most 500    72 chains, 23,427 flops, longest 337          pass
+reset X       control outputs known after reset  0 of 773 samples X or Z                       pass
+flat timing   no negative slack                  func setup -2.580 ns (198 endpoints)          fail
+                                                 func hold -0.605 ns (208), shift hold -0.605
+utilization   53% +/- 1 in the routed partition  48.43%                                        fail
+channels      at most 40 um                      39.36 um                                      pass
+supply        24 mV a rail, 70% of the DC limit  VDD 5.37 mV, VSS 6.59 mV, worst 28.1%         pass
+TopMetal2     TM2.bR, 5 um                       closest 6.000 um                              pass
+taps          six a rail at 25, 50 and 75%       0 misses                                      pass
+die aspect    1.9 to 2.1                         1.929                                         pass
+port skew     0.3 ns                             links 0.281 ns, boundary 0.926 to 1.285 ns    fail
+clock slew    SDC clock-path limit               no limit set in the SDC                       pass
+============= ================================== ============================================= =========
+
+Flat setup is worst at the register where sign-off's worst path at the top
+ends, fifo_data[42] (-2.387 ns there on the partition's views), and the boundary skew grew at u_strip1 (1.285 ns, from
+hit_data[17] inside the partition to the merger's buffer). At the fast corner
+the boundary groups are 0.39 to 0.53 ns apart.
