@@ -1,0 +1,114 @@
+Flow timing against sign-off's
+==============================
+
+The partition's finish stage read setup -0.16 ns on its second route, where
+sign-off read -0.664 ns on the same database; the top's read -2.047 ns where
+sign-off read -2.387 ns. The flow's repairs work on the flow's timing, so this
+gap decides how much margin they need. This page records where the gap comes
+from, and a trial flow that removes it. The trial is not in the committed
+flow: its results are below, and the ``make signoff`` figures of the README
+come from the committed flow.
+
+Where the gap comes from
+------------------------
+
+Sign-off extracts once with the kit's rules and writes three SPEF files that
+differ only in their unit line (build/signoff/strip_engine/parasitics)::
+
+    slow_1p08V_125C.spef   *C_UNIT 1.12 PF
+    typ_1p20V_25C.spef     *C_UNIT 1 PF
+    fast_1p32V_m40C.spef   *C_UNIT 0.88 PF
+
+The typical file is the flow's own extraction of the same database, byte for
+byte apart from its date (43,045,424 bytes each). Sign-off reads the cells'
+Liberty from the flow platform (revision 0.1.3); the flow read the kit's own
+copy (revision 0.1.4, with other pin capacitances and tables).
+
+Four OpenSTA sessions on the partition's final.odb with the flow's own
+extraction (scripts in /tmp, not kept) gave, at the slow corner for setup and
+the fast corner for hold:
+
+=========================================== ============== ===============
+Session                                     Setup (ns)     Hold (ns)
+=========================================== ============== ===============
+kit Liberty, nominal capacitance (the flow) -0.16          -0.18
+kit Liberty, capacitance x1.12 and x0.88    -0.79          -0.14
+platform Liberty, x1.12 and x0.88           -0.66          -0.10
+sign-off (make signoff run at d54b3e7)      -0.664         -0.096
+=========================================== ============== ===============
+
+The worst setup endpoint is u_mem.u_mem1.u_macro/A_BM[54] in all four, and
+the worst hold endpoint fetch_valid's SCD. With the
+platform's Liberty and sign-off's capacitance factors the flow reads what
+sign-off reads.
+
+The SRAM's Liberty cannot come from the platform: its copy gives the macro's
+outputs a max_capacitance of "6.4e-14" pF, and repair_design stops on it::
+
+    [ERROR RSZ-0169] Max cap for driver u_mem.u_mem3.u_macro/A_DOUT[9] of type
+    RM_IHPSG13_1P_512x64_c2_bm_bist is unreasonably small 0.000pF.
+
+The kit's SRAM Liberty gives 0.064 pF and is byte for byte the copy that
+sign-off times with.
+
+A hold buffer on a setup path
+-----------------------------
+
+The partition's worst setup path (wr_first[2] to u_mem1's A_BM[54]) runs
+through hold15999, an sg13g2_dlygate4sd3_1 of 1.24 ns at slow, which the
+global-route stage's hold repair inserted. On the final database the worst
+hold slack through it is +0.67 ns at fast and +2.12 ns at slow in sign-off's
+parasitics, and +0.52 ns at fast on the global-route database with placement
+estimates and the flow's 0.2 ns of extra hold uncertainty at the macro clock
+pins. No timing read afterwards needs it; the estimate on which it was
+inserted was not reproduced. Without it the path would have about +0.58 ns.
+
+At the top the worst setup path crosses five hold buffers of 3.66 ns in all
+(runs/tsf_top_signoff.rst). There the flow's clock arrivals differ from
+sign-off's: the capture register behind the merger's write gate is clocked
+after the launch register in the flow and before it in sign-off.
+
+Trial A: sign-off's Liberty and capacitance factors in the flow
+---------------------------------------------------------------
+
+The trial (a worktree of commit d54b3e7 with its own build folder) changed
+flow/common/settings.tcl, the finish stages, the views and the hand-off SPEF:
+
+- cells' Liberty from the platform, the SRAM's from the kit;
+- the platform's layer and wire values set again for each corner with the
+  capacitance times 1.12 (slow), 1 (typical) and 0.88 (fast), for the
+  placement and global-route estimates;
+- the extraction read back into each corner with that factor in its C_UNIT
+  line, as sign-off does, in the finish stages and the partition's views; the
+  hand-off SPEF of each corner carries the same line.
+
+The partition was rebuilt from its floorplan on its synthesis netlist, on 8
+threads: 45 minutes to its views.
+
+====================================== ================ ================
+Partition, flow's own timing           Second route     Trial A
+====================================== ================ ================
+global route overflow, 30 iterations   0                3 (60 gave 0)
+global route, after repair             -0.29 / -0.04    -0.75 / -0.50
+routed, extracted                      -0.16 / -0.18    -1.16 / -0.05
+antenna nets after routing             1                3
+utilization                            48.4%            47.7%
+====================================== ================ ================
+
+(setup / hold in ns.) The trial's repair at global route left setup at
++0.116 ns and hold at +0.037 ns; the estimate after the antenna repair and the
+incremental route read -0.75 and -0.50 ns. The hold misses then sat at the
+macros' data pins, behind the macro clock buffers, one of which the estimate gave 0.58 ns at
+fast (0.09 ns in sign-off's reading of the second route). The worst routed setup path runs inside hit_queue, from pend[1] to
+credits[2], through 9 ns of logic at slow.
+
+The top was rebuilt on the trial's partition views, with the tree builder's
+dummy loads also left out (the fanout miss of runs/tsf_top_signoff.rst):
+setup -0.511 ns and hold -0.288 ns after its repairs at global route, and
+-1.958 ns and -0.240 ns routed and extracted.
+
+Decision: the trial does not go into the flow yet. It reads what sign-off
+reads, but its first build is no better: repairs are still followed by
+antenna repair and an incremental route that the estimates do not foresee,
+and hold repair at both levels still puts delay cells on setup paths. These
+are the next closure steps.
