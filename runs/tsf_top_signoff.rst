@@ -157,6 +157,10 @@ capacitance      slow, place5363/X                                         748.6
 levels           the partition's own run                                   OPEN
 ================ ======================================================= ===============================
 
+With the rows updated (commit 1987b83), sign-off run again on the same
+layout (build/signoff/tsf_top_recheck, log build/signoff_top_recheck3.log)
+gives SIGNOFF OPEN, DRC and LVS passing again.
+
 img_ready's output budget, missed by 0.262 ns in the second build, now
 passes. The flow's own figures for this build:
 

@@ -26,7 +26,9 @@ rebuilt the top) ran the whole sign-off at both levels and in both modes, and
 the project's own checks. DRC and LVS pass at both levels. The partition's
 verdict is SIGNOFF OPEN; the top's is SIGNOFF FAIL, because its pending rows
 were still those of the build before: one row had nothing left under it, and
-a new fanout miss had no row. The rows were brought up to date after the run. The misses are setup, hold, clock slew and port skew, slew,
+a new fanout miss had no row. With the rows brought up to date, sign-off run
+again on the same layout gives SIGNOFF OPEN at the top too
+(runs/tsf_top_signoff.rst). The misses are setup, hold, clock slew and port skew, slew,
 capacitance and one fanout at some drivers, and one antenna net in the
 partition. Each stands in `signoff/pending` with its figure. The RTL is frozen
 (`runs/rtl_freeze.rst`).
