@@ -138,7 +138,7 @@ the last row's scan the engine sends the end-of-tile marker (`hit_last`).
 overridden at the instance. A row takes ny * P * 8 cycles, so an 8 x 8 grid
 takes 128 cycles a row and 8,192 a tile at 4 lanes, 192 and 12,288 at 3, and
 256 and 16,384 at 2. Five or six lanes would still need 16 passes a row on an
-8-wide grid (DR-7). We plan 4, and the first synthesis confirms the value.
+8-wide grid (DR-7). The plan is 4, and the first synthesis confirms the value.
 
 Fixed write latency
 -------------------
@@ -206,7 +206,7 @@ any density.
 Density bound
 ~~~~~~~~~~~~~
 
-We count clk_core cycles from the last pixel word. The pipeline fill is an
+The count is of clk_core cycles from the last pixel word. The pipeline fill is an
 estimate until the RTL is measured.
 
 - The engines take `seq_start` at E7 and vote for 8,192 cycles. The pipeline
@@ -239,7 +239,7 @@ at most 111 in every row           up to 7,104  about 8,350
 
 At the stated density the bound holds with about 1,300 cycles to spare. The
 row limit is what binds, because even 8,192 candidates at 128 a row end near
-cycle 9,000. We keep 6,000 as the stated density so that the margin also covers
+cycle 9,000. The stated density stays at 6,000 so that the margin also covers
 the fill, the credit loop and the pointer synchronizers until their lengths are
 measured.
 
@@ -384,7 +384,7 @@ That is 74.7 ns. A host reset alone runs the same chain with the clocks
 exchanged, 3 + 1 clk_core periods and 4 clk_host periods, which is 74.7 ns
 as well.
 One more period of each clock, for a first stage that resolves late, gives
-93.4 ns, and we round up to 100 ns. The release through `reset_sync` then adds
+93.4 ns, rounded up to 100 ns. The release through `reset_sync` then adds
 two edges of the reset's own clock, which only adds margin.
 
 ================ ==================================================================================
@@ -622,7 +622,7 @@ Static IR drop is at most 24 mV (2% of 1.2 V) per rail at 1.25x peak power.
 Peak power is the voting phase of the sustained workload, with every lane
 active, reads every cycle and candidates streaming out. Static drop scales
 with current, so the limit is 19.2 mV, or 1.6%, at the workload's own power.
-The drops of the two levels add, so we share the limit between them.
+The drops of the two levels add, so the two share the limit.
 
 =========== ==================== =============== ============================
 Level       At workload power    At 1.25x peak   Measured from

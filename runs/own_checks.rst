@@ -12,9 +12,9 @@ make's command line point a check at other files.
 
 No sign-off run had written its views yet. The partition had reached its clock
 tree, and the top had been routed against the partition's abstract, which
-gives no clock insertion delay. We copied the newest databases to
-``build/own_checks/views`` and wrote netlists, DEF and parasitics from them
-with ``checks/write_views.tcl``. It extracts a routed database with the
+gives no clock insertion delay. The newest databases were copied to
+``build/own_checks/views``, and netlists, DEF and parasitics were written
+from them with ``checks/write_views.tcl``. It extracts a routed database with the
 platform's rules and gives a placement estimate for the others::
 
     DB=build/own_checks/views/tsf_top_final.odb OUT=build/own_checks/views/tsf_top_final \
@@ -267,7 +267,7 @@ Not shown yet
 - The clock-slew measurement has run only on a planted SDC.
 - TopMetal2 spacing ran on the top's GDS, in which the partition's cell is
   still empty. The partitions use no TopMetal2, so this leaves nothing out
-  that we know of.
+  that is known.
 
 On the final databases
 ----------------------

@@ -24,8 +24,8 @@ The reports of the first full pass called for no further RTL change:
 Cell counts stay above the requirements' estimates (30,053 per engine
 against about 18,000, and 5,137 at the top against about 14,000, from
 runs/rtl_timing_fixes.rst). The engine count comes from the two angle lanes'
-shifters and accumulators and the 96-pixel best and peak stages, and we did
-not find logic that serves no function.
+shifters and accumulators and the 96-pixel best and peak stages; no logic
+that serves no function was found.
 
 Coverage
 --------

@@ -4,7 +4,7 @@ strip_engine: supply straps
 The partition is fed only through its TopMetal1 straps, which are also its
 supply pins, and the top draws its own TopMetal1 exactly on them. The
 partition's share of the static drop is 0.6% of 1.2 V, so 7.2 mV on each rail at
-the workload's power, which we take as 80 mW a partition until the workload run
+the workload's power, taken as 80 mW a partition until the workload run
 gives it.
 
 Grid
@@ -32,8 +32,8 @@ Via4 and 4 ohm on TopVia1.
 
 - Load. A macro reading every cycle takes 68.9 pJ a read at 115.2 MHz, 7.9 mW,
   so 6.6 mA a rail for each macro and 32 mW for all four. The other 48 mW
-  (40 mA) is drawn by the rows, about 1.43 mm2, so 28 nA/um2 on average. We
-  size for three times that (84 nA/um2) in the densest logic.
+  (40 mA) is drawn by the rows, about 1.43 mm2, so 28 nA/um2 on average. The
+  grid is sized for three times that (84 nA/um2) in the densest logic.
 - Rail. A rail feeds a 3.78 um band, so it carries 0.32 uA per um. Between two
   straps of its net (37.8 um) it drops i r P^2 / 8 = 0.02 mV, and at the outer
   straps, which leave at most 32 um of rail to the core edge, i r L^2 / 2 =
@@ -56,7 +56,7 @@ cut under 10 uA of its 0.4 mA.
 Check on the placed partition
 -----------------------------
 
-We read the drop with OpenROAD's analyzer on the placed database after a trial
+The drop was read with OpenROAD's analyzer on the placed database after a trial
 clock tree (built only for this, so that no clock gate drives its whole bank
 alone), with every net toggling at 0.15 and the straps as sources. It used the
 technology LEF's resistances, as sign-off does.
@@ -72,7 +72,7 @@ same, final placement            81.2 mW  2.1        1.1
 All rows are at the slow corner (1.08 V). The first row was read with the
 platform's layer resistances for Metal1, which are ten times the LEF's, so it
 overstates the rails. Its worst cells sat where one net's last strap left about
-56 um of rail to the core edge, and that cantilever is why we halved the pitch
+56 um of rail to the core edge, and that cantilever is why the pitch was halved
 before the top took the numbers. On the final placement, after the side
 channels were cleared, the worst VDD node is a clock buffer of the peak buffer
 at the east edge and the worst VSS node a clock buffer near u_mem0.

@@ -92,8 +92,8 @@ parasitics. Utilization is cell area over the core less the macros, from
 checks/utilization.tcl on groute.odb, which fails it against the 53% target.
 The side channels beside the macros hold no cells and are 16% of that area,
 and the taller bands added about 95,000 um2, so the partition cannot reach 53%
-with this floorplan at this cell count. We keep the miss listed rather than
-shrink the bands that the route needs.
+with this floorplan at this cell count. The miss stays listed rather than
+the bands that the route needs being shrunk.
 
 The 1,091 hold buffers of trial C (432 in trial B, from the same scripts on
 a slightly different floorplan) sit mostly on scan paths between registers

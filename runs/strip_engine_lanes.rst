@@ -2,8 +2,8 @@ strip_engine: first synthesis and the lane count
 ================================================
 
 The lane count of `strip_engine` is set from its first synthesis, as the value
-whose cell count lies nearest to 18,000 cells per engine. We synthesized the
-first lint-clean RTL three times, with the default of `LANES` changed to 2, 3
+whose cell count lies nearest to 18,000 cells per engine. The first
+lint-clean RTL was synthesized three times, with the default of `LANES` changed to 2, 3
 and 4 in copies of the RTL under build/flow_scratch. The committed RTL was not
 changed for this. Synthesis was the project's own script (flow/common/synth.tcl)
 at the slow corner and 8.68 ns, with the macros and the gating cell kept as
@@ -38,7 +38,7 @@ ABC buffering
 
 The first run used the same delay-oriented ABC script with its `buffer -c`
 step. At 4 lanes it gave 113,996 cells, of which 59,297 were buffers (2,033 of
-them sg13g2_buf_16), and 2.11 mm2 with the macros. We dropped that step, so
+them sg13g2_buf_16), and 2.11 mm2 with the macros. That step was dropped, so
 that the netlist carries logic only and repair_design buffers from placed
 wire loads. The counts above are from the script without it.
 

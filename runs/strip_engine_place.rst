@@ -78,8 +78,8 @@ Routing congestion
 In the second run the placer filled the side channels and register bands with
 datapath logic (the peak buffer buf_ix and buf_iy ended up under u_mem1), and
 334 nets crossed u_mem1 from one side to the other. Global routing left 88% of
-its overflow in cells over the macros, where the capacity is zero. We added
-partial blockages that let global placement fill only 30% of the side channels
+its overflow in cells over the macros, where the capacity is zero. Partial
+blockages were added that let global placement fill only 30% of the side channels
 and of the register bands, raised the density to 0.72 to match, and removed the
 blockages before legalization, because the legalizer treats them as hard and
 would empty those rows. That cut the wire length by 31% and the overflow by
@@ -102,8 +102,8 @@ and the row_fetch copies above u_mem1, and the global router does not take the
 vertical layer below TopMetal1 is free, so the detailed router would fail on
 them.
 
-As a trial outside the flow we moved the far loads of each crossing net behind a
-repeater (sg13g2_buf_4) in the nearer side channel, just outside the macro on
+As a trial outside the flow, the far loads of each crossing net were moved
+behind a repeater (sg13g2_buf_4) in the nearer side channel, just outside the macro on
 the driver's side, after repair_design and again after a second repair_design.
 That placed 678 repeaters, cleared u_mem1 (from 1,950 to none) and halved the
 total overflow, at 0.05 ns of worst slack. What is left over u_mem0 and u_mem2

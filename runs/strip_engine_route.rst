@@ -12,8 +12,8 @@ Outline
 -------
 
 The top places four partitions in a row with three 39.36 um channels and a
-400 um spine, so a 1000.32 um partition gave a die of 1.68 to 1. We widened the
-partition and kept the height rule of the floorplan stage (cell area over 43%,
+400 um spine, so a 1000.32 um partition gave a die of 1.68 to 1. The partition was
+widened, keeping the height rule of the floorplan stage (cell area over 43%,
 plus the macros).
 
 ==================== ================ ================
@@ -86,7 +86,7 @@ What is left is north-south demand beside u_mem0 that the channels do not
 hold: u_mem2's read word into both lanes' row_fetch, the write and BIST buses
 of the three lower macros, the configuration and hit link buses and the scan
 and repair nets, all turning into the datapath band at the same two mouths.
-The next fixes, in the order we would try them:
+The next fixes, in the order in which they would be tried:
 
 - Keep logic out of the inner 60 um of each channel beside the macros with a
   hard placement blockage, so that Metal2 there is free for the buses.
@@ -118,7 +118,7 @@ placer puts the copies of u_mem2 and u_mem3 half way between the rd_word
 registers and the shifters, which is in a channel. Their inputs and outputs then both ran along the channel, and
 the cells' own pins and local nets took its tracks.
 
-We made three changes, each tried at global route with 10 congestion
+Three changes were made, each tried at global route with 10 congestion
 iterations:
 
 - The side channels beside the macros are hard placement blockages from the
@@ -207,7 +207,7 @@ once a bit, and u_mem0 carried 19 overflow in the second run. The register
 stage for u_mem2's rd_word at the channel mouth is therefore not needed, and
 no RTL change is proposed.
 
-What is left, in the order we would try it:
+What is left, in the order in which it would be tried:
 
 - Spread each pin span over its corridor and about 150 um of the port band
   beside it, so that the input buffers, diodes, registers and hold buffers

@@ -61,7 +61,7 @@ tree stage (10 in the second run).
 ECO on the routed database
 --------------------------
 
-We first tried to repair hold and slew on the routed database, as an ECO
+A repair of hold and slew on the routed database came first, as an ECO
 that moves no existing cell: extraction, repair_design (26 buffers), hold
 repair (642 buffers at 860 endpoints), legalization of the new cells only,
 and an incremental detailed route of the 1,329 nets on changed cells. The
@@ -75,7 +75,7 @@ router stopped at once::
 Every such wire ended on a macro pin or on a partition pin. With those nets'
 wires removed as well (2,759 nets), the router started again but took the
 whole design as unrouted: 431,405 violations after its first iteration, with
-the full 3.29 m of wire. We stopped it and dropped the ECO stage.
+the full 3.29 m of wire. It was stopped, and the ECO stage dropped.
 
 Second route
 ------------
@@ -88,7 +88,7 @@ The repairs moved ahead of detailed routing instead:
   0.05 ns and 0.2 ns of hold uncertainty on the macros' clock pins (flow
   only), then setup again. A setup margin of 0.3 ns on every endpoint, and a
   hold margin of 0.15 ns (2,787 endpoints), had each run over 20 minutes
-  without an end, and we stopped them.
+  without an end, and were stopped.
 - Hold repair at global route then took 389 endpoints and 187 buffers.
 
 Detailed routing again ended with no violation and one antenna net. The
@@ -115,8 +115,8 @@ antenna         nets over the ratio                                1 (362)      
 
 The worst setup path now runs from u_collar0.wr_first[2] to u_mem1's A_BM[54],
 a byte mask bit that crosses the datapath band to the south macro. The global
-route estimate gave it more than 0.1 ns of slack, so no margin that we can
-afford at global route reaches it. The reset synchronizer's second stage sits
+route estimate gave it more than 0.1 ns of slack, so no margin that is
+affordable at global route reaches it. The reset synchronizer's second stage sits
 at the middle of the port band and is clocked 1 ns after the mean of the port
 registers. Both need work on the routed database that the router cannot do
 yet (above), or a placement change, and stay listed in signoff/pending.

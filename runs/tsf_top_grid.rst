@@ -4,7 +4,7 @@ tsf_top: supply straps and taps
 Each rail enters through six taps on TopMetal2, at 25, 50 and 75% of the north
 and south edges. The top's share of the static drop is 1.0% of 1.2 V, so 12 mV
 on each rail at the workload's power, measured from the taps. Until the
-workload run gives the real figures we take 80 mW for each partition and
+workload run gives the real figures, 80 mW is taken for each partition and
 25 mW for the top's own cells (its placed netlist at an activity of 0.2),
 345 mW in all, so 0.29 A on each rail.
 

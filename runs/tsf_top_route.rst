@@ -7,7 +7,7 @@ of the partition's abstract as its flow had written it for the widened outline
 now 4558.08 x 2268.00 um and the six supply taps of each rail moved with it.
 That abstract comes from the partition's placed database, before its tree.
 Its arcs carry no clock latency, while its clock tree path reads 0 to 13.8 ns
-at slow, the delay of an unbuffered clock net. Our copy sets the clock tree
+at slow, the delay of an unbuffered clock net. The project's copy sets the clock tree
 path to zero so that the top is balanced to the partition pins as the arcs
 assume. The routed abstract will give the real insertion delay, and the tree
 builder and the balance report read it from the Liberty view unchanged.
@@ -158,7 +158,7 @@ Open
   which also lengthens the port paths.
 - The clk_core tree is deep because of the delay chain above. Taking the
   clock gates off the macro tree, or building the gated branches from taps of
-  our own, is the next step.
+  the flow's own, is the next step.
 - Shift-mode hold is repaired only in function mode with the scan ports free.
 - The GDS has an empty cell in place of each partition until the partition's
   GDS exists.

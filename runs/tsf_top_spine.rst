@@ -21,7 +21,7 @@ to it, and global routing overflowed there::
     Total          1168598        221921           18.99%             8 /  6 / 2001
 
 The overflowed tiles lay between x = 3000 and 3400 um and y = 1900 and
-2250 um. We raised the spine to 400.68 um (106 rows), which makes the band
+2250 um. The spine was raised to 400.68 um (106 rows), which makes the band
 about 170 um tall. The west part of the spine stays lightly used.
 
 Rail via stacks of the first row
