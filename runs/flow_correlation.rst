@@ -102,6 +102,21 @@ macros' data pins, behind the macro clock buffers, one of which the estimate gav
 fast (0.09 ns in sign-off's reading of the second route). The worst routed setup path runs inside hit_queue, from pend[1] to
 credits[2], through 9 ns of logic at slow.
 
+Sign-off on the trial's partition (build/signoff/strip_engine_trialA in the
+trial's build folder) read what the flow's finish stage read: setup -1.1647 ns
+(8 endpoints, the same hit_queue path) and hold -0.0504 ns at fast, with
+SIGNOFF OPEN on the rows of the committed flow. Against the second route,
+port skew fell from 0.985 to 0.517 ns (u_collar0.fail), slew misses from 81
+to 62 pins (now the macros' data pins, up to 0.911 ns against 0.595 ns at
+slow), capacitance misses from 6 to 2 drivers; clock slew rose to 228.6 ps on
+one pin, and 3 nets break the antenna rule (ratios 285 to 515).
+
+A session on the trial's global-route database, with its global-route
+estimate, reads -0.752 ns at credits[2] as the stage did. The stage's last
+setup repair had found no violation; the detailed placement that legalized
+the hold buffers, the incremental route and the antenna diodes came after it.
+The stage also started the incremental route only after the repairs.
+
 The top was rebuilt on the trial's partition views, with the tree builder's
 dummy loads also left out (the fanout miss of runs/tsf_top_signoff.rst):
 setup -0.511 ns and hold -0.288 ns after its repairs at global route, and
