@@ -65,8 +65,27 @@ inserted was not reproduced. Without it the path would have about +0.58 ns.
 
 At the top the worst setup path crosses five hold buffers of 3.66 ns in all
 (runs/tsf_top_signoff.rst). There the flow's clock arrivals differ from
-sign-off's: the capture register behind the merger's write gate is clocked
-after the launch register in the flow and before it in sign-off.
+sign-off's. For marker_seen[1] to fifo_data[23] at the fast corner, with scan
+enable and test mode at 0:
+
+================================================ ========== =========== ===============
+Timing of the third build                        Launch     Capture     clkbuf_0 stage
+================================================ ========== =========== ===============
+placement estimate, clock tree database           2.557      3.735       1.003
+global-route estimate, routed database            2.650      3.600       0.823
+sign-off's extraction, final database             2.497      2.948       0.212
+================================================ ========== =========== ===============
+
+(ns; the last column is the delay of clkbuf_0_clk_core_buffered, the root of
+the tree that clocks the partitions and the top's clock gates.) Its input
+hangs at the end of a 2.1 mm wire from clk_core_input_buf at the west edge,
+which the tree builder left unbuffered. The estimates read that stage four
+times slower than the extraction, so the capture register behind the
+merger's write gate came 0.95 to 1.18 ns after the launch register, where
+sign-off has it 0.45 ns after. repair_clock_nets -max_wire_length 500 on the
+clock tree database found 19 long clock wires and put 37 buffers on them; the
+placement estimate of the clkbuf_0 stage then fell to 0.128 ns, and the hold
+slack of this path in the flow's timing went from -0.405 to -0.038 ns.
 
 Trial A: sign-off's Liberty and capacitance factors in the flow
 ---------------------------------------------------------------
