@@ -105,16 +105,16 @@ Configuration registers
 The registers take effect at the next accepted tile header, when they are
 copied to the engines' shadow registers.
 
-======= ========== ========================================= ============ =====================
-Address Name       Fields                                    Range        Reset value
-======= ========== ========================================= ============ =====================
-8'h00   THRESHOLD  [4:0] threshold                           1 to 16      10
-8'h01   GRID       [3:0] nx, [11:8] ny                       1 to 8 each  nx = 8, ny = 8
-8'h02   SLOPE_X    [5i+4:5i] slope of ix = i, two's complement -8 to +8     -7, -5, -3, -1, 1, 3, 5, 7
-8'h03   SLOPE_Y    [5i+4:5i] slope of iy = i, two's complement -8 to +8     -7, -5, -3, -1, 1, 3, 5, 7
-8'h04   GEOMETRY   [8:0] columns, [22:16] rows               1 to 384,    384, 64
-                                                             1 to 64
-======= ========== ========================================= ============ =====================
+======= ========= =========================================== =========== ==========================
+Address Name      Fields                                      Range       Reset value
+======= ========= =========================================== =========== ==========================
+8'h00   THRESHOLD [4:0] threshold                             1 to 16     10
+8'h01   GRID      [3:0] nx, [11:8] ny                         1 to 8 each nx = 8, ny = 8
+8'h02   SLOPE_X   [5i+4:5i] slope of ix = i, two's complement -8 to +8    -7, -5, -3, -1, 1, 3, 5, 7
+8'h03   SLOPE_Y   [5i+4:5i] slope of iy = i, two's complement -8 to +8    -7, -5, -3, -1, 1, 3, 5, 7
+8'h04   GEOMETRY  [8:0] columns, [22:16] rows                 1 to 384,   384, 64
+                                                              1 to 64
+======= ========= =========================================== =========== ==========================
 
 All fields of a register word are checked, the unused slope fields too. A word
 with one field out of range is dropped whole.

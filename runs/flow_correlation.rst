@@ -141,8 +141,85 @@ dummy loads also left out (the fanout miss of runs/tsf_top_signoff.rst):
 setup -0.511 ns and hold -0.288 ns after its repairs at global route, and
 -1.958 ns and -0.240 ns routed and extracted.
 
-Decision: the trial does not go into the flow yet. It reads what sign-off
-reads, but its first build is no better: repairs are still followed by
-antenna repair and an incremental route that the estimates do not foresee,
-and hold repair at both levels still puts delay cells on setup paths. These
-are the next closure steps.
+Trial A alone is no better than the committed flow: it reads what sign-off
+reads, but its repairs are still followed by legalization, antenna repair and
+an incremental route that the estimates do not foresee, and hold repair at
+both levels still puts delay cells on setup paths.
+
+Trial B: repairs inside the incremental route
+---------------------------------------------
+
+On top of trial A, the partition's global-route stage started the
+incremental route before its first repair (it had started it after the last
+one), and after the antenna repair it read the estimate again and repaired
+setup once more inside a second incremental round. Rebuilt from the global
+route stage (60 congestion iterations):
+
+==================================== ============ ============ ============
+Partition, flow's own timing         Second route Trial A      Trial B
+==================================== ============ ============ ============
+after the antenna repair (ns)        n/a          -0.75/-0.50  -0.75/-0.50
+end of the global-route stage (ns)   -0.29/-0.04  -0.75/-0.50  0.00/-0.50
+routed, extracted (ns)               -0.16/-0.18  -1.16/-0.05  -0.27/-0.25
+antenna nets after routing           1            3            3
+==================================== ============ ============ ============
+
+(setup/hold; trial A and B read as sign-off does, the second route's flow
+figures do not.) Setup improved by 0.9 ns against trial A and is 0.39 ns
+better than the committed flow's sign-off figure (-0.664 ns). Hold fell to
+-0.25 ns at fast, on scan data pins of the rd_word registers, whose read
+gate clocks them 0.3 ns after the launching buf_ix registers: the last
+setup repair came after the last hold repair.
+
+Trial C added a hold repair and a third setup repair to the last incremental
+round. The hold repair inserted 209 buffers, and the incremental route then
+stopped after 47 minutes::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Trial T: the top's clock trunks
+-------------------------------
+
+The top was rebuilt on trial B's partition views with trial A's settings, no
+dummy loads in the tree, and repair_clock_nets -max_wire_length 500 after the
+tree (25 buffers on 12 long clock wires). Then, as trial T2, with the top's
+hold margin at global route lowered from 0.15 to 0.05 ns, since the
+estimates now follow the extraction: on trial T's routed database the
+global-route estimate and the extraction read the hold slack of
+marker_seen[2] to u_mbist.wait_count[1] as 0.197 and 0.191 ns, and of
+marker_seen[2] to itself as 0.284 and 0.268 ns.
+
+================================ =============== =============== ===============
+Top, flow's own timing (ns)      Third build     Trial T         Trial T2
+================================ =============== =============== ===============
+global route, repaired           -0.384 / -0.059 -0.722 / -0.009 -0.631 / -0.024
+routed, extracted                -2.047 / -0.154 -1.023 / 0.000  -0.453 / -0.114
+================================ =============== =============== ===============
+
+(setup/hold; the third build's figures are from the committed flow, whose
+sign-off read -2.387 and -0.128 ns; trials T and T2 read as sign-off does.)
+In trial T the worst setup path still crossed three hold buffers (hold8115
+to hold8117, 2.1 ns) that serve the hold paths from marker_seen[2] to
+u_mbist.wait_count[1] and to itself, on the logic that it shares with the
+path to fifo_data[42]. In trial T2 the worst setup figure is scan_in[57] to
+u_strip3, a path of the shift mode that the finish report times with scan
+enable free; the worst function-mode path is write_ptr[0] to fifo_data[28]
+at -0.077 ns. The worst hold is -0.114 ns at fast, g_steer[3]'s hold_row[2]
+to wr_addr[3]. Neither trial ran sign-off, and neither was built to GDS.
+
+Decision and next steps
+-----------------------
+
+The trials are not in the committed flow, since none of them went through a
+whole ``make signoff`` run. Their changes to the flow, from commit d54b3e7 to
+trial T2, are in runs/closure_trials.patch (trial C's hold round left out).
+In the order in which they would be taken into the flow:
+
+1. Sign-off's cell Liberty and corner capacitance factors in the flow (trial
+   A), so that the flow's final figures are sign-off's.
+2. Repeaters on the top's clock trunks and no dummy loads (trial T), and the
+   top's hold margin at 0.05 ns (trial T2).
+3. The partition's repairs inside the incremental route, with setup repaired
+   after the antenna diodes (trial B), and a hold repair that does not undo
+   it: a hold round that keeps to the nets it touches, or fewer hold buffers
+   from a hold margin near the estimate's error.

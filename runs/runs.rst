@@ -30,6 +30,8 @@ strip_engine      first route, sign-off extraction             signoff   -0.431 
 strip_engine      ECO on the routed database                   eco                                            stop              strip_engine_signoff.rst
 strip_engine      second route, margins at global route        signoff   -0.664   -3.561   -0.096   0         0    729,333      strip_engine_signoff.rst
 strip_engine      trial A, sign-off's Liberty and C factors    finish    -1.16    -2.19    -0.05    0         0    718,337      flow_correlation.rst
+strip_engine      trial B, repairs in the incremental route     finish    -0.27    -0.85    -0.25    0         0    718,366      flow_correlation.rst
+strip_engine      trial C, hold again after the last setup     groute                               GRT-0232  no                flow_correlation.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -45,6 +47,8 @@ tsf_top           views of the second route, make signoff      signoff   -1.403 
 tsf_top           make signoff again, alone on the machine     signoff   -1.403   -26.27   -0.144             29                tsf_top_signoff.rst
 tsf_top           rows 3.84 um from the FIFO macros            signoff   -2.387   -28.46   -0.128   0         0    243,003      tsf_top_signoff.rst
 tsf_top           trial A, on trial A's partition views        finish    -1.958            -0.240   0         0                 flow_correlation.rst
+tsf_top           trial T, clock trunk repeaters, no dummies   finish    -1.023            0.000    0         0                 flow_correlation.rst
+tsf_top           trial T2, hold margin 0.05 ns                finish    -0.453            -0.114   0         0                 flow_correlation.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The

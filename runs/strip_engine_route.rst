@@ -16,16 +16,16 @@ The top places four partitions in a row with three 39.36 um channels and a
 widened, keeping the height rule of the floorplan stage (cell area over 43%,
 plus the macros).
 
-==================== ================ ================
-Item                 Before           Now
-==================== ================ ================
-partition            1000.32 x 2052.54 1100.16 x 1852.20
-side channels        103.2 um          153.1 um
-register bands       43.0 um           111.1 um
-datapath band        1127.9 um         791.5 um
-TopMetal1 straps     26 of each net    29 of each net
-top die (estimate)   4.16 x 2.48 mm    4.56 x 2.27 mm
-==================== ================ ================
+================== ================= =================
+Item               Before            Now
+================== ================= =================
+partition          1000.32 x 2052.54 1100.16 x 1852.20
+side channels      103.2 um          153.1 um
+register bands     43.0 um           111.1 um
+datapath band      1127.9 um         791.5 um
+TopMetal1 straps   26 of each net    29 of each net
+top die (estimate) 4.16 x 2.48 mm    4.56 x 2.27 mm
+================== ================= =================
 
 The straps keep their width, pitch and spacing and are centred on the new
 width (first VDD strap at 8.43 um), so that no rail runs more than 23 um past

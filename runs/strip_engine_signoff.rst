@@ -33,18 +33,18 @@ crossings, IR drop, power, grid, routing and placement passed. Most of the
 failed checks failed only because their pending rows had nothing left under
 them. The real misses were these.
 
-=============== ===================================================== =================================
-Check           Worst item                                            Figure
-=============== ===================================================== =================================
-slack, setup    func, slow, u_peak.n_in[3] to u_hits.pend[47]          -0.431 ns, 19 endpoints
-slack, hold     func, fast, u_mem0.din[6] to u_mem2 A_DIN[6]            -0.138 ns, 30 endpoints
-slack, hold     shift, fast, u_seq.dy1[18] to rd_addr[29] SCD           -0.076 ns, 6 endpoints
-clocks          port skew at slow, u_rst.stage2 at 4.396 ns, mean 3.548  0.848 ns against 0.5, 20 of 221
-clocks          slew at typical, start and seq_busy clock pins           445 ps against 150, 5 pins
-electrical      slew at slow, best_h[230] SCD                            3.171 ns against 2.507, 86 pins
-electrical      capacitance at slow, input13551/X                        488.6 fF against 300, 4 pins
-antenna         net11214 on Metal4 at g_lane[0].slot_bits[52] D          ratio 362 against 200
-=============== ===================================================== =================================
+============ ======================================================= ===============================
+Check        Worst item                                              Figure
+============ ======================================================= ===============================
+slack, setup func, slow, u_peak.n_in[3] to u_hits.pend[47]           -0.431 ns, 19 endpoints
+slack, hold  func, fast, u_mem0.din[6] to u_mem2 A_DIN[6]            -0.138 ns, 30 endpoints
+slack, hold  shift, fast, u_seq.dy1[18] to rd_addr[29] SCD           -0.076 ns, 6 endpoints
+clocks       port skew at slow, u_rst.stage2 at 4.396 ns, mean 3.548 0.848 ns against 0.5, 20 of 221
+clocks       slew at typical, start and seq_busy clock pins          445 ps against 150, 5 pins
+electrical   slew at slow, best_h[230] SCD                           3.171 ns against 2.507, 86 pins
+electrical   capacitance at slow, input13551/X                       488.6 fF against 300, 4 pins
+antenna      net11214 on Metal4 at g_lane[0].slot_bits[52] D         ratio 362 against 200
+============ ======================================================= ===============================
 
 The flow's own report after routing had read setup 0.00 ns and hold
 -0.36 ns. Its finish stage extracted parasitics into a session with the slow
@@ -100,18 +100,18 @@ first route, which had carried pin loads alone.
 The sign-off run of the second route is part of the ``make signoff`` run
 (build/signoff/strip_engine, log in build/signoff_logs/strip_engine.log).
 
-=============== ================================================== ============== ==============
-Check           Worst item                                         First route    Second route
-=============== ================================================== ============== ==============
-setup           func, slow                                         -0.431 ns, 19  -0.664 ns, 13
-hold            func, fast                                         -0.138 ns, 30  -0.096 ns, 7
-hold            shift, fast                                        -0.076 ns, 6   -0.096 ns, 7
-port skew       slow, u_rst.stage2 against the mean               0.848 ns       0.985 ns
-clock slew      typical                                            445 ps, 5      156 ps, 2
-slew            slow                                               86 pins        81 pins
-capacitance     slow                                               4 pins         6 pins
-antenna         nets over the ratio                                1 (362)        1 (258)
-=============== ================================================== ============== ==============
+=========== =================================== ============= =============
+Check       Worst item                          First route   Second route
+=========== =================================== ============= =============
+setup       func, slow                          -0.431 ns, 19 -0.664 ns, 13
+hold        func, fast                          -0.138 ns, 30 -0.096 ns, 7
+hold        shift, fast                         -0.076 ns, 6  -0.096 ns, 7
+port skew   slow, u_rst.stage2 against the mean 0.848 ns      0.985 ns
+clock slew  typical                             445 ps, 5     156 ps, 2
+slew        slow                                86 pins       81 pins
+capacitance slow                                4 pins        6 pins
+antenna     nets over the ratio                 1 (362)       1 (258)
+=========== =================================== ============= =============
 
 The worst setup path now runs from u_collar0.wr_first[2] to u_mem1's A_BM[54],
 a byte mask bit that crosses the datapath band to the south macro. The global

@@ -7,7 +7,7 @@ second route (runs/strip_engine_signoff.rst). Each build took about 14
 minutes on 4 threads to GDS, with 0 routing rule markers.
 
 First build, on views with pin loads alone
------------------------------------------
+------------------------------------------
 
 A sign-off run without DRC and LVS (build/signoff/tsf_top_diag) read setup
 -2.667 ns on 36 endpoints, where the flow's own report had read -0.195 ns.
@@ -60,13 +60,13 @@ u_strip3 registers   242     6.359      6.053
 link registers       66      6.209      within 0.162 of their mean
 ==================== ======= ========== ===========================
 
-======================== ============ ============ ============
-Stage (flow's own timing)  Setup (ns)   Hold (ns)    Cells
-======================== ============ ============ ============
-clock tree, repaired       +0.024       +0.021       10,447
-global route, repaired     -0.643       -0.043       14,567
-routed, extracted          -1.085       -0.115
-======================== ============ ============ ============
+========================= ========== ========= ======
+Stage (flow's own timing) Setup (ns) Hold (ns) Cells
+========================= ========== ========= ======
+clock tree, repaired      +0.024     +0.021    10,447
+global route, repaired    -0.643     -0.043    14,567
+routed, extracted         -1.085     -0.115
+========================= ========== ========= ======
 
 Sign-off of the second build
 ----------------------------
@@ -144,18 +144,18 @@ the pending rows were still the second build's: nothing failed any more under
 the img_ready row, and the new fanout miss had none. The rows now hold these
 figures:
 
-================ ======================================================= ===============================
-Check            Worst item                                              Figure
-================ ======================================================= ===============================
-setup            func, slow, u_cand_merge.marker_seen[2] to fifo_data[42] -2.387 ns, 53 endpoints
-hold             func, fast, img_valid to u_link_rx.in_valid               -0.128 ns, 30 endpoints
-hold             func, slow, the same path                                 -0.167 ns, 11 endpoints
-clock slew       typical, e1_layer[2] clock pin                            189.1 ps against 150, 6 pins
-fanout           clkbuf_0_u_out_framer.out_clk                             16 against 8
-slew             slow, partition_diode_711/A                               2.836 ns against 2.507, 19 pins
-capacitance      slow, place5363/X                                         748.6 fF against 600, 31 pins
-levels           the partition's own run                                   OPEN
-================ ======================================================= ===============================
+=========== ======================================================== ===============================
+Check       Worst item                                               Figure
+=========== ======================================================== ===============================
+setup       func, slow, u_cand_merge.marker_seen[2] to fifo_data[42] -2.387 ns, 53 endpoints
+hold        func, fast, img_valid to u_link_rx.in_valid              -0.128 ns, 30 endpoints
+hold        func, slow, the same path                                -0.167 ns, 11 endpoints
+clock slew  typical, e1_layer[2] clock pin                           189.1 ps against 150, 6 pins
+fanout      clkbuf_0_u_out_framer.out_clk                            16 against 8
+slew        slow, partition_diode_711/A                              2.836 ns against 2.507, 19 pins
+capacitance slow, place5363/X                                        748.6 fF against 600, 31 pins
+levels      the partition's own run                                  OPEN
+=========== ======================================================== ===============================
 
 With the rows updated (commit 1987b83), sign-off run again on the same
 layout (build/signoff/tsf_top_recheck, log build/signoff_top_recheck3.log)
@@ -164,12 +164,12 @@ gives SIGNOFF OPEN, DRC and LVS passing again.
 img_ready's output budget, missed by 0.262 ns in the second build, now
 passes. The flow's own figures for this build:
 
-======================== ============ ============ ============
-Stage (flow's own timing)  Setup (ns)   Hold (ns)    Cells
-======================== ============ ============ ============
-global route, repaired     -0.384       -0.059
-routed, extracted          -2.047       -0.154
-======================== ============ ============ ============
+========================= ========== ========= =====
+Stage (flow's own timing) Setup (ns) Hold (ns) Cells
+========================= ========== ========= =====
+global route, repaired    -0.384     -0.059
+routed, extracted         -2.047     -0.154
+========================= ========== ========= =====
 
 The worst setup path crosses five hold buffers (sg13g2_dlygate4sd3_1), 3.66 ns
 in all. Three of them (hold7837 to hold7839) came from the route stage's hold
