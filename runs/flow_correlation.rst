@@ -164,16 +164,17 @@ routed, extracted (ns)               -0.16/-0.18  -1.16/-0.05  -0.27/-0.25
 antenna nets after routing           1            3            3
 ==================================== ============ ============ ============
 
-(setup/hold; trial A and B read as sign-off does, the second route's flow
-figures do not.) Setup improved by 0.9 ns against trial A and is 0.39 ns
+(setup/hold; trials A and B time with sign-off's Liberty and capacitance
+factors, which gave sign-off's own figures on trial A; the second route's
+flow figures do not.) Setup improved by 0.9 ns against trial A and is 0.39 ns
 better than the committed flow's sign-off figure (-0.664 ns). Hold fell to
 -0.25 ns at fast, on scan data pins of the rd_word registers, whose read
-gate clocks them 0.3 ns after the launching buf_ix registers: the last
-setup repair came after the last hold repair.
+gate clocks them 0.7 ns after the launching buf_ix registers. In this trial
+the last setup repair came after the last hold repair.
 
 Trial C added a hold repair and a third setup repair to the last incremental
 round. The hold repair inserted 209 buffers, and the incremental route then
-stopped after 47 minutes::
+stopped, 47 minutes after the stage had started::
 
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
@@ -197,14 +198,15 @@ routed, extracted                -2.047 / -0.154 -1.023 / 0.000  -0.453 / -0.114
 ================================ =============== =============== ===============
 
 (setup/hold; the third build's figures are from the committed flow, whose
-sign-off read -2.387 and -0.128 ns; trials T and T2 read as sign-off does.)
+sign-off read -2.387 and -0.128 ns; trials T and T2 time with sign-off's
+Liberty and capacitance factors.)
 In trial T the worst setup path still crossed three hold buffers (hold8115
 to hold8117, 2.1 ns) that serve the hold paths from marker_seen[2] to
 u_mbist.wait_count[1] and to itself, on the logic that it shares with the
-path to fifo_data[42]. In trial T2 the worst setup figure is scan_in[57] to
-u_strip3, a path of the shift mode that the finish report times with scan
-enable free; the worst function-mode path is write_ptr[0] to fifo_data[28]
-at -0.077 ns. The worst hold is -0.114 ns at fast, g_steer[3]'s hold_row[2]
+path to fifo_data[42]. In trial T2 the worst setup path of the finish report
+runs from scan_in[57] into u_strip3 (-0.453 ns); the next ones are
+write_ptr[0] to fifo_data[28] at -0.077 ns and marker_seen[2] to
+fifo_data[42] at -0.070 ns. The worst hold is -0.114 ns at fast, g_steer[3]'s hold_row[2]
 to wr_addr[3]. Neither trial ran sign-off, and neither was built to GDS.
 
 Decision and next steps
