@@ -209,11 +209,46 @@ write_ptr[0] to fifo_data[28] at -0.077 ns and marker_seen[2] to
 fifo_data[42] at -0.070 ns. The worst hold is -0.114 ns at fast, g_steer[3]'s hold_row[2]
 to wr_addr[3]. Neither trial ran sign-off, and neither was built to GDS.
 
+A whole run of the trial flow
+-----------------------------
+
+The patch below, with the global route's default of 60 congestion
+iterations (trial A left 3 overflow at 30), was applied to a copy of this
+repository and ``make signoff`` run there from the partition's floorplan
+(on the same synthesis netlists). Both levels were built to GDS. Its
+sign-off figures, against the committed flow's (``make signoff`` at d54b3e7):
+
+=========================== ===================== =====================
+Sign-off                    committed flow        trial flow
+=========================== ===================== =====================
+strip_engine setup          -0.664 ns, 13         -0.274 ns, 9
+strip_engine hold           -0.096 ns, 7 (fast)   -0.249 ns, 24 (slow);
+                                                  -0.231 ns, 72 (fast)
+strip_engine port skew      0.985 ns              0.529 ns
+strip_engine clock slew     156.0 ps, 2 pins      206.1 ps, 1 pin
+strip_engine slew, cap      81 pins, 6 drivers    65 pins, 3 drivers
+strip_engine antenna        1 net                 3 nets
+strip_engine DRC, LVS       pass                  pass
+tsf_top setup               -2.387 ns, 53         -0.311 ns, 4
+tsf_top hold                -0.128 ns, 30 (fast)  -0.114 ns, 19 (fast)
+tsf_top port skew           pass                  0.538 ns, 2 registers
+tsf_top clock slew          189.1 ps, 6 pins      pass
+tsf_top fanout              16 against 8          pass
+tsf_top slew, cap           19 pins, 31 drivers   1 pin, 3 drivers
+tsf_top antenna             pass                  3 nets (cfg_data)
+tsf_top LVS                 pass                  pass
+=========================== ===================== =====================
+
+The top's worst setup path in the trial flow runs from scan_in[57] into
+u_strip3's scan_in[9] in function mode. The partition's hold misses are on
+the rd_word registers' scan data pins. The top's DRC and the own checks of
+that run had not finished when these figures were taken.
+
 Decision and next steps
 -----------------------
 
-The trials are not in the committed flow, since none of them went through a
-whole ``make signoff`` run. Their changes to the flow, from commit d54b3e7 to
+The trials are not in the committed flow: the whole run above is of a copy,
+and its own checks and the top's DRC were not read. Their changes to the flow, from commit d54b3e7 to
 trial T2, are in runs/closure_trials.patch (trial C's hold round left out).
 In the order in which they would be taken into the flow:
 

@@ -83,7 +83,11 @@ partition database stopped in the router (runs/strip_engine_signoff.rst), so
 every repair now runs before detailed routing. The flow's timing differs from
 sign-off's: it reads the kit's cell Liberty and nominal capacitance, where
 sign-off reads the platform's Liberty and scales capacitance by 1.12 at slow
-and 0.88 at fast (runs/flow_correlation.rst).
+and 0.88 at fast (runs/flow_correlation.rst). Closure trials that take the
+flow to sign-off's timing and buffer the top's clock trunks are recorded
+there with their changes (runs/closure_trials.patch), which are not in the
+flow yet: a whole run of them on a copy read setup -0.274 ns in the partition
+and -0.311 ns at the top, with the partition's hold at -0.249 ns.
 
 ## Tools
 
