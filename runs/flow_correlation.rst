@@ -241,14 +241,17 @@ tsf_top LVS                 pass                  pass
 
 The top's worst setup path in the trial flow runs from scan_in[57] into
 u_strip3's scan_in[9] in function mode. The partition's hold misses are on
-the rd_word registers' scan data pins. The top's DRC and the own checks of
-that run had not finished when these figures were taken.
+the rd_word registers' scan data pins. The top's DRC passed in 1,391 s. The
+own checks of that run: scan shift, reset X, channels, supply, TopMetal2,
+taps and aspect pass; flat timing reads setup -0.450 ns and hold -0.486 ns
+(against -2.580 and -0.605), utilization 47.70%, and the boundary skew 1.09
+to 1.26 ns at slow.
 
 Decision and next steps
 -----------------------
 
 The trials are not in the committed flow: the whole run above is of a copy,
-and its own checks and the top's DRC were not read. Their changes to the flow, from commit d54b3e7 to
+and ended after the records of this page's first figures were written. Their changes to the flow, from commit d54b3e7 to
 trial T2, are in runs/closure_trials.patch (trial C's hold round left out).
 In the order in which they would be taken into the flow:
 
