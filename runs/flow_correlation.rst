@@ -250,8 +250,8 @@ to 1.26 ns at slow.
 Decision and next steps
 -----------------------
 
-The trials are not in the committed flow: the whole run above is of a copy,
-and ended after the records of this page's first figures were written. Their changes to the flow, from commit d54b3e7 to
+The trials are not in the committed flow: the whole run above is of a copy
+of the repository with the patch applied, not of the committed flow. Their changes to the flow, from commit d54b3e7 to
 trial T2, are in runs/closure_trials.patch (trial C's hold round left out).
 In the order in which they would be taken into the flow:
 
