@@ -20,3 +20,8 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at 53% utilization of the frozen netlist's routed cell area
+[[goal]]
+figure = "die_area_um2"
+max = 2005000

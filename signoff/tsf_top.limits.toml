@@ -67,3 +67,8 @@ max = 6144
 figure = "vote_lane_cycles"
 value = "bench_vote_cycles * bench_lanes"
 max = 40000
+
+# Outline of four partitions at 53% utilization, three 40 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 10250000
