@@ -9,23 +9,21 @@ set kit_lefs [list \
     $platform_dir/lef/sg13g2_stdcell.lef \
     $kit_ref/sg13g2_sram/lef/$sram_cell.lef]
 
-set corner_libs(slow) [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
-set corner_libs(fast) [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
-set corner_libs(typ) [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
+# Liberty: the platform's copies of the cells (revision 0.1.3), which sign-off reads. The kit's
+# own (0.1.4) timed the partition's worst path 0.13 ns slower than sign-off on the same
+# parasitics. The SRAM's is the kit's: the platform's copy gives its outputs a max_capacitance
+# of 6.4e-14 pF, which stops repair_design (RSZ-0169), where the kit's and sign-off's give 0.064.
+foreach {corner suffix sram_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C
+                                     typ typ_1p20V_25C typ_1p20V_25C} {
+    set corner_libs($corner) [list \
+        $platform_dir/lib/sg13g2_stdcell_$suffix.lib \
+        $kit_ref/sg13g2_sram/lib/${sram_cell}_$sram_suffix.lib]
+}
 
 # The platform's GDS of the cells and the kit's of the SRAM, which the stream merges by name.
 set kit_gds [list \
     $platform_dir/gds/sg13g2_stdcell.gds \
     $kit_ref/sg13g2_sram/gds/$sram_cell.gds]
-set corner_libs(typ) [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
 
 # Clock gates come from the RTL only. The bus holder and dfrbp_2 stay out, as in the kit's platform.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -48,8 +46,47 @@ proc read_kit {{corners {slow fast}}} {
     }
 }
 
+# Sign-off extracts once with the kit's rules and reads the capacitance 12% higher at the slow
+# corner and 12% lower at the fast one (its max and min RC; the resistance stays). The flow's
+# estimates and its extraction take the same factors, corner by corner, so that repair sees the
+# loads that sign-off times.
+array set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
+
+# The platform's layer values hold for every corner; each defined corner then gets them again
+# with its capacitance factor.
 proc set_layer_parasitics {} {
     source $::platform_dir/setRC.tcl
+    set text [exec cat $::platform_dir/setRC.tcl]
+    foreach corner [sta::scenes] {
+        set scale $::corner_cap_scale($corner)
+        foreach line [split $text \n] {
+            set line [string trim $line]
+            if {![regexp {^(set_layer_rc|set_wire_rc)\s} $line]} continue
+            set words [regexp -all -inline {\S+} $line]
+            set index [lsearch -exact $words -capacitance]
+            if {$index >= 0} {
+                lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+            }
+            {*}$words -corner $corner
+        }
+    }
+}
+
+# Reads a nominal SPEF into every corner, with the corner's capacitance factor in its C_UNIT
+# line, as sign-off does. The scaled copies are deleted afterwards.
+proc read_corner_spefs {spef} {
+    set text [exec cat $spef]
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "$spef has no '*C_UNIT 1 PF' line to scale"
+    }
+    foreach corner [sta::scenes] {
+        set copy $spef.$corner
+        set out [open $copy w]
+        puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::corner_cap_scale($corner) PF"]
+        close $out
+        read_spef -corner $corner $copy
+        file delete $copy
+    }
 }
 
 # The kit's cells allow a fanout of 8, which the resizer does not read from the Liberty.

@@ -6,8 +6,8 @@ set spef $::env(SPEF)
 read_kit $corner
 read_db $::env(DB)
 
-# The platform's rules have a single model, so the resistance and capacitance are the same
-# at every corner. The file is still written per corner for the tools that ask for one.
+# The platform's rules have a single model. As in sign-off, each corner's file carries the
+# corner's capacitance factor in its C_UNIT line (settings.tcl).
 extract_corners
 file delete $spef
 write_spef $spef
@@ -16,4 +16,11 @@ write_spef $spef
 if {![file exists $spef] || [file size $spef] == 0} {
     error "no parasitics extracted from $::env(DB)"
 }
+set text [exec cat $spef]
+if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "$spef has no '*C_UNIT 1 PF' line to scale"
+}
+set channel [open $spef w]
+puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::corner_cap_scale($corner) PF"]
+close $channel
 puts "SPEF $corner DONE"

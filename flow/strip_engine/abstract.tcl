@@ -78,7 +78,7 @@ set spef $abstract_dir/${design}_$view.spef
 file delete $spef
 write_spef $spef
 if {[file exists $spef]} {
-    read_spef $spef
+    read_corner_spefs $spef
     file delete $spef
 } else {
     estimate_parasitics -placement

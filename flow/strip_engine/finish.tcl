@@ -105,9 +105,7 @@ close $channel
 # top), so the extraction is written out and read back for each corner.
 extract_corners
 write_spef $build_dir/final_extracted.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final_extracted.spef
-}
+read_corner_spefs $build_dir/final_extracted.spef
 file delete $build_dir/final_extracted.spef
 free_test_controls
 report_design_area

@@ -41,7 +41,7 @@ proc route_overflow {command} {
     }
     return $overflow
 }
-set iterations [expr {[info exists ::env(GROUTE_ITERATIONS)] ? $::env(GROUTE_ITERATIONS) : 30}]
+set iterations [expr {[info exists ::env(GROUTE_ITERATIONS)] ? $::env(GROUTE_ITERATIONS) : 60}]
 set overflow [route_overflow "global_route -allow_congestion -congestion_iterations $iterations -verbose -congestion_report_file $reports/groute_congestion.rpt"]
 puts "GROUTE overflow $overflow"
 if {$overflow} {
@@ -59,6 +59,9 @@ tee -append -file $reports/groute_before_repair.rpt {report_wns -min}
 # get that much more hold uncertainty here, in the flow only, and every other endpoint keeps
 # a margin of 0.05 ns. A hold margin of 0.15 ns everywhere found 2,787 endpoints and had not
 # ended after 20 minutes.
+# The router follows the repairs incrementally: it is told before the first change, and
+# reroutes the changed nets after legalization.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 set_clock_uncertainty -hold 0.2 [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] -filter "name == A_CLK"]
@@ -67,7 +70,6 @@ repair_timing -hold -hold_margin 0.05
 # The hold buffers take setup slack on some paths (-0.29 ns after them on the second route),
 # so setup is repaired once more.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
-global_route -start_incremental
 detailed_placement
 set overflow [route_overflow {global_route -end_incremental -verbose}]
 if {$overflow} {
@@ -77,6 +79,21 @@ if {$overflow} {
 # ANTENNAS
 # repair_antennas places its diodes and routes their nets itself.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose -report_file_name $reports/groute_legality.rpt
+global_connect
+
+# Legalizing the hold buffers and the diodes moves cells, so setup is read again on the
+# new routes and repaired once more, with the router following.
+estimate_parasitics -global_routing
+tee -file $reports/groute_after_antennas.rpt {report_wns -max}
+tee -append -file $reports/groute_after_antennas.rpt {report_wns -min}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+detailed_placement
+set overflow [route_overflow {global_route -end_incremental -verbose}]
+if {$overflow} {
+    error "global routing after the last setup repair leaves $overflow overflow"
+}
 check_placement -verbose -report_file_name $reports/groute_legality.rpt
 global_connect
 

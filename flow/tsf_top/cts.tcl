@@ -78,11 +78,20 @@ detailed_placement
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on the tree too. The partitions are sinks whose
-# insertion delay the tree builder reads from their Liberty view.
+# insertion delay the tree builder reads from their Liberty view. The builder's dummy loads
+# once took a gated clock's root buffer to a fanout of 16, so none are used.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100
+    -distance_between_buffers 100 -dont_use_dummy_load
+detailed_placement
+
+# The tree builder leaves the wire from each input buffer to the root of its macro tree
+# unbuffered: 2.1 mm on clk_core_buffered to the spine's middle. The global-route estimate
+# read 0.82 ns for that stage at fast where the extraction reads 0.21 ns, so hold repair
+# saw the merger's gated clock 0.6 ns late and put delay cells on its setup paths.
+# Repeaters every 500 um make the estimate and the wire agree.
+repair_clock_nets -max_wire_length 500
 detailed_placement
 
 # FIFO CLOCKS

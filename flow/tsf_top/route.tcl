@@ -113,9 +113,9 @@ tee -append -file $reports/groute_before_repair.txt {report_wns -min}
 # read up to 28% more load on the drivers of diode-laden nets.
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.05
 set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
