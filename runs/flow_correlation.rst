@@ -250,7 +250,7 @@ to 1.26 ns at slow.
 Decision and next steps
 -----------------------
 
-The trials are not in the committed flow: the whole run above is of a copy
+At the time of the whole run, the trials were not in the committed flow: the whole run above is of a copy
 of the repository with the patch applied, not of the committed flow. Their changes to the flow, from commit d54b3e7 to
 trial T2, are in runs/closure_trials.patch (trial C's hold round left out).
 In the order in which they would be taken into the flow:
@@ -263,3 +263,45 @@ In the order in which they would be taken into the flow:
    after the antenna diodes (trial B), and a hold repair that does not undo
    it: a hold round that keeps to the nets it touches, or fewer hold buffers
    from a hold margin near the estimate's error.
+
+The trials were taken into the flow at commit 4dbb027, in that order, with
+global routing at 60 congestion iterations. Trial C's hold round was not
+taken. Hold after the last setup repair now runs in the timing ECO stage, on
+the extracted wires.
+
+Correlation on the routed databases
+-----------------------------------
+
+`flow/common/corner_timing.tcl` times a routed database as the flow's
+finish stage does, one corner a session: the flow's Liberty and capacitance
+factors, extraction with the platform's rules, and function mode. It ran on
+the trial flow's routed databases of both levels (build /var/cache/tsf-next,
+the run above), against sign-off's figures on the same layouts. TNS is the sum
+of the misses, as sign-off gives it.
+
+The first top run read the constraints before the extraction, as the stages
+did then, and missed sign-off's setup by 234 ps at slow and its hold by
+212 ps. The port delays count from the register nearest the mean clock
+arrival, and that register is chosen when the constraints are read, so the
+flow picked it on wires without parasitics and sign-off on its extraction. The
+script now reads the constraints after the parasitics, and so do the stages
+that repair or report (the partition's clock tree, global route, ECO and
+finish, the top's clock tree, global route, ECO and finish).
+
+============ ========== ================= ================= ================= =================
+Level        Corner     Setup WNS / TNS   Setup WNS / TNS   Hold WNS / TNS    Hold WNS / TNS
+                        flow (ns)         sign-off (ns)     flow (ns)         sign-off (ns)
+============ ========== ================= ================= ================= =================
+strip_engine slow       -0.274 / -0.852   -0.274 / -0.852   -0.249 / -2.177   -0.249 / -2.177
+strip_engine typical    1.948 / 0         1.948 / 0         -0.248 / -4.806   -0.248 / -4.806
+strip_engine fast       2.743 / 0         2.743 / 0         -0.231 / -7.035   -0.231 / -7.035
+tsf_top      slow       -0.311 / -0.468   -0.311 / -0.468   0.085 / 0         0.085 / 0
+tsf_top      typical    1.487 / 0         1.487 / 0         -0.022 / -0.026   -0.022 / -0.026
+tsf_top      fast       1.907 / 0         1.907 / 0         -0.114 / -0.594   -0.114 / -0.594
+============ ========== ================= ================= ================= =================
+
+Every figure agrees with sign-off's to the picosecond. Before the constraints
+moved behind the parasitics, the partition's setup at typical and fast read
+17 and 20 ps from sign-off's, on the port path from strip_id[0], and the top
+as given above. The logs are under /var/cache/tsf-corr (not kept in the
+repository).

@@ -183,11 +183,11 @@ detailed_placement
 
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that clocks are propagated and the port
-# delays follow the mean arrival at the registers.
+# delays follow the mean arrival at the registers, measured on the estimated wires.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints sdc/$design.func.sdc
 free_test_controls
-estimate_parasitics -placement
 tee -file $reports/cts_skew.rpt {report_clock_skew}
 tee -file $reports/cts_before_repair.rpt {report_wns -max}
 tee -append -file $reports/cts_before_repair.rpt {report_tns -max}

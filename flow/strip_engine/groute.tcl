@@ -51,6 +51,10 @@ if {$overflow} {
 
 # TIMING
 estimate_parasitics -global_routing
+# The constraints are read again on these parasitics, because the port delays count from
+# the register nearest the mean clock arrival, which sign-off picks on its extraction.
+read_constraints sdc/$design.func.sdc
+free_test_controls
 tee -file $reports/groute_before_repair.rpt {report_wns -max}
 tee -append -file $reports/groute_before_repair.rpt {report_tns -max}
 tee -append -file $reports/groute_before_repair.rpt {report_wns -min}

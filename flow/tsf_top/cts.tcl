@@ -172,11 +172,12 @@ detailed_placement
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that clocks are propagated and
 # the port delays follow the mean arrival at the registers. Scan enable and test mode stay
-# free, so that shift paths get their hold repair too.
+# free, so that shift paths get their hold repair too. The port delays are measured on the
+# estimated wires.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 require_constraints sdc/tsf_top.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
 
 set balance [report_clock_balance $reports/cts_balance_before_repair.txt $groups]
 puts [exec cat $reports/cts_balance_before_repair.txt]

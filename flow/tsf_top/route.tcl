@@ -102,6 +102,9 @@ if {$overflow} {
 # they make the scan enable a data path into every clock gate, which no mode times and
 # which took the whole repair at the clock tree stage.
 estimate_parasitics -global_routing
+# The constraints are read again on these parasitics, because the port delays count from
+# the register nearest the mean clock arrival, which sign-off picks on its extraction.
+require_constraints sdc/tsf_top.func.sdc
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 tee -file $reports/groute_before_repair.txt {report_wns -max}
 tee -append -file $reports/groute_before_repair.txt {report_tns -max}
