@@ -240,8 +240,98 @@ each fix.
        section Resets.
      - reset_core
 
+Review of the partition floorplan at 53%
+----------------------------------------
+
+The partition floorplan was redesigned to reach 53% utilization within the
+die-area goal of 2,005,000 um2. Before it was built, it was reviewed against
+the requirements and the new floorplan alone (its section of this
+specification and the scripts that build it). The rows below are the
+review's findings as they were shown, with the floorplan as first proposed:
+all four macros R0 or MX with a register band under each far macro, side
+channels open to cells at 33 to 50%, and the core sized for 53% routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-19
+     - The sizing counts scan twice: the area that the script sums after
+       scan replacement is multiplied by a growth of 1.19 that already holds
+       scan, so the die comes out at 486 rows, 2,029,399 um2, over the goal.
+     - high
+     - None needed. The growth of 1.19 was measured from the same
+       post-scan figure (605,117 um2, the floorplan log's OUTLINE line) to
+       the routed 718,366 um2, so scan is counted once. The die is
+       1,987,813 um2. The script's comment now says which area it sums.
+     - floorplan stage log, own utilization check on the routed partition
+   * - DR-20
+     - The Metal2 and Metal4 obstructions drawn over each macro cover its
+       Metal2 signal pins, so the router could not reach them.
+     - high
+     - None needed. The same obstructions stood in the first and second
+       partition routes, whose sign-off DRC and LVS passed with every macro
+       pin connected.
+     - sign-off drc, lvs and routing checks of each route
+   * - DR-21
+     - The far macros' word copies were checked against a fixed count of
+       128, which holds for two lanes only. At four lanes the floorplan stage
+       stops.
+     - high
+     - The expected count is now 64 times the lane count read from the
+       netlist. `LANES` is 2, so the present build is unchanged.
+     - floorplan stage
+   * - DR-22
+     - A routed cell area 3% above or below the expected 720,000 um2 gives
+       54.3% or 51.2%, outside 53% +/- 1, and a die sized for +3% breaks the
+       goal.
+     - medium
+     - Accepted. The growth factor is measured on each route and the outline
+       follows it, and the routed partition is held to the window by the own
+       utilization check and by the floorplan check in CI.
+     - own utilization check, `flow/check_floorplan.tcl`
+   * - DR-23
+     - 53% holds only for cells over core less macros. Over the rows left
+       after the halos the same layout reads 54.7%, and the flow's own area
+       report 67%.
+     - medium
+     - None needed beyond stating it. The specification defines utilization
+       as cells over core less macros, and the own check and the CI check
+       compute it that way.
+     - own utilization check
+   * - DR-24
+     - The two register bands hold about 10,000 um2 each in 137,600 um2 of
+       rows. The datapath band must then take about 78% once routed, and any
+       overflow goes to a register band on the far side of a macro.
+     - medium
+     - `u_mem2` is turned to MX and faces the port band, which holds its
+       write and BIST sources, and sits back to back with `u_mem0`. Its
+       register band is gone and the datapath band gains 121 um (780 um).
+       The side channels beside `u_mem1` take no cells, which keeps
+       datapath registers out of the remaining register band.
+     - placement and global route trials in runs/strip_engine_floorplan.rst
+   * - DR-25
+     - The specification still gave the top as 4558.08 x 2362.50 um, over
+       the top's goal of 10,250,000 um2.
+     - low
+     - The top is 4558.08 x 2230.20 um, 10,165,430 um2 and 2.04 to 1.
+     - own aspect check, sign-off goal on die_area_um2
+   * - DR-26
+     - The band table gave the port band as 120.96 um where the script
+       makes 122.40 um, because the macro height is not a whole number of
+       rows.
+     - low
+     - The table now gives the heights that the floorplan log reports.
+     - floorplan stage log
+
 Status
 ------
 
-None of the covering runs has been run yet. Their results go into runs/ and
-the bench as they are made.
+The bench runs named above are in tests/cases. CI runs them through
+sign-off's bench check, which passed on the last landing. The flow and
+sign-off runs are recorded in runs/ as they are made.

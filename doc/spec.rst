@@ -467,35 +467,43 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-A `strip_engine` is 1100.16 x 1939.14 um with every port on its north edge.
+A `strip_engine` is 1100.16 x 1806.84 um with every port on its north edge.
 The four macros are 784.48 x 191.34 um with every signal pin on one long edge,
 so each faces logic. They are stacked from north to south as follows.
 
 ==================== ========== ==================================================
 Band                 Height     Contents
 ==================== ========== ==================================================
-port band            120.96 um  `wr_port`, `cfg_` shadow registers, `hit_` and `bist_` port registers, `reset_sync`
-`u_mem2`, R0         191.34 um  layers 8 to 11, pins down
-register band        126.18 um  `rd_word` of `u_mem2`, its write mask expansion
+port band            122.40 um  `wr_port`, `cfg_` shadow registers, `hit_` and `bist_` port registers, `reset_sync`, `rd_word` and write mask expansion of `u_mem2`
+`u_mem2`, MX         191.34 um  layers 8 to 11, pins up
+gap                  5.22 um    no rows
 `u_mem0`, R0         191.34 um  layers 0 to 3, pins down
-datapath band        791.46 um  `vote_seq`, `rd_word` and write mask expansion of `u_mem0` and `u_mem1`, `row_fetch`, the lanes, `best_track`, `peak_find`, `hit_queue`
+datapath band        780.12 um  `vote_seq`, `rd_word` and write mask expansion of `u_mem0` and `u_mem1`, `row_fetch`, the lanes, `best_track`, `peak_find`, `hit_queue`
 `u_mem1`, MX         191.34 um  layers 4 to 7, pins up
 register band        126.18 um  `rd_word` of `u_mem3`, its write mask expansion
 `u_mem3`, MX         191.34 um  layers 12 to 15, pins up
 ==================== ========== ==================================================
 
-The datapath band is sized from the synthesized cell area at a first
-utilization of 43%. The port band and register bands are sized for routing,
-and only 30% of their rows take cells in global placement.
+The core (1799.28 um of rows) is sized from the netlist for 53% once routed:
+the cell area after scan replacement, 605,117 um2, grows by 1.19 through the
+clock tree, repair and hold buffers, as it did on earlier routes, and the core
+holds that at 53% plus the four macros. The die is 1,987,813 um2, under the
+goal of 2,005,000 um2. The port band and the register band are sized for
+routing. `u_mem2` faces the port band, which holds its write and BIST sources,
+so it sits back to back with `u_mem0` and needs no register band of its own.
 
 - Every `rd_word` register sits at its macro's pins, and each lane's copy of
   a far macro's word sits at the datapath band's mouth in the nearer side
   channel.
-- The side channels beside the macros are 153.12 um wide and hold no cells.
-  Every net between the port band, the far macros and the datapath band runs
-  there on Metal2 and Metal4, because nothing routes vertically over a macro
-  below TopMetal1. A net with pins on both sides of a macro gets a repeater at
-  the band's mouth in the nearer channel.
+- The side channels beside the macros are 153.12 um wide. Every net between
+  the port band, the far macros and the datapath band runs there on Metal2 and
+  Metal4, because nothing routes vertically over a macro below TopMetal1. A net
+  with pins on both sides of a macro gets a repeater at the band's mouth in the
+  nearer channel.
+- Global placement fills the side channels to a third of their rows, except
+  beside `u_mem1`, where the channels hold no cells. Open there, they let
+  datapath registers spread past `u_mem1` into the register band, and their
+  nets crossed the macro. The register band takes 30% and the port band 35%.
 - The pins sit in two groups over the side channels: BIST and the write port
   on the west, scan, configuration, sequencer and hit link on the east. The
   clock, reset and `strip_id` are at the middle of the edge.
@@ -505,7 +513,7 @@ and only 30% of their rows take cells in global placement.
 Top
 ~~~
 
-`tsf_top` is 4558.08 x 2362.50 um (1.93 to 1). A spine 400.68 um tall runs
+`tsf_top` is 4558.08 x 2230.20 um (2.04 to 1). A spine 400.68 um tall runs
 along the north edge, and the four partitions sit below it in a row,
 `u_strip0` at the west, all in R0 with their ports facing the spine.
 
@@ -569,8 +577,28 @@ Top:
 Main sizes and margins
 ----------------------
 
-Figures in this section rest on estimates of the cell count and power until
-the first synthesis and the workload's power are measured.
+The area figures below are measured on the synthesized and placed netlist.
+The power figures rest on the workload's activity.
+
+Cell count
+~~~~~~~~~~
+
+The requirements estimated about 18,000 cells per engine and 14,000 at the
+top. Those estimates assumed the smallest lane count. The planned size is
+now about 30,000 cells per engine and 5,100 at the top at synthesis, and
+about 44,000 per engine once routed.
+
+================================ ============ ==========================================
+Part                             Cells        Where they go
+================================ ============ ==========================================
+each of the two lanes            about 11,000 `row_fetch` word copy, shifter outputs, accumulator sums
+rest of the engine               about 8,000  `best_track`, `peak_find`, `hit_queue`, `vote_seq`, macro collars
+engine at synthesis              30,053       with the four macros
+engine routed                    43,865       scan ties, clock tree, repair and hold buffers added
+top at synthesis                 5,137        `write_steer` x 4, `cand_merge`, `link_rx`, `cfg_regs`, `mbist`, `out_framer`, FIFO wrapper
+================================ ============ ==========================================
+
+The per-lane figure is from the lane-count synthesis runs.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -578,27 +606,29 @@ Area and outline
 ===================================================== ===============
 Item                                                  Value
 ===================================================== ===============
-scan flip-flops per engine, about 7,000 x 63.5 um2     445,000 um2
-engine cells in all, with shifters, sums and compares 660,000 um2
-free core at 53% routed utilization, 660,000 / 0.53   1,245,000 um2
-four macros, 4 x 784.48 x 191.34 um                   600,400 um2
-partition core                                        1,845,000 um2
-outline, 784 um macros and two 108 um side channels   1.0 x 1.85 mm
-first placement, 53% / 1.18                           about 45%
+cell area after scan replacement and tie cells         605,117 um2
+expected routed cell area, x 1.19                     720,089 um2
+free core at 53% routed utilization                   1,358,658 um2
+four macros, 4 x 784.48 x 191.34 um                   600,417 um2
+partition core, 476 rows of 3.78 um x 1090.56 um      1,962,223 um2
+outline, 1100.16 x 1806.84 um                         1,987,813 um2
+first placement, 53% / 1.12                           about 47.5%
 ===================================================== ===============
 
 Utilization is standard-cell area (no filler, decap, tap or antenna cells)
-over core area less macro area, measured on the routed partition. Scan
-stitching, the clock tree and repair add 15 to 20% of area after the first
-placement, so the first placement sits near 45%. The first synthesis and
-placement set the final outline and `LANES`.
+over core area less macro area, measured on the routed partition. The clock
+tree, repair and hold buffers add about 11% of area after the first placement. A
+routed cell area 3% off the expected one moves utilization by 1.6 points,
+outside the 53% +/- 1 window, so the growth factor is measured again on each
+route and the outline follows it.
 
 The die follows from the partitions. Channels of width c centred at a quarter,
 a half and three quarters of the die width W need a partition pitch of W / 4,
 so W = 4 x (P + c) for a partition width P, with c / 2 left at the west and
 east ends. The 1100.16 um partition with 39.36 um channels gives W = 4558.08 um.
-The height is the 400.68 um spine, the 1939.14 um partition and a narrow south
-margin, 2362.50 um, so the outline is 1.93 to 1.
+The height is the 400.68 um spine, the 1806.84 um partition and a narrow south
+margin, 2230.20 um, so the outline is 2.04 to 1 and 10,165,430 um2, under the
+goal of 10,250,000 um2.
 
 The spine (about 1.39 mm2) holds the two FIFO macros (150,650 um2 each) and the
 top's estimated 14,000 cells, with room left for the broadcast buffers.

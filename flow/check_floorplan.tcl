@@ -3,9 +3,10 @@ source flow/common/settings.tcl
 # TARGETS
 # Utilization is cell area over the core less the macros, near 45% when placed and 53% when routed.
 dict set targets strip_engine {
-    utilization_placed  {0.42 0.48}
-    utilization_routed  {0.50 0.56}
-    macros              {u_mem2 R0 u_mem0 R0 u_mem1 MX u_mem3 MX}
+    utilization_placed  {0.44 0.50}
+    utilization_routed  {0.52 0.54}
+    die_area_max        2005000
+    macros              {u_mem2 MX u_mem0 R0 u_mem1 MX u_mem3 MX}
     macro_halo          1.9
     rd_word_reach       12.0
     pin_edge            north
@@ -267,6 +268,12 @@ foreach net [$block getNets] {
         set routed 1
         break
     }
+}
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+if {$die_area > [dict get $target die_area_max]} {
+    fail [format "die area %.0f um2 is over %.0f um2" $die_area [dict get $target die_area_max]]
+} else {
+    pass [format "die area %.0f um2, within %.0f um2" $die_area [dict get $target die_area_max]]
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]

@@ -43,21 +43,18 @@ if {[array size macro] != 4} {
     error "expected four macros, found [array size macro]"
 }
 
-# The core height is sized from the netlist so that the first placement, after repair, sits near 45%
-# of the core less the macros. Repair adds about two points.
-set first_utilization 0.43
+# The core is sized from the netlist for 53% of the free core once routed. The clock tree,
+# repair and hold buffers took the cell area from 605,117 um2 here, after scan replacement and
+# the tie cells, to 718,366 um2 routed, a growth of 1.19.
+set routed_growth 1.19
+set routed_utilization 0.53
 set die_width $partition_grid_die_width
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set core_width [expr {$die_width - 2 * $margin_x}]
-set core_needed [expr {$cell_area / $first_utilization + 4 * $macro_width * $macro_height}]
-# The port band is 32 rows (121 um) rather than the 17 that the placement density alone would give,
-# so that the pin nets have east-west tracks to reach the side channels, and the input buffers,
-# diodes and hold buffers at the pins have room. The extra rows, with 8 more for the register
-# bands, come on top of the computed height.
+set core_needed [expr {$cell_area * $routed_growth / $routed_utilization + 4 * $macro_width * $macro_height}]
 set port_rows 32
-set extra_rows 23
-set core_rows [expr {int(ceil($core_needed / $core_width / $row_height)) + $extra_rows}]
+set core_rows [expr {int(ceil($core_needed / $core_width / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "OUTLINE cells %.0f um2, die %.2f x %.2f um" $cell_area $die_width $die_height]
@@ -74,23 +71,25 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
-# North to south: port band, u_mem2, register band, u_mem0, datapath band, u_mem1, register band, u_mem3.
-# Each far macro sits one register band from its neighbour, and both bottoms stay on the row grid.
-# A register band carries its far macro's write bus, BIST bus and read word between the macro's pins
-# and the side channels, about 330 east-west nets, and the channel repeaters turn into it at both
-# corners, so it is 84 rows of pitch (126 um) rather than the 43 um that its registers alone
-# would need.
+# North to south: port band, u_mem2, u_mem0, datapath band, u_mem1, register band, u_mem3.
+# u_mem2 faces north into the port band, which holds its write and BIST sources, so its read
+# registers share that band and u_mem0 sits back to back with it, 52 rows below.
+# The south register band carries u_mem3's write bus, BIST bus and read word between its pins
+# and the side channels, about 330 east-west nets, and the channel repeaters turn into it at
+# both corners, so it is 84 rows of pitch (126 um) rather than the 43 um that its registers
+# alone would need.
 set port_band [expr {$port_rows * $row_height}]
 set pair_pitch [expr {84 * $row_height}]
+set back_to_back [expr {52 * $row_height}]
 set macro_x [expr {round((($die_width - $macro_width) / 2) / $site_width) * $site_width}]
 
 set macro_y(3) $margin_y
 set macro_y(1) [expr {$macro_y(3) + $pair_pitch}]
 set macro_y(2) [expr {$margin_y + floor(($core_height - $port_band - $macro_height) / $row_height) * $row_height}]
-set macro_y(0) [expr {$macro_y(2) - $pair_pitch}]
+set macro_y(0) [expr {$macro_y(2) - $back_to_back}]
 set orientation(0) R0
 set orientation(1) MX
-set orientation(2) R0
+set orientation(2) MX
 set orientation(3) MX
 
 foreach index {0 1 2 3} {
@@ -116,23 +115,39 @@ foreach index {0 1 2 3} {
 }
 
 # CHANNELS AND BANDS
-# The side channels beside the macros are routing corridors only. Every net between the port band,
-# the far macros and the datapath band passes there on Metal2 and Metal4, and cells in a corridor
-# take those tracks for their own pins and wires, so the corridors are hard blockages that stay
-# through legalization. The register bands keep room for the far macros' buses and the cells that
-# belong at their pins, so global placement fills only 30% of them.
-set band_density 30  ;# percent of the rows
+# The side channels carry the nets between the port band, the far macros and the datapath band
+# on Metal2 and Metal4, and take cells at a third of their rows, so that most of those tracks
+# stay free. Beside u_mem1 they take none: open, they let global placement spread datapath
+# registers past u_mem1 into the south register band, and 1,861 nets' worth of overflow then
+# crossed the macro. The register bands and the port band take 30% and 35%.
+set channel_density 33  ;# percent of the rows
+set band_density 30
+set port_band_density 35
 set core_box [$block getCoreArea]
 foreach index {0 1 2 3} {
     set box [$macro($index) getBBox]
-    create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-    create_blockage -region [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$core_box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    set west [list [expr {double([$core_box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    set east [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$core_box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    if {$index == 1} {
+        create_blockage -region $west
+        create_blockage -region $east
+    } else {
+        create_blockage -region $west -max_density $channel_density
+        create_blockage -region $east -max_density $channel_density
+    }
 }
-# The port band is taller than its own logic needs, so it takes the same partial blockage, and
-# the datapath stays in its band instead of spreading north over the macros.
+# Below u_mem0 the west channel's nets turn into the datapath band, and global routing left its
+# last 4 overflows in the gcells at the macro's corner. The channels' mouths there, ten rows
+# deep, take cells at the channels' own density.
+set mouth [expr {10 * $row_height}]
+set box [$macro(0) getBBox]
+set mouth_y1 [expr {double([$box yMin]) / $dbu}]
+set mouth_y0 [expr {$mouth_y1 - $mouth}]
+create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] $mouth_y0 [expr {double([$box xMin]) / $dbu}] $mouth_y1] -max_density $channel_density
+create_blockage -region [list [expr {double([$box xMax]) / $dbu}] $mouth_y0 [expr {double([$core_box xMax]) / $dbu}] $mouth_y1] -max_density $channel_density
 set top_y [expr {double([[$macro(2) getBBox] yMax]) / $dbu}]
-create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] $top_y [expr {double([$core_box xMax]) / $dbu}] [expr {double([$core_box yMax]) / $dbu}]] -max_density $band_density
-foreach {upper lower} {2 0 1 3} {
+create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] $top_y [expr {double([$core_box xMax]) / $dbu}] [expr {double([$core_box yMax]) / $dbu}]] -max_density $port_band_density
+foreach {upper lower} {1 3} {
     set y0 [expr {double([[$macro($lower) getBBox] yMax]) / $dbu}]
     set y1 [expr {double([[$macro($upper) getBBox] yMin]) / $dbu}]
     create_blockage -region [list [expr {double([$core_box xMin]) / $dbu}] $y0 [expr {double([$core_box xMax]) / $dbu}] $y1] -max_density $band_density
@@ -197,10 +212,13 @@ foreach index {0 1 2 3} {
 # FETCH REGISTERS
 # Each lane copies every macro's read word into its word register. The placer puts the copies of
 # the far macros (u_mem2, u_mem3) half way between their rd_word registers and the shifters, which
-# is in a corridor or a register band, so that both copies of a bit crossed the near macro's rows.
-# They are placed instead at the datapath band's mouth in the channel nearer their DOUT pin, from
-# the seventh row off the near macro (the channel repeaters take rows three to five), and held
-# there through global placement. One rd_word net a bit then runs down each corridor.
+# is in a side channel or a register band, so that both copies of a bit crossed the near macro's
+# rows. They are placed instead at the datapath band's mouth, from the seventh row off the near
+# macro (the channel repeaters take rows three to five), and held there through global placement,
+# so one rd_word net a bit runs down each side channel. u_mem3's copies sit in the mouth of the
+# channel nearer their DOUT pin. u_mem2's sit just inside u_mem0's span instead, because in the
+# channel beside u_mem0, which also carries the west pins' nets and takes cells, they left 23
+# of the 40 overflows of global routing.
 set fetch_pitch [expr {16.8 + 2 * $site_width}]
 set row_dbu [expr {round($row_height * $dbu)}]
 set core_y [$core_box yMin]
@@ -210,6 +228,10 @@ foreach row [$block getRows] {
         dict set row_orient [[$row getBBox] yMin] [$row getOrient]
     }
 }
+set lanes [llength [lsort -unique [lmap inst [$block getInsts] {
+    if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_fetch\.word} [$inst getName] -> lane]} continue
+    set lane
+}]]]
 foreach {index near} {2 0 3 1} {
     set near_box_y0 [[$macro($near) getBBox] yMin]
     set near_box_y1 [[$macro($near) getBBox] yMax]
@@ -232,7 +254,15 @@ foreach {index near} {2 0 3 1} {
     }
     set placed 0
     foreach side {west east} {
-        if {$side eq "west"} {
+        if {$index == 2 && $side eq "west"} {
+            set x_inner [expr {$macro_x + 12.0}]
+            set x_step $fetch_pitch
+            set x_limit [expr {$macro_x + $macro_width / 2 - 16.8}]
+        } elseif {$index == 2} {
+            set x_inner [expr {$macro_x + $macro_width - 12.0 - 16.8}]
+            set x_step [expr {-$fetch_pitch}]
+            set x_limit [expr {$macro_x + $macro_width / 2}]
+        } elseif {$side eq "west"} {
             set x_inner [expr {$macro_x - 12.0 - 16.8}]
             set x_step [expr {-$fetch_pitch}]
             set x_limit [expr {$core_x}]
@@ -262,8 +292,8 @@ foreach {index near} {2 0 3 1} {
             incr placed
         }
     }
-    if {$placed != 128} {
-        error "u_mem$index has $placed word copies placed at the mouth, not 128"
+    if {$placed != 64 * $lanes} {
+        error "u_mem$index has $placed word copies placed at the mouth, not [expr {64 * $lanes}] for $lanes lanes"
     }
 }
 

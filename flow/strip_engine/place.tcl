@@ -18,12 +18,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # GLOBAL PLACEMENT
-# The bands take only 30% of their rows and the corridors none, so the rest packs to 0.72.
+# The bands and side channels take 30 to 35% of their rows, so the datapath band packs to 0.72.
 set place_density 0.72
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
-# The partial blockages over the register bands steer global placement only. The legalizer takes
-# them as hard and would empty those rows, so they go before it runs. The corridors stay.
+# The partial blockages over the bands and side channels steer global placement only. The
+# legalizer takes them as hard and would empty those rows, so they go before it runs.
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
         odb::dbBlockage_destroy $blockage

@@ -7,7 +7,7 @@ file mkdir $out_dir
 # the height is the planned one, on the 3.78 um row grid.
 source flow/common/partition_grid.tcl
 set width  $partition_grid_die_width
-set height 1939.14
+set height 1806.84
 
 # PORTS
 # Grouped as the partition's pin plan has them, west to east along the north edge.
