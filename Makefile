@@ -61,8 +61,12 @@ $(STRIP_DIR)/groute.odb: $(call hashed,$(STRIP_DIR)/cts.odb flow/strip_engine/gr
 $(STRIP_DIR)/route.odb: $(call hashed,$(STRIP_DIR)/groute.odb flow/strip_engine/route.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 10800 $(OPENROAD) -log $(STRIP_DIR)/logs/route.log flow/strip_engine/route.tcl > /dev/null
 
+# The timing ECO repairs on the extracted routed wires and routes again what it touched.
+$(STRIP_DIR)/eco.odb: $(call hashed,$(STRIP_DIR)/route.odb flow/strip_engine/eco.tcl flow/common/eco.tcl $(STRIP_STAGE))
+	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco.log flow/strip_engine/eco.tcl > /dev/null
+
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.
-$(STRIP_DIR)/final.odb: $(call hashed,$(STRIP_DIR)/route.odb flow/strip_engine/finish.tcl $(STRIP_STAGE))
+$(STRIP_DIR)/final.odb: $(call hashed,$(STRIP_DIR)/eco.odb flow/strip_engine/finish.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 3600 $(OPENROAD) -log $(STRIP_DIR)/logs/finish.log flow/strip_engine/finish.tcl > /dev/null
 
 STRIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -111,7 +115,7 @@ $(STRIP_DIR)/check_floorplan.ok: $(call hashed,$(STRIP_DIR)/place.odb flow/check
 	@touch $@
 
 .PHONY: ci strip_engine strip_engine-synth strip_engine-floorplan strip_engine-pdn strip_engine-place \
-    strip_engine-cts strip_engine-groute strip_engine-route strip_engine-finish strip_engine-gds \
+    strip_engine-cts strip_engine-groute strip_engine-route strip_engine-eco strip_engine-finish strip_engine-gds \
     strip_engine-abstract strip_engine-picture strip_engine-check ci-strip_engine
 
 strip_engine-synth: $(STRIP_DIR)/synth.v
@@ -121,6 +125,7 @@ strip_engine-place: $(STRIP_DIR)/place.odb
 strip_engine-cts: $(STRIP_DIR)/cts.odb
 strip_engine-groute: $(STRIP_DIR)/groute.odb
 strip_engine-route: $(STRIP_DIR)/route.odb
+strip_engine-eco: $(STRIP_DIR)/eco.odb
 strip_engine-finish: $(STRIP_DIR)/final.odb
 strip_engine-gds: $(STRIP_DIR)/final.gds
 strip_engine-abstract: $(STRIP_DIR)/abstract/strip_engine.lef $(STRIP_DIR)/abstract/strip_engine_slow.lib \

@@ -3,7 +3,7 @@ source flow/strip_engine/scan.tcl
 set design strip_engine
 
 read_kit
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints sdc/$design.func.sdc
 set_layer_parasitics
@@ -107,6 +107,9 @@ extract_corners
 write_spef $build_dir/final_extracted.spef
 read_corner_spefs $build_dir/final_extracted.spef
 file delete $build_dir/final_extracted.spef
+# The constraints are read again on these parasitics, because the port delays count from
+# the register nearest the mean clock arrival, which sign-off picks on its extraction.
+read_constraints sdc/$design.func.sdc
 free_test_controls
 report_design_area
 tee -file $reports/final_timing.rpt {report_wns -max}

@@ -1,7 +1,7 @@
 source flow/tsf_top/settings.tcl
 source flow/tsf_top/clocks.tcl
 
-read_checkpoint route
+read_checkpoint eco
 set ::clock_tree_built 1
 require_constraints sdc/tsf_top.func.sdc
 set_layer_parasitics
@@ -97,6 +97,9 @@ extract_corners
 write_spef $build_dir/final_extracted.spef
 read_corner_spefs $build_dir/final_extracted.spef
 file delete $build_dir/final_extracted.spef
+# The constraints are read again on these parasitics, because the port delays count from
+# the register nearest the mean clock arrival, which sign-off picks on its extraction.
+require_constraints sdc/tsf_top.func.sdc
 set groups [clock_groups]
 set balance [report_clock_balance $reports/final_balance.txt $groups]
 puts [exec cat $reports/final_balance.txt]

@@ -41,7 +41,7 @@ define tsf_top_stage
 endef
 
 .PHONY: tsf_top-synth tsf_top-floorplan tsf_top-pdn tsf_top-place tsf_top-cts tsf_top-route \
-	tsf_top-finish tsf_top-gds
+	tsf_top-eco tsf_top-finish tsf_top-gds
 
 tsf_top-synth: $(TSF_TOP_BUILD)/synth.odb
 tsf_top-floorplan: $(TSF_TOP_BUILD)/floorplan.odb
@@ -49,6 +49,7 @@ tsf_top-pdn: $(TSF_TOP_BUILD)/pdn.odb
 tsf_top-place: $(TSF_TOP_BUILD)/place.odb
 tsf_top-cts: $(TSF_TOP_BUILD)/cts.odb
 tsf_top-route: $(TSF_TOP_BUILD)/route.odb
+tsf_top-eco: $(TSF_TOP_BUILD)/eco.odb
 tsf_top-finish: $(TSF_TOP_BUILD)/final.odb
 tsf_top-gds: $(TSF_TOP_BUILD)/final.gds
 
@@ -84,8 +85,13 @@ $(TSF_TOP_BUILD)/cts.odb: $(call hashed,$(TSF_TOP_BUILD)/place.odb $(TSF_TOP_COM
 $(TSF_TOP_BUILD)/route.odb: $(call hashed,$(TSF_TOP_BUILD)/cts.odb $(TSF_TOP_COMMON) flow/tsf_top/route.tcl)
 	$(call tsf_top_stage,route,route,10800)
 
+# The timing ECO repairs on the extracted routed wires and routes again what it touched.
+$(TSF_TOP_BUILD)/eco.odb: $(call hashed,$(TSF_TOP_BUILD)/route.odb $(TSF_TOP_COMMON) flow/tsf_top/eco.tcl \
+		flow/common/eco.tcl)
+	$(call tsf_top_stage,eco,eco,7200)
+
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.
-$(TSF_TOP_BUILD)/final.odb: $(call hashed,$(TSF_TOP_BUILD)/route.odb $(TSF_TOP_COMMON) \
+$(TSF_TOP_BUILD)/final.odb: $(call hashed,$(TSF_TOP_BUILD)/eco.odb $(TSF_TOP_COMMON) \
 		flow/tsf_top/finish.tcl flow/tsf_top/clocks.tcl)
 	$(call tsf_top_stage,final,finish,3600)
 

@@ -1,0 +1,134 @@
+# TIMING ECO ON A ROUTED DATABASE
+# Used by both levels' eco.tcl. The routed wires are extracted, the repairs run on them, and
+# the design is routed again from the updated guides.
+
+# Extracted wires into each corner, with sign-off's capacitance factors
+proc eco_parasitics {spef} {
+    extract_corners
+    write_spef $spef
+    read_corner_spefs $spef
+    file delete $spef
+}
+
+proc eco_report {path} {
+    tee -file $path {report_wns -max}
+    tee -append -file $path {report_tns -max}
+    tee -append -file $path {report_wns -min}
+    tee -append -file $path {report_tns -min}
+    tee -append -file $path {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+}
+
+# Clock buffers whose loads see more than the given slew at the slow corner become the
+# strongest buffer. Returns the number swapped.
+proc eco_clock_slew {limit} {
+    set drivers {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[get_property $cell ref_name] in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+                lappend drivers [get_full_name $cell]
+            }
+        }
+    }
+    set drivers [lsort -unique $drivers]
+    foreach name $drivers {
+        replace_cell [get_cells $name] sg13g2_buf_16
+    }
+    return [llength $drivers]
+}
+
+# Cells and their masters before the repairs
+proc eco_cells {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+    return $cells
+}
+
+# Only new and resized cells move: the others stay locked while the legalizer runs.
+proc eco_legalize {block old_cells} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Every signal net loses its wires and is routed again from the updated guides. A route that
+# kept the untouched nets' wires left 451,467 markers after its first pass, and nets at macro
+# pins and ports kept a diagonal step to the off-grid pin that the router refuses to read back
+# (DRT-1010).
+proc eco_clear_wires {block} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+# The router names each net that it still refuses (DRT-1010) before it starts, and stops.
+# Those nets lose their wires too, and the route is started again.
+proc eco_detailed_route {block report} {
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set code [catch {detailed_route -output_drc $report -verbose 1} result]
+        set output [utl::teeStringEnd]
+        if {!$code} {
+            return [drt::detailed_route_num_drvs]
+        }
+        set names [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $output]
+        if {![llength $names]} {
+            error "detailed_route: $result"
+        }
+        set cleared 0
+        foreach {line name} $names {
+            set net [$block findNet [string map {"\\" ""} $name]]
+            if {$net eq "NULL"} {
+                set net [$block findNet $name]
+            }
+            if {$net eq "NULL"} {
+                error "detailed_route names $name, which is not in the database"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "ECO attempt $attempt: $cleared more nets with diagonal wires cleared"
+    }
+    error "detailed_route still refuses the database after five attempts"
+}
+
+# A net that still breaks the antenna rule gets a diode and is routed again, as in the route
+# stage. Rerouted nets can break the rule again, so this repeats up to three times.
+proc eco_antennas {block report drc_report} {
+    set violations [drt::detailed_route_num_drvs]
+    for {set round 1} {$round <= 3} {incr round} {
+        tee -file $report {check_antennas -verbose}
+        if {![ant::antenna_violation_count]} {
+            break
+        }
+        set old_cells [eco_cells $block]
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+        eco_legalize $block $old_cells
+        global_connect
+        set violations [eco_detailed_route $block $drc_report]
+        puts "ECO antenna round $round: $violations violations"
+    }
+    tee -file $report {check_antennas -verbose}
+    return $violations
+}
