@@ -84,5 +84,49 @@ if {[file exists $spef]} {
     estimate_parasitics -placement
 }
 tee -file $abstract_dir/${design}_${view}_annotation.rpt {report_parasitic_annotation}
-write_timing_model -library_name ${design}_$view -cell_name $design $abstract_dir/${design}_$view.lib
+set lib $abstract_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $lib
+
+# CLOCK INSERTION
+# The model gives clk_core the latency of the partition's latest and earliest registers, and the
+# top's tree builder aims the clock pin earlier by the max value. The top's registers talk only
+# to the port registers, so both values become the port registers' mean latency at this corner.
+set clock_pins {}
+foreach port [get_ports * -filter "direction == input"] {
+    if {[get_full_name $port] in {clk_core scan_en test_mode}} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        lappend clock_pins {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    }
+}
+foreach port [get_ports * -filter "direction == output"] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        lappend clock_pins {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    }
+}
+set clock_pins [lsort -unique $clock_pins]
+if {[llength $clock_pins] < 100} {
+    error "only [llength $clock_pins] port registers found behind the ports"
+}
+set total 0.0
+foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "[get_full_name $pin] has no clock arrival"
+    }
+    set total [expr {$total + $arrival}]
+}
+set insertion [expr {$total / [llength $clock_pins]}]
+set channel [open $lib]
+set text [read $channel]
+close $channel
+set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.]+(")}
+set replaced [regsub -all $pattern $text [format {\1%.5f\2%.5f\3} $insertion $insertion] text]
+if {$replaced != 2} {
+    error "$lib has $replaced clock tree paths on clk_core, not 2"
+}
+set channel [open $lib w]
+puts -nonewline $channel $text
+close $channel
+puts [format "INSERTION %s %.3f ns, the mean of %d port registers" $view $insertion [llength $clock_pins]]
 puts "STAGE abstract $view DONE"
