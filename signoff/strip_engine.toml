@@ -42,10 +42,13 @@ modes = ["shift"]
 reason = "test_mode holds the reset_sync output released while the chains shift"
 
 # POWER
-# The testbench runs the partition inside the top, so its power is that of u_strip0 in the workload.
+# The testbench runs the partition inside the top, so its power is that of u_strip0 in the
+# workload, over the same peak window as the top.
 
 [power]
 workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 # PORT BUDGETS
 # Every partition port is registered on both sides of the boundary, with the

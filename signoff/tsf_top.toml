@@ -81,12 +81,17 @@ stages = 2
 reason = "port-B BIST request and acknowledge, levels held until the other side answers"
 
 # POWER
-# The bench prints no time for the start and end of the voting phase, so the whole
-# workload run gives the activity. Each rail is fed at the six TopMetal2 taps of the pdn stage.
+# Activity is counted over the peak window that the workload run prints, while all four
+# engines vote the densest tile and its records stream out. The whole run would also average
+# in the tile loads. Each engine counts with the power of the partition's own run under
+# build/signoff, so that run must use the same window. Each rail is fed at the six TopMetal2
+# taps of the pdn stage.
 
 [power]
 workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 sources.VDD = [["TopMetal2", 1139.52, 21.78], ["TopMetal2", 2279.04, 21.78], ["TopMetal2", 3418.56, 21.78],
-               ["TopMetal2", 1139.52, 2316.38], ["TopMetal2", 2279.04, 2316.38], ["TopMetal2", 3418.56, 2316.38]]
+               ["TopMetal2", 1139.52, 2184.08], ["TopMetal2", 2279.04, 2184.08], ["TopMetal2", 3418.56, 2184.08]]
 sources.VSS = [["TopMetal2", 1139.52, 45.78], ["TopMetal2", 2279.04, 45.78], ["TopMetal2", 3418.56, 45.78],
-               ["TopMetal2", 1139.52, 2340.38], ["TopMetal2", 2279.04, 2340.38], ["TopMetal2", 3418.56, 2340.38]]
+               ["TopMetal2", 1139.52, 2208.08], ["TopMetal2", 2279.04, 2208.08], ["TopMetal2", 3418.56, 2208.08]]

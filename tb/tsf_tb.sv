@@ -131,6 +131,8 @@ module tsf_tb;
   realtime     first_pixel_time [TILE_LIMIT];
   realtime     last_pixel_time [TILE_LIMIT];
   realtime     end_time [TILE_LIMIT];
+  realtime     first_record_time [TILE_LIMIT];
+  realtime     voting_record_time [TILE_LIMIT];  // last record from a row before the tile's last
   int          current_tile = -1;
   int          pixels_left = 0;
   int          pixels_sent = 0;
@@ -223,6 +225,8 @@ module tsf_tb;
       first_pixel_time[k] = 0;
       last_pixel_time[k] = 0;
       end_time[k] = 0;
+      first_record_time[k] = 0;
+      voting_record_time[k] = 0;
       for (int s = 0; s < 4; s++) begin
         strip_first[k][s] = 0;
         strip_total[k][s] = 0;
@@ -372,6 +376,8 @@ module tsf_tb;
       fail($sformatf("record %h of tile %h before an earlier tile has ended", record, record[61:46]));
 
     if (record[63:62] == 2'b01) begin
+      if (first_record_time[t] == 0) first_record_time[t] = $realtime;
+      if (record[45:40] < tile_rows[t] - 1) voting_record_time[t] = $realtime;
       strip = record[19:18];
       position = strip_next[t][strip];
       if (tile_mode[t] == MODE_LOSSY) begin
@@ -912,6 +918,7 @@ module tsf_tb;
     if (measured) begin
       int passes;
       int lanes;
+      int peak_tile = -1;
       if (short_vote < 0.0 || long_vote < 0.0) fail("calibration tiles were not measured");
       // eight more rows on the 8 x 8 grid take 8 * 8 * P * 8 cycles
       passes = $rtoi((long_vote - short_vote) / CALIBRATION_STEP + 0.5);
@@ -942,6 +949,22 @@ module tsf_tb;
       $display("FIGURE vote_cycles %0d", $rtoi(worst_vote));
       $display("FIGURE load_cycles %0d", $rtoi(worst_load + 0.5));
       $display("FIGURE lanes %0d", lanes);
+
+      // peak window: the densest measured tile, from its first record to the last one sent while its last row is voted
+      for (int t = 0; t < tile_count; t++)
+        if (tile_ended[t] && (tile_flags[t] & FLAG_MEASURE) && voting_record_time[t] > first_record_time[t] &&
+            (peak_tile < 0 || tile_candidates[t] > tile_candidates[peak_tile]))
+          peak_tile = t;
+      if (peak_tile < 0) begin
+        fail("no measured tile streams records while it votes");
+      end else begin
+        $display("peak window: tile %h, %0d candidates, %0.0f cycles from %0.0f cycles after its last pixel word",
+                 tile_number[peak_tile], tile_candidates[peak_tile],
+                 (voting_record_time[peak_tile] - first_record_time[peak_tile]) / period_ns,
+                 (first_record_time[peak_tile] - last_pixel_time[peak_tile]) / period_ns);
+        $display("FIGURE peak_start_ns %0d", $rtoi(first_record_time[peak_tile]));
+        $display("FIGURE peak_end_ns %0d", $rtoi(voting_record_time[peak_tile]));
+      end
     end
 
     if (errors != 0) finish_fail("mismatches against the model");
