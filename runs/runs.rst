@@ -30,8 +30,20 @@ strip_engine      first route, sign-off extraction             signoff   -0.431 
 strip_engine      ECO on the routed database                   eco                                            stop              strip_engine_signoff.rst
 strip_engine      second route, margins at global route        signoff   -0.664   -3.561   -0.096   0         0    729,333      strip_engine_signoff.rst
 strip_engine      trial A, sign-off's Liberty and C factors    finish    -1.16    -2.19    -0.05    0         0    718,337      flow_correlation.rst
-strip_engine      trial B, repairs in the incremental route     finish    -0.27    -0.85    -0.25    0         0    718,366      flow_correlation.rst
+strip_engine      trial B, repairs in the incremental route    finish    -0.27    -0.85    -0.25    0         0    718,366      flow_correlation.rst
 strip_engine      trial C, hold again after the last setup     groute                               GRT-0232  no                flow_correlation.rst
+strip_engine      trial flow, make signoff on a copy           signoff   -0.274   -0.852   -0.249   0         0    718,366      flow_correlation.rst
+strip_engine      ECO stage on the trial flow's route          eco       -0.014   -0.014   +0.013   0         0    not recorded strip_engine_eco.rst
+strip_engine      S1: stack, core for 53%, channels open       placement -0.04    -0.04             7,874     no   650,475      strip_engine_floorplan.rst
+strip_engine      S2a: u_mem2 faces the port band              placement 0.00     0.00              1,861     no   not recorded strip_engine_floorplan.rst
+strip_engine      S2b: no cells beside u_mem1, bands 30%       placement -0.58    -0.59             150       no   not recorded strip_engine_floorplan.rst
+strip_engine      S2c: channels beside u_mem0 at 33%           placement -0.76    -5.14             40        no   not recorded strip_engine_floorplan.rst
+strip_engine      S2d: all far word copies inside the span     placement -0.04    -0.04             97        no   not recorded strip_engine_floorplan.rst
+strip_engine      S2e: u_mem2's word copies inside the span    placement -0.15    -0.49             4         no   not recorded strip_engine_floorplan.rst
+strip_engine      S2f: every open channel at 25%               placement -0.26    -0.71             110       no   not recorded strip_engine_floorplan.rst
+strip_engine      R90: macros in two turned columns            placement -0.46    -0.83             GRT-0232  no   not recorded strip_engine_floorplan.rst
+strip_engine      R90b: R90 with 30% pin bands                 groute    0.00     0.00     0.00     0         no   704,051      strip_engine_floorplan.rst
+strip_engine      S2h: S2e with the mouths below u_mem0 at 33% groute    0.00     0.00     0.00     0         no   not recorded strip_engine_floorplan.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst

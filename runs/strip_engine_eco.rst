@@ -18,8 +18,8 @@ Steps
 2. Leaf clock buffers whose loads see more than 0.17 ns of slew at slow
    become sg13g2_buf_16.
 3. repair_design with 30% slew and capacitance margins, setup with a margin
-   of 0.05 ns, hold with a margin of 0.03 ns and a setup margin of 0.1 ns,
-   setup again, and hold again.
+   of 0.05 ns, hold with a margin of 0.03 ns (0.08 ns at the top) and a
+   setup margin of 0.1 ns, setup again, and hold again.
 4. Legalization of the new and resized cells only, with every other cell
    locked.
 5. Every signal net's wires removed, the global route brought up to date
@@ -80,3 +80,16 @@ longer from the full route than the extraction that the repair had used. The
 stage's slew and capacitance margins went from 10% to 30% after this run,
 and the antenna repair from one round to up to three. That run and the
 partition's own runs of the stage follow in runs/runs.rst.
+
+The top's stage
+---------------
+
+The top's stage (`flow/tsf_top/eco.tcl`) runs the same steps, with hold
+repaired in each mode's own case as at global route. Its first run was on a
+top built from the trial partition's views with the port-register insertion
+(build /var/cache/tsf-topT): 52 buffers for slew, 3 cells resized for setup
+and 40 hold buffers, no marker after the full route, and no antenna net after
+one round of diodes. Setup went from -0.30 to +0.361 ns at slow. One hold
+endpoint was left at -0.133 ns at fast (g_steer[3].u_write_steer.hold_data[30]
+to the scan data pin of hit_credit[1]), which the repair had closed before the
+reroute, so the top's hold margin is 0.08 ns.

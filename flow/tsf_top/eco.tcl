@@ -25,14 +25,15 @@ puts "ECO [eco_clock_slew 0.17] clock buffers upsized"
 # REPAIR
 # As at global route, setup is repaired in function mode and hold in each mode's own case.
 # Hold keeps a setup margin, so that no delay cell lands on a path that then fails setup,
-# and runs once more after the last setup repair.
+# and runs once more after the last setup repair. Its margin is 0.08 ns: on a first run the
+# full reroute took 0.16 ns from a scan path into hit_credit[1] that the repair had closed.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 foreach round {1 2} {
-    repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
+    repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
     set_case_analysis 1 [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
+    repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     if {$round == 1} {
         repair_timing -setup -setup_margin 0.05 -repair_tns 100
