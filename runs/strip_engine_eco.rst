@@ -22,8 +22,8 @@ Steps
    setup margin of 0.1 ns, setup again, and hold again.
 4. Legalization of the new and resized cells only, with every other cell
    locked.
-5. Every signal net's wires removed, the global route brought up to date
-   incrementally, and a full detailed route from its guides.
+5. Every signal net's wires removed, a full global route with the global
+   route stage's layers and adjustments, and a full detailed route.
 6. Up to three rounds of antenna diodes and detailed routing.
 
 Attempts
@@ -93,3 +93,16 @@ one round of diodes. Setup went from -0.30 to +0.361 ns at slow. One hold
 endpoint was left at -0.133 ns at fast (g_steer[3].u_write_steer.hold_data[30]
 to the scan data pin of hit_credit[1]), which the repair had closed before the
 reroute, so the top's hold margin is 0.08 ns.
+
+On the partition's own route (the S2h floorplan), the stage first brought
+its global route up to date incrementally, as on the copy. With 217 buffers
+for 185 slew, 94 capacitance and 6 fanout misses, 22 cells resized and 40
+hold buffers, that incremental route stopped:
+
+::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage now routes the whole design globally after the repairs, with the
+same layers, adjustments and 60 congestion iterations as the global route
+stage, and it read no overflow at either level.

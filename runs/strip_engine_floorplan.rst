@@ -102,4 +102,8 @@ unchanged apart from its height.
 R90b's figures came in when S2h's whole run was already under way. Both
 reach global route with no overflow and timing met after the stage's
 repairs. R90b was routed in detail beside it, to see the pin access that
-decides that direction.
+decides that direction. The router found access points for all 1,934 macro
+pin shapes on the turned edges, planar on Metal2 (#macroNoAp 0), finished with
+no marker, and after one round of antenna diodes with no marker and no
+antenna net (route log of build /var/cache/tsf-R). R90b therefore stands as a
+routable alternative; it was not taken further than the route stage.

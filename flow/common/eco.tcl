@@ -1,6 +1,6 @@
 # TIMING ECO ON A ROUTED DATABASE
 # Used by both levels' eco.tcl. The routed wires are extracted, the repairs run on them, and
-# the design is routed again from the updated guides.
+# the design is routed again, globally and in detail.
 
 # Extracted wires into each corner, with sign-off's capacitance factors
 proc eco_parasitics {spef} {
@@ -64,9 +64,9 @@ proc eco_legalize {block old_cells} {
     }
 }
 
-# Every signal net loses its wires and is routed again from the updated guides. A route that
-# kept the untouched nets' wires left 451,467 markers after its first pass, and nets at macro
-# pins and ports kept a diagonal step to the off-grid pin that the router refuses to read back
+# Every signal net loses its wires and is routed again from new guides. A route that kept the
+# untouched nets' wires left 451,467 markers after its first pass, and nets at macro pins and
+# ports kept a diagonal step to the off-grid pin that the router refuses to read back
 # (DRT-1010).
 proc eco_clear_wires {block} {
     set cleared 0
@@ -78,6 +78,24 @@ proc eco_clear_wires {block} {
         }
     }
     return $cleared
+}
+
+# A full global route of the design after the repairs, as in the global route stage, with
+# congestion allowed so that the overflow can be read. An incremental route of the repaired
+# nets alone stopped on congestion (GRT-0232) after 257 new cells on the partition. A few
+# overflows are left to the detailed router, whose markers fail sign-off if it cannot.
+proc eco_global_route {iterations report} {
+    tee -variable log [list global_route -allow_congestion -congestion_iterations $iterations -verbose \
+        -congestion_report_file $report]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+        error "no overflow total in the global route report"
+    }
+    if {$overflow > 100} {
+        error "the ECO's global route leaves $overflow overflow, see $report"
+    }
+    if {$overflow} {
+        puts "WARNING the ECO's global route leaves $overflow overflow for detailed routing, see $report"
+    }
 }
 
 # The router names each net that it still refuses (DRT-1010) before it starts, and stops.

@@ -19,7 +19,6 @@ set old_cells [eco_cells $block]
 # CLOCK SLEW
 # The clock pins must see at most 150 ps at typical. A leaf buffer whose loads see more than
 # 0.17 ns at the slow corner becomes a sg13g2_buf_16, before hold is repaired on the new tree.
-global_route -start_incremental
 puts "ECO [eco_clock_slew 0.17] clock buffers upsized"
 
 # REPAIR
@@ -44,9 +43,13 @@ check_placement -verbose
 global_connect
 
 # REROUTE
+# With the route stage's layers and adjustments
 puts "ECO [eco_clear_wires $block] nets routed again"
-global_route -end_incremental -verbose
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+eco_global_route 60 $reports/eco_congestion.rpt
 set violations [eco_detailed_route $block $reports/eco_drc.rpt]
 puts "ECO $violations violations"
 set violations [eco_antennas $block $reports/eco_antennas.txt $reports/eco_drc.rpt]
