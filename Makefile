@@ -65,8 +65,12 @@ $(STRIP_DIR)/route.odb: $(call hashed,$(STRIP_DIR)/groute.odb flow/strip_engine/
 $(STRIP_DIR)/eco.odb: $(call hashed,$(STRIP_DIR)/route.odb flow/strip_engine/eco.tcl flow/common/eco.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco.log flow/strip_engine/eco.tcl > /dev/null
 
+# The second round repairs on the first round's own extraction.
+$(STRIP_DIR)/eco2.odb: $(call hashed,$(STRIP_DIR)/eco.odb flow/strip_engine/eco2.tcl flow/common/eco.tcl $(STRIP_STAGE))
+	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco2.log flow/strip_engine/eco2.tcl > /dev/null
+
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.
-$(STRIP_DIR)/final.odb: $(call hashed,$(STRIP_DIR)/eco.odb flow/strip_engine/finish.tcl $(STRIP_STAGE))
+$(STRIP_DIR)/final.odb: $(call hashed,$(STRIP_DIR)/eco2.odb flow/strip_engine/finish.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 3600 $(OPENROAD) -log $(STRIP_DIR)/logs/finish.log flow/strip_engine/finish.tcl > /dev/null
 
 STRIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -125,7 +129,7 @@ strip_engine-place: $(STRIP_DIR)/place.odb
 strip_engine-cts: $(STRIP_DIR)/cts.odb
 strip_engine-groute: $(STRIP_DIR)/groute.odb
 strip_engine-route: $(STRIP_DIR)/route.odb
-strip_engine-eco: $(STRIP_DIR)/eco.odb
+strip_engine-eco: $(STRIP_DIR)/eco2.odb
 strip_engine-finish: $(STRIP_DIR)/final.odb
 strip_engine-gds: $(STRIP_DIR)/final.gds
 strip_engine-abstract: $(STRIP_DIR)/abstract/strip_engine.lef $(STRIP_DIR)/abstract/strip_engine_slow.lib \

@@ -106,3 +106,16 @@ hold buffers, that incremental route stopped:
 The stage now routes the whole design globally after the repairs, with the
 same layers, adjustments and 60 congestion iterations as the global route
 stage, and it read no overflow at either level.
+
+Second round
+------------
+
+After the first round on the new partition the finish stage read setup
+-0.62 ns (TNS -1.25 ns) at slow, where the round's repair had left none, and
+hold at 0.00. The worst path runs from u_mem.bist_en0 in the port band to
+u_mem3's A_MEN at the far end of the stack, through a sg13g2_buf_1 that the
+full route left driving 0.26 pF (1.27 ns). The full route had moved the long
+nets and the clock wires, and at the top one scan path lost 0.2 ns of hold the
+same way. A second ECO stage (`eco2.tcl` at each level) therefore repairs on
+the first round's own extraction, with setup kept 0.1 ns in hand, and routes
+again; the finish stage reads its database.

@@ -1,0 +1,47 @@
+source flow/common/settings.tcl
+source flow/common/eco.tcl
+source flow/strip_engine/scan.tcl
+set design strip_engine
+
+read_kit
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_constraints sdc/$design.func.sdc
+free_test_controls
+set_layer_parasitics
+set_repair_limits
+set block [ord::get_db_block]
+
+# PARASITICS
+# The first ECO's full route moved long nets and the clock wires, so its own extraction is
+# repaired once more.
+eco_parasitics $build_dir/eco2_extracted.spef
+read_constraints sdc/$design.func.sdc
+free_test_controls
+eco_report $reports/eco2_before.rpt
+set old_cells [eco_cells $block]
+
+# REPAIR
+# Setup keeps 0.1 ns in hand for the next route, and hold is repaired with that setup margin.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+eco_legalize $block $old_cells
+check_placement -verbose -report_file_name $reports/eco2_legality.rpt
+global_connect
+
+# REROUTE
+puts "ECO [eco_clear_wires $block] nets routed again"
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+eco_global_route 60 $reports/eco2_congestion.rpt
+set violations [eco_detailed_route $block $reports/eco2_drc.rpt]
+puts "ECO $violations violations"
+set violations [eco_antennas $block $reports/eco2_antennas.rpt $reports/eco2_drc.rpt]
+if {$violations} {
+    puts "WARNING the second ECO's detailed route leaves $violations violations, see $reports/eco2_drc.rpt"
+}
+finish_stage eco2

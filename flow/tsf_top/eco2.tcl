@@ -1,0 +1,48 @@
+source flow/tsf_top/settings.tcl
+source flow/common/eco.tcl
+
+read_checkpoint eco
+set ::clock_tree_built 1
+require_constraints sdc/tsf_top.func.sdc
+set_layer_parasitics
+set_repair_limits
+set block [ord::get_db_block]
+
+# PARASITICS
+# The first ECO's full route moved long nets and the clock wires, so its own extraction is
+# repaired once more.
+eco_parasitics $build_dir/eco2_extracted.spef
+require_constraints sdc/tsf_top.func.sdc
+eco_report $reports/eco2_before.txt
+set old_cells [eco_cells $block]
+
+# REPAIR
+# Setup keeps 0.1 ns in hand for the next route, and hold is repaired in each mode's own case
+# with that setup margin.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+eco_legalize $block $old_cells
+check_placement -verbose
+global_connect
+
+# REROUTE
+puts "ECO [eco_clear_wires $block] nets routed again"
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+eco_global_route 60 $reports/eco2_congestion.rpt
+set violations [eco_detailed_route $block $reports/eco2_drc.rpt]
+puts "ECO $violations violations"
+set violations [eco_antennas $block $reports/eco2_antennas.txt $reports/eco2_drc.rpt]
+if {$violations} {
+    puts "WARNING the second ECO's detailed route leaves $violations violations, see $reports/eco2_drc.rpt"
+}
+require_constrained
+write_db build/tsf_top/eco2.odb
