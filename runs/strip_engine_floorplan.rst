@@ -107,3 +107,18 @@ pin shapes on the turned edges, planar on Metal2 (#macroNoAp 0), finished with
 no marker, and after one round of antenna diodes with no marker and no
 antenna net (route log of build /var/cache/tsf-R). R90b therefore stands as a
 routable alternative; it was not taken further than the route stage.
+
+Floorplan check
+---------------
+
+`flow/check_floorplan.tcl`, which CI runs on the placed partition, now
+expects `u_mem2` in MX, a placed utilization of 44 to 50% (53% over the 1.12
+growth from placement), a routed one of 52 to 54%, and a die of at most
+2,005,000 um2. Run on the earlier floorplan's placed database (build
+/var/cache/tsf-next), it fails on exactly those three items:
+
+::
+
+    FAIL u_mem2 is R0, not MX
+    FAIL die area 2133364 um2 is over 2005000 um2
+    FAIL placed utilization 42.9% is outside 44% to 50%
