@@ -504,6 +504,8 @@ so it sits back to back with `u_mem0` and needs no register band of its own.
   beside `u_mem1`, where the channels hold no cells. Open there, they let
   datapath registers spread past `u_mem1` into the register band, and their
   nets crossed the macro. The register band takes 30% and the port band 35%.
+- Rows stop 3.78 um from a macro's pin edge and 3.84 um from its sides, so
+  that cell NWell keeps the 1.8 um of NW.b1 from the macro's NWell.
 - The pins sit in two groups over the side channels: BIST and the write port
   on the west, scan, configuration, sequencer and hit link on the east. The
   clock, reset and `strip_id` are at the middle of the edge.

@@ -122,3 +122,24 @@ growth from placement), a routed one of 52 to 54%, and a die of at most
     FAIL u_mem2 is R0, not MX
     FAIL die area 2133364 um2 is over 2005000 um2
     FAIL placed utilization 42.9% is outside 44% to 50%
+
+Sign-off of the S2h partition
+-----------------------------
+
+The S2h partition, routed and through both ECO rounds at commit 8ca7e5a, went
+through the whole sign-off (build/signoff/strip_engine, log
+build/signoff_logs/strip_engine.log). Its DRC found 80 NW.b1 markers, all on
+the west edges of `u_mem3`, `u_mem0` and `u_mem2`, whose side channels now
+hold cells and fill:
+
+::
+
+    fail rule/NW.b1: 80 of '5.1.NW.b1 : Min. PWell width between NWell regions
+        (different net) is 1.8 um' at (157.08, 1663.20) in strip_engine, ...
+
+The rows stopped 1.92 um from the macros' sides, so the cells' NWell came
+1.68 um from the macro's NWell at its west edge. The earlier floorplans kept
+every side channel empty, and `u_mem1`'s channels are still empty, which is
+why neither showed it. The same fault at the top's FIFO macros was fixed the
+same way. The rows now stop 3.84 um from a macro's sides, and the partition is
+being built again from its floorplan with that change.

@@ -120,3 +120,42 @@ affordable at global route reaches it. The reset synchronizer's second stage sit
 at the middle of the port band and is clocked 1 ns after the mean of the port
 registers. Both need work on the routed database that the router cannot do
 yet (above), or a placement change, and stay listed in signoff/pending.
+
+Third route: the 53% floorplan with two ECO rounds
+--------------------------------------------------
+
+The S2h floorplan (runs/strip_engine_floorplan.rst) was built at commit
+8ca7e5a with the flow that times as sign-off does (runs/flow_correlation.rst)
+and the two ECO rounds (runs/strip_engine_eco.rst), then signed off whole
+(build/signoff/strip_engine, log build/signoff_logs/strip_engine.log). The
+verdict was SIGNOFF FAIL: DRC, and three pending rows that had nothing left
+under them (setup, antenna and clock slew, which now pass).
+
+=========== =========================================== ============= ====================
+Check       Worst item                                  Second route  Third route
+=========== =========================================== ============= ====================
+setup       func, slow                                  -0.664 ns, 13 +0.111 ns
+hold        func and shift, fast                        -0.096 ns, 7  -0.012 ns, 2
+port skew   slow, against the mean of the port register 0.985 ns      0.613 ns, 4 over 0.5
+clock slew  typical                                     156 ps, 2     128.2 ps, pass
+slew        slow                                        81 pins       4 pins
+capacitance slow                                        6 pins        2 pins
+antenna     nets over the ratio                         1 (258)       0
+DRC         markers                                     0             80 NW.b1
+LVS         result                                      pass          pass
+utilization own check                                   48.4%         52.3% (finish stage)
+die area    goal 2,005,000 um2                          2,133,350 um2 1,987,813 um2, pass
+=========== =========================================== ============= ====================
+
+Power over the peak window (138,080 ns of the workload run) is 73.75 mW:
+internal 59.56, switching 14.17, leakage 0.01 mW; clock 21.34, sequential
+16.71, combinational 5.11 and macros 30.59 mW. Static IR drop is 2.62 mV
+(0.22%).
+
+The remaining hold miss is a scan data pin (g_lane[0].slot_bits[96] to
+g_lane[1].u_accum.sum[488] SCD), the slew misses are u_mem3's A_DIN[61] and
+A_BM[61] at the far end of the stack (1.07 and 0.85 ns against 0.60 ns), and
+the capacitance misses two drivers at 336 and 321 fF. The port-skew miss is
+u_mem.u_collar3.fail, a BIST result register of the far macro, clocked
+0.613 ns after the mean. The NW.b1 markers are the floorplan fault described
+in the floorplan record; the rows now keep 3.84 um from the macros' sides.

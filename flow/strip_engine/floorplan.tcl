@@ -100,8 +100,10 @@ set datapath_band [expr {$macro_y(0) - $macro_y(1) - $macro_height}]
 puts [format "OUTLINE datapath band %.2f um, side channels %.2f um" $datapath_band [expr {$macro_x - $margin_x}]]
 
 # KEEP-OUTS
-# Rows stop 3.78 um from the pin edge, so the pin escapes on Metal2 stay clear, and 1.92 um from the other edges.
-cut_rows -halo_width_x 1.92 -halo_width_y 3.78
+# Rows stop 3.78 um from the pin edge, so the pin escapes on Metal2 stay clear. Sideways they
+# stop 3.84 um from the macro: at 1.92 um the cells' NWell came 1.68 um from the macro's NWell
+# at its west edge, under the 1.8 um of NW.b1 (80 markers once the side channels took cells).
+cut_rows -halo_width_x 3.84 -halo_width_y 3.78
 
 # The macro's LEF leaves gaps in its Metal2 obstruction, which the global router takes as vertical
 # tracks over the array. Metal2 and Metal4 are blocked over every macro, so that vertical wires
