@@ -119,3 +119,17 @@ nets and the clock wires, and at the top one scan path lost 0.2 ns of hold the
 same way. A second ECO stage (`eco2.tcl` at each level) therefore repairs on
 the first round's own extraction, with setup kept 0.1 ns in hand, and routes
 again; the finish stage reads its database.
+
+On the rebuild with the wider side halo, the first round stopped in
+legalization:
+
+::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     g_lane\[1\].u_accum.sum\[203\]$_DFF_P__4053 (sg13g2_tiehi) overlaps
+     g_lane\[0\].u_fetch.rd_word\[113\]$_DFF_P_ (sg13g2_sdfrbpq_2)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The repair had upsized an rd_word register, which the floorplan places FIRM,
+so the legalizer could not move it off its locked neighbour. A resized cell
+is now freed before legalization, whatever its status.

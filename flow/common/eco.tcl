@@ -47,13 +47,18 @@ proc eco_cells {block} {
     return $cells
 }
 
-# Only new and resized cells move: the others stay locked while the legalizer runs.
+# Only new and resized cells move: the others stay locked while the legalizer runs. A resized
+# cell that the floorplan had fixed (the rd_word registers are FIRM) is freed, or it stays on
+# its wider footprint over a neighbour (DPL-0033).
 proc eco_legalize {block old_cells} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
+        set same [expr {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]}]
+        if {!$same && [$inst getPlacementStatus] in {FIRM LOCKED}} {
+            $inst setPlacementStatus PLACED
+        }
+        if {$same && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
