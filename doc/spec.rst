@@ -654,7 +654,13 @@ Static IR drop is at most 24 mV (2% of 1.2 V) per rail at 1.25x peak power.
 Peak power is the voting phase of the sustained workload, with every lane
 active, reads every cycle and candidates streaming out. Static drop scales
 with current, so the limit is 19.2 mV, or 1.6%, at the workload's own power.
-The drops of the two levels add, so the two share the limit.
+The drops of the two levels add, so the two share the limit. Sign-off takes
+the power and the drop from the workload run's peak window, from the first
+candidate record of the densest tile to the last one sent while its last row
+is voted (138,080 ns, 15,908 cycles, all four engines voting throughout).
+On the last partition and top builds the own supply check read 6.20 mV (VDD)
+and 6.59 mV (VSS) at 1.25x peak for both levels together, and at most 31.8%
+of the DC limit in any strap or via.
 
 =========== ==================== =============== ============================
 Level       At workload power    At 1.25x peak   Measured from

@@ -184,3 +184,17 @@ Not run
   instead, and all twelve runs passed.
 - Activity comes from a run without cell delays, so glitch power is left out,
   as sign-off notes.
+
+On the 53% floorplan
+--------------------
+
+The whole sign-off of partition build A (build/signoff/strip_engine) ran with
+the window from the committed configuration. The power check annotated 100%
+of 136,736 pins and read 73.75 mW over 138,080 ns: internal 59.56, switching
+14.17 and leakage 0.01 mW; clock 21.34, sequential 16.71, combinational 5.11
+and macros 30.59 mW. Its static drop was 2.62 mV on VDD and 2.27 mV on VSS.
+The top's whole sign-off on build A's views (build/signoff/tsf_top) then
+counted each engine with that run's power. The gatesim, coverage and
+mutants checks ran with the changed bench in both runs and passed. The own supply check on those two runs read 6.20 mV on VDD and
+6.59 mV on VSS at 1.25x, for both levels together, and at most 31.8% of the
+DC limit (partition, VDD).

@@ -159,3 +159,38 @@ the capacitance misses two drivers at 336 and 321 fF. The port-skew miss is
 u_mem.u_collar3.fail, a BIST result register of the far macro, clocked
 0.613 ns after the mean. The NW.b1 markers are the floorplan fault described
 in the floorplan record; the rows now keep 3.84 um from the macros' sides.
+
+Fourth route: rows 3.84 um from the macros' sides
+-------------------------------------------------
+
+Build B is the same flow with the wider side halo and the ECO legalization
+fix (commit f7a5fef), built from the floorplan in a second build folder
+(/var/cache/tsf-S2) and signed off whole there (log
+build/signoff_logs/strip_engine.log in that folder). DRC passes (no NW.b1
+marker), and LVS, antenna and clock-pin slew pass. Its verdict was SIGNOFF
+FAIL, because its setup miss had no pending row when it ran; the row is now
+in signoff/pending.
+
+=========== =========================================== ===================== ======================
+Check       Worst item                                  Build A               Build B
+=========== =========================================== ===================== ======================
+setup       func, slow                                  +0.111 ns             -0.581 ns, 4 endpoints
+hold        func and shift, fast                        -0.012 ns, 2          -0.086 ns, 11
+port skew   slow, against the mean of the port register 0.613 ns              1.834 ns, u_rst.stage1
+slew        slow                                        4 pins                12 pins
+capacitance slow                                        2 pins                4 pins
+DRC         markers                                     80 NW.b1              0
+utilization finish stage                                52.3%                 52.7%
+=========== =========================================== ===================== ======================
+
+Before its ECO rounds, build B's route read setup -0.63 ns; the first round's
+full route left -1.44 ns and the second -0.58 ns, on paths from the port band
+and `u_mem0`'s collar to `u_mem3` at the far end of the stack (worst
+u_mem.u_mem0.wen to u_mem3 A_ADDR[6]). The resizer could not buffer one of
+those nets (RSZ-0075, makeBufferedNet failed for driver _46814_/Y). Build A's
+same paths closed after its second round. These far-macro nets run about
+1.6 mm through the side channels, and each full route finds them a different
+path, so the ECO rounds do not converge on them. The reset synchronizer's
+clock in build B arrives 1.8 ns after the mean of the port registers, where
+build A's worst port register was u_mem.u_collar3.fail at 0.613 ns. Why the
+tree differs there between the builds was not traced.
