@@ -44,6 +44,8 @@ strip_engine      S2f: every open channel at 25%               placement -0.26  
 strip_engine      R90: macros in two turned columns            placement -0.46    -0.83             GRT-0232  no   not recorded strip_engine_floorplan.rst
 strip_engine      R90b: R90 with 30% pin bands                 groute    0.00     0.00     0.00     0         no   704,051      strip_engine_floorplan.rst
 strip_engine      S2h: S2e with the mouths below u_mem0 at 33% groute    0.00     0.00     0.00     0         no   not recorded strip_engine_floorplan.rst
+strip_engine      S2h build A, two ECO rounds (8ca7e5a)        signoff   +0.111   0        -0.012   0         80   718,143      strip_engine_signoff.rst
+strip_engine      build B, rows 3.84 um from macro sides       signoff   -0.581   -1.142   -0.086   0         0    not recorded strip_engine_signoff.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -61,6 +63,7 @@ tsf_top           rows 3.84 um from the FIFO macros            signoff   -2.387 
 tsf_top           trial A, on trial A's partition views        finish    -1.958            -0.240   0         0                 flow_correlation.rst
 tsf_top           trial T, clock trunk repeaters, no dummies   finish    -1.023            0.000    0         0                 flow_correlation.rst
 tsf_top           trial T2, hold margin 0.05 ns                finish    -0.453            -0.114   0         0                 flow_correlation.rst
+tsf_top           on build A's views, two ECO rounds           signoff   -0.007   -0.007   +0.030   0         run  230,333      tsf_top_signoff.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The

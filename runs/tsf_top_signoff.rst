@@ -181,3 +181,48 @@ before marker_seen[2] at slow. The top's flow therefore repairs hold against
 clock arrivals that sign-off does not see. The fanout miss is new: the tree
 builder hung 15 dummy loads on the gated clock of the output framer, and its
 root buffer drives 16 pins.
+
+Run on the 53% partition
+------------------------
+
+The top was built at commit 8ca7e5a on partition build A's views
+(runs/strip_engine_signoff.rst), whose clock-tree path is the port registers'
+mean latency, with both ECO rounds, and signed off whole
+(build/signoff/tsf_top, log build/signoff_logs/tsf_top.log). Its die is
+4558.08 x 2230.20 um (10,165,430 um2, 2.044:1), and the power sources follow
+the new north edge.
+
+=========== ===================================== =================== ==========================================
+Check       Worst item                            Earlier run         This run
+=========== ===================================== =================== ==========================================
+setup       func, slow                            -2.387 ns, 53       -0.007 ns, 1 (e1_valid to g_steer[0] wr_addr[10])
+hold        every corner                          -0.128 ns at fast   pass
+clock slew  typical                               189.1 ps, 6 pins    pass
+fanout      clock tree                            16 against 8        pass
+slew        slow                                  19 pins             2 pins (FIFO B_BIST_ADDR[1], [2], 0.617 ns)
+capacitance slow                                  31 drivers          2 drivers (wire7223/X, 367.6 fF)
+antenna     nets                                  0                   0
+DRC                                               pass                not finished (klayout -9)
+LVS                                               pass                pass inside the top
+=========== ===================================== =================== ==========================================
+
+In the flow's own timing the first ECO round took setup from -0.30 to +0.36 ns
+and left one scan path into hit_credit[1] at -0.133 ns of hold, which the
+second round closed. The remaining setup endpoint misses by 7 ps after the
+second round's route. The top's boundary registers still sit 0.72 to 1.05 ns
+from the partitions' port registers at slow (own port-skew check): the
+partitions' clock pins plus their insertion arrive 0.5 to 0.9 ns before the
+mean of the top's boundary registers at slow, and the top's boundary registers
+spread over 0.9 to 1.6 ns among themselves (cts and final balance reports of
+build/tsf_top).
+
+The verdict was SIGNOFF FAIL. Hold, clock slew, fanout and antenna passed,
+with their pending rows left from the earlier run. The DRC run stopped when
+one of its KLayout processes exited with -9 and no output, while the
+partition's build B was being signed off on the same machine. A DRC-only run
+was started again on its own. LVS passed for the top's own cells (104,881
+instances, 11,190 nets); its item for the inside of `strip_engine` asks for a
+clean partition run first, and build A's DRC failed. The `levels` check is
+open for the same reason. Power over the peak window was 306.7 mW with every
+pin annotated (36,067), 295.5 mW of it in the macros, which include the four
+engines at build A's 73.75 mW, and static drop was 3.0 mV (0.25%).
