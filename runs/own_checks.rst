@@ -336,3 +336,31 @@ Flat setup is worst at the register where sign-off's worst path at the top
 ends, fifo_data[42] (-2.387 ns there on the partition's views), and the boundary skew grew at u_strip1 (1.285 ns, from
 hit_data[17] inside the partition to the merger's buffer). At the fast corner
 the boundary groups are 0.39 to 0.53 ns apart.
+
+Run on the 53% builds
+---------------------
+
+`make own-checks` ran on partition build A and the top built on its views,
+with the netlists, parasitics and IR results of their whole sign-off runs
+(log build/signoff_logs/own_checks.log):
+
+============= ================================================ =========
+Check         Figure                                           Verdict
+============= ================================================ =========
+scan shift    72 chains, longest 337, 465 shift cycles         pass
+reset X       0 of 773 samples unknown                         pass
+flat timing   func setup -0.262 ns at slow (1 endpoint), hold  fail
+              -0.071 ns at fast (62); shift hold -0.071 ns
+utilization   52.33%                                           pass
+channels      39.36 um                                         pass
+supply        VDD 6.202 mV, VSS 6.589 mV at 1.25x; worst 31.8% pass
+TopMetal2     6.000 um                                         pass
+taps          0 misses                                         pass
+die aspect    2.044                                            pass
+port skew     boundary 0.72 to 1.05 ns at slow, 0.36 to 0.44   fail
+              ns at fast; image link 0.377 ns at slow
+clock slew    no SDC sets a clock-path limit                   pass
+============= ================================================ =========
+
+The supply figures rest on sign-off's IR results over the peak window, not on
+assumed power.

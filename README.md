@@ -53,8 +53,8 @@ own checks ran on build A and the top (build/signoff_logs/own_checks.log).
 | clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | partition A +0.111 ns, B -0.581 ns (4 endpoints); top -0.007 ns (1 endpoint, e1_valid to g_steer[0] wr_addr[10]) | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
 | clk_host setup | 10.0 ns | within the top's figure above | runs/tsf_top_signoff.rst |
 | Hold | 50 ps uncertainty, fast corner | partition A -0.012 ns (2), B -0.086 ns (11); top passes at every corner | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
-| Port budgets | image link 65%, candidate link 45%, test pins 40% | held by sign-off's sdc check at both levels; every port budget met | build/signoff |
-| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | partition A 0.613 ns (u_mem.u_collar3.fail), B 1.834 ns (u_rst.stage1); boundary 0.72 to 1.05 ns at slow, 0.36 to 0.44 ns at fast | own port-skew check |
+| Port budgets | image link 65%, candidate link 45%, test pins 40% | held by sign-off's sdc check at both levels | build/signoff |
+| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | partition A 0.613 ns (u_mem.u_collar3.fail), B 1.834 ns (u_rst.stage1); boundary 0.72 to 1.05 ns at slow, 0.36 to 0.44 ns at fast | sign-off clocks check (partition), own port-skew check (boundary) |
 | Clock-pin slew | 150 ps at typical | partition A 128.2 ps, B pass; top pass | build/signoff |
 | Tile load | at most 6,144 cycles | 6,144 | bench workload (signoff bench) |
 | Vote time x lanes | at most 40,000 | 16,442 x 2 = 32,884 | bench workload (signoff bench) |
