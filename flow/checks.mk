@@ -80,8 +80,13 @@ own-scan-shift:
 	    --jobs 2 --work $(OWN_DIR)/scan_shift
 
 # RESET AND UNKNOWNS
+# The RTL and both final netlists
 own-reset-x:
-	timeout 900 python3 checks/reset_x.py --work $(OWN_DIR)/reset_x
+	@mkdir -p $(OWN_DIR)/logs; rm -f $(OWN_DIR)/logs/reset_x_rtl.failed $(OWN_DIR)/logs/reset_x_netlist.failed
+	timeout 900 python3 checks/reset_x.py --work $(OWN_DIR)/reset_x/rtl || touch $(OWN_DIR)/logs/reset_x_rtl.failed
+	timeout 1800 python3 checks/reset_x.py --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_STRIP_NETLIST) \
+	    --timeout 1200 --work $(OWN_DIR)/reset_x/netlist || touch $(OWN_DIR)/logs/reset_x_netlist.failed
+	$(call own_verdict,reset_x_rtl reset_x_netlist)
 
 # FLAT TIMING
 # Setup at slow and hold at fast, in both modes
