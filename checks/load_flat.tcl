@@ -20,7 +20,10 @@ set netlists [setting NETLISTS]
 set parasitics [setting SPEF]
 
 # LIBRARIES
+# The cells' Liberty is the platform's copy (revision 0.1.3), as sign-off reads it. The kit's
+# own (0.1.4) times the partition's worst path 0.13 ns slower.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_names(slow) {slow_1p08V_125C slow_1p08V_125C}
 set corner_names(typ) {typ_1p20V_25C typ_1p20V_25C}
 set corner_names(fast) {fast_1p32V_m40C fast_1p32V_m55C}
@@ -28,7 +31,7 @@ if {![info exists corner_names($corner)]} {
     fail "CORNER must be slow, typ or fast, not $corner"
 }
 lassign $corner_names($corner) cell_corner macro_corner
-set default_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set default_libs [list $platform_libs/sg13g2_stdcell_$cell_corner.lib]
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     lappend default_libs $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
