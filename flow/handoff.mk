@@ -4,12 +4,22 @@ HANDOFF_DIR := build/handoff
 HANDOFF_STRIP := $(HANDOFF_DIR)/strip_engine
 HANDOFF_TOP := $(HANDOFF_DIR)/tsf_top
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_RAILS := VDD VSS
+
+# The routed databases and the sign-off results that the views are made from
+HANDOFF_STRIP_DB ?= build/strip_engine/final.odb
+HANDOFF_TOP_DB ?= build/tsf_top/final.odb
+HANDOFF_SIGNOFF ?= $(HANDOFF_DIR)/signoff
+
+# Supply views of each level: netlists, maps, the sign-off IR results and their activity
+handoff_supply = final_physical.v final_logical.v ir_activity.txt \
+    $(foreach rail,$(HANDOFF_RAILS),ir_$(rail)_drop.png ir_$(rail)_density.png ir/$(rail).voltage.csv ir/$(rail).current.csv)
 
 HANDOFF_FILES := \
-    $(addprefix $(HANDOFF_STRIP)/,final.gds final.v strip_engine.lef $(HANDOFF_CORNERS:%=strip_engine_%.lib) \
-        strip_engine.func.sdc strip_engine.shift.sdc $(HANDOFF_CORNERS:%=strip_engine_%.spef)) \
-    $(addprefix $(HANDOFF_TOP)/,final.gds final.v tsf_top.func.sdc tsf_top.shift.sdc \
-        $(HANDOFF_CORNERS:%=tsf_top_%.spef))
+    $(addprefix $(HANDOFF_STRIP)/,final.gds strip_engine.lef $(HANDOFF_CORNERS:%=strip_engine_%.lib) \
+        strip_engine.func.sdc strip_engine.shift.sdc $(HANDOFF_CORNERS:%=strip_engine_%.spef) $(handoff_supply)) \
+    $(addprefix $(HANDOFF_TOP)/,final.gds tsf_top.func.sdc tsf_top.shift.sdc \
+        $(HANDOFF_CORNERS:%=tsf_top_%.spef) $(handoff_supply))
 
 .PHONY: handoff handoff-views
 
@@ -20,15 +30,11 @@ handoff: strip_engine-gds strip_engine-abstract
 
 handoff-views: $(HANDOFF_FILES)
 
-# The finish stages write the netlists beside their databases.
-build/strip_engine/final.v: build/strip_engine/final.odb ;
-build/tsf_top/final.v: build/tsf_top/final.odb ;
-
 # COPIES
 # The first prerequisite of a copy is the hash file of its source.
 handoff_copy = mkdir -p $(@D) && cp $(patsubst $(HASH_DIR)/%.sha256,%,$<) $@
 
-$(addprefix $(HANDOFF_STRIP)/,final.gds final.v): $(HANDOFF_STRIP)/%: $(call hashed,build/strip_engine/%)
+$(HANDOFF_STRIP)/final.gds: $(call hashed,build/strip_engine/final.gds)
 	$(handoff_copy)
 
 $(addprefix $(HANDOFF_STRIP)/,strip_engine.lef $(HANDOFF_CORNERS:%=strip_engine_%.lib)): \
@@ -38,7 +44,7 @@ $(addprefix $(HANDOFF_STRIP)/,strip_engine.lef $(HANDOFF_CORNERS:%=strip_engine_
 $(addprefix $(HANDOFF_STRIP)/,strip_engine.func.sdc strip_engine.shift.sdc): $(HANDOFF_STRIP)/%: $(call hashed,sdc/%)
 	$(handoff_copy)
 
-$(addprefix $(HANDOFF_TOP)/,final.gds final.v): $(HANDOFF_TOP)/%: $(call hashed,build/tsf_top/%)
+$(HANDOFF_TOP)/final.gds: $(call hashed,build/tsf_top/final.gds)
 	$(handoff_copy)
 
 $(addprefix $(HANDOFF_TOP)/,tsf_top.func.sdc tsf_top.shift.sdc): $(HANDOFF_TOP)/%: $(call hashed,sdc/%)
@@ -49,14 +55,117 @@ $(addprefix $(HANDOFF_TOP)/,tsf_top.func.sdc tsf_top.shift.sdc): $(HANDOFF_TOP)/
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 HANDOFF_SPEF_SCRIPTS := flow/common/write_spef.tcl flow/common/settings.tcl
 
-$(HANDOFF_STRIP)/strip_engine_%.spef: $(call hashed,build/strip_engine/final.odb $(HANDOFF_SPEF_SCRIPTS))
+$(HANDOFF_STRIP)/strip_engine_%.spef: $(call hashed,$(HANDOFF_STRIP_DB) $(HANDOFF_SPEF_SCRIPTS))
 	@mkdir -p $(@D) build/strip_engine/logs
-	BUILD_DIR=build/strip_engine DB=build/strip_engine/final.odb CORNER=$* SPEF=$@ \
+	BUILD_DIR=build/strip_engine DB=$(HANDOFF_STRIP_DB) CORNER=$* SPEF=$@ \
 	    timeout 900 $(HANDOFF_OPENROAD) flow/common/write_spef.tcl > build/strip_engine/logs/spef_$*.log 2>&1 \
 	    || { tail -20 build/strip_engine/logs/spef_$*.log; exit 1; }
 
-$(HANDOFF_TOP)/tsf_top_%.spef: $(call hashed,build/tsf_top/final.odb $(HANDOFF_SPEF_SCRIPTS))
+$(HANDOFF_TOP)/tsf_top_%.spef: $(call hashed,$(HANDOFF_TOP_DB) $(HANDOFF_SPEF_SCRIPTS))
 	@mkdir -p $(@D) build/tsf_top/logs
-	BUILD_DIR=build/tsf_top DB=build/tsf_top/final.odb CORNER=$* SPEF=$@ \
+	BUILD_DIR=build/tsf_top DB=$(HANDOFF_TOP_DB) CORNER=$* SPEF=$@ \
 	    timeout 900 $(HANDOFF_OPENROAD) flow/common/write_spef.tcl > build/tsf_top/logs/spef_$*.log 2>&1 \
 	    || { tail -20 build/tsf_top/logs/spef_$*.log; exit 1; }
+
+# NETLISTS
+# Both are written from the final database. final_physical.v holds every instance, and
+# final_logical.v leaves out the fill, decap, tap and antenna cells.
+HANDOFF_NETLIST_SCRIPTS := flow/common/write_netlists.tcl flow/common/settings.tcl
+
+define handoff_netlists
+	@mkdir -p $(@D) build/$(1)/logs
+	BUILD_DIR=build/$(1) DB=$(2) PHYSICAL_NETLIST=$(@D)/final_physical.v LOGICAL_NETLIST=$(@D)/final_logical.v \
+	    timeout 900 $(HANDOFF_OPENROAD) flow/common/write_netlists.tcl > build/$(1)/logs/netlists.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/netlists.log; exit 1; }
+	@grep '^NETLISTS' build/$(1)/logs/netlists.log
+endef
+
+$(HANDOFF_STRIP)/final_physical.v $(HANDOFF_STRIP)/final_logical.v &: \
+    $(call hashed,$(HANDOFF_STRIP_DB) $(HANDOFF_NETLIST_SCRIPTS))
+	$(call handoff_netlists,strip_engine,$(HANDOFF_STRIP_DB))
+
+$(HANDOFF_TOP)/final_physical.v $(HANDOFF_TOP)/final_logical.v &: \
+    $(call hashed,$(HANDOFF_TOP_DB) $(HANDOFF_NETLIST_SCRIPTS))
+	$(call handoff_netlists,tsf_top,$(HANDOFF_TOP_DB))
+
+# SUPPLY MAPS
+# The maps, the IR results and the activity come from the last sign-off run, which must have
+# checked the database handed off. Drop and current are drawn at 1.25 times the power of the
+# peak window, as in the supply check.
+HANDOFF_PEAK_SCALE := 1.25
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+HANDOFF_SUPPLY_SCRIPTS := flow/common/supply_views.py checks/supply_limits.py
+
+# SUPPLY RESULTS
+# The maps are drawn from a power and IR run of the sign-off command on the final layout, in a
+# folder of its own, so that make builds them without a whole sign-off run. Every result file
+# of a level comes from that one run.
+$(HANDOFF_SIGNOFF)/strip_engine/report.json: $(call hashed,$(HANDOFF_STRIP_DB) build/strip_engine/final.gds signoff/strip_engine.toml)
+	@mkdir -p $(@D)
+	timeout 7200 signoff run signoff/strip_engine.toml --only power,ir --out $(@D) > $(HANDOFF_DIR)/strip_engine_supply.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/strip_engine_supply.log; exit 1; }
+
+$(HANDOFF_SIGNOFF)/tsf_top/report.json: $(call hashed,$(HANDOFF_TOP_DB) build/tsf_top/final.gds signoff/tsf_top.toml \
+    $(TSF_TOP_PARTITION_ABSTRACT)/strip_engine.lef build/strip_engine/final.gds)
+	@mkdir -p $(@D)
+	timeout 7200 signoff run signoff/tsf_top.toml --only power,ir --out $(@D) > $(HANDOFF_DIR)/tsf_top_supply.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/tsf_top_supply.log; exit 1; }
+
+$(HANDOFF_SIGNOFF)/strip_engine/%: $(HANDOFF_SIGNOFF)/strip_engine/report.json
+	@test -e $@ || { echo "the power and IR run left no $@"; exit 1; }
+
+$(HANDOFF_SIGNOFF)/tsf_top/%: $(HANDOFF_SIGNOFF)/tsf_top/report.json
+	@test -e $@ || { echo "the power and IR run left no $@"; exit 1; }
+
+# The pattern rules below would otherwise delete the hash files of the IR results after each
+# run, and then rebuild the maps every time.
+.SECONDARY: $(call hashed,$(foreach level,strip_engine tsf_top,$(foreach rail,$(HANDOFF_RAILS),\
+    $(addprefix $(HANDOFF_SIGNOFF)/$(level)/ir/$(rail).,voltage.csv current.csv))))
+
+# Sign-off results of a level that every supply view reads
+handoff_signoff = $(addprefix $(HANDOFF_SIGNOFF)/$(1)/,report.json layout/final.def) signoff/$(1).toml
+
+# One session a rail draws its drop and its current density
+define handoff_maps
+	@mkdir -p $(@D)
+	timeout 1800 $(PYTHON_EXE) flow/common/supply_views.py maps --level $(1) --rail $* \
+	    --signoff $(HANDOFF_SIGNOFF)/$(1) --config signoff/$(1).toml --database $(2) \
+	    --tech-lef $(HANDOFF_TECH_LEF) --scale $(HANDOFF_PEAK_SCALE) \
+	    --drop $(@D)/ir_$*_drop.png --density $(@D)/ir_$*_density.png
+endef
+
+$(HANDOFF_STRIP)/ir_%_drop.png $(HANDOFF_STRIP)/ir_%_density.png: \
+    $(call hashed,$(addprefix $(HANDOFF_SIGNOFF)/strip_engine/ir/%.,voltage.csv current.csv) \
+        $(call handoff_signoff,strip_engine) $(HANDOFF_STRIP_DB) $(HANDOFF_SUPPLY_SCRIPTS))
+	$(call handoff_maps,strip_engine,$(HANDOFF_STRIP_DB))
+
+$(HANDOFF_TOP)/ir_%_drop.png $(HANDOFF_TOP)/ir_%_density.png: \
+    $(call hashed,$(addprefix $(HANDOFF_SIGNOFF)/tsf_top/ir/%.,voltage.csv current.csv) \
+        $(call handoff_signoff,tsf_top) $(HANDOFF_TOP_DB) $(HANDOFF_SUPPLY_SCRIPTS))
+	$(call handoff_maps,tsf_top,$(HANDOFF_TOP_DB))
+
+$(HANDOFF_STRIP)/ir/%.csv: $(call hashed,$(HANDOFF_SIGNOFF)/strip_engine/ir/%.csv)
+	$(handoff_copy)
+
+$(HANDOFF_TOP)/ir/%.csv: $(call hashed,$(HANDOFF_SIGNOFF)/tsf_top/ir/%.csv)
+	$(handoff_copy)
+
+# ACTIVITY
+# The power window, total power and pin annotation of the sign-off run, and the commands of its steps
+handoff_activity_files = $(call handoff_signoff,$(1)) \
+    $(addprefix $(HANDOFF_SIGNOFF)/$(1)/,activity/run.log activity/run.log.cmd power/power.log power/power.log.cmd \
+        power/unannotated.txt $(foreach rail,$(HANDOFF_RAILS),ir/$(rail).log ir/$(rail).log.cmd))
+
+define handoff_activity
+	@mkdir -p $(@D)
+	timeout 600 $(PYTHON_EXE) flow/common/supply_views.py activity --level $(1) --signoff $(HANDOFF_SIGNOFF)/$(1) \
+	    --config signoff/$(1).toml --database $(2) --rails $(HANDOFF_RAILS) --scale $(HANDOFF_PEAK_SCALE) --out $@
+endef
+
+$(HANDOFF_STRIP)/ir_activity.txt: \
+    $(call hashed,$(call handoff_activity_files,strip_engine) $(HANDOFF_STRIP_DB) $(HANDOFF_SUPPLY_SCRIPTS))
+	$(call handoff_activity,strip_engine,$(HANDOFF_STRIP_DB))
+
+$(HANDOFF_TOP)/ir_activity.txt: \
+    $(call hashed,$(call handoff_activity_files,tsf_top) $(HANDOFF_TOP_DB) $(HANDOFF_SUPPLY_SCRIPTS))
+	$(call handoff_activity,tsf_top,$(HANDOFF_TOP_DB))
