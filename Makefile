@@ -22,6 +22,7 @@ FORCE:
 -include flow/checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # STRIP ENGINE
 STRIP_DIR := build/strip_engine
