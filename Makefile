@@ -63,11 +63,13 @@ $(STRIP_DIR)/route.odb: $(call hashed,$(STRIP_DIR)/groute.odb flow/strip_engine/
 	$(STRIP_ENV) timeout 10800 $(OPENROAD) -log $(STRIP_DIR)/logs/route.log flow/strip_engine/route.tcl > /dev/null
 
 # The timing ECO repairs on the extracted routed wires and routes again what it touched.
-$(STRIP_DIR)/eco.odb: $(call hashed,$(STRIP_DIR)/route.odb flow/strip_engine/eco.tcl flow/common/eco.tcl $(STRIP_STAGE))
+$(STRIP_DIR)/eco.odb: $(call hashed,$(STRIP_DIR)/route.odb flow/strip_engine/eco.tcl flow/common/eco.tcl \
+    flow/strip_engine/channels.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco.log flow/strip_engine/eco.tcl > /dev/null
 
 # The second round repairs on the first round's own extraction.
-$(STRIP_DIR)/eco2.odb: $(call hashed,$(STRIP_DIR)/eco.odb flow/strip_engine/eco2.tcl flow/common/eco.tcl $(STRIP_STAGE))
+$(STRIP_DIR)/eco2.odb: $(call hashed,$(STRIP_DIR)/eco.odb flow/strip_engine/eco2.tcl flow/common/eco.tcl \
+    flow/strip_engine/channels.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco2.log flow/strip_engine/eco2.tcl > /dev/null
 
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.

@@ -15,6 +15,15 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+proc clock_driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own with its own latency. They leave the
 # clock net here and join the register tree afterwards, ahead of their rd_word registers.
@@ -41,6 +50,37 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -obstruction_aware
 detailed_placement
+
+# REGISTER TREE
+# The tree builder gives the 75 ungated registers a tree of their own (clk_core_regs) and delays
+# its root to the gated trees' latency by a chain of buffers from the clock port. Legalization
+# puts that chain's buffers north and south of the macro stack by turns, the channel repeaters
+# follow each turn, and on partition build B the chain held 16 buffers and three repeaters that
+# made the register tree 1.75 ns later than the gated registers at slow: 17 port registers over
+# the port skew limit, and the setup and hold misses at u_mem0.wen and the collars' fail
+# registers. The chain goes, the root hangs off the net above it, and the root is delayed again
+# below by buffers beside it, measured once the tree's other buffers stand.
+set regs_root [$block findInst clkbuf_regs_0_clk_core]
+if {$regs_root eq "NULL"} {
+    error "the tree builder made no register tree root clkbuf_regs_0_clk_core"
+}
+set regs_chain 0
+set net [[$regs_root findITerm A] getNet]
+while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+    set driver [clock_driver_of $net]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    [$regs_root findITerm A] disconnect
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    [$regs_root findITerm A] connect $above
+    set net $above
+    incr regs_chain
+}
+puts "CLOCK register tree root on [$net getName] after removing $regs_chain delay buffers"
 
 # Tree nets that cross a macro get a repeater in a side channel, as the data nets did.
 file delete $reports/cts_channels.rpt
@@ -179,6 +219,88 @@ foreach net [$block getNets] {
     }
 }
 puts "CLOCK $clock_buffers buffers at far register clock pins"
+detailed_placement
+
+# CLOCK PORT
+# The port net reached the repeaters and the tree's first buffers across the port band, 531 fF
+# that the input's driving cell took 1.41 ns to charge at slow on build B. A buffer at the pin
+# takes that load, so the partition's latency no longer rests on whatever drives the pin.
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
+set port_y [expr {double([$port_box yMin]) / $dbu - 8.0}]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets clk_core] -location [list $port_x $port_y] \
+    -buffer_name clk_core_port_buf -net_name clk_core_port
+detailed_placement
+
+# REGISTER TREE LATENCY
+# Buffers beside the register tree's root bring the mean clock arrival at its registers to that
+# of the other registers, on the placement's wire estimate.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints sdc/$design.func.sdc
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+# The database's instance names carry their brackets escaped, as STA's patterns want them.
+proc sta_pin {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+        error "no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set pin [sta_pin $iterm]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            error "[get_full_name $pin] has no clock arrival"
+        }
+        set total [expr {$total + $arrival}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+set regs_sinks [tree_sinks [[$regs_root findITerm X] getNet]]
+set other_sinks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_s?df} $master]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && $iterm ni $regs_sinks} {
+        lappend other_sinks $iterm
+    }
+}
+if {[llength $regs_sinks] < 50 || [llength $other_sinks] < 4000} {
+    error "register tree with [llength $regs_sinks] registers against [llength $other_sinks] others"
+}
+set target [mean_arrival $other_sinks]
+set root_box [$regs_root getBBox]
+set root_x [expr {double([$root_box xMin]) / $dbu}]
+set root_y [expr {double([$root_box yMin]) / $dbu}]
+set root_pin [sta_pin [$regs_root findITerm A]]
+for {set pad 0} {$pad < 40} {incr pad} {
+    set regs_mean [mean_arrival $regs_sinks]
+    puts [format "CLOCK register tree %d registers at %.3f ns, other registers %.3f ns, %d delay buffers" \
+        [llength $regs_sinks] $regs_mean $target $pad]
+    if {$regs_mean > $target - 0.05} break
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $root_pin] -load_pins $root_pin \
+        -location [list $root_x $root_y] -buffer_name clk_core_regs_delay$pad -net_name clk_core_regs_delay$pad
+    estimate_parasitics -placement
+}
+if {$regs_mean > $target + 0.3} {
+    puts "WARNING the register tree stays [format %.3f [expr {$regs_mean - $target}]] ns after the other registers"
+}
 detailed_placement
 
 # TIMING REPAIR

@@ -1,6 +1,7 @@
 source flow/common/settings.tcl
 source flow/common/eco.tcl
 source flow/strip_engine/scan.tcl
+source flow/strip_engine/channels.tcl
 set design strip_engine
 
 read_kit
@@ -46,6 +47,17 @@ repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
 eco_legalize $block $old_cells
+
+# MACRO CROSSINGS
+# Legalization moves a repair buffer that was placed over a macro to the nearest row, often on
+# the far side, and the net then crosses the macro. On partition build B such buffers drove the
+# far macro's A_BM and A_DIN pins around u_mem1 at 1.3 ns of slew. Each crossing net gets a
+# repeater in the side channel, as at the clock tree stage, and only the new cells move.
+file delete $reports/eco_channels.rpt
+for {set pass 0} {$pass < 5} {incr pass} {
+    if {![route_through_channels sg13g2_buf_4 $reports/eco_channels.rpt]} break
+    eco_legalize $block $old_cells
+}
 check_placement -verbose -report_file_name $reports/eco_legality.rpt
 global_connect
 

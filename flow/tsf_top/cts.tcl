@@ -94,10 +94,21 @@ detailed_placement
 repair_clock_nets -max_wire_length 500
 detailed_placement
 
-# FIFO CLOCKS
-# Each port of a macro hangs one buffer off the tree net above the leaf of a register that
-# it serves: the B_DOUT registers for port B and the address registers for port A. The
-# buffer input climbs the tree until the macro is clocked no later than that register.
+# TREE BALANCE
+# The tree builder balances the gated trees against each other coarsely. On the top built on
+# partition build A the boundary registers' clock arrived between 5.24 and 6.75 ns at slow, one
+# gated tree to the next, and the partitions' pins plus their insertion delay came 0.3 to 0.7 ns
+# ahead of their boundary registers. Each group of clk_core sinks, that is the registers behind
+# one clock gate, the ungated register tree and each partition, is delayed by buffers at its
+# clock input until its mean arrival lies within 50 ps of the latest group's, on the placement's
+# wire estimate at slow. The FIFO clocks are hung on the balanced tree below.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+require_constraints sdc/tsf_top.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set ::balance_insertion [partition_insertion slow]
+set row [expr {round(3.78 * $dbu)}]
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -107,6 +118,96 @@ proc net_driver {net} {
     return NULL
 }
 
+proc group_input {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 60} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *lgcp* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {[string match clkbuf_regs_* [$inst getName]]} {
+            return [$inst findITerm A]
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+set balance_inputs {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {![flop_clock $pin]} continue
+    set input [group_input [sta::sta_to_db_pin $pin]]
+    if {$input eq "NULL"} {
+        stage_fail "no clock gate or register tree root above [get_full_name $pin]"
+    }
+    dict lappend balance_inputs $input $pin
+}
+for {set strip 0} {$strip < 4} {incr strip} {
+    dict set balance_inputs [[$block findInst u_strip$strip] findITerm clk_core] partition
+}
+
+proc group_mean {input pins} {
+    set pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
+    if {$pins eq "partition"} {
+        return [expr {[clock_arrival $pin max] + $::balance_insertion}]
+    }
+    return [lindex [arrival_spread $pins max] 1]
+}
+
+set balance_report [open $reports/cts_tree_balance.txt w]
+set delay_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+    set means {}
+    dict for {input pins} $balance_inputs {
+        dict set means $input [group_mean $input $pins]
+    }
+    # The latest group at the start sets the target, since each buffer adds load above it too.
+    if {$round == 0} {
+        set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+    }
+    set target [dict get $means $latest]
+    set added 0
+    dict for {input mean} $means {
+        if {$target - $mean < 0.05} continue
+        set count [expr {max(1, round(($target - $mean) / 0.1))}]
+        set box [[$input getInst] getBBox]
+        if {[[[$input getInst] getMaster] isBlock]} {
+            set box [$input getBBox]
+        }
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax] + 2 * $row) / $dbu}]]
+        set name [string map {. _ [ _ ] _ \\ ""} [[$input getInst] getName]]
+        for {set index 0} {$index < $count} {incr index} {
+            set pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+                -buffer_name ${name}_balance$delay_buffers -net_name ${name}_balance$delay_buffers
+            incr delay_buffers
+            incr added
+        }
+    }
+    puts $balance_report [format "round %d: latest group %.3f ns, %d buffers added" $round $target $added]
+    if {!$added} break
+    estimate_parasitics -placement
+}
+dict for {input pins} $balance_inputs {
+    puts $balance_report [format "  %-60s %5s %8.3f" "[[$input getInst] getName]/[[$input getMTerm] getName]" \
+        [expr {$pins eq "partition" ? "-" : [llength $pins]}] [group_mean $input $pins]]
+}
+close $balance_report
+puts "CLOCK $delay_buffers buffers balance the clk_core tree, see $reports/cts_tree_balance.txt"
+detailed_placement
+
+# FIFO CLOCKS
+# Each port of a macro hangs one buffer off the tree net above the leaf of a register that
+# it serves: the B_DOUT registers for port B and the address registers for port A. The
+# buffer input climbs the tree until the macro is clocked no later than that register.
 proc tree_parent {net} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
@@ -123,7 +224,6 @@ proc tree_parent {net} {
 }
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set row [expr {round(3.78 * $dbu)}]
 set fifo_report {}
 foreach macro $fifo_macros {
     foreach {port pins} $fifo_ports {

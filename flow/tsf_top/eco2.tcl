@@ -20,7 +20,10 @@ set old_cells [eco_cells $block]
 # Setup keeps 0.1 ns in hand for the next route, and hold is repaired in each mode's own case
 # with that setup margin.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance keep 25% in hand: after the 10% of the first builds, the full route that
+# follows brought macro input nets back 4% over their slew limit and a long net 22% over its
+# load limit.
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
 set_case_analysis 1 [get_ports {scan_en test_mode}]
