@@ -49,6 +49,14 @@ proc route_through_channels {buffer_cell report {clock 0}} {
     set east [expr {[lindex $macros 0 3] + round(12.0 * $dbu)}]
     set step [expr {round(4.8 * $dbu)}]
     set reach [expr {round(40.0 * $dbu)}]
+    set max_run [expr {round(450.0 * $dbu)}]
+    set closed {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] == 0} {
+            set box [$blockage getBBox]
+            lappend closed [list [$box yMin] [$box yMax]]
+        }
+    }
 
     set index 0
     while {[$block findInst "channel_buf_$index"] ne "NULL"} {
@@ -86,6 +94,7 @@ proc route_through_channels {buffer_cell report {clock 0}} {
 
         # A driver in a channel keeps the band that holds most of its loads.
         set side ""
+        set driver_in_channel [expr {$driver_band < 0}]
         if {$driver_band < 0} {
             set side [expr {$driver_x < ($west + $east) / 2 ? "west" : "east"}]
             set most 0
@@ -134,6 +143,42 @@ proc route_through_channels {buffer_cell report {clock 0}} {
             }
             set x [expr {$band_side eq "west" ? $west - $offset - [$master getWidth] : $east + $offset}]
 
+            # A long run along the channel gets repeaters from the mouth of the driver's band on,
+            # so that no driver carries the whole channel. The runs from the port band to the
+            # register band are 1.4 mm, which a single channel repeater's driver took at 5.3 ns of
+            # slew on partition build C. A repeater that would fall beside a macro whose channel
+            # takes no cells moves to the end of that stretch nearer the driver.
+            if {$driver_in_channel} {
+                set start_y $driver_y
+            } elseif {$band > $driver_band} {
+                set start_y [expr {[lindex $macros $driver_band 0] - 3 * $row}]
+            } else {
+                set start_y [expr {[lindex $macros [expr {$driver_band - 1}] 1] + 2 * $row}]
+            }
+            set source $net
+            set segments [expr {int(ceil(abs($y - $start_y) / double($max_run)))}]
+            for {set segment 0} {$segments > 1 && $segment < $segments} {incr segment} {
+                set repeater_y [expr {$start_y + ($y - $start_y) * $segment / $segments}]
+                foreach span $closed {
+                    lassign $span span_y0 span_y1
+                    if {$repeater_y > $span_y0 - 3 * $row && $repeater_y < $span_y1 + 2 * $row} {
+                        set repeater_y [expr {$y < $start_y ? $span_y1 + 2 * $row : $span_y0 - 3 * $row}]
+                    }
+                }
+                set repeater_x [expr {$band_side eq "west" ? $west - ($index % 24) * $step - [$master getWidth] : $east + ($index % 24) * $step}]
+                set repeater [odb::dbInst_create $block $master "channel_buf_$index"]
+                set repeater_net [odb::dbNet_create $block "channel_net_$index"]
+                if {[$net getSigType] eq "CLOCK"} {
+                    $repeater_net setSigType CLOCK
+                }
+                incr index
+                [$repeater findITerm A] connect $source
+                [$repeater findITerm X] connect $repeater_net
+                $repeater setLocation $repeater_x $repeater_y
+                $repeater setPlacementStatus PLACED
+                set source $repeater_net
+            }
+
             set buffer [odb::dbInst_create $block $master "channel_buf_$index"]
             set far_net [odb::dbNet_create $block "channel_net_$index"]
             incr index
@@ -142,11 +187,12 @@ proc route_through_channels {buffer_cell report {clock 0}} {
                 $object disconnect
                 $object connect $far_net
             }
-            [$buffer findITerm A] connect $net
+            [$buffer findITerm A] connect $source
             [$buffer findITerm X] connect $far_net
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            lappend lines [format "%-40s band %d to %d  %-4s  %3d loads" [$net getName] $driver_band $band $band_side [llength $far($band)]]
+            lappend lines [format "%-40s band %d to %d  %-4s  %3d loads  %d repeaters" [$net getName] $driver_band $band $band_side \
+                [llength $far($band)] [expr {$segments > 1 ? $segments : 0}]]
         }
     }
     set channel [open $report a]
