@@ -1,6 +1,6 @@
 # TIMING ECO ON A ROUTED DATABASE
 # Used by both levels' eco.tcl. The routed wires are extracted, the repairs run on them, and
-# the design is routed again, globally and in detail.
+# the nets that they touch are routed again, globally and in detail.
 
 # Extracted wires into each corner, with sign-off's capacitance factors
 proc eco_parasitics {spef} {
@@ -69,7 +69,7 @@ proc eco_legalize {block old_cells} {
     }
 }
 
-# Every signal net loses its wires and is routed again from new guides. A route that kept the
+# Every signal net loses its wires and is routed in detail again from its guide. A route that kept the
 # untouched nets' wires left 451,467 markers after its first pass, and nets at macro pins and
 # ports kept a diagonal step to the off-grid pin that the router refuses to read back
 # (DRT-1010).
@@ -85,22 +85,55 @@ proc eco_clear_wires {block} {
     return $cleared
 }
 
-# A full global route of the design after the repairs, as in the global route stage, with
-# congestion allowed so that the overflow can be read. An incremental route of the repaired
-# nets alone stopped on congestion (GRT-0232) after 257 new cells on the partition. A few
-# overflows are left to the detailed router, whose markers fail sign-off if it cannot.
-proc eco_global_route {iterations report} {
-    tee -variable log [list global_route -allow_congestion -congestion_iterations $iterations -verbose \
-        -congestion_report_file $report]
+# The global route of the routed database stands for every net that the repairs leave alone,
+# and only the nets that they touch are routed again. Two full global routes after the
+# repairs moved the far macros' long nets by up to 0.6 ns between builds: on partition build
+# C a second round repaired setup with 0.1 ns in hand and read -0.41 ns after its full route,
+# where the same repair read +0.209 ns after an incremental one. The route must be started
+# before the first netlist change, with the stage's layers and adjustments set.
+proc eco_start_route {} {
+    global_route -start_incremental -allow_congestion
+}
+
+proc eco_end_route {report} {
+    tee -variable log [list global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report]
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
         error "no overflow total in the global route report"
     }
-    if {$overflow > 100} {
-        error "the ECO's global route leaves $overflow overflow, see $report"
+    if {![regexp -line {rerouting (\d+) nets} $log -> rerouted]} {
+        set rerouted 0
     }
     if {$overflow} {
         puts "WARNING the ECO's global route leaves $overflow overflow for detailed routing, see $report"
     }
+    return $rerouted
+}
+
+# A few macro inputs stay over their slew limit after repair_design, where an earlier repair's
+# sg13g2_buf_1 drives the pin and a channel repeater (u_mem2 A_BIST_ADDR[7] at 1.69 ns against
+# 0.595 ns at slow on partition build C). A buffer that drives a macro input over the given
+# slew becomes a sg13g2_buf_8. Returns the number swapped.
+proc eco_macro_pin_drivers {limit} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] != 1 || [get_property $pin slew_max] <= $limit} continue
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+                    lappend drivers [get_full_name $cell]
+                }
+            }
+        }
+    }
+    set drivers [lsort -unique $drivers]
+    foreach name $drivers {
+        replace_cell [get_cells $name] sg13g2_buf_8
+    }
+    return [llength $drivers]
 }
 
 # The router names each net that it still refuses (DRT-1010) before it starts, and stops.

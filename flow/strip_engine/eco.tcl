@@ -13,6 +13,14 @@ set_layer_parasitics
 set_repair_limits
 set block [ord::get_db_block]
 
+# INCREMENTAL ROUTE
+# With the route stage's layers and adjustments, before the first change to the netlist
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+eco_start_route
+
 # NAMES
 # Tree buffers named after nets with escaped brackets break the SPEF that extraction writes.
 foreach object [concat [$block getNets] [$block getInsts]] {
@@ -42,6 +50,7 @@ puts "ECO [eco_clock_slew 0.17] clock buffers upsized"
 # no delay cell lands on a path that then fails setup, and once more after the last setup
 # repair.
 repair_design -slew_margin 30 -cap_margin 30
+puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -62,13 +71,8 @@ check_placement -verbose -report_file_name $reports/eco_legality.rpt
 global_connect
 
 # REROUTE
-# With the global route stage's layers and adjustments
-puts "ECO [eco_clear_wires $block] nets routed again"
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-eco_global_route 60 $reports/eco_congestion.rpt
+puts "ECO [eco_end_route $reports/eco_congestion.rpt] nets routed again globally"
+puts "ECO [eco_clear_wires $block] nets cleared for detailed routing"
 set violations [eco_detailed_route $block $reports/eco_drc.rpt]
 puts "ECO $violations violations"
 set violations [eco_antennas $block $reports/eco_antennas.rpt $reports/eco_drc.rpt]

@@ -8,6 +8,14 @@ set_layer_parasitics
 set_repair_limits
 set block [ord::get_db_block]
 
+# INCREMENTAL ROUTE
+# With the route stage's layers and adjustments, before the first change to the netlist
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+eco_start_route
+
 # PARASITICS
 # The constraints are read again on the extracted wires, because the port delays count from
 # the register nearest the mean clock arrival, which sign-off picks on its extraction.
@@ -28,6 +36,7 @@ puts "ECO [eco_clock_slew 0.17] clock buffers upsized"
 # full reroute took 0.16 ns from a scan path into hit_credit[1] that the repair had closed.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 30
+puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 foreach round {1 2} {
     repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
@@ -43,13 +52,8 @@ check_placement -verbose
 global_connect
 
 # REROUTE
-# With the route stage's layers and adjustments
-puts "ECO [eco_clear_wires $block] nets routed again"
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-eco_global_route 60 $reports/eco_congestion.rpt
+puts "ECO [eco_end_route $reports/eco_congestion.rpt] nets routed again globally"
+puts "ECO [eco_clear_wires $block] nets cleared for detailed routing"
 set violations [eco_detailed_route $block $reports/eco_drc.rpt]
 puts "ECO $violations violations"
 set violations [eco_antennas $block $reports/eco_antennas.txt $reports/eco_drc.rpt]
