@@ -364,3 +364,53 @@ clock slew    no SDC sets a clock-path limit                   pass
 
 The supply figures rest on sign-off's IR results over the peak window, not on
 assumed power.
+
+Flat timing on sign-off's cell Liberty
+--------------------------------------
+
+The flat check read the kit's own cell Liberty (revision 0.1.4), where
+sign-off and the flow read the platform's copy (0.1.3), which times the
+partition's worst path 0.13 ns faster (runs/flow_correlation.rst). It now
+reads the platform's copy. On the same netlists and parasitics (partition
+build A and the top on its views, `make own-flat-timing`, log
+/var/cache/tsf-corr/own_flat_platform.log) the flat figures fell onto those
+of the two levels' own sign-off runs:
+
+============================ ================== ==================
+Flat timing, A and its top   Kit's Liberty      Platform's Liberty
+============================ ================== ==================
+func setup at slow           -0.262 ns (1)      -0.007 ns (1)
+func hold at fast            -0.071 ns (62)     -0.012 ns (8)
+shift setup at slow          +18.525 ns         +18.675 ns
+shift hold at fast           -0.071 ns (60)     -0.012 ns (8)
+============================ ================== ==================
+
+The setup endpoint is the top's own (-0.007 ns in its sign-off run), and the
+eight hold endpoints are the partition's two (-0.012 ns) in each of the four
+copies.
+
+Reset X on the final netlists
+-----------------------------
+
+`checks/reset_x.py` also simulates the final netlists of both levels, with
+the kit's cell and SRAM models read in place. Physical-only cells (LEF
+classes SPACER, ANTENNACELL, WELLTAP, ENDCAP) are left out of filtered copies
+in the work folder. Icarus loses bits behind a clock tree in the kit's models
+while Q changes in zero time, so each flip-flop type gets 0.1 ns from clock
+to output by SDF. On the netlists of partition build A and its top:
+
+::
+
+    tsf_top, 3057 physical-only cells left out
+    strip_engine, 1000 physical-only cells left out
+    23427 flip-flops with 0.1 ns from clock to output
+    XCHECK PASS 773 samples of the control outputs over 400 clk_core cycles after reset
+
+The run takes about 55 s. With the RESET_B pins of `u_rst.stage1` and
+`u_rst.stage2` tied high in a copy of the partition's netlist the check
+fails as it should:
+
+::
+
+    X at 315.10 ns (change): img_ready=1 cand_valid=x cand_last=x bist_done=0 bist_fail=0
+    XCHECK FAIL 728 of 776 samples of the control outputs are X or Z
