@@ -2,14 +2,10 @@
 # Used by both levels' eco.tcl. The routed wires are extracted, the repairs run on them, and
 # the nets that they touch are routed again, globally and in detail.
 
-# Extracted wires into each corner, with sign-off's capacitance factors. The repairs estimate
-# each net that they change from the incremental global route, which must have been started:
-# with no estimate set they took such nets as wire-load models (EST-0027), and on partition
-# build D a second round read +0.215 ns after its repair where the routed path missed by 0.41 ns.
+# Extracted wires into each corner, with sign-off's capacitance factors
 proc eco_parasitics {spef} {
     extract_corners
     write_spef $spef
-    estimate_parasitics -global_routing
     read_corner_spefs $spef
     file delete $spef
 }
