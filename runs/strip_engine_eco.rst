@@ -133,3 +133,108 @@ legalization:
 The repair had upsized an rd_word register, which the floorplan places FIRM,
 so the legalizer could not move it off its locked neighbour. A resized cell
 is now freed before legalization, whatever its status.
+
+Incremental route
+-----------------
+
+Each round's full global route moved nets that the repairs had not touched.
+On partition build C (flow of 5e0c72e) the second round repaired setup on
+the first round's extraction, with 0.1 ns in hand, and then read -0.41 ns
+after its full route (sign-off: -0.415 ns, 12 endpoints, accum_first to
+g_lane[0].u_accum.sum[229]). The path runs through two side-channel
+repeaters, and the full route had lengthened its channel runs:
+
+::
+
+    2  0.35  2.20  1.62   7.27 ^ wire15563/X (sg13g2_buf_1)
+    2  0.41  1.30  0.95   9.60 ^ place12637/X (sg13g2_buf_2)
+
+The same repair was run again from build C's first-round database
+(eco.odb) in a trial session, with the global route started incrementally
+before the first change and ended after legalization, so that the guides of
+every untouched net stood (`global_route -start_incremental` and
+`-end_incremental`, both with `-allow_congestion`). The incremental route
+took 151 nets, and the detailed route, from the kept and the new guides with
+every wire removed, ended with no marker in 22 minutes on three threads.
+The earlier incremental attempt (GRT-0232 above) had started the route
+before the stage's layers and adjustments were set, and without
+`-allow_congestion`.
+
+=========================== ====================== ======================
+Build C, second round       Full global route      Incremental route
+=========================== ====================== ======================
+setup WNS at slow           -0.415 ns (sign-off)   +0.209 ns
+hold WNS at fast            0.000 ns (sign-off)    +0.029 ns
+slew misses at slow         8                      3
+capacitance misses at slow  4                      0
+routing markers             0                      0
+=========================== ====================== ======================
+
+The incremental figures are `flow/common/corner_timing.tcl` on the trial's
+database (/var/cache/tsf-inc), which equals sign-off at every corner
+(runs/flow_correlation.rst). Both rounds at both levels now route this way.
+
+Two of the three slew misses left were macro inputs driven by a sg13g2_buf_1
+of an earlier repair that also drives a channel repeater, which repair_design
+did not resize (u_mem2 A_BIST_ADDR[7] at 1.69 ns against 0.595 ns). After
+repair_design, each round now makes a buffer that drives a macro input over
+0.45 ns a sg13g2_buf_8. The third was u_mem3 A_BM[0], whose net crossed
+u_mem1 because the trial left out the rounds' side-channel pass.
+
+Side-channel pass
+-----------------
+
+Legalization moves a repair buffer that was placed over a macro to the
+nearest row, often on the far side, and the net then crosses the macro. On
+build B such buffers drove u_mem3's A_BM and A_DIN pins around u_mem1 at
+1.3 ns of slew. Each round now runs the side-channel pass of the clock tree
+stage after legalization and legalizes its repeaters; on build C it found 3
+such nets in the first round and none in the second.
+
+Build D
+-------
+
+Build D (flow of 8156d8d) adds the channel repeater chains of the route
+record and routes both ECO rounds incrementally. Each round's repair, its
+incremental route and its result, in the flow's timing on extraction:
+
+=========================== ============ ============ ============
+Build D                     routed       first round  second round
+=========================== ============ ============ ============
+setup WNS at slow           -0.20 ns     -0.36 ns     -0.41 ns
+setup TNS at slow           -0.36 ns     -0.43 ns     -0.64 ns
+hold WNS at fast            -0.01 ns     0.00 ns      0.00 ns
+nets routed again globally               514          59
+macro input drivers upsized              87           20
+slew / capacitance misses   74 / 19      17 / 0       0 / 0
+=========================== ============ ============ ============
+
+Slew and capacitance closed, but setup did not. The second round's repair
+resized three cells on the worst path and read +0.215 ns, and its route of
+59 nets left the same path at -0.41 ns (u_mem.u_collar0.exp2[0] to
+u_collar0's fail register in the port band, through a compare result that
+runs about 450 um up the west side channel):
+
+::
+
+    2  0.17  1.10  0.96  11.08 ^ _46506_/X (sg13g2_a21o_1)
+    1  0.01  0.29  0.38  11.46 v _46507_/Y (sg13g2_a22oi_1)
+
+Both rounds warn that the nets that they change carry no estimate:
+
+::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+A round that set the global route's estimate before reading the extraction
+(`estimate_parasitics -global_routing`, so that changed nets would be timed
+from their incremental route) stopped in repair_design:
+
+::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+That change was taken back, and build D's own rounds stand. The estimate from
+the global route alone read +0.227 ns on build D's routed database, where
+the extraction reads -0.20 ns, so repairing on it instead would leave
+the same kind of gap.

@@ -288,3 +288,20 @@ Not done or not checked
   clocks check.
 - flow/check_floorplan.tcl now follows a chain through buffers, since port
   buffers and channel repeaters stand between some links.
+
+Channel repeater chains
+-----------------------
+
+A net whose pins lie in two bands keeps its driver and gets one repeater at
+the far band's mouth, in the nearer side channel. From the port band to the
+register band that left the driver with a 1.4 mm run down the channel: on
+partition build C one sg13g2_buf_1 of a later repair drove channel_buf_489
+from the port band at 5.34 ns of slew after the first ECO round. A run of
+more than 450 um along a channel now gets repeaters from the mouth of the
+driver's band on, spaced evenly, and one that would fall beside u_mem1, whose
+channel takes no cells, moves to the end of that stretch nearer the driver.
+On build D the place stage's pass chained the two nets from the port band to
+the register band with four repeaters each (518 repeaters for 510 crossing
+nets). With the ECO rounds' macro input drivers and 25% margins as well
+(runs/strip_engine_eco.rst), the partition's slew and capacitance misses at
+slow went from 12 and 4 (build B) and 8 and 4 (build C) to none on build D.
