@@ -72,8 +72,12 @@ $(STRIP_DIR)/eco2.odb: $(call hashed,$(STRIP_DIR)/eco.odb flow/strip_engine/eco2
     flow/strip_engine/channels.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco2.log flow/strip_engine/eco2.tcl > /dev/null
 
+# The third round only resizes cells, so that its repair is timed on extracted wires alone.
+$(STRIP_DIR)/eco3.odb: $(call hashed,$(STRIP_DIR)/eco2.odb flow/strip_engine/eco3.tcl flow/common/eco.tcl $(STRIP_STAGE))
+	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco3.log flow/strip_engine/eco3.tcl > /dev/null
+
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.
-$(STRIP_DIR)/final.odb: $(call hashed,$(STRIP_DIR)/eco2.odb flow/strip_engine/finish.tcl $(STRIP_STAGE))
+$(STRIP_DIR)/final.odb: $(call hashed,$(STRIP_DIR)/eco3.odb flow/strip_engine/finish.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 3600 $(OPENROAD) -log $(STRIP_DIR)/logs/finish.log flow/strip_engine/finish.tcl > /dev/null
 
 STRIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -132,7 +136,7 @@ strip_engine-place: $(STRIP_DIR)/place.odb
 strip_engine-cts: $(STRIP_DIR)/cts.odb
 strip_engine-groute: $(STRIP_DIR)/groute.odb
 strip_engine-route: $(STRIP_DIR)/route.odb
-strip_engine-eco: $(STRIP_DIR)/eco2.odb
+strip_engine-eco: $(STRIP_DIR)/eco3.odb
 strip_engine-finish: $(STRIP_DIR)/final.odb
 strip_engine-gds: $(STRIP_DIR)/final.gds
 strip_engine-abstract: $(STRIP_DIR)/abstract/strip_engine.lef $(STRIP_DIR)/abstract/strip_engine_slow.lib \

@@ -3,7 +3,7 @@ source flow/strip_engine/scan.tcl
 set design strip_engine
 
 read_kit
-read_db $build_dir/eco2.odb
+read_db $build_dir/eco3.odb
 set ::clock_tree_built 1
 read_constraints sdc/$design.func.sdc
 set_layer_parasitics
