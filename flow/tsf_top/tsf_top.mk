@@ -49,7 +49,7 @@ tsf_top-pdn: $(TSF_TOP_BUILD)/pdn.odb
 tsf_top-place: $(TSF_TOP_BUILD)/place.odb
 tsf_top-cts: $(TSF_TOP_BUILD)/cts.odb
 tsf_top-route: $(TSF_TOP_BUILD)/route.odb
-tsf_top-eco: $(TSF_TOP_BUILD)/eco3.odb
+tsf_top-eco: $(TSF_TOP_BUILD)/eco2.odb
 tsf_top-finish: $(TSF_TOP_BUILD)/final.odb
 tsf_top-gds: $(TSF_TOP_BUILD)/final.gds
 
@@ -95,13 +95,8 @@ $(TSF_TOP_BUILD)/eco2.odb: $(call hashed,$(TSF_TOP_BUILD)/eco.odb $(TSF_TOP_COMM
 		flow/common/eco.tcl)
 	$(call tsf_top_stage,eco2,eco2,7200)
 
-# The third round only resizes cells for setup and repairs hold, on extracted wires alone.
-$(TSF_TOP_BUILD)/eco3.odb: $(call hashed,$(TSF_TOP_BUILD)/eco2.odb $(TSF_TOP_COMMON) flow/tsf_top/eco3.tcl \
-		flow/common/eco.tcl)
-	$(call tsf_top_stage,eco3,eco3,7200)
-
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.
-$(TSF_TOP_BUILD)/final.odb: $(call hashed,$(TSF_TOP_BUILD)/eco3.odb $(TSF_TOP_COMMON) \
+$(TSF_TOP_BUILD)/final.odb: $(call hashed,$(TSF_TOP_BUILD)/eco2.odb $(TSF_TOP_COMMON) \
 		flow/tsf_top/finish.tcl flow/tsf_top/clocks.tcl)
 	$(call tsf_top_stage,final,finish,3600)
 
