@@ -94,3 +94,15 @@ insertion from its earliest or latest boundary register, so the spread of
 the top's registers still stands in it. On the routed top built on build C,
 sign-off's clocks group passed at every corner and mode (clock-pin slew and
 the link registers' port skew).
+
+On the builds that passed sign-off
+----------------------------------
+
+Partition build E and the top on its views (runs/strip_engine_signoff.rst,
+runs/tsf_top_signoff.rst) read port register skew of 0.244 ns in the
+partition and 0.224 ns at the top's link registers, and clock-pin slew of
+136.96 and 106.97 ps at typical. The port registers' mean arrival, which the
+partition's views carry as its insertion delay, is 3.290 ns at slow (abstract
+log). Across the boundary the own port-skew check finds the top's side and the
+partition's side of each copy 0.015 to 0.077 ns apart in their means at slow,
+but single pairs of registers still 0.49 to 0.76 ns apart (runs/own_checks.rst).

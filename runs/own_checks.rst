@@ -414,3 +414,35 @@ fails as it should:
 
     X at 315.10 ns (change): img_ready=1 cand_valid=x cand_last=x bist_done=0 bist_fail=0
     XCHECK FAIL 728 of 776 samples of the control outputs are X or Z
+
+Run on build E and its top
+--------------------------
+
+`make own-checks` on partition build E and the top built on its views, with
+the netlists, parasitics and IR results of their whole sign-off runs (log
+/var/cache/tsf-E/own_checks.log):
+
+============= ================================================ =========
+Check         Figure                                           Verdict
+============= ================================================ =========
+scan shift    72 chains, longest 337, 465 shift cycles         pass
+reset X       0 of 773 samples unknown, RTL and netlists       pass
+flat timing   func setup +0.151 ns at slow, hold +0.033 ns at  pass
+              fast; shift setup +18.824 ns, hold +0.033 ns
+utilization   52.48%                                           pass
+channels      39.36 um                                         pass
+supply        VDD 6.584 mV, VSS 6.984 mV at 1.25x; worst 31.8% pass
+TopMetal2     6.000 um                                         pass
+taps          0 misses                                         pass
+die aspect    2.044                                            pass
+port skew     links 0.101 and 0.093 ns; boundary pairs 0.487   fail
+              to 0.755 ns at slow, 0.213 to 0.331 ns at fast
+clock slew    no SDC sets a clock-path limit                   pass
+============= ================================================ =========
+
+The boundary groups are balanced: at slow the top's side and the partition's
+side of each copy have means 0.015 to 0.077 ns apart (u_strip0 5.677 and
+5.662 ns, u_strip3 5.730 and 5.807 ns). The worst pairs join a register near
+one end of its side's spread to one near the other end of the other's, for
+example u_strip0/hit_valid to the merger's write_ptr[2] (+0.755 ns), and
+hit_credit[2] to u_strip2/u_hits.credit_q (-0.610 ns).

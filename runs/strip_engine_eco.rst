@@ -238,3 +238,25 @@ That change was taken back, and build D's own rounds stand. The estimate from
 the global route alone read +0.227 ns on build D's routed database, where
 the extraction reads -0.20 ns, so repairing on it instead would leave
 the same kind of gap.
+
+Third round: sizing only
+------------------------
+
+A third round (`flow/strip_engine/eco3.tcl`, after the second) repairs setup
+with cell sizing alone, with no buffer inserted or removed and no pin swap,
+so that every net keeps its extracted wires and the repair reads what the
+route will give. Hold is checked after it with the usual margins. Build E is
+build D with this round (flow of 7b9589b, /var/cache/tsf-E):
+
+::
+
+    [INFO RSZ-0100] Repair move sequence: SizeUpMove
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+        0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -0.413 | -0.4 | -0.6 | 2 | u_mem.u_collar0.fail$_DFFE_PN0P_/D
+     final |  0 |  1 | 0 | 0 | 0 | +0.0% |  0.059 |  0.0 |  0.0 | 0 | u_mem.u_collar0.fail$_DFFE_PN0P_/D
+    [INFO RSZ-0033] No hold violations found.
+
+One cell was resized. The global route had no net to route again, and the
+detailed route from the kept guides ended with no marker. The finish stage
+then read setup and hold met at slow and fast, with no slew or capacitance
+miss.

@@ -194,3 +194,46 @@ path, so the ECO rounds do not converge on them. The reset synchronizer's
 clock in build B arrives 1.8 ns after the mean of the port registers, where
 build A's worst port register was u_mem.u_collar3.fail at 0.613 ns. Why the
 tree differs there between the builds was not traced.
+
+The tree differed because of the register tree's latency chain
+(runs/clock_balance.rst), which build B's placement sent round the macro
+stack three times.
+
+Builds C, D and E
+-----------------
+
+Each build is the one before with one more fix, built in a folder of its
+own and signed off whole there (`signoff run -j 6`):
+
+- C (flow of 5e0c72e, /var/cache/tsf-S2): the register tree and the clock
+  port (runs/clock_balance.rst), the ECO rounds' side-channel pass, 25%
+  margins in the second round.
+- D (8156d8d, /var/cache/tsf-D): channel repeater chains
+  (runs/strip_engine_route.rst) and incremental routes in the ECO rounds
+  (runs/strip_engine_eco.rst).
+- E (7b9589b, /var/cache/tsf-E): a third ECO round that only resizes cells.
+
+=========== ====================== ====================== ======================
+Check       Build C                Build D                Build E
+=========== ====================== ====================== ======================
+verdict     FAIL                   OPEN (setup row)       PASS
+setup       -0.415 ns, 12          -0.413 ns, 2           +0.151 ns
+hold        +0.016 ns              +0.031 ns              +0.033 ns
+port skew   pass                   pass                   0.244 ns
+clock slew  pass                   pass                   136.96 ps at typical
+slew        8 pins                 pass                   pass
+capacitance 4 pins                 pass                   pass
+DRC, LVS    pass                   pass                   pass
+=========== ====================== ====================== ======================
+
+Build E's run (`signoff run signoff/strip_engine.toml -j 6 --record`, log
+/var/cache/tsf-E/signoff_strip_E.log) ended with SIGNOFF PASS and wrote its
+figures to runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS strip_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its other figures: 44,133 placed cells, 718,379 um2 of cell area, die
+1,987,813 um2, 73.80 mW over the peak window with an IR drop of 2.92 mV, and
+the port registers' mean clock arrival at 3.121 ns at slow.

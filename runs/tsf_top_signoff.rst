@@ -226,3 +226,39 @@ clean partition run first, and build A's DRC failed. The `levels` check is
 open for the same reason. Power over the peak window was 306.7 mW with every
 pin annotated (36,067), 295.5 mW of it in the macros, which include the four
 engines at build A's 73.75 mW, and static drop was 3.0 mV (0.25%).
+
+On build E's views
+------------------
+
+The top was built again on partition build E's views (the present flow, in
+/var/cache/tsf-E, four threads), with its trees balanced
+(runs/clock_balance.rst) and both ECO rounds routed incrementally
+(runs/strip_engine_eco.rst). After the route the extraction read setup
+-0.64 ns; the first round left -0.05 ns and the second +0.181 ns, with hold
++0.074 ns at fast. A top built the same way on build C's views had ended at
+-0.129 ns after two rounds with full global routes.
+
+The whole run (`signoff run signoff/tsf_top.toml -j 12 --record`, log
+/var/cache/tsf-E/signoff_top_E.log) ended with SIGNOFF PASS, its DRC taking
+about 28 minutes:
+
+::
+
+    SIGNOFF PASS tsf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=========== ===================================== ==========================
+Check       Worst item                            Top on build E's views
+=========== ===================================== ==========================
+setup       func, slow                            +0.181 ns
+hold        func and shift, fast                  +0.074 ns
+port skew   link registers                        0.224 ns
+clock slew  typical                               106.97 ps
+slew, load  every corner                          pass
+DRC, LVS                                          pass (the partition's inside from its own run)
+levels      the partition's run                   PASS
+=========== ===================================== ==========================
+
+Power over the peak window was 307.9 mW, 295.7 mW of it in the FIFO macros
+and the four engines, with a static drop of 3.06 mV (0.25%). The clock
+insertion at the top's registers is 5.700 ns for clk_core and 1.646 ns for
+clk_host at slow.

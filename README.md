@@ -20,79 +20,81 @@ side channels beside the macros take cells at a third of their rows, except
 beside `u_mem1`. The routed top is 4558.08 x 2230.20 um, with the four
 partitions below the spine and the FIFO macros at its east end.
 
-The design is **not signed off**. No `make signoff` run from a clean
-checkout has been made on the present flow. The figures below come from two
-builds of the partition on the 53% floorplan, each through two timing ECO
-rounds, and one build of the top on the first partition's views:
+Both levels pass the `signoff` command on one build of each: partition build
+E and the top built on its views (SIGNOFF PASS at `strip_engine` and at
+`tsf_top`, with every figure recorded in `runs/signoff.csv`). The flow, the
+constraints and the sign-off configurations of those builds are the ones
+committed since 7b9589b. The builds ran in working folders, each stage
+restarted from the checkpoint that its change touched, and no `make signoff`
+from a clean checkout has been run on this flow yet, so no release has been
+made. The own checks ran on the same builds (below).
 
-- Partition build A (flow of commit 8ca7e5a, build/signoff/strip_engine):
-  setup, antenna and clock-pin slew pass, hold misses by 12 ps on two scan
-  data pins, and port skew reads 0.613 ns against 0.5. Its DRC found 80 NW.b1
-  markers at the macros' west edges, where rows came 1.92 um from a macro
-  once the side channels held cells.
-- Partition build B (flow of commit f7a5fef, rows 3.84 um from the macros'
-  sides, build /var/cache/tsf-S2): setup -0.581 ns on four far-macro paths,
-  hold -0.086 ns, and port skew 1.834 ns at the reset synchronizer. The ECO
-  rounds' full routes moved the far macro's long nets by up to 0.6 ns between
-  the two builds.
-- Top (flow of commit 8ca7e5a, on build A's views, build/signoff/tsf_top):
-  hold, clock-pin slew, fanout and antenna pass, and setup misses by 7 ps on
-  one endpoint.
+- Partition build E (`signoff run signoff/strip_engine.toml -j 6 --record`,
+  /var/cache/tsf-E/signoff/strip_engine): SIGNOFF PASS.
+- Top on build E's views (`signoff run signoff/tsf_top.toml -j 12 --record`,
+  /var/cache/tsf-E/signoff/tsf_top): SIGNOFF PASS.
 
-Each miss stands in `signoff/pending` with its figure (build B's for the
-partition). The RTL is frozen (`runs/rtl_freeze.rst`).
+The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 Timing is sign-off's own at the slow corner for setup and the fast corner
-for hold, on its extraction. "A", "B" and "top" name the builds above; the
-own checks ran on build A and the top (build/signoff_logs/own_checks.log).
+for hold, on its extraction. "E" is partition build E and "top" the top
+built on its views; the own checks ran on both (log /var/cache/tsf-E/own_checks.log).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | partition A +0.111 ns, B -0.581 ns (4 endpoints); top -0.007 ns (1 endpoint, e1_valid to g_steer[0] wr_addr[10]) | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
+| clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | E +0.151 ns; top +0.181 ns | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
 | clk_host setup | 10.0 ns | within the top's figure above | runs/tsf_top_signoff.rst |
-| Hold | 50 ps uncertainty, fast corner | partition A -0.012 ns (2), B -0.086 ns (11); top passes at every corner | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
-| Port budgets | image link 65%, candidate link 45%, test pins 40% | held by sign-off's sdc check at both levels | build/signoff |
-| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | partition A 0.613 ns (u_mem.u_collar3.fail), B 1.834 ns (u_rst.stage1); boundary 0.72 to 1.05 ns at slow, 0.36 to 0.44 ns at fast | sign-off clocks check (partition), own port-skew check (boundary) |
-| Clock-pin slew | 150 ps at typical | partition A 128.2 ps, B pass; top pass | build/signoff |
+| Hold | 50 ps uncertainty, every corner | E +0.033 ns at fast; top +0.074 ns at fast | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
+| Port budgets | image link 65%, candidate link 45%, test pins 40% | held by sign-off's sdc check at both levels | sign-off sdc |
+| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | E 0.244 ns, top 0.224 ns (sign-off); boundary pairs 0.49 to 0.76 ns at slow and 0.21 to 0.33 ns at fast, with the two sides' means within 0.08 ns (miss) | sign-off clocks check, own port-skew check |
+| Clock-pin slew | 150 ps at typical | E 136.96 ps, top 106.97 ps | sign-off clocks check |
 | Tile load | at most 6,144 cycles | 6,144 | bench workload (signoff bench) |
 | Vote time x lanes | at most 40,000 | 16,442 x 2 = 32,884 | bench workload (signoff bench) |
-| Cells | estimated about 18,000 per engine, 14,000 at the top | planned about 30,000 per engine and 5,100 at the top at synthesis, 44,000 per engine routed (doc/spec.rst, Cell count); 30,049 and 44,373 placed cells in partition A | build/signoff/strip_engine |
-| Utilization | 53% +/- 1 in the routed partition | A 52.33% (own check), B 52.7% (finish stage) | own utilization check |
+| Cells | estimated about 18,000 per engine, 14,000 at the top | planned about 30,000 per engine and 5,100 at the top at synthesis, 44,000 per engine routed (doc/spec.rst, Cell count); E 30,026 at synthesis and 44,133 placed, top 5,120 and 13,666 | sign-off size and placement |
+| Utilization | 53% +/- 1 in the routed partition | E 52.48% | own utilization check |
 | Partition outline | die-area goal 2,005,000 um2 | 1100.16 x 1806.84 um, 1,987,813 um2 | sign-off goals |
-| Top outline | die-area goal 10,250,000 um2, about 2:1 | 4558.08 x 2230.20 um, 10,165,430 um2, 2.044:1 | own aspect check |
+| Top outline | die-area goal 10,250,000 um2, about 2:1 | 4558.08 x 2230.20 um, 10,165,430 um2, 2.044:1 | sign-off goals, own aspect check |
 | Channels between partitions | at most 40 um | 39.36 um | own channels check |
-| Static IR drop | at most 24 mV per rail at 1.25x peak | VDD 6.20 mV, VSS 6.59 mV, both levels together, over the peak window | own supply check |
-| Strap and via current density | under 70% of the LEF DC limit at 1.25x peak | worst 31.8% (partition, VDD) | own supply check |
-| Power at peak | the sustained voting window | partition A 73.75 mW over the 138,080 ns window (100% of pins annotated); top 306.7 mW (100% of 36,067 pins annotated; 295.5 mW of it in the macros and the four engines), IR 3.0 mV | build/signoff, runs/power_peak.rst |
-| DRC and LVS | no error, no waiver | partition B: both pass; partition A: LVS passes, DRC 80 NW.b1 (the floorplan fault fixed in B); top: LVS of its own cells passes (104,881 instances), its check inside the partition waits on a clean partition run, and its DRC run was killed (klayout exited with -9, the machine then also running build B's DRC); a DRC-only rerun was under way at landing | build/signoff |
+| Static IR drop | at most 24 mV per rail at 1.25x peak | VDD 6.58 mV, VSS 6.98 mV, both levels together, over the peak window | own supply check |
+| Strap and via current density | under 70% of the LEF DC limit at 1.25x peak | worst 31.8% (partition, VSS) | own supply check |
+| Power at peak | the sustained voting window | E 73.80 mW over the 138,080 ns window; top 307.9 mW (295.7 mW of it in the macros and the four engines); sign-off IR drop 2.92 mV (E) and 3.06 mV (top) | sign-off power and ir, runs/power_peak.rst |
+| DRC and LVS | no error, no waiver | pass at both levels | sign-off drc and lvs |
 | Scan | chains of at most 500 flops | 72 chains, longest 337, shift passes through every chain on the final netlists | own scan shift check |
-| Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels | signoff gatesim |
-| Flat timing | no negative slack across the hierarchy | setup -0.262 ns at slow (1 endpoint), hold -0.071 ns at fast (62) | own flat-timing check |
-| Coverage | 90% of lines and branches | strip_engine 100% / 99.2%, tsf_top 98.1% / 96.9% | runs/rtl_freeze.rst |
-| Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 18 of 20 | doc/verification.rst |
+| Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels | sign-off gatesim |
+| Reset | no control output unknown after reset | 0 of 773 samples unknown, on the RTL and on both final netlists | own reset check |
+| Flat timing | no negative slack across the hierarchy | setup +0.151 ns at slow and hold +0.033 ns at fast, in both modes | own flat-timing check |
+| Coverage | 90% of lines and branches | strip_engine 100% / 99.2%, tsf_top 98.1% / 96.9% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 18 of 20 | sign-off mutants |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the reference model and
 generated cases, the testbench runs at both levels, coverage and mutants
 (both in CI), the RTL (frozen), the constraints by mode, the flow of both
-levels to GDS with two timing ECO rounds after routing, the flow's timing
+levels to GDS with its timing ECO rounds after routing, the flow's timing
 equal to sign-off's at every corner (runs/flow_correlation.rst), the
 partition floorplan at 53% within its die-area goal with the top following
-(runs/strip_engine_floorplan.rst), power and IR over the peak window
-(runs/power_peak.rst), and at the top hold, clock-pin slew, fanout and
-antennas.
+(runs/strip_engine_floorplan.rst), the clock trees of both levels balanced
+to the partition's insertion delay (runs/clock_balance.rst), power and IR
+over the peak window (runs/power_peak.rst), sign-off at both levels on
+builds E and the top on its views, flat timing, and every own check but one.
 
-Open: setup and hold on the partition's far-macro and scan paths, which move
-between builds with the ECO rounds' full routes; slew and capacitance on the
-far macro's nets; port skew in the partition and across the boundary; the
-partition's DRC on the layout that the top uses (build A), and the top's DRC,
-whose run did not finish; the top's last setup endpoint (7 ps) and its slew
-and capacitance pins; a top built on build B's views; flat timing; and a whole
-`make signoff` from a clean checkout. Everything open stands in
-`signoff/pending`.
+Open:
+
+- Boundary register skew (own port-skew check). The top's boundary
+  registers and the partitions' port registers are balanced as groups (their
+  means lie within 0.08 ns at slow), but single pairs stand up to 0.76 ns
+  apart against 0.3 ns. Three attempts are recorded: the partition views'
+  insertion taken as the port registers' mean, the partition's register tree
+  rebuilt, and every gated tree and partition pin of the top delayed to the
+  latest group. What is left is the spread of single registers within each
+  side's tree (the partition's own port registers lie within 0.25 ns of their
+  mean, which sign-off's 0.5 ns allows).
+- A `make signoff` from a clean checkout on this flow, and the release.
+
+The first stands in `signoff/pending`.
 
 ## Tools
 
@@ -107,14 +109,75 @@ in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its stage checks and the floorplan check, and `signoff run --early` on each level |
-| `make` | both levels to GDS, and the hand-off views in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC) |
+| `make` | both levels to GDS, and the hand-off views in `build/handoff` (below) |
 | `make signoff` | rebuilds every level to GDS (through both timing ECO rounds), then runs `signoff run` on the partition and the top and `make own-checks`; logs in `build/signoff_logs` |
 | `make strip_engine-gds` | the partition from RTL to GDS |
 | `make strip_engine-eco` | the partition's two timing ECO rounds on its routed database |
 | `make tsf_top-gds` | the top from RTL to GDS, on the partition's views in `build/strip_engine/abstract` |
 | `make tsf_top-eco` | the top's two timing ECO rounds on its routed database |
-| `make own-checks` | the project's own checks of what the sign-off command does not measure (scan shift through every chain, a four-state reset simulation, flat timing, routed utilization, channels, IR drop and current density at 1.25x peak, TopMetal2 spacing, taps, die aspect, port-register skew, clock-pin slew) |
+| `make handoff` | the hand-off views (below) |
+| `make own-checks` | the project's own checks of what the sign-off command does not measure (scan shift through every chain, a four-state reset simulation on the RTL and on both final netlists, flat timing, routed utilization, channels, IR drop and current density at 1.25x peak, TopMetal2 spacing, taps, die aspect, port-register skew, clock-pin slew) |
+| `make eco` | the functional ECO flow (below); no ECO has been applied |
 | `bash tb/run_bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 Build results go to `build/`, which is not committed.
+
+## Hand-off views
+
+`make handoff` (also part of `make`) collects the views below in
+`build/handoff/strip_engine` and `build/handoff/tsf_top`. Each file is also a
+make target of its own, for example `make build/handoff/tsf_top/ir_VDD_drop.png`.
+The maps, the IR results and the activity note come from a power and IR run of
+the sign-off command on the final layout (`signoff run --only power,ir`, in
+`build/handoff/signoff`), and their rules stop if that run checked another
+database than the one handed off. None of these files is committed.
+
+| View | File in `build/handoff` | Made from |
+|---|---|---|
+| GDS | `strip_engine/final.gds`, `tsf_top/final.gds` (partitions merged) | each level's streamed layout |
+| Abstract | `strip_engine/strip_engine.lef` | the partition's routed abstract, with its TopMetal1 supply pins |
+| Liberty | `strip_engine/strip_engine_slow.lib`, `_typ.lib`, `_fast.lib` | the abstract's timing views, one corner a session |
+| SDC | `LEVEL/LEVEL.func.sdc`, `LEVEL/LEVEL.shift.sdc` | the mode constraints |
+| SPEF | `LEVEL/LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` | extraction of the final database, one corner a session |
+| Netlist with physical cells | `LEVEL/final_physical.v` | every instance, fill and antenna diodes included |
+| Netlist without physical cells | `LEVEL/final_logical.v` | without fill, decap, tap and antenna cells |
+| IR-drop maps | `LEVEL/ir_VDD_drop.png`, `LEVEL/ir_VSS_drop.png` | sign-off's static drop, scaled to 1.25x peak |
+| Current-density maps | `LEVEL/ir_VDD_density.png`, `LEVEL/ir_VSS_density.png` | sign-off's currents at 1.25x peak, as a share of the LEF DC limit |
+| IR results | `LEVEL/ir/VDD.voltage.csv`, `VDD.current.csv`, `VSS.voltage.csv`, `VSS.current.csv` | the sign-off command's CSVs |
+| Activity | `LEVEL/ir_activity.txt` | the power window, total power, annotated pins and the commands of the run |
+
+## Functional ECO
+
+No ECO has been applied. The outputs of `make eco` are the frozen layout
+unchanged at both levels.
+
+The frozen RTL, testbench and flow scripts are never edited, so that make
+rebuilds the frozen databases. A functional ECO is made on a copy of the
+sources and on the frozen routed database:
+
+1. Each RTL or testbench change is a patch in `eco/`, written from the
+   project's root (`git diff`). The patches are applied in the order of their
+   names.
+2. `make eco LEVEL=strip_engine` copies `design.json`, `designs/`, `rtl/`,
+   `tb/` and `tests/` to `build/eco/src`, applies every patch with `git apply`
+   and stops on one that does not apply. It then synthesizes the copy with the
+   frozen synthesis script. `LEVEL=tsf_top` also makes the partition's ECO,
+   because the top is built on its views. Without `LEVEL` both levels are made.
+3. The database edits of a level are in `eco/LEVEL.tcl`. They copy the changed
+   registers' fan-in cones from the new netlist (`build/eco/LEVEL/synth.v`),
+   where register names match and gate and net names do not, or they connect
+   spare cells. The ECO stage reads the frozen `final.odb`, sources the edits,
+   removes the gates left without loads, legalizes with every unchanged cell
+   locked and routes again only the nets whose pins changed or moved. Antennas
+   are repaired and the rows are filled. The database, DEF, netlist and GDS,
+   and the partition's abstract, are written to `build/eco/LEVEL`.
+4. `make eco-signoff` runs `signoff/LEVEL_eco.toml`, which has the frozen
+   design's limits and compares the ECO layout with the frozen database. A
+   cell that the edits remove and a flop that they add must be listed under
+   the `except` key of its `[frozen]` table.
+
+Without edits the frozen check of sign-off cannot run, because the ECO
+database is then the frozen one byte for byte. The testbench reads its cases
+from `tests/cases` in the project's root, so a patch that changes the cases
+must also change those paths in the testbench.
