@@ -13,38 +13,37 @@ finder specification.
 ================================ ============================================ =====
 Item                             Value                                        Run
 ================================ ============================================ =====
-block outline                    4558.08 x 2230.20 um, 10,165,430 um2         T
-spine height                     400.68 um along the north edge               T
-partition outline                1100.16 x 1806.84 um                         A
-placed cells                     13,784 at the top, 44,373 in each partition  T, A
-logic cells at synthesis         125,224 over both levels                     T
+block outline                    4558.08 x 2230.20 um, 10,165,430 um2         TE
+spine height                     400.68 um along the north edge               TE
+partition outline                1100.16 x 1806.84 um                         E
+placed cells                     13,666 at the top, 44,133 in each partition  TE, E
+logic cells at synthesis         125,224 over both levels                     TE
 ================================ ============================================ =====
 
 Figures
 -------
 
 Every measured figure in these notes stands once, in a table of its section,
-with the run that made it. The runs are listed below. A new build replaces the figures
-in place. The top was built on the views of partition build A, so the
-partition's figures are build A's unless build B is named.
+with the run that made it. The runs are listed below. A new build replaces
+the figures in place. The top was built on the views of partition build E, so
+the partition's figures are build E's.
 
 ====== ========================================================================= ======================================
 Run    What ran                                                                  Results
 ====== ========================================================================= ======================================
-A      whole sign-off of partition build A (flow of commit 8ca7e5a)              build/signoff/strip_engine
-B      whole sign-off of partition build B (commit f7a5fef)                      /var/cache/tsf-S2
-T      whole sign-off of the top built on build A's views                        build/signoff/tsf_top
-OC     the project's own checks on the final views of A and T                    build/signoff_logs/own_checks.log
-TB     the testbench runs inside T's sign-off, on RTL                            build/signoff/tsf_top/bench
-T-pin  terminals listed from T's routed database with OpenROAD                   build/tsf_top/final.odb
-T-ir   tap currents summed from T's IR results (Power)                           build/signoff/tsf_top/ir
+E      whole sign-off of partition build E, after its third ECO round            /var/cache/tsf-E/signoff/strip_engine
+TE     whole sign-off of the top built on build E's views, after two ECO rounds  /var/cache/tsf-E/signoff/tsf_top
+OC-E   the project's own checks on the final views of E and TE                   /var/cache/tsf-E/own_checks.log
+TB     the testbench runs inside TE's sign-off, on RTL                           /var/cache/tsf-E/signoff/tsf_top/bench
+TE-pin terminals listed from TE's routed database with OpenROAD                  /var/cache/tsf-E/tsf_top/final.odb
+TE-ir  tap currents summed from TE's IR results (Power)                          /var/cache/tsf-E/signoff/tsf_top/ir
 W      sign-off's power check on the trial layouts over the whole workload run   /var/cache/pw-out/tsf_top_whole
 ====== ========================================================================= ======================================
 
 Timing is sign-off's at the slow corner (1.08 V, 125 C) for setup and at the
 fast corner (1.32 V, -40 C) for hold, with its extraction. Power, IR drop and
-currents are at the typical corner (1.2 V, 25 C) in mode func. Neither A nor T
-passed sign-off, and the misses are listed under Open items.
+currents are at the typical corner (1.2 V, 25 C) in mode func. Both E and TE
+passed sign-off, and what stays open is listed under Open items.
 
 Clocks
 ------
@@ -64,8 +63,8 @@ mean.
 ========= ============ ============ ============ ================================= =====
 Clock     Slow         Typical      Fast         Spread at slow                    Run
 ========= ============ ============ ============ ================================= =====
-clk_core  5.658 ns     3.585 ns     2.469 ns     0.407 ns over 83 port registers   T
-clk_host  1.578 ns     0.998 ns     0.676 ns     0.090 ns over 107 port registers  T
+clk_core  5.700 ns     3.608 ns     2.481 ns     0.224 ns over 83 port registers   TE
+clk_host  1.646 ns     1.038 ns     0.701 ns     0.093 ns over 107 port registers  TE
 ========= ============ ============ ============ ================================= =====
 
 - Every register uses the rising edge. The two clocks are asynchronous to
@@ -162,16 +161,16 @@ the reference edge the neighbour's data may change.
 ================================ ======== ================ ================ =========== =========== =====
 Ports                            Clock    Input delay      Output delay     Setup slack Hold slack  Run
 ================================ ======== ================ ================ =========== =========== =====
-img_data, img_valid              clk_core 5.64 ns (65%)                     0.656 ns    0.191 ns    T
-img_ready                        clk_core                  5.64 ns (65%)    1.947 ns    0.285 ns    T
-bist_start                       clk_core 3.47 ns (40%)                     2.859 ns    0.144 ns    T
-bist_done, bist_fail             clk_core                  3.47 ns (40%)    4.044 ns    0.222 ns    T
-cand_ready                       clk_host 4.5 ns (45%)                      1.075 ns    0.246 ns    T
-cand_data, cand_valid, cand_last clk_host                  4.5 ns (45%)     3.734 ns    0.153 ns    T
-scan_in, scan_en, test_mode      scan     16.0 ns (40%)                     18.963 ns   0.152 ns    T
-scan_out                         scan                      16.0 ns (40%)    19.399 ns   0.262 ns    T
-rst_core_n                       clk_core 8.68 ns bound                     2.894 ns                T
-rst_host_n                       clk_host 10.0 ns bound                     5.344 ns                T
+img_data, img_valid              clk_core 5.64 ns (65%)                     0.356 ns    0.139 ns    TE
+img_ready                        clk_core                  5.64 ns (65%)    2.136 ns    0.194 ns    TE
+bist_start                       clk_core 3.47 ns (40%)                     2.023 ns    0.271 ns    TE
+bist_done, bist_fail             clk_core                  3.47 ns (40%)    3.677 ns    0.363 ns    TE
+cand_ready                       clk_host 4.5 ns (45%)                      1.215 ns    0.201 ns    TE
+cand_data, cand_valid, cand_last clk_host                  4.5 ns (45%)     3.951 ns    0.138 ns    TE
+scan_in, scan_en, test_mode      scan     16.0 ns (40%)                     19.396 ns   0.137 ns    TE
+scan_out                         scan                      16.0 ns (40%)    19.044 ns   0.221 ns    TE
+rst_core_n                       clk_core 8.68 ns bound                     3.107 ns                TE
+rst_host_n                       clk_host 10.0 ns bound                     5.334 ns                TE
 ================================ ======== ================ ================ =========== =========== =====
 
 - The scan rows are mode shift, with both clocks at 40 ns. In mode func the
@@ -179,8 +178,9 @@ rst_host_n                       clk_host 10.0 ns bound                     5.34
 - Each reset's release is a set_max_delay of one period of its own clock
   from the mean arrival to its synchronizer, with no hold check, because the
   assertion has no clock relation.
-- The image link registers sit within 100 um of their pins, with at most a
-  buffer in between.
+- The image link registers sit within 25 um of their pins. Between pin and
+  register stand the input buffer and one or two hold delay cells
+  (sg13g2_dlygate4sd3_1), where the plan allows only a buffer (Open items).
 
 Pins
 ----
@@ -189,41 +189,41 @@ Every signal pin is 0.26 um wide and reaches 0.78 um into the block from its
 edge. Positions are pin centres in block coordinates, with the origin at the
 south-west corner.
 
-================= ===== ================== ============================= ========= =====
+================= ===== ================== ============================= ========= ======
 Edge              Pins  Layers             Centres                       Pitch     Run
-================= ===== ================== ============================= ========= =====
-west, x 0.39      68    Metal3, Metal5     y 1913.52 to 2138.64 um       3.36 um   T-pin
-east, x 4557.69   69    Metal3, Metal5     y 1911.84 to 2140.32 um       3.36 um   T-pin
-north, y 2229.81  149   Metal2, Metal4     x 525.60 to 3045.60 um        2.88 um   T-pin
+================= ===== ================== ============================= ========= ======
+west, x 0.39      68    Metal3, Metal5     y 1913.52 to 2138.64 um       3.36 um   TE-pin
+east, x 4557.69   69    Metal3, Metal5     y 1911.84 to 2140.32 um       3.36 um   TE-pin
+north, y 2229.81  149   Metal2, Metal4     x 525.60 to 3045.60 um        2.88 um   TE-pin
 south             none
-================= ===== ================== ============================= ========= =====
+================= ===== ================== ============================= ========= ======
 
 West edge, from south to north:
 
-==================== ================================ ============================ =====
+==================== ================================ ============================ ======
 Pins                 Layer                            Centre y                     Run
-==================== ================================ ============================ =====
-rst_core_n           Metal3                           1913.52 um                   T-pin
-img_ready            Metal5                           1916.88 um                   T-pin
-img_valid            Metal3                           1920.24 um                   T-pin
-img_data[i], i < 32  Metal5 for even i, else Metal3   1923.60 + 3.36 i um          T-pin
-clk_core             Metal5                           2031.12 um                   T-pin
-img_data[i], i > 31  Metal3 for even i, else Metal5   2034.48 + 3.36 (i - 32) um   T-pin
-==================== ================================ ============================ =====
+==================== ================================ ============================ ======
+rst_core_n           Metal3                           1913.52 um                   TE-pin
+img_ready            Metal5                           1916.88 um                   TE-pin
+img_valid            Metal3                           1920.24 um                   TE-pin
+img_data[i], i < 32  Metal5 for even i, else Metal3   1923.60 + 3.36 i um          TE-pin
+clk_core             Metal5                           2031.12 um                   TE-pin
+img_data[i], i > 31  Metal3 for even i, else Metal5   2034.48 + 3.36 (i - 32) um   TE-pin
+==================== ================================ ============================ ======
 
 East edge, from south to north:
 
-==================== ================================ ============================ =====
+==================== ================================ ============================ ======
 Pins                 Layer                            Centre y                     Run
-==================== ================================ ============================ =====
-rst_host_n           Metal3                           1911.84 um                   T-pin
-cand_ready           Metal5                           1915.20 um                   T-pin
-cand_valid           Metal3                           1918.56 um                   T-pin
-cand_last            Metal5                           1921.92 um                   T-pin
-cand_data[i], i < 32 Metal3 for even i, else Metal5   1925.28 + 3.36 i um          T-pin
-clk_host             Metal3                           2032.80 um                   T-pin
-cand_data[i], i > 31 Metal5 for even i, else Metal3   2036.16 + 3.36 (i - 32) um   T-pin
-==================== ================================ ============================ =====
+==================== ================================ ============================ ======
+rst_host_n           Metal3                           1911.84 um                   TE-pin
+cand_ready           Metal5                           1915.20 um                   TE-pin
+cand_valid           Metal3                           1918.56 um                   TE-pin
+cand_last            Metal5                           1921.92 um                   TE-pin
+cand_data[i], i < 32 Metal3 for even i, else Metal5   1925.28 + 3.36 i um          TE-pin
+clk_host             Metal3                           2032.80 um                   TE-pin
+cand_data[i], i > 31 Metal5 for even i, else Metal3   2036.16 + 3.36 (i - 32) um   TE-pin
+==================== ================================ ============================ ======
 
 North edge, from west to east. Each engine's chains sit above the engine
 where the FIFO macros leave the edge free, and the controls and the top's own
@@ -232,17 +232,17 @@ east of scan_in[c], and chain c + 1 follows 5.76 um east of chain c. The
 controls stand in the order scan_en, test_mode, bist_start, bist_done and
 bist_fail.
 
-========================== ====================== ============================ =====
+========================== ====================== ============================ ======
 Pins                       Layers                 First and last centre x      Run
-========================== ====================== ============================ =====
-scan_in, scan_out [15:0]   in Metal2, out Metal4  525.60 to 614.88 um          T-pin
-scan_in, scan_out [31:16]  in Metal2, out Metal4  1666.08 to 1755.36 um        T-pin
-controls                   Metal2 and Metal4 in   2249.28 to 2260.80 um        T-pin
+========================== ====================== ============================ ======
+scan_in, scan_out [15:0]   in Metal2, out Metal4  525.60 to 614.88 um          TE-pin
+scan_in, scan_out [31:16]  in Metal2, out Metal4  1666.08 to 1755.36 um        TE-pin
+controls                   Metal2 and Metal4 in   2249.28 to 2260.80 um        TE-pin
                            turn, from Metal2
-scan_in, scan_out [71:64]  in Metal4, out Metal2  2263.68 to 2306.88 um        T-pin
-scan_in, scan_out [47:32]  in Metal2, out Metal4  2803.68 to 2892.96 um        T-pin
-scan_in, scan_out [63:48]  in Metal2, out Metal4  2956.32 to 3045.60 um        T-pin
-========================== ====================== ============================ =====
+scan_in, scan_out [71:64]  in Metal4, out Metal2  2263.68 to 2306.88 um        TE-pin
+scan_in, scan_out [47:32]  in Metal2, out Metal4  2803.68 to 2892.96 um        TE-pin
+scan_in, scan_out [63:48]  in Metal2, out Metal4  2956.32 to 3045.60 um        TE-pin
+========================== ====================== ============================ ======
 
 The block's signals use Metal1 to Metal5 and its grid TopMetal1 and
 TopMetal2, so the chip must route nothing over the block.
@@ -263,32 +263,32 @@ section IR drop).
 Mode and part                      Power                                           Run
 ================================== =============================================== =====
 length of the peak window          138,080 ns (15,908 clk_core cycles)             TB
-func peak window, whole block      306.7 mW, with 100% of 36,067 pins annotated    T
-func peak window, each engine      73.75 mW, of it 30.59 mW in its SRAM macros     A
-func peak window, top's own cells  11.74 mW                                        T
-func peak window, FIFO macros      0.51 mW                                         T
+func peak window, whole block      307.9 mW, with 100% of 35,824 pins annotated    TE
+func peak window, each engine      73.80 mW, of it 30.59 mW in its SRAM macros     E
+func peak window, top's own cells  12.25 mW                                        TE
+func peak window, FIFO macros      0.51 mW                                         TE
 func whole workload run, block     212.6 mW on the trial layouts                   W
 shift, capture, BIST and idle      not measured
 ================================== =============================================== =====
 
 Supply taps and their currents at 1.25x peak:
 
-==== ====== ============ ============ ======================= =====
+==== ====== ============ ============ ======================= ======
 Rail Edge   x            y            Current at 1.25x peak   Run
-==== ====== ============ ============ ======================= =====
-VDD  south  1139.52 um   21.78 um     94.5 mA                 T-ir
-VDD  south  2279.04 um   21.78 um     86.3 mA                 T-ir
-VDD  south  3418.56 um   21.78 um     91.7 mA                 T-ir
-VDD  north  1139.52 um   2184.08 um   16.2 mA                 T-ir
-VDD  north  2279.04 um   2184.08 um   13.2 mA                 T-ir
-VDD  north  3418.56 um   2184.08 um   17.6 mA                 T-ir
-VSS  south  1139.52 um   45.78 um     75.4 mA                 T-ir
-VSS  south  2279.04 um   45.78 um     69.3 mA                 T-ir
-VSS  south  3418.56 um   45.78 um     75.0 mA                 T-ir
-VSS  north  1139.52 um   2208.08 um   33.2 mA                 T-ir
-VSS  north  2279.04 um   2208.08 um   29.7 mA                 T-ir
-VSS  north  3418.56 um   2208.08 um   36.9 mA                 T-ir
-==== ====== ============ ============ ======================= =====
+==== ====== ============ ============ ======================= ======
+VDD  south  1139.52 um   21.78 um     94.6 mA                 TE-ir
+VDD  south  2279.04 um   21.78 um     86.5 mA                 TE-ir
+VDD  south  3418.56 um   21.78 um     91.9 mA                 TE-ir
+VDD  north  1139.52 um   2184.08 um   16.5 mA                 TE-ir
+VDD  north  2279.04 um   2184.08 um   13.5 mA                 TE-ir
+VDD  north  3418.56 um   2184.08 um   17.8 mA                 TE-ir
+VSS  south  1139.52 um   45.78 um     75.7 mA                 TE-ir
+VSS  south  2279.04 um   45.78 um     69.6 mA                 TE-ir
+VSS  south  3418.56 um   45.78 um     75.3 mA                 TE-ir
+VSS  north  1139.52 um   2208.08 um   33.4 mA                 TE-ir
+VSS  north  2279.04 um   2208.08 um   29.8 mA                 TE-ir
+VSS  north  3418.56 um   2208.08 um   37.0 mA                 TE-ir
+==== ====== ============ ============ ======================= ======
 
 The IR analysis feeds each tap as an 18 x 18 um source box at an ideal
 supply. A tap's current is the sum over the resistors that join a TopMetal2
@@ -300,10 +300,10 @@ nearly all the power, stand along the south edge.
 ================================== ========================================= ================ =====
 Check                              Measured                                  Limit            Run
 ================================== ========================================= ================ =====
-static IR drop, both levels, 1.25x VDD 6.20 mV, VSS 6.59 mV                  24 mV per rail   OC
-static IR drop, top alone, 1x      3.0 mV (0.25%)                            1%               T
-strap and via current, 1.25x       worst 31.8% (partition Metal1, VDD)       70% of DC limit  OC
-TopMetal2 at the taps, 1.25x       2.55 mA/um, 15.9% of 16 mA/um (VDD)       70% of DC limit  OC
+static IR drop, both levels, 1.25x VDD 6.58 mV, VSS 6.98 mV                  24 mV per rail   OC-E
+static IR drop, top alone, 1x      3.06 mV (0.25%)                           1%               TE
+strap and via current, 1.25x       worst 31.8% (partition Metal1, VSS)       70% of DC limit  OC-E
+TopMetal2 at the taps, 1.25x       2.55 mA/um, 15.9% of 16 mA/um (VDD)       70% of DC limit  OC-E
 ================================== ========================================= ================ =====
 
 - The drop is measured from the taps. Drop between the pads and the taps
@@ -340,11 +340,11 @@ Scan chains:
 ========================= ========================================== ========== =====
 Chains                    Domain and place                           Flops      Run
 ========================= ========================================== ========== =====
-16 s to 16 s + 14         chains 0 to 14 of `u_strip<s>`, clk_core   337 each   OC
-16 s + 15                 chain 15 of `u_strip<s>`, clk_core         328        OC
-64 to 70                  the top's own, clk_core                    224 to 225 OC
-71                        the top's own, clk_host                    324        OC
-all 72                                                               23,427     OC
+16 s to 16 s + 14         chains 0 to 14 of `u_strip<s>`, clk_core   337 each   OC-E
+16 s + 15                 chain 15 of `u_strip<s>`, clk_core         328        OC-E
+64 to 70                  the top's own, clk_core                    224 to 225 OC-E
+71                        the top's own, clk_host                    324        OC-E
+all 72                                                               23,427     OC-E
 ========================= ========================================== ========== =====
 
 Scan sequence:
@@ -403,11 +403,11 @@ and sign-off timed the top with them. The same views come with the hand-off.
 ================ ===================================================================================== =====
 View             Contents                                                                              Run
 ================ ===================================================================================== =====
-LEF              the partition's outline, 218 signal pins on the north edge on Metal2 and Metal4, VDD  A
+LEF              the partition's outline, 218 signal pins on the north edge on Metal2 and Metal4, VDD  E
                  and VSS as TopMetal1 pins, Metal1 to Metal5 blocked over the whole outline
-Liberty          one file per corner (slow, typical, fast), written from the routed database with the  A
+Liberty          one file per corner (slow, typical, fast), written from the routed database with the  E
                  flow's extraction at sign-off's capacitance factors, and with no power
-GDS, netlist     the routed partition, merged into the block's GDS and used for flat timing            A
+GDS, netlist     the routed partition, merged into the block's GDS and used for flat timing            E
 ================ ===================================================================================== =====
 
 - The top draws its own TopMetal1 straps exactly on the partition's TopMetal1
@@ -427,31 +427,35 @@ GDS, netlist     the routed partition, merged into the block's GDS and used for 
 
 The views were checked against flat timing of both routed netlists, each
 with sign-off's extraction of its level, the partition's read under every
-instance. The views give the port registers' insertion closely, but the flat
-run finds setup and hold misses that timing on the views does not show.
+instance. The flat run meets setup and hold as timing on the views does, and
+puts the port registers' insertion 0.05 to 0.11 ns below the views'. Only the
+flat run shows how far the top's boundary registers stand from the
+partitions' port registers.
 
 ============================================= ===================== ============================== =========
 Figure                                        Abstract              Flat                           Run
 ============================================= ===================== ============================== =========
-partition insertion, slow                     3.118 ns              3.081 to 3.115 ns (4 copies)   A, OC
-partition insertion, typical                  2.033 ns              not measured                   A
-partition insertion, fast                     1.411 ns              1.390 to 1.403 ns (4 copies)   A, OC
-setup, slow                                   -0.007 ns (1)         -0.262 ns (1)                  T, OC
-hold, fast                                    +0.030 ns             -0.071 ns (62)                 T, OC
-boundary register pairs, slow                 not seen              0.72 to 1.05 ns apart          OC
-boundary register pairs, fast                 not seen              0.36 to 0.44 ns apart          OC
+partition insertion, slow                     3.290 ns              3.177 to 3.178 ns (4 copies)   E, OC-E
+partition insertion, typical                  2.119 ns              not measured                   E
+partition insertion, fast                     1.461 ns              1.411 ns (4 copies)            E, OC-E
+setup, slow                                   +0.181 ns             +0.151 ns                      TE, OC-E
+hold, fast                                    +0.074 ns             +0.033 ns                      TE, OC-E
+boundary register pairs, slow                 not seen              0.487 to 0.755 ns apart        OC-E
+boundary register pairs, fast                 not seen              0.213 to 0.331 ns apart        OC-E
 ============================================= ===================== ============================== =========
 
-- The worst setup path is the same in both, e1_valid to
-  g_steer[0].u_write_steer.wr_addr[10]. The worst flat hold endpoint is the
-  D pin of bist_hold.
-- The flat check reads the kit's own cell Liberty (revision 0.1.4) where
-  sign-off reads the platform's (revision 0.1.3). The run record Flow timing
-  against sign-off's found that revision alone times the partition's worst
-  path 0.13 ns slower, so part of the setup gap may be the library.
-- Sign-off times the top on the views as given. The chip team should time the
-  block flat, with the partition's netlist and SPEF, until the abstract and
-  the flat timing agree.
+- On the views the worst setup path lies at the top, from
+  u_cand_fifo.u_fifo_mem_hi.a_addr[4] to the clock gate of
+  u_cand_merge.u_write_gate. Flat, the worst setup and hold paths lie inside
+  the partitions and are those of the partition's own run, into
+  u_mem.u_collar0.fail and into the scan data pin of
+  g_lane[0].u_fetch.rd_word[71].
+- The flat check reads the platform's cell Liberty (revision 0.1.3), as
+  sign-off does. The run record Flow timing against sign-off's found that the
+  kit's own revision 0.1.4 times the partition's worst path 0.13 ns slower.
+- Sign-off times the top on the views as given. The chip team should still
+  time the block flat, with the partition's netlist and SPEF, because the
+  views do not show the skew between the boundary registers.
 
 Hand-off views
 --------------
@@ -500,39 +504,26 @@ The block needs:
 Open items
 ----------
 
-The block is not signed off. The sign-off pending list carries the misses
-below. Where a partition row names two builds, the top was built on A.
+Both levels pass sign-off. E passed 29 checks and TE passed 30, and the
+other checks do not apply to these runs. The project's own checks on E and TE
+pass except the boundary register skew.
 
 ======================================= ============================================================ =========
 Item                                    Figure                                                       Run
 ======================================= ============================================================ =========
-partition setup, slow                   B -0.581 ns on 4 far-macro endpoints (u_mem.u_mem0.wen to    B, A
-                                        u_mem3 A_ADDR[6]), A +0.111 ns
-partition hold, fast                    B -0.086 ns on 11 endpoints, A -0.012 ns on 2 scan data pins B, A
-partition slew, slow                    B 12 pins, worst channel_buf_489/A 3.353 ns against 2.507 ns B, A
-                                        A 4 pins, worst u_mem3 A_DIN[61] 1.07 ns against 0.60 ns
-partition capacitance, slow             B 4 drivers, worst 503 fF against 300 fF, A 2 drivers        B, A
-partition port skew, slow               B 1.834 ns at u_rst.stage1, A 0.613 ns at                    B, A
-                                        u_mem.u_collar3.fail, against 0.5 ns
-partition DRC                           A 80 NW.b1 markers at the macros' west edges, B passes       A, B
-top setup, slow                         1 endpoint, figure under Partition views                     T
-top slew, slow                          2 pins, FIFO B_BIST_ADDR[1] 0.617 ns against 0.595 ns        T
-top capacitance, slow                   2 drivers, worst wire7223/X 367.6 fF against 300 fF          T
-top DRC                                 run stopped (KLayout exited with -9), a DRC-only rerun has   T
-                                        no result, and the merged GDS holds build A's partition
-top LVS inside the partition            waits on a clean partition run                               T
-flat timing                             setup and hold, figures under Partition views, and hold      OC
-                                        also in mode shift (60 endpoints)
-boundary register skew                  figures under Partition views, against 0.3 ns                OC
-image link register skew                reg_value[31] 0.377 ns before the mean at slow, against      OC
-                                        0.3 ns
+boundary register skew                  every partition at slow and u_strip0 at fast, against 0.3 ns OC-E
+                                        (figures under Partition views), widest from
+                                        u_strip0/hit_valid to u_cand_merge.g_buffer[0] write_ptr[2]
 ======================================= ============================================================ =========
 
 Also open:
 
-- a top built on build B's views, and a partition build that passes both
-  setup and DRC
-- the sign-off records of both levels, which need a run on a passing layout
+- density, which neither level's DRC run checked
+- antenna rules at the partition's inputs, which the top's antenna check
+  cannot see because the partition's LEF has no ANTENNAGATEAREA
+- the hold delay cells between the image link pins and their registers,
+  which the plan's rule of nothing but a buffer does not allow; sign-off
+  passes the link's port budget with them
 - a whole `make signoff` from a clean checkout
 - the hand-off views of these builds, because the present hand-off folder
   holds the views of an earlier build

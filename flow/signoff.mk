@@ -14,21 +14,29 @@ define signoff_step
 	    echo "$(1): $${result:-$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)}"
 endef
 
-.PHONY: signoff
+.PHONY: signoff signoff-strip_engine signoff-tsf_top-build signoff-tsf_top
 
 # A failed flow stage stops the target, while the three checking steps all run and the
 # verdict comes at the end. The picture is left out of the verdict.
 # tsf_top.mk picks the partition's abstract and GDS when the make files are read, and on a
 # clean checkout neither exists yet. The top is therefore built by a second make, pinned to
-# the routed abstract so that an early or stand-in copy is never used.
-signoff: strip_engine-gds strip_engine-abstract
-	-$(MAKE) strip_engine-picture
-	$(MAKE) tsf_top-gds TSF_TOP_ABSTRACT=$(TSF_TOP_PARTITION_ABSTRACT)
-	$(call signoff_step,strip_engine,signoff run signoff/strip_engine.toml --out build/signoff/strip_engine)
-	$(call signoff_step,tsf_top,signoff run signoff/tsf_top.toml --out build/signoff/tsf_top)
+# the routed abstract so that an early or stand-in copy is never used. The top's run reads the
+# partition's report, so it waits for it; with make -j2 the partition is signed off while the
+# top is built.
+signoff: signoff-tsf_top
 	$(call signoff_step,own_checks,$(SIGNOFF_MAKE) own-checks)
 	@failed=""; for step in strip_engine tsf_top own_checks; do \
 	    [ ! -e $(SIGNOFF_LOGS)/$$step.failed ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "no sign-off step failed (logs in $(SIGNOFF_LOGS))"
+
+signoff-strip_engine: strip_engine-gds strip_engine-abstract
+	$(call signoff_step,strip_engine,signoff run signoff/strip_engine.toml --out build/signoff/strip_engine)
+
+signoff-tsf_top-build: strip_engine-gds strip_engine-abstract
+	-$(MAKE) strip_engine-picture
+	$(MAKE) tsf_top-gds TSF_TOP_ABSTRACT=$(TSF_TOP_PARTITION_ABSTRACT)
+
+signoff-tsf_top: signoff-strip_engine signoff-tsf_top-build
+	$(call signoff_step,tsf_top,signoff run signoff/tsf_top.toml --out build/signoff/tsf_top)
