@@ -92,6 +92,10 @@ Open:
   latest group. What is left is the spread of single registers within each
   side's tree (the partition's own port registers lie within 0.25 ns of their
   mean, which sign-off's 0.5 ns allows).
+- Between each image link pin and its register stand the input buffer and
+  one or two hold delay cells, where the plan allows only a buffer. Sign-off
+  passes the link's port budget with them, and no check of the project
+  judges that rule.
 - A `make signoff` from a clean checkout on this flow, and the release.
 
 The first stands in `signoff/pending`.
@@ -110,9 +114,9 @@ in `$FLOW_HOME/platforms/ihp-sg13g2`.
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its stage checks and the floorplan check, and `signoff run --early` on each level |
 | `make` | both levels to GDS, and the hand-off views in `build/handoff` (below) |
-| `make signoff` | rebuilds every level to GDS (through both timing ECO rounds), then runs `signoff run` on the partition and the top and `make own-checks`; logs in `build/signoff_logs` |
+| `make -j2 signoff` | rebuilds every level to GDS (through the timing ECO rounds), runs `signoff run` on the partition while the top is built, then on the top, and `make own-checks`; logs in `build/signoff_logs` |
 | `make strip_engine-gds` | the partition from RTL to GDS |
-| `make strip_engine-eco` | the partition's two timing ECO rounds on its routed database |
+| `make strip_engine-eco` | the partition's three timing ECO rounds on its routed database (the third resizes cells only) |
 | `make tsf_top-gds` | the top from RTL to GDS, on the partition's views in `build/strip_engine/abstract` |
 | `make tsf_top-eco` | the top's two timing ECO rounds on its routed database |
 | `make handoff` | the hand-off views (below) |
