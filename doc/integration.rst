@@ -465,16 +465,21 @@ Hand-off views
 ============ ========================================================================
 Level        Views
 ============ ========================================================================
-tsf_top      GDS with the partitions and macros merged, netlist, SPEF at slow,
-             typical and fast, SDC of the modes func and shift
-strip_engine GDS, netlist, LEF, Liberty at slow, typical and fast, SPEF at slow,
-             typical and fast, SDC of the modes func and shift
+tsf_top      GDS with the partitions and macros merged, netlists with and without
+             physical-only cells, SPEF at slow, typical and fast, SDC of the modes
+             func and shift, IR-drop and current-density maps and CSVs at 1.25x
+strip_engine GDS, netlists with and without physical-only cells, LEF, Liberty at
+             slow, typical and fast, SPEF at slow, typical and fast, SDC of the
+             modes func and shift, IR-drop and current-density maps and CSVs
 ============ ========================================================================
 
 - No LEF or Liberty view of `tsf_top` is made. The chip team times the block
   from its netlist and SPEF with the partition's views or its netlist.
-- The IR-drop and current-density results at 1.25x peak, with the workload
-  activity behind them, come with the sign-off reports.
+- The maps and CSVs come from a power and IR run of the sign-off command on
+  the final layout, and each level's `ir_activity.txt` gives the workload
+  window, the power, the annotated pins and the commands behind them. For
+  build E and its top they were built by `make handoff` into
+  /var/cache/tsf-E/handoff (runs/power_peak.rst).
 
 Guarantees and needs
 --------------------
@@ -525,6 +530,4 @@ Also open:
   which the plan's rule of nothing but a buffer does not allow; sign-off
   passes the link's port budget with them
 - a whole `make signoff` from a clean checkout
-- the hand-off views of these builds, because the present hand-off folder
-  holds the views of an earlier build
 - power in the modes shift and BIST, and at the slow and fast corners

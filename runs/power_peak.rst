@@ -198,3 +198,24 @@ counted each engine with that run's power. The gatesim, coverage and
 mutants checks ran with the changed bench in both runs and passed. The own supply check on those two runs read 6.20 mV on VDD and
 6.59 mV on VSS at 1.25x, for both levels together, and at most 31.8% of the
 DC limit (partition, VDD).
+
+Hand-off maps of build E and its top
+------------------------------------
+
+`make handoff` on partition build E and the top built on its views (log
+/var/cache/tsf-E/make_handoff.log) ran the sign-off command's power and IR
+checks on the final layouts in a folder of their own
+(build/handoff/signoff), and drew the maps from their CSVs at 1.25x with
+`flow/common/supply_views.py`. Four of the pictures are copied here as they
+were drawn: runs/strip_engine_ir_VDD_drop.png,
+runs/strip_engine_ir_VSS_density.png, runs/tsf_top_ir_VDD_drop.png and
+runs/tsf_top_ir_VSS_density.png. The partitions and macros show as single
+points in the top's maps, because the top's IR run sees each of them as one
+node. The activity behind them, from the top's note:
+
+::
+
+    Power window    325893 to 463973 ns (138080 ns) of the run test=workload
+    Total power     307.94 mW, mode func, corner typ_1p20V_25C (power check pass)
+    Annotated pins  100.0% of 35824
+    IR runs         VDD 0.308 W, VSS 0.308 W, drawn at 1.25x
