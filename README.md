@@ -79,7 +79,8 @@ partition floorplan at 53% within its die-area goal with the top following
 (runs/strip_engine_floorplan.rst), the clock trees of both levels balanced
 to the partition's insertion delay (runs/clock_balance.rst), power and IR
 over the peak window (runs/power_peak.rst), sign-off at both levels on
-builds E and the top on its views, flat timing, and every own check but one.
+builds E and the top on its views, flat timing, every own check but one, and
+the hand-off views of those builds (`make handoff`, runs/power_peak.rst).
 
 Open:
 
