@@ -169,3 +169,89 @@ $(HANDOFF_STRIP)/ir_activity.txt: \
 $(HANDOFF_TOP)/ir_activity.txt: \
     $(call hashed,$(call handoff_activity_files,tsf_top) $(HANDOFF_TOP_DB) $(HANDOFF_SUPPLY_SCRIPTS))
 	$(call handoff_activity,tsf_top,$(HANDOFF_TOP_DB))
+
+# POWER BY MODE
+# Mode func is the sign-off power of the peak window above. BIST is sign-off's power check on
+# the bench's BIST test, over its second BIST run: in the gate-level logs of both levels
+# bist_done falls at 206,805 ns and rises again at 271,003 ns, and mode_power.py summary checks
+# the window against the power run's own log. At the top each partition counts with its own
+# BIST power. Shift has no bench, so its power is an estimate from scan inputs that toggle in
+# half of the cycles (flow/common/shift_power.tcl).
+HANDOFF_MODES := $(HANDOFF_DIR)/modes
+HANDOFF_BIST_FROM_NS := 206900
+HANDOFF_BIST_TO_NS := 270900
+HANDOFF_MODE_SCRIPT := flow/common/mode_power.py
+HANDOFF_SHIFT_SCRIPTS := flow/common/shift_power.tcl flow/common/settings.tcl
+HANDOFF_BIST_WINDOW := --from-ns $(HANDOFF_BIST_FROM_NS) --to-ns $(HANDOFF_BIST_TO_NS)
+
+handoff-views: $(HANDOFF_STRIP)/power_bist.txt $(HANDOFF_TOP)/power_bist.txt \
+    $(HANDOFF_STRIP)/power_shift.txt $(HANDOFF_TOP)/power_shift.txt $(HANDOFF_DIR)/power_shift_total.txt
+
+$(HANDOFF_MODES)/strip_engine_bist.toml: $(call hashed,signoff/strip_engine.toml $(HANDOFF_MODE_SCRIPT))
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(HANDOFF_MODE_SCRIPT) config --source signoff/strip_engine.toml $(HANDOFF_BIST_WINDOW) --out $@
+
+$(HANDOFF_MODES)/tsf_top_bist.toml: $(call hashed,signoff/tsf_top.toml $(HANDOFF_MODE_SCRIPT) \
+    $(HANDOFF_MODES)/strip_engine_bist/report.json)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(HANDOFF_MODE_SCRIPT) config --source signoff/tsf_top.toml $(HANDOFF_BIST_WINDOW) \
+	    --partition $(HANDOFF_MODES)/strip_engine_bist --out $@
+
+$(HANDOFF_MODES)/strip_engine_bist/report.json: $(call hashed,$(HANDOFF_MODES)/strip_engine_bist.toml \
+    $(HANDOFF_STRIP_DB) build/strip_engine/final.gds)
+	@mkdir -p $(@D)
+	timeout 7200 signoff run $(HANDOFF_MODES)/strip_engine_bist.toml --only power --out $(@D) \
+	    > $(HANDOFF_MODES)/strip_engine_bist.log 2>&1 || { tail -20 $(HANDOFF_MODES)/strip_engine_bist.log; exit 1; }
+
+$(HANDOFF_MODES)/tsf_top_bist/report.json: $(call hashed,$(HANDOFF_MODES)/tsf_top_bist.toml \
+    $(HANDOFF_TOP_DB) build/tsf_top/final.gds $(TSF_TOP_PARTITION_ABSTRACT)/strip_engine.lef build/strip_engine/final.gds)
+	@mkdir -p $(@D)
+	timeout 7200 signoff run $(HANDOFF_MODES)/tsf_top_bist.toml --only power --out $(@D) \
+	    > $(HANDOFF_MODES)/tsf_top_bist.log 2>&1 || { tail -20 $(HANDOFF_MODES)/tsf_top_bist.log; exit 1; }
+
+define handoff_bist
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(HANDOFF_MODE_SCRIPT) summary --level $(1) --signoff $(HANDOFF_MODES)/$(1)_bist \
+	    --config $(HANDOFF_MODES)/$(1)_bist.toml $(HANDOFF_BIST_WINDOW) --period 8.68 --out $@
+endef
+
+$(HANDOFF_STRIP)/power_bist.txt: $(call hashed,$(HANDOFF_MODES)/strip_engine_bist/report.json $(HANDOFF_MODE_SCRIPT))
+	$(call handoff_bist,strip_engine)
+
+$(HANDOFF_TOP)/power_bist.txt: $(call hashed,$(HANDOFF_MODES)/tsf_top_bist/report.json $(HANDOFF_MODE_SCRIPT))
+	$(call handoff_bist,tsf_top)
+
+$(HANDOFF_STRIP)/power_shift.txt: $(call hashed,$(HANDOFF_STRIP_DB) $(HANDOFF_STRIP)/strip_engine_typ.spef \
+    sdc/strip_engine.shift.sdc $(HANDOFF_SHIFT_SCRIPTS))
+	@mkdir -p $(@D)
+	BUILD_DIR=build/strip_engine DESIGN=strip_engine DB=$(HANDOFF_STRIP_DB) SPEF=$(HANDOFF_STRIP)/strip_engine_typ.spef \
+	    OUT=$@ timeout 900 $(HANDOFF_OPENROAD) flow/common/shift_power.tcl > build/strip_engine/logs/shift_power.log 2>&1 \
+	    || { tail -20 build/strip_engine/logs/shift_power.log; rm -f $@; exit 1; }
+
+$(HANDOFF_TOP)/power_shift.txt: $(call hashed,$(HANDOFF_TOP_DB) $(HANDOFF_TOP)/tsf_top_typ.spef \
+    sdc/tsf_top.shift.sdc $(TSF_TOP_PARTITION_ABSTRACT)/strip_engine_typ.lib $(HANDOFF_SHIFT_SCRIPTS))
+	@mkdir -p $(@D)
+	BUILD_DIR=build/tsf_top DESIGN=tsf_top DB=$(HANDOFF_TOP_DB) SPEF=$(HANDOFF_TOP)/tsf_top_typ.spef OUT=$@ \
+	    EXTRA_LIBS="$(TSF_TOP_SRAM)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(TSF_TOP_PARTITION_ABSTRACT)/strip_engine_typ.lib" \
+	    timeout 900 $(HANDOFF_OPENROAD) flow/common/shift_power.tcl > build/tsf_top/logs/shift_power.log 2>&1 \
+	    || { tail -20 build/tsf_top/logs/shift_power.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/power_shift_total.txt: $(call hashed,$(HANDOFF_STRIP)/power_shift.txt $(HANDOFF_TOP)/power_shift.txt \
+    $(HANDOFF_MODE_SCRIPT))
+	$(PYTHON_EXE) $(HANDOFF_MODE_SCRIPT) shift --partition $(HANDOFF_STRIP)/power_shift.txt \
+	    --top $(HANDOFF_TOP)/power_shift.txt --partitions 4 --out $@
+
+# DENSITY
+# The kit's density deck on each level's GDS, a report for the chip's fill step (neither GDS
+# carries fill, and sign-off's DRC runs leave density out).
+HANDOFF_DENSITY_SCRIPT := flow/common/density_report.py
+
+handoff-views: $(HANDOFF_STRIP)/density.txt $(HANDOFF_TOP)/density.txt
+
+$(HANDOFF_STRIP)/density.txt: $(call hashed,$(HANDOFF_STRIP)/final.gds $(HANDOFF_DENSITY_SCRIPT))
+	timeout 5400 $(PYTHON_EXE) $(HANDOFF_DENSITY_SCRIPT) --gds $(HANDOFF_STRIP)/final.gds --top strip_engine \
+	    --report build/strip_engine/reports/density.lyrdb --out $@
+
+$(HANDOFF_TOP)/density.txt: $(call hashed,$(HANDOFF_TOP)/final.gds $(HANDOFF_DENSITY_SCRIPT))
+	timeout 5400 $(PYTHON_EXE) $(HANDOFF_DENSITY_SCRIPT) --gds $(HANDOFF_TOP)/final.gds --top tsf_top \
+	    --report build/tsf_top/reports/density.lyrdb --out $@
