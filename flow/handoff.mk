@@ -241,17 +241,28 @@ $(HANDOFF_DIR)/power_shift_total.txt: $(call hashed,$(HANDOFF_STRIP)/power_shift
 	$(PYTHON_EXE) $(HANDOFF_MODE_SCRIPT) shift --partition $(HANDOFF_STRIP)/power_shift.txt \
 	    --top $(HANDOFF_TOP)/power_shift.txt --partitions 4 --out $@
 
-# DENSITY
-# The kit's density deck on each level's GDS, a report for the chip's fill step (neither GDS
-# carries fill, and sign-off's DRC runs leave density out).
-HANDOFF_DENSITY_SCRIPT := flow/common/density_report.py
+# DENSITY AND ANTENNAS
+# Reports for the chip from two of the kit's decks on each level's GDS: the density deck
+# (neither GDS carries fill, and sign-off's DRC runs leave density out), and a stricter copy of
+# the antenna deck, which counts a diode only on the layers that already join it
+# (flow/common/deck_report.py).
+HANDOFF_DECK_SCRIPT := flow/common/deck_report.py
 
-handoff-views: $(HANDOFF_STRIP)/density.txt $(HANDOFF_TOP)/density.txt
+handoff-views: $(foreach level,strip_engine tsf_top,$(HANDOFF_DIR)/$(level)/density.txt $(HANDOFF_DIR)/$(level)/antenna.txt)
 
-$(HANDOFF_STRIP)/density.txt: $(call hashed,$(HANDOFF_STRIP)/final.gds $(HANDOFF_DENSITY_SCRIPT))
-	timeout 5400 $(PYTHON_EXE) $(HANDOFF_DENSITY_SCRIPT) --gds $(HANDOFF_STRIP)/final.gds --top strip_engine \
-	    --report build/strip_engine/reports/density.lyrdb --out $@
+define handoff_deck
+	timeout 5400 $(PYTHON_EXE) $(HANDOFF_DECK_SCRIPT) --deck $(2) --gds $(HANDOFF_DIR)/$(1)/final.gds --top $(1) \
+	    --report build/$(1)/reports/$(2).lyrdb --threads 3 --out $@
+endef
 
-$(HANDOFF_TOP)/density.txt: $(call hashed,$(HANDOFF_TOP)/final.gds $(HANDOFF_DENSITY_SCRIPT))
-	timeout 5400 $(PYTHON_EXE) $(HANDOFF_DENSITY_SCRIPT) --gds $(HANDOFF_TOP)/final.gds --top tsf_top \
-	    --report build/tsf_top/reports/density.lyrdb --out $@
+$(HANDOFF_STRIP)/density.txt: $(call hashed,$(HANDOFF_STRIP)/final.gds $(HANDOFF_DECK_SCRIPT))
+	$(call handoff_deck,strip_engine,density)
+
+$(HANDOFF_TOP)/density.txt: $(call hashed,$(HANDOFF_TOP)/final.gds $(HANDOFF_DECK_SCRIPT))
+	$(call handoff_deck,tsf_top,density)
+
+$(HANDOFF_STRIP)/antenna.txt: $(call hashed,$(HANDOFF_STRIP)/final.gds $(HANDOFF_DECK_SCRIPT))
+	$(call handoff_deck,strip_engine,antenna)
+
+$(HANDOFF_TOP)/antenna.txt: $(call hashed,$(HANDOFF_TOP)/final.gds $(HANDOFF_DECK_SCRIPT))
+	$(call handoff_deck,tsf_top,antenna)

@@ -153,7 +153,8 @@ database than the one handed off. None of these files is committed.
 | Activity | `LEVEL/ir_activity.txt` | the power window, total power, annotated pins and the commands of the run |
 | Power in BIST | `LEVEL/power_bist.txt` | sign-off's power check (`signoff run --only power`) on the bench's BIST test, over its second BIST run, from a configuration that `flow/common/mode_power.py` writes to `build/handoff/modes` |
 | Power in shift | `LEVEL/power_shift.txt`, `power_shift_total.txt` | an estimate at the typical corner in mode shift, with every scan input toggling in half of the cycles (`flow/common/shift_power.tcl`) |
-| Density | `LEVEL/density.txt` | the kit's density deck on the level's GDS (`flow/common/density_report.py`); neither GDS carries fill |
+| Density | `LEVEL/density.txt` | the kit's density deck on the level's GDS (`flow/common/deck_report.py`); neither GDS carries fill |
+| Antenna ratios | `LEVEL/antenna.txt` | a stricter copy of the kit's antenna deck on the level's GDS, which counts a diode only on the layers that already join it (`flow/common/deck_report.py`) |
 
 ## Functional ECO
 
