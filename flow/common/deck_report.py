@@ -100,8 +100,9 @@ def main():
     if not Path(args.gds).is_file():
         fail(f"{args.gds} does not exist")
     Path(args.report).unlink(missing_ok=True)
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
-               "-rd", f"report={args.report}", "-rd", f"threads={args.threads}"]
+    # The decks take the paths as given relative to another folder than ours, so they get absolute ones.
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={Path(args.gds).resolve()}", "-rd", f"topcell={args.top}",
+               "-rd", f"report={Path(args.report).resolve()}", "-rd", f"threads={args.threads}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=5400)
     if result.returncode != 0:
         print(result.stdout[-3000:] + result.stderr[-3000:])
