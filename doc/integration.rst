@@ -28,6 +28,11 @@ with the run that made it. The runs are listed below. A new build replaces
 the figures in place. The top was built on the views of partition build E, so
 the partition's figures are build E's.
 
+Release 1.0 (run R) rebuilt E and TE from a clean checkout with `make -j2
+signoff`. Every database that it wrote is the same file as E's or TE's, byte
+for byte, and its sign-off runs gave the same figures (runs/release_1_0.rst),
+so the figures of E and TE below are those of the release.
+
 ====== ========================================================================= ======================================
 Run    What ran                                                                  Results
 ====== ========================================================================= ======================================
@@ -38,6 +43,10 @@ TB     the testbench runs inside TE's sign-off, on RTL                          
 TE-pin terminals listed from TE's routed database with OpenROAD                  /var/cache/tsf-E/tsf_top/final.odb
 TE-ir  tap currents summed from TE's IR results (Power)                          /var/cache/tsf-E/signoff/tsf_top/ir
 W      sign-off's power check on the trial layouts over the whole workload run   /var/cache/pw-out/tsf_top_whole
+R      make -j2 signoff from a clean checkout of 0fab129 (release 1.0)           /var/cache/tsf-release/signoff
+R-BIST sign-off's power check on R's layouts over the bench's second BIST run    /var/cache/tsf-release/handoff/modes
+R-SH   shift power estimate on R's layouts (flow/common/shift_power.tcl)         /var/cache/tsf-release/handoff
+R-DK   the kit's density deck and a strict copy of its antenna deck on R's GDS   /var/cache/tsf-release/handoff
 ====== ========================================================================= ======================================
 
 Timing is sign-off's at the slow corner (1.08 V, 125 C) for setup and at the
@@ -268,8 +277,25 @@ func peak window, each engine      73.80 mW, of it 30.59 mW in its SRAM macros  
 func peak window, top's own cells  12.25 mW                                        TE
 func peak window, FIFO macros      0.51 mW                                         TE
 func whole workload run, block     212.6 mW on the trial layouts                   W
-shift, capture, BIST and idle      not measured
+BIST, whole block                  109.47 mW over 64,000 ns of the second BIST run R-BIST
+BIST, each engine                  22.68 mW, of it 17.07 mW in its SRAM macros     R-BIST
+shift at 25 MHz, whole block       about 41.7 mW (estimate)                        R-SH
+shift at 25 MHz, each engine       about 9.34 mW (estimate)                        R-SH
+shift at 25 MHz, top's own cells   about 4.35 mW (estimate)                        R-SH
+capture and idle                   not measured
 ================================== =============================================== =====
+
+- BIST power comes from sign-off's own power check (`signoff run --only
+  power`) on a copy of each level's configuration whose workload is the
+  bench's bist run, from 206,900 to 270,900 ns. In that window the second
+  BIST runs (bist_done low from 206,805 to 271,003 ns), which passes without
+  a fault; the hand-off checks the window against the run's own log. At the
+  top each engine counts with its own BIST power.
+- Shift power has no simulated workload, because the bench holds scan_en
+  low. The estimate takes mode shift's constraints (both clocks at 40 ns,
+  scan_en and test_mode at 1) and lets every scan input toggle in half of the
+  cycles, with the other data inputs still; the timer carries that activity
+  along the chains. Test data with fewer changes draws less.
 
 Supply taps and their currents at 1.25x peak:
 
@@ -467,10 +493,12 @@ Level        Views
 ============ ========================================================================
 tsf_top      GDS with the partitions and macros merged, netlists with and without
              physical-only cells, SPEF at slow, typical and fast, SDC of the modes
-             func and shift, IR-drop and current-density maps and CSVs at 1.25x
+             func and shift, IR-drop and current-density maps and CSVs at 1.25x,
+             power in BIST and shift, density and strict antenna reports
 strip_engine GDS, netlists with and without physical-only cells, LEF, Liberty at
              slow, typical and fast, SPEF at slow, typical and fast, SDC of the
-             modes func and shift, IR-drop and current-density maps and CSVs
+             modes func and shift, IR-drop and current-density maps and CSVs,
+             power in BIST and shift, density and strict antenna reports
 ============ ========================================================================
 
 - No LEF or Liberty view of `tsf_top` is made. The chip team times the block
@@ -478,8 +506,9 @@ strip_engine GDS, netlists with and without physical-only cells, LEF, Liberty at
 - The maps and CSVs come from a power and IR run of the sign-off command on
   the final layout, and each level's `ir_activity.txt` gives the workload
   window, the power, the annotated pins and the commands behind them. For
-  build E and its top they were built by `make handoff` into
-  /var/cache/tsf-E/handoff (runs/power_peak.rst).
+  release 1.0 they were built by `make handoff` into
+  /var/cache/tsf-release/handoff (runs/release_1_0.rst), with the power in
+  BIST and shift and the density and antenna reports (Power, Open items).
 
 Guarantees and needs
 --------------------
@@ -509,9 +538,10 @@ The block needs:
 Open items
 ----------
 
-Both levels pass sign-off. E passed 29 checks and TE passed 30, and the
-other checks do not apply to these runs. The project's own checks on E and TE
-pass except the boundary register skew.
+Both levels pass sign-off in release 1.0 (run R): the partition passed 30
+checks and the top 31, with and without the release bars, and the other
+checks do not apply. The project's own checks in the same run pass except
+the boundary register skew, so the design is not signed off.
 
 ======================================= ============================================================ =========
 Item                                    Figure                                                       Run
@@ -523,11 +553,27 @@ boundary register skew                  every partition at slow and u_strip0 at 
 
 Also open:
 
-- density, which neither level's DRC run checked
+- fill: neither GDS carries any, and sign-off's DRC runs leave density out.
+  The kit's density deck (R-DK) finds the partition's Activ at 34.0% and its
+  Metal1 to Metal5 at 30.0, 19.1, 23.4, 24.2 and 13.2% against a minimum of
+  35%, TopMetal2 at 0% against 25%, and some 800 um windows under 25% on
+  Metal2 to Metal5. Over the whole block, partitions included, Activ is at
+  32.3% and Metal1 to Metal5 at 27.0, 16.5, 20.9, 20.6 and 12.4%, and 202
+  windows of 800 um are under 25% on Metal1 to Metal5. No layer is over a
+  maximum. The chip's fill step must add fill over the block.
 - antenna rules at the partition's inputs, which the top's antenna check
-  cannot see because the partition's LEF has no ANTENNAGATEAREA
+  cannot see because the partition's LEF has no ANTENNAGATEAREA. The top
+  places a diode beside each partition input and beside each gate that a
+  partition output drives. A stricter copy of the kit's antenna deck, which
+  counts a diode only on the layers that already join it, marks no gate
+  behind a partition pin (R-DK). It marks three SRAM input gates in the
+  partition, inside u_mem.u_mem3 beside its pins A_DIN[9], A_BM[11] and
+  A_DIN[50], whose channel nets run about 290 um, at ratios of 200.2 to
+  208.5, and in the top the input of the hold delay cell hold6355, on a
+  200 um net of the top's own, at 200.5, against 200 each. The kit's own deck
+  and sign-off's antenna check pass both levels.
 - the hold delay cells between the image link pins and their registers,
   which the plan's rule of nothing but a buffer does not allow; sign-off
   passes the link's port budget with them
-- a whole `make signoff` from a clean checkout
-- power in the modes shift and BIST, and at the slow and fast corners
+- power in capture mode and at the slow and fast corners, and shift power
+  from simulated test data

@@ -20,49 +20,59 @@ side channels beside the macros take cells at a third of their rows, except
 beside `u_mem1`. The routed top is 4558.08 x 2230.20 um, with the four
 partitions below the spine and the FIFO macros at its east end.
 
-Both levels pass the `signoff` command on one build of each: partition build
-E and the top built on its views (SIGNOFF PASS at `strip_engine` and at
-`tsf_top`, with every figure recorded in `runs/signoff.csv`). The flow, the
-constraints and the sign-off configurations of those builds are the ones
-committed since 7b9589b. The builds ran in working folders, each stage
-restarted from the checkpoint that its change touched, and no `make signoff`
-from a clean checkout has been run on this flow yet, so no release has been
-made. The own checks ran on the same builds (below).
+Release 1.0 is commit 0fab129. `make -j2 signoff` from a clean checkout of it,
+with an empty build folder (/var/cache/tsf-release), rebuilt both levels to
+GDS with every timing ECO round and ran the sign-off command and the own
+checks (runs/release_1_0.rst):
 
-- Partition build E (`signoff run signoff/strip_engine.toml -j 6 --record`,
-  /var/cache/tsf-E/signoff/strip_engine): SIGNOFF PASS.
-- Top on build E's views (`signoff run signoff/tsf_top.toml -j 12 --record`,
-  /var/cache/tsf-E/signoff/tsf_top): SIGNOFF PASS.
+- `strip_engine`: SIGNOFF PASS, and SIGNOFF PASS with `--release`.
+- `tsf_top`: SIGNOFF PASS, and SIGNOFF PASS with `--release`.
+- Own checks: every one passes but the boundary register skew.
+
+**The design is not signed off.** The sign-off command passes at both levels,
+but one target that the command does not measure is missed: the top's
+boundary registers stand up to 0.76 ns from the partitions' port registers,
+against 0.3 ns (own port-skew check; below and in `signoff/pending`). The
+release goes out with that miss listed, after three recorded attempts.
+
+The release build repeated the working builds E (partition) and TE (its top)
+exactly: every stage's database is the same file byte for byte, and the GDS
+files hold the same layout. Its sign-off figures equal those recorded in
+`runs/signoff.csv` from `signoff run --record` on the release build. Commits
+after 0fab129 add records, documents and hand-off reports, and change no RTL,
+testbench, constraint, flow stage or sign-off configuration.
 
 The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Timing is sign-off's own at the slow corner for setup and the fast corner
-for hold, on its extraction. "E" is partition build E and "top" the top
-built on its views; the own checks ran on both (log /var/cache/tsf-E/own_checks.log).
+Every figure is from the release run of 0fab129 (runs/release_1_0.rst):
+"partition" is `strip_engine` and "top" is `tsf_top` as that run built them,
+and the own checks are the ones that ran inside it (log
+/var/cache/tsf-release/signoff_logs/own_checks.log). Timing is sign-off's own
+at the slow corner for setup and the fast corner for hold, on its extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | E +0.151 ns; top +0.181 ns | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
+| clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | partition +0.151 ns; top +0.181 ns | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
 | clk_host setup | 10.0 ns | within the top's figure above | runs/tsf_top_signoff.rst |
-| Hold | 50 ps uncertainty, every corner | E +0.033 ns at fast; top +0.074 ns at fast | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
+| Hold | 50 ps uncertainty, every corner | partition +0.033 ns at fast; top +0.074 ns at fast | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
 | Port budgets | image link 65%, candidate link 45%, test pins 40% | held by sign-off's sdc check at both levels | sign-off sdc |
-| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | E 0.244 ns, top 0.224 ns (sign-off); boundary pairs 0.49 to 0.76 ns at slow and 0.21 to 0.33 ns at fast, with the two sides' means within 0.08 ns (miss) | sign-off clocks check, own port-skew check |
-| Clock-pin slew | 150 ps at typical | E 136.96 ps, top 106.97 ps | sign-off clocks check |
+| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | partition 0.244 ns, top 0.224 ns (sign-off); boundary pairs 0.49 to 0.76 ns at slow and 0.21 to 0.33 ns at fast, with the two sides' means within 0.08 ns (miss) | sign-off clocks check, own port-skew check |
+| Clock-pin slew | 150 ps at typical | partition 136.96 ps, top 106.97 ps | sign-off clocks check |
 | Tile load | at most 6,144 cycles | 6,144 | bench workload (signoff bench) |
 | Vote time x lanes | at most 40,000 | 16,442 x 2 = 32,884 | bench workload (signoff bench) |
-| Cells | estimated about 18,000 per engine, 14,000 at the top | planned about 30,000 per engine and 5,100 at the top at synthesis, 44,000 per engine routed (doc/spec.rst, Cell count); E 30,026 at synthesis and 44,133 placed, top 5,120 and 13,666 | sign-off size and placement |
-| Utilization | 53% +/- 1 in the routed partition | E 52.48% | own utilization check |
+| Cells | estimated about 18,000 per engine, 14,000 at the top | planned about 30,000 per engine and 5,100 at the top at synthesis, 44,000 per engine routed (doc/spec.rst, Cell count); partition 30,026 at synthesis and 44,133 placed, top 5,120 and 13,666 | sign-off size and placement |
+| Utilization | 53% +/- 1 in the routed partition | partition 52.48% | own utilization check |
 | Partition outline | die-area goal 2,005,000 um2 | 1100.16 x 1806.84 um, 1,987,813 um2 | sign-off goals |
 | Top outline | die-area goal 10,250,000 um2, about 2:1 | 4558.08 x 2230.20 um, 10,165,430 um2, 2.044:1 | sign-off goals, own aspect check |
 | Channels between partitions | at most 40 um | 39.36 um | own channels check |
 | Static IR drop | at most 24 mV per rail at 1.25x peak | VDD 6.58 mV, VSS 6.98 mV, both levels together, over the peak window | own supply check |
 | Strap and via current density | under 70% of the LEF DC limit at 1.25x peak | worst 31.8% (partition, VSS) | own supply check |
-| Power at peak | the sustained voting window | E 73.80 mW over the 138,080 ns window; top 307.9 mW (295.7 mW of it in the macros and the four engines); sign-off IR drop 2.92 mV (E) and 3.06 mV (top) | sign-off power and ir, runs/power_peak.rst |
+| Power at peak | the sustained voting window | partition 73.80 mW over the 138,080 ns window; top 307.9 mW (295.7 mW of it in the macros and the four engines); sign-off IR drop 2.92 mV (partition) and 3.06 mV (top) | sign-off power and ir, runs/power_peak.rst |
 | DRC and LVS | no error, no waiver | pass at both levels | sign-off drc and lvs |
 | Scan | chains of at most 500 flops | 72 chains, longest 337, shift passes through every chain on the final netlists | own scan shift check |
-| Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels | sign-off gatesim |
+| Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels: seven BISTs, three without a fault and four with the fault that each must report | sign-off gatesim, runs/release_1_0.rst |
 | Reset | no control output unknown after reset | 0 of 773 samples unknown, on the RTL and on both final netlists | own reset check |
 | Flat timing | no negative slack across the hierarchy | setup +0.151 ns at slow and hold +0.033 ns at fast, in both modes | own flat-timing check |
 | Coverage | 90% of lines and branches | strip_engine 100% / 99.2%, tsf_top 98.1% / 96.9% | sign-off coverage |
@@ -78,9 +88,10 @@ equal to sign-off's at every corner (runs/flow_correlation.rst), the
 partition floorplan at 53% within its die-area goal with the top following
 (runs/strip_engine_floorplan.rst), the clock trees of both levels balanced
 to the partition's insertion delay (runs/clock_balance.rst), power and IR
-over the peak window (runs/power_peak.rst), sign-off at both levels on
-builds E and the top on its views, flat timing, every own check but one, and
-the hand-off views of those builds (`make handoff`, runs/power_peak.rst).
+over the peak window (runs/power_peak.rst), sign-off at both levels in the
+release run from a clean checkout (runs/release_1_0.rst), flat timing, every
+own check but one, and the hand-off views of the release build (`make
+handoff`), power in BIST and an estimate in shift among them.
 
 Open:
 
@@ -97,7 +108,18 @@ Open:
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
   judges that rule.
-- A `make signoff` from a clean checkout on this flow, and the release.
+- Neither GDS carries fill. The kit's density deck finds the partition's
+  Activ at 34.0% and its Metal1 to Metal5 at 13.2 to 30.0% against a
+  minimum of 35%, and no window over a maximum (`make handoff`, density
+  reports). The chip's fill step must add fill over the block.
+- A stricter copy of the kit's antenna deck, which counts a diode only on
+  the layers that already join it, marks three SRAM input gates in the
+  partition (ratios 200.2 to 208.5, inside `u_mem.u_mem3` beside pins on
+  channel nets of about 290 um) and one hold delay cell at the top (200.5),
+  against 200, and no gate behind a partition pin.
+  The kit's own deck and sign-off's antenna check pass.
+- Power in capture mode and at the slow and fast corners is not measured,
+  and shift power is an estimate without a simulated workload.
 
 The first stands in `signoff/pending`.
 
