@@ -329,6 +329,44 @@ channels open to cells at 33 to 50%, and the core sized for 53% routed.
      - The table now gives the heights that the floorplan log reports.
      - floorplan stage log
 
+Findings after release 1.0
+--------------------------
+
+Release 1.0 passed sign-off at both levels, but the own port-skew check
+failed on it. The case below was shown on the release build's flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - Across the partition boundary, single register pairs stood up to
+       0.755 ns apart at slow (``u_strip0/hit_valid`` to the merger's
+       ``write_ptr[2]``) and 0.331 ns at fast, against 0.3 ns, although the
+       two sides' means lay within 0.08 ns. A boundary path with that skew
+       loses or gains 0.76 ns of its budget, which the port budgets between
+       the levels do not allow for. The worst pairs all had an ungated
+       register on one side: those hang on register trees that span a
+       whole level (runs/clock_balance.rst, Boundary pairs at release 1.0).
+     - high
+     - Open. A trial gave the ungated boundary registers of each level a
+       clock tree of their own, delayed with the gated groups and the
+       partitions' clock pins to one target each at the CTS stage. On the
+       routed design the worst pairs narrowed to 0.42 to 0.53 ns at slow and
+       0.21 to 0.26 ns at fast, still over the limit at slow: the main trees came out
+       about 0.5 ns slower on extraction than on the stage's estimate and
+       the new trees did not. The trial's patch is a record
+       (runs/clock_balance_attempt4.patch); the flow keeps release 1.0's
+       trees, and the miss stands in signoff/pending.
+     - own port-skew check at slow and fast on a clean-checkout
+       ``make signoff`` of the trial (runs/clock_balance.rst, Fourth
+       attempt)
+
 Status
 ------
 

@@ -325,6 +325,12 @@ Clock trees
   because the Liberty times data out from the functional clock only.
 - clk_host clocks only the east end of the spine, which holds the FIFO read
   side, the port-B pins and BIST check of the FIFO macros, and the framer.
+- Clock-pin slew is held by sign-off's clocks check, 150 ps at the typical
+  corner. No SDC limits the slew on clock paths (set_max_transition
+  -clock_path): such a limit would be a second target, at the slow corner,
+  that this specification does not set, and the repair steps of every stage
+  would bind to it. The project therefore has no clock-slew check of its
+  own; one that measured only under such a limit could not fail.
 
 Crossings
 ~~~~~~~~~

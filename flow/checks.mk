@@ -57,7 +57,7 @@ define own_openroad
 endef
 
 OWN_CHECKS := own-scan-shift own-reset-x own-flat-timing own-utilization own-channels own-supply \
-    own-tm2-spacing own-taps own-aspect own-port-skew own-clock-slew
+    own-tm2-spacing own-taps own-aspect own-port-skew
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -103,15 +103,14 @@ own-port-skew:
 	$(call own_sta,skew_fast,port_skew,fast,sdc/tsf_top.func.sdc)
 	$(call own_verdict,skew_slow skew_fast)
 
-# CLOCK SLEW
-own-clock-slew:
-	$(call own_sta,slew_func_slow,clock_slew,slow,sdc/tsf_top.func.sdc)
-	$(call own_sta,slew_func_typ,clock_slew,typ,sdc/tsf_top.func.sdc)
-	$(call own_sta,slew_func_fast,clock_slew,fast,sdc/tsf_top.func.sdc)
-	$(call own_sta,slew_shift_slow,clock_slew,slow,sdc/tsf_top.shift.sdc)
-	$(call own_sta,slew_shift_typ,clock_slew,typ,sdc/tsf_top.shift.sdc)
-	$(call own_sta,slew_shift_fast,clock_slew,fast,sdc/tsf_top.shift.sdc)
-	$(call own_verdict,slew_func_slow slew_func_typ slew_func_fast slew_shift_slow slew_shift_typ slew_shift_fast)
+# BOUNDARY PAIRS
+# A report beside the port-skew check: every register pair across the partitions' pins with
+# both clock arrivals, and each boundary register with the clock cells above it.
+.PHONY: boundary-pairs
+boundary-pairs:
+	$(call own_sta,pairs_slow,../flow/common/boundary_pairs,slow,sdc/tsf_top.func.sdc)
+	$(call own_sta,pairs_fast,../flow/common/boundary_pairs,fast,sdc/tsf_top.func.sdc)
+	$(call own_verdict,pairs_slow pairs_fast)
 
 # FLOORPLAN
 own-utilization:

@@ -106,3 +106,201 @@ partition's views carry as its insertion delay, is 3.290 ns at slow (abstract
 log). Across the boundary the own port-skew check finds the top's side and the
 partition's side of each copy 0.015 to 0.077 ns apart in their means at slow,
 but single pairs of registers still 0.49 to 0.76 ns apart (runs/own_checks.rst).
+
+Boundary pairs at release 1.0
+-----------------------------
+
+The three attempts above balanced groups of registers by their mean. The own
+port-skew check still found single pairs 0.49 to 0.76 ns apart at slow, so the
+release build's pairs were listed one by one (``make boundary-pairs``, which
+runs ``flow/common/boundary_pairs.tcl`` on sign-off's netlists and extraction,
+the same flat design as the check). The worst pair of each copy:
+
+======== ======= ======= ===================================================================================
+Copy     slow    fast    Pair (launch to capture)
+======== ======= ======= ===================================================================================
+u_strip0 +0.755  +0.331  u_strip0/hit_valid to u_cand_merge.g_buffer[0].u_buffer.write_ptr[2]
+u_strip1 -0.665  -0.270  hit_credit[1] to u_strip1/u_hits.credit_q
+u_strip2 -0.610  -0.265  hit_credit[2] to u_strip2/u_hits.credit_q
+u_strip3 -0.487  -0.213  g_steer[3].u_write_steer.wr_valid to u_strip3/u_mem.u_mem0.wen
+======== ======= ======= ===================================================================================
+
+Each boundary register was then traced up its clock tree to its clock gate,
+or to the clock input where it has none. Sorted by that cause, the arrivals at
+slow relative to each side's mean for u_strip0 (the other copies alike):
+
+======================================================== ==== ================ ==============
+Group                                                    regs spread (ns)      where
+======================================================== ==== ================ ==============
+partition, ungated (register tree, depth 23 to 24)         15 -0.376 to +0.007 x 27 to 1025
+partition, u_mem.u_cg_b                                    10 -0.052           west port band
+partition, u_hits.u_cg_out                                 24 -0.017 to -0.010 east port band
+partition, u_wr.u_cg                                       78 +0.006 to +0.019 west port band
+partition, u_cfg.u_cg_pin                                  43 +0.081 to +0.093 east
+top, u_cfg_regs.u_copy_gate                                43 -0.066 to -0.056 spine
+top, g_steer[0] write gate                                 77 +0.005 to +0.016 above u_strip0
+top, merger entry gates (4)                               100 -0.029 to +0.037 east spine
+top, ungated (register tree, depth 40)                     21 -0.059 to +0.610 x 110 to 3407
+======================================================== ==== ================ ==============
+
+Every gated group is tight, within 0.015 ns, because each gate's tree is
+small. The worst pairs all have an ungated register on one side or both: in
+the partition the 15 ungated port registers (``u_hits.credit_q``,
+``u_cfg.valid_q``, ``u_mem.u_mem0.wen``, the collars' ``fail`` registers,
+``hit_valid``, ``seq_busy``) hang on the register tree of all 75 ungated
+registers, which spans the partition and came out 0.25 ns early on
+the mean; at the top the ungated boundary registers (``hit_credit``,
+``wr_valid``, ``seq_start``, ``cfg_valid``, the merger's ``write_ptr``, the
+BIST broadcast) hang on the leaves of a register tree along the whole spine,
+whose repeaters (``max_length5649``, ``wire5648``) and long leaf wires put
+them from 0.06 ns early to 0.61 ns late. ``write_ptr[2]`` of u_strip0 is the
+latest. ``u_mem.u_mem0.wen`` sits beside its
+macro at the west edge, 1000 um from the port band's east end, but its arrival
+(-0.25 ns) is that of the register tree, not of its place. The four
+partitions' pins, balanced at the CTS stage to 0.076 ns, ended 0.145 ns apart
+on the routed top (pins at 2.484 to 2.629 ns at slow), and the shared
+broadcast registers serve all four.
+
+Fourth attempt: a tree of their own for the ungated boundary registers
+----------------------------------------------------------------------
+
+The fourth attempt attacks the spread itself. It is a trial, not part of the
+flow: the patch ``runs/clock_balance_attempt4.patch`` (branch skew, commits
+d5d3454 and d1e1033) changes the CTS stages of both levels
+(``flow/strip_engine/cts.tcl``, ``flow/tsf_top/cts.tcl``) and the partition's
+views (``flow/strip_engine/abstract.tcl``), with the procedures of a new
+``flow/common/register_subtree.tcl``:
+
+- Before the tree builder runs, each level's ungated boundary registers move
+  to a net of their own behind a root buffer whose input stays open, so that
+  the builder leaves them alone: in the partition the 17 ungated port
+  registers (clk_core_ports), at the top the 37 ungated registers on paths
+  into or out of the partitions (clk_core_boundary). Port registers are the
+  flip-flops on paths through the data pins; the scan pins, whose chains
+  begin and end anywhere in the core, and the clock gates' enables no longer
+  count, in the CTS stage and in the partition's views alike.
+- Once the main tree stands, the root hangs on the level's clock input net,
+  and each cluster of at most 8 registers within 100 um gets a leaf buffer at
+  its centre; the top's 14 leaves get two branch buffers between them and the
+  root.
+- The root is delayed by a chain of sg13g2_buf_8 until its latest leaf
+  reaches the target, and each earlier leaf by buffers at its input. Where
+  the last buffer overshoots, it takes the size (sg13g2_buf_1 to _16) that
+  lands nearest. Each chain is placed in rows of 8 and legalized before it is
+  measured again, since a chain of 46 buffers stacked on one spot came out
+  0.18 ns later once legalization had spread it.
+- The partition's target is the latest of its gated port groups; the other
+  port gates are delayed at their clock pins to it. The top's target is the
+  latest group at the start of its balance; the four partitions' clock pins
+  and every gated group that holds a boundary register are delayed to within
+  35 ps of it, and the boundary tree to the partitions' mean pin arrival plus
+  insertion.
+- The gated port registers keep their gates on the main tree. The subtree
+  and the gates meet at one arrival because both are delayed to the same
+  target, measured at their registers.
+
+The top's boundary registers are not placed as a cluster above each copy's
+pins: most of the ungated ones serve all four copies at once (the
+configuration, BIST and sequencer broadcasts), and the merger's write
+pointers belong to their buffers at the east end. The subtree makes their
+arrival independent of their place.
+
+At the CTS stage, on the placement's wire estimate (the stages' own logs and
+``reports/cts_balance.txt`` of working builds; the top here on release 1.0's
+partition views):
+
+==================================================== ================= =================
+CTS stage, slow                                      release 1.0       fourth attempt
+==================================================== ================= =================
+partition port registers about their mean            see above (final) -0.037 to +0.049 ns
+partition port registers about their mean, fast      see above (final) -0.061 to +0.024 ns
+partition port tree and trim buffers                 none              33
+top boundary registers, offset from pin + insertion  0.309 to 0.581 ns 0.092 to 0.100 ns
+top boundary registers, range                        5.864 to 6.487 ns 6.094 to 6.281 ns
+top balance buffers (coarse and fine)                148               149 and 68
+top setup WNS after the stage's repair, slow         +0.061 ns         +0.363 ns
+top hold WNS after the stage's repair, fast          +0.025 ns         +0.010 ns
+==================================================== ================= =================
+
+At the fast corner the stage's own report still puts the partitions' pins
+0.19 ns after the top's boundary registers, as it did on release 1.0, where
+the routed flat design then showed the two sides' means within 0.03 ns at
+fast. The fast corner is judged on the routed design below.
+
+The routed trial
+~~~~~~~~~~~~~~~~
+
+Trial T is ``make -j2 signoff`` from a clean checkout of d5d3454 with an
+empty build folder (/var/cache/tsf-T). Its partition databases up to
+placement are the release build's, byte for byte. Sign-off's netlist reader
+refused its netlists, because the new trees' leaf buffers and their nets
+shared names (``clk_core_ports_leaf0``), so its rtl, equivalence, power and
+gate-level checks did not run, and the extraction left those nets without
+parasitics: 3 leaf nets in the partition, and at the top the boundary tree's
+branch and leaf nets. Trial U repeats it from d1e1033, which only renames
+those nets (/var/cache/tsf-U).
+
+The own port-skew check on trial T's sign-off netlists and extraction, read
+by a working copy of the check that lets the unannotated nets pass with no
+wire (so the top's boundary tree is read early by its branch wires):
+
+======== ============================ ============================ ==============================================================================
+Copy     release 1.0, slow / fast     trial T, slow / fast         trial T's worst pair at slow
+======== ============================ ============================ ==============================================================================
+u_strip0 +0.755 / +0.331              +0.424 / +0.206              u_strip0/hit_last to u_cand_merge.g_buffer[0].u_buffer.entry[0][24]
+u_strip1 -0.665 / -0.270              +0.524 / +0.257              u_strip1/hit_last to u_cand_merge.g_buffer[1].u_buffer.entry[0][24]
+u_strip2 -0.610 / -0.265              +0.444 / +0.235              u_strip2/hit_last to u_cand_merge.g_buffer[2].u_buffer.entry[3][24]
+u_strip3 -0.487 / -0.213              +0.534 / +0.255              u_strip3/hit_last to u_cand_merge.g_buffer[3].u_buffer.entry[1][24]
+======== ============================ ============================ ==============================================================================
+
+Every copy now passes at fast and still misses at slow. Sorted by cause as
+above (``flow/common/boundary_pairs.tcl``), u_strip1 at slow:
+
+======================================================== ==== ================
+Group                                                    regs spread (ns)
+======================================================== ==== ================
+partition, port tree (clk_core_ports)                      14 -0.491 to -0.437
+partition, u_hits.u_cg_out                                 24 +0.008 to +0.012
+partition, u_cfg.u_cg_pin                                  43 +0.008 to +0.018
+partition, u_wr.u_cg                                       78 +0.056 to +0.065
+partition, u_mem.u_cg_b                                    10 +0.081 to +0.082
+top, boundary tree (clk_core_boundary)                     21 -0.483 to -0.252
+top, u_cfg_regs.u_copy_gate                                43 -0.025 to -0.016
+top, g_steer[1] write gate                                 77 +0.011 to +0.027
+top, merger entry gates of buffer 1                       100 +0.005 to +0.082
+======================================================== ==== ================
+
+The gated groups of both levels now lie within 0.09 ns of their side's mean,
+where release 1.0 had them within 0.09 ns too. The new trees are tight in
+themselves (0.05 ns in the partition), but both arrive early: at the CTS
+stage the port tree stood at the gated port groups' arrival on the
+placement's estimate; on the extracted routed partition the gated groups
+are about 0.57 ns later than that estimate and the port tree only 0.06 ns
+later (mean arrivals behind the partition's pin, from the flat check and the
+partition's views: 3.745 ns for the port registers' mean at slow against
+3.235 ns in the CTS stage's log). The tree builder's trees have long wires
+on several layers, which the estimate with one clock layer's resistance
+(``set_wire_rc -clock -layer Metal4``) reads short; the new trees' delay is
+in compact chains of buffers, whose short wires the estimate reads right.
+Trimming to a target on the estimate therefore leaves each new tree early
+by the estimate's error on the main trees. The release flow's register trees
+were also delayed on the estimate, and their early arrival on release 1.0
+(-0.25 ns in the partition) fits the same cause; that was reasoned from these
+figures, not measured on its own.
+
+The trial's partition passed sign-off's slack and clocks checks: setup
++0.137 ns (release 1.0: +0.151 ns), hold +0.027 ns (+0.033 ns), port
+register skew 0.320 ns (0.244 ns; the partition's limit with macros is
+0.5 ns) and clock-pin slew 121.3 ps (136.96 ps). Setup is 0.014 ns lower and
+hold 0.006 ns lower, from the ECO rounds' repair of a start 0.5 ns worse
+(setup -0.71 ns and hold -0.23 ns before the first round, against -0.20 and
+-0.01 ns on release 1.0): the port registers moved later by up to 0.45 ns
+against the partition's other registers, which shifted its internal paths'
+balance.
+
+What remains, and what was not tried: the trim would have to be measured
+on the extracted routed database, for example as a clock round in the first
+timing ECO with buffers at each new tree's root and leaves, or the CTS
+stage's clock wire model calibrated against extraction. No fifth variant was
+tried. The flow stays at release 1.0's, and the miss stays in
+signoff/pending.

@@ -446,3 +446,21 @@ side of each copy have means 0.015 to 0.077 ns apart (u_strip0 5.677 and
 one end of its side's spread to one near the other end of the other's, for
 example u_strip0/hit_valid to the merger's write_ptr[2] (+0.755 ns), and
 hit_credit[2] to u_strip2/u_hits.credit_q (-0.610 ns).
+
+The clock-slew check taken out
+------------------------------
+
+The clock-slew check measured clock-pin slew only where an SDC limits the
+slew on clock paths (``set_max_transition -clock_path``). Neither level's SDC
+sets such a limit, so in every run above it printed a pass without measuring,
+and it could not fail on the design as it stands. It is no longer part of
+``make own-checks``, and ``checks/clock_slew.tcl`` is gone. The specification
+(Clock trees) now says why no SDC sets the limit: the clock-pin slew target
+is sign-off's own, 150 ps at typical at every clock pin, which the clocks
+check of each sign-off run measures (release 1.0: 136.96 ps in the partition,
+106.97 ps at the top). The tables above keep the row as those runs printed it.
+
+``make boundary-pairs`` is a report beside the port-skew check, not a check:
+it lists every register pair across the partitions' pins with both clock
+arrivals, and each boundary register with the clock cells above it
+(runs/clock_balance.rst, Boundary pairs at release 1.0).

@@ -51,6 +51,7 @@ strip_engine      build C round 2 again, incremental route     eco       +0.209 
 strip_engine      build D, channel chains, incremental ECO     signoff   -0.413   -0.644   +0.031   0         0    not recorded strip_engine_eco.rst
 strip_engine      build E, third ECO round sizing only         signoff   +0.151   0        +0.033   0         0    718,379      strip_engine_signoff.rst
 strip_engine      release 1.0, make signoff, clean checkout    signoff   +0.151   0        +0.033   0         0    718,379      release_1_0.rst
+strip_engine      trial T, boundary trees (fourth attempt)     signoff   +0.137   0        +0.027   0         0    721,220      clock_balance.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -72,6 +73,7 @@ tsf_top           on build A's views, two ECO rounds           signoff   -0.007 
 tsf_top           on build C's views, trees balanced           signoff   -0.129   -0.292   +0.062   0         0    not recorded clock_balance.rst
 tsf_top           on build E's views, incremental ECO          signoff   +0.181   0        +0.074   0         0    247,323      tsf_top_signoff.rst
 tsf_top           release 1.0, make signoff, clean checkout    signoff   +0.181   0        +0.074   0         0    247,323      release_1_0.rst
+tsf_top           trial T, boundary trees (fourth attempt)     cts       +0.109   0        +0.005   not run   no   not recorded clock_balance.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The

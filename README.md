@@ -33,14 +33,21 @@ checks (runs/release_1_0.rst):
 but one target that the command does not measure is missed: the top's
 boundary registers stand up to 0.76 ns from the partitions' port registers,
 against 0.3 ns (own port-skew check; below and in `signoff/pending`). The
-release goes out with that miss listed, after three recorded attempts.
+release goes out with that miss listed. A fourth attempt after the release, a
+trial that gave the ungated boundary registers trees of their own, narrowed
+the worst pairs but did not meet the target, and its patch is kept as a record
+without entering the flow (runs/clock_balance.rst).
 
 The release build repeated the working builds E (partition) and TE (its top)
 exactly: every stage's database is the same file byte for byte, and the GDS
 files hold the same layout. Its sign-off figures equal those recorded in
 `runs/signoff.csv` from `signoff run --record` on the release build. Commits
 after 0fab129 add records, documents and hand-off reports, and change no RTL,
-testbench, constraint, flow stage or sign-off configuration.
+testbench, constraint, flow stage or sign-off configuration. They take the
+own clock-slew check out of `make own-checks`: it measured only under a
+clock-path slew limit in an SDC, which neither level sets, so it could not
+fail, and sign-off's clocks check holds clock-pin slew at typical (doc/spec.rst,
+Clock trees).
 
 The RTL is frozen (`runs/rtl_freeze.rst`).
 
@@ -98,12 +105,18 @@ Open:
 - Boundary register skew (own port-skew check). The top's boundary
   registers and the partitions' port registers are balanced as groups (their
   means lie within 0.08 ns at slow), but single pairs stand up to 0.76 ns
-  apart against 0.3 ns. Three attempts are recorded: the partition views'
-  insertion taken as the port registers' mean, the partition's register tree
-  rebuilt, and every gated tree and partition pin of the top delayed to the
-  latest group. What is left is the spread of single registers within each
-  side's tree (the partition's own port registers lie within 0.25 ns of their
-  mean, which sign-off's 0.5 ns allows).
+  apart against 0.3 ns. Four attempts are recorded (runs/clock_balance.rst):
+  the partition views' insertion taken as the port registers' mean, the
+  partition's register tree rebuilt, every gated tree and partition pin of
+  the top delayed to the latest group, and, after the release, a trial that
+  gave the ungated boundary registers of each level a tree of their own,
+  delayed to the gated groups' arrival. The trial met the target on the
+  placement's estimate at the CTS stage but not on the routed design, at
+  0.42 to 0.53 ns at slow (0.21 to 0.26 ns at fast, within the limit): there the tree builder's trees
+  came out about 0.5 ns slower than estimated and the new trees' compact
+  delay chains did not, so the ungated registers of both levels arrive early
+  again. Its patch stays a record (runs/clock_balance_attempt4.patch), and
+  the flow is release 1.0's.
 - Between each image link pin and its register stand the input buffer and
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
@@ -143,7 +156,8 @@ in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make tsf_top-gds` | the top from RTL to GDS, on the partition's views in `build/strip_engine/abstract` |
 | `make tsf_top-eco` | the top's two timing ECO rounds on its routed database |
 | `make handoff` | the hand-off views (below) |
-| `make own-checks` | the project's own checks of what the sign-off command does not measure (scan shift through every chain, a four-state reset simulation on the RTL and on both final netlists, flat timing, routed utilization, channels, IR drop and current density at 1.25x peak, TopMetal2 spacing, taps, die aspect, port-register skew, clock-pin slew) |
+| `make own-checks` | the project's own checks of what the sign-off command does not measure (scan shift through every chain, a four-state reset simulation on the RTL and on both final netlists, flat timing, routed utilization, channels, IR drop and current density at 1.25x peak, TopMetal2 spacing, taps, die aspect, port-register skew); clock-pin slew is sign-off's clocks check at typical |
+| `make boundary-pairs` | a report beside the port-skew check: every register pair across the partitions' pins with both clock arrivals, and each boundary register with the clock cells above it, at slow and fast (`build/own_checks/logs/pairs_*.rpt`) |
 | `make eco` | the functional ECO flow (below); no ECO has been applied |
 | `bash tb/run_bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
