@@ -357,10 +357,10 @@ failed on it. The case below was shown on the release build's flat timing.
      - Open. A trial gave the ungated boundary registers of each level a
        clock tree of their own, delayed with the gated groups and the
        partitions' clock pins to one target each at the CTS stage. On the
-       routed design the worst pairs narrowed to 0.42 to 0.53 ns at slow and
-       0.21 to 0.26 ns at fast, still over the limit at slow: the main trees came out
-       about 0.5 ns slower on extraction than on the stage's estimate and
-       the new trees did not. The trial's patch is a record
+       routed design the worst pairs were 0.41 to 0.52 ns at slow and
+       0.26 to 0.32 ns at fast, still over the limit: the partition's main
+       tree came out about 0.5 ns slower on extraction than on the stage's
+       estimate and its new port tree did not. The trial's patch is a record
        (runs/clock_balance_attempt4.patch); the flow keeps release 1.0's
        trees, and the miss stands in signoff/pending.
      - own port-skew check at slow and fast on a clean-checkout

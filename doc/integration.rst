@@ -553,7 +553,7 @@ boundary register skew                  every partition at slow and u_strip0 at 
 
 A fourth attempt after the release, a trial outside the flow, gave the
 ungated boundary registers of each level clock trees of their own. On the
-routed trial the worst pairs were 0.42 to 0.53 ns at slow and 0.21 to 0.26 ns
+routed trial the worst pairs were 0.41 to 0.52 ns at slow and 0.26 to 0.32 ns
 at fast (runs/clock_balance.rst, Fourth attempt). Until the skew is met, the
 chip team should budget each boundary path for the release's figures above.
 

@@ -237,58 +237,77 @@ refused its netlists, because the new trees' leaf buffers and their nets
 shared names (``clk_core_ports_leaf0``), so its rtl, equivalence, power and
 gate-level checks did not run, and the extraction left those nets without
 parasitics: 3 leaf nets in the partition, and at the top the boundary tree's
-branch and leaf nets. Trial U repeats it from d1e1033, which only renames
-those nets (/var/cache/tsf-U).
+branch and leaf nets. Trial T's run was stopped during the top's sign-off,
+after the top's final database; the top has no sign-off verdict, and the
+flow's own final report, which reads its extraction back through a SPEF
+file, lost the same nets and is not quoted. Trial U
+repeated the run from d1e1033, which only gives those nets names of their
+own (/var/cache/tsf-U), but the command that stopped trial T's run stopped
+U's too, after its partition's first ECO round, so U has no figures.
 
-The own port-skew check on trial T's sign-off netlists and extraction, read
-by a working copy of the check that lets the unannotated nets pass with no
-wire (so the top's boundary tree is read early by its branch wires):
+The own port-skew check, unchanged, on trial T's routed databases: a copy of
+each level's final database with the colliding nets renamed (6 in the
+partition, 18 at the top, by appending ``_clk``; wiring untouched), written
+as a netlist and extracted at slow and fast by the hand-off's
+``flow/common/write_spef.tcl``, the platform's rules that sign-off also uses:
 
 ======== ============================ ============================ ==============================================================================
-Copy     release 1.0, slow / fast     trial T, slow / fast         trial T's worst pair at slow
+Copy     release 1.0, slow / fast     trial T, slow / fast         trial T's worst pair (slow, then fast where it misses)
 ======== ============================ ============================ ==============================================================================
-u_strip0 +0.755 / +0.331              +0.424 / +0.206              u_strip0/hit_last to u_cand_merge.g_buffer[0].u_buffer.entry[0][24]
-u_strip1 -0.665 / -0.270              +0.524 / +0.257              u_strip1/hit_last to u_cand_merge.g_buffer[1].u_buffer.entry[0][24]
-u_strip2 -0.610 / -0.265              +0.444 / +0.235              u_strip2/hit_last to u_cand_merge.g_buffer[2].u_buffer.entry[3][24]
-u_strip3 -0.487 / -0.213              +0.534 / +0.255              u_strip3/hit_last to u_cand_merge.g_buffer[3].u_buffer.entry[1][24]
+u_strip0 +0.755 / +0.331              +0.414 / -0.319              u_strip0/hit_last to u_cand_merge.g_buffer[0].u_buffer.entry[0][24];
+                                                                   at fast g_steer[0].u_write_steer.wr_valid to u_strip0/u_mem.u_mem0.wen
+u_strip1 -0.665 / -0.270              +0.514 / -0.260              u_strip1/hit_last to u_cand_merge.g_buffer[1].u_buffer.entry[0][24]
+u_strip2 -0.610 / -0.265              +0.434 / -0.258              u_strip2/hit_last to u_cand_merge.g_buffer[2].u_buffer.entry[3][24]
+u_strip3 -0.487 / -0.213              +0.524 / -0.263              u_strip3/hit_last to u_cand_merge.g_buffer[3].u_buffer.entry[1][24]
 ======== ============================ ============================ ==============================================================================
 
-Every copy now passes at fast and still misses at slow. Sorted by cause as
-above (``flow/common/boundary_pairs.tcl``), u_strip1 at slow:
+The check fails on 4 of 6 groups at slow and 1 at fast (release 1.0: 4 and
+1). The image link's registers lie within 0.079 ns of their mean and the
+candidate link's within 0.239 ns at slow (release 1.0: 0.101 and 0.093 ns).
+Sorted by cause as above (``flow/common/boundary_pairs.tcl`` on the same
+files), u_strip1 at slow and u_strip0 at fast:
 
-======================================================== ==== ================
-Group                                                    regs spread (ns)
-======================================================== ==== ================
-partition, port tree (clk_core_ports)                      14 -0.491 to -0.437
-partition, u_hits.u_cg_out                                 24 +0.008 to +0.012
-partition, u_cfg.u_cg_pin                                  43 +0.008 to +0.018
-partition, u_wr.u_cg                                       78 +0.056 to +0.065
-partition, u_mem.u_cg_b                                    10 +0.081 to +0.082
-top, boundary tree (clk_core_boundary)                     21 -0.483 to -0.252
-top, u_cfg_regs.u_copy_gate                                43 -0.025 to -0.016
-top, g_steer[1] write gate                                 77 +0.011 to +0.027
-top, merger entry gates of buffer 1                       100 +0.005 to +0.082
-======================================================== ==== ================
+======================================================== ==== ================ ================
+Group                                                    regs slow, u_strip1   fast, u_strip0
+======================================================== ==== ================ ================
+partition, port tree (clk_core_ports)                    14   -0.486 to -0.431 -0.324 to -0.276
+partition, u_hits.u_cg_out                               24   +0.007 to +0.011 +0.014 to +0.017
+partition, u_cfg.u_cg_pin                                43   +0.007 to +0.017 +0.013 to +0.020
+partition, u_wr.u_cg                                     78   +0.055 to +0.064 +0.032 to +0.037
+partition, u_mem.u_cg_b                                  10   +0.080 to +0.081 +0.047 to +0.049
+top, boundary tree (clk_core_boundary)                   21   -0.129 to -0.077 +0.008 to +0.122
+top, u_cfg_regs.u_copy_gate                              43   -0.042 to -0.033 -0.011 to -0.005
+top, write gate of the copy                              77   -0.006 to +0.010 -0.006 to +0.013
+top, merger entry gates of the copy's buffer             100  -0.012 to +0.065 -0.011 to +0.002
+======================================================== ==== ================ ================
 
-The gated groups of both levels now lie within 0.09 ns of their side's mean,
-where release 1.0 had them within 0.09 ns too. The new trees are tight in
-themselves (0.05 ns in the partition), but both arrive early: at the CTS
-stage the port tree stood at the gated port groups' arrival on the
-placement's estimate; on the extracted routed partition the gated groups
-are about 0.57 ns later than that estimate and the port tree only 0.06 ns
-later (mean arrivals behind the partition's pin, from the flat check and the
-partition's views: 3.745 ns for the port registers' mean at slow against
-3.235 ns in the CTS stage's log). The tree builder's trees have long wires
-on several layers, which the estimate with one clock layer's resistance
-(``set_wire_rc -clock -layer Metal4``) reads short; the new trees' delay is
-in compact chains of buffers, whose short wires the estimate reads right.
-Trimming to a target on the estimate therefore leaves each new tree early
-by the estimate's error on the main trees. The release flow's register trees
-were also delayed on the estimate, and their early arrival on release 1.0
-(-0.25 ns in the partition) fits the same cause; that was reasoned from these
-figures, not measured on its own.
+Each side's figures are about its own mean. The top's side and the
+partition's side of each copy have means within 0.08 ns at both corners.
 
-The trial's partition passed sign-off's slack and clocks checks: setup
+The gated groups of both levels lie within 0.09 ns of their side's mean, as
+on release 1.0, and the top's new tree within 0.13 ns. The partition's port
+tree is tight in itself (0.06 ns) but arrives 0.44 ns early at slow and
+0.28 ns early at fast, and every worst pair has one of its registers on one
+side. At the CTS stage the port tree stood at the gated port groups'
+arrival on the placement's estimate. On the extracted routed partition the
+gated groups are about 0.57 ns later than that estimate and the port tree
+only about 0.06 ns later (the port registers' mean at slow is 3.745 ns in
+the partition's views against 3.235 ns in the CTS stage's log, and the flat
+check puts the port tree 0.44 ns below the gated groups). The tree
+builder's trees in the partition have long wires on several layers, which
+the stage's estimate with one clock layer's resistance (``set_wire_rc
+-clock -layer Metal4``) reads short; the port tree's delay is in a compact
+chain of buffers, whose short wires the estimate reads right. Trimming to a
+target on the estimate therefore leaves the port tree early by the
+estimate's error on the main tree. At the top the same error is smaller,
+because the top's chains and the partitions' clock pins share more of the
+top's own tree. The release flow's register trees were also delayed on the
+estimate, and their early arrival on release 1.0 (-0.25 ns in the
+partition) fits the same cause; that was reasoned from these figures, not
+measured on its own.
+
+The trial's partition passed sign-off's slack and clocks checks, on an
+extraction that left its 3 colliding leaf nets without parasitics: setup
 +0.137 ns (release 1.0: +0.151 ns), hold +0.027 ns (+0.033 ns), port
 register skew 0.320 ns (0.244 ns; the partition's limit with macros is
 0.5 ns) and clock-pin slew 121.3 ps (136.96 ps). Setup is 0.014 ns lower and

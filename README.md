@@ -110,13 +110,15 @@ Open:
   partition's register tree rebuilt, every gated tree and partition pin of
   the top delayed to the latest group, and, after the release, a trial that
   gave the ungated boundary registers of each level a tree of their own,
-  delayed to the gated groups' arrival. The trial met the target on the
-  placement's estimate at the CTS stage but not on the routed design, at
-  0.42 to 0.53 ns at slow (0.21 to 0.26 ns at fast, within the limit): there the tree builder's trees
-  came out about 0.5 ns slower than estimated and the new trees' compact
-  delay chains did not, so the ungated registers of both levels arrive early
-  again. Its patch stays a record (runs/clock_balance_attempt4.patch), and
-  the flow is release 1.0's.
+  delayed to the gated groups' arrival. Its CTS stages balanced the
+  boundary registers of both levels to within 0.15 ns on the placement's
+  estimate, but the routed trial's worst pairs are 0.41 to 0.52 ns at slow
+  and 0.26 to 0.32 ns at fast (release 1.0: 0.49 to 0.76 and 0.21 to 0.33): there the
+  partition's main tree came out about 0.5 ns slower than estimated and the
+  new port tree's compact delay chain did not, so the partition's ungated
+  port registers arrive 0.44 ns early at slow (the top's new tree lies
+  within 0.13 ns). Its patch stays a record
+  (runs/clock_balance_attempt4.patch), and the flow is release 1.0's.
 - Between each image link pin and its register stand the input buffer and
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
