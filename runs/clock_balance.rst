@@ -206,26 +206,29 @@ pointers belong to their buffers at the east end. The subtree makes their
 arrival independent of their place.
 
 At the CTS stage, on the placement's wire estimate (the stages' own logs and
-``reports/cts_balance.txt`` of working builds; the top here on release 1.0's
-partition views):
+``reports/cts_balance.txt``; release 1.0's build and trial T, below, on its
+own partition views):
 
 ==================================================== ================= =================
-CTS stage, slow                                      release 1.0       fourth attempt
+CTS stage, slow                                      release 1.0       trial T
 ==================================================== ================= =================
-partition port registers about their mean            see above (final) -0.037 to +0.049 ns
-partition port registers about their mean, fast      see above (final) -0.061 to +0.024 ns
+partition port registers about their mean            not logged        -0.029 to +0.036 ns
 partition port tree and trim buffers                 none              33
-top boundary registers, offset from pin + insertion  0.309 to 0.581 ns 0.092 to 0.100 ns
-top boundary registers, range                        5.864 to 6.487 ns 6.094 to 6.281 ns
-top balance buffers (coarse and fine)                148               149 and 68
-top setup WNS after the stage's repair, slow         +0.061 ns         +0.363 ns
-top hold WNS after the stage's repair, fast          +0.025 ns         +0.010 ns
+top boundary registers, offset from pin + insertion  0.309 to 0.581 ns 0.090 to 0.144 ns
+top boundary registers, range                        5.864 to 6.487 ns 6.573 to 6.768 ns
+top balance buffers (coarse and fine)                148               118 and 78
+top setup WNS after the stage's repair, slow         +0.061 ns         +0.109 ns
+top hold WNS after the stage's repair, fast          +0.025 ns         +0.005 ns
 ==================================================== ================= =================
 
-At the fast corner the stage's own report still puts the partitions' pins
-0.19 ns after the top's boundary registers, as it did on release 1.0, where
-the routed flat design then showed the two sides' means within 0.03 ns at
-fast. The fast corner is judged on the routed design below.
+The offset is the distance from a partition's pin plus insertion to its
+earliest or latest boundary register on the top, so it holds the top's
+spread as well. At the fast corner the stage's report puts the partitions'
+pins 0.23 to 0.26 ns after the top's boundary registers' mean (release 1.0:
+0.15 to 0.18 ns). That report adds the partition view's insertion, a late
+arrival, to the top's early arrivals, and the two derates differ by 10%,
+about 0.17 ns on the view's 1.74 ns (reasoned from the SDC's derates, not
+measured). The fast corner is judged on the routed design below.
 
 The routed trial
 ~~~~~~~~~~~~~~~~
@@ -282,13 +285,15 @@ top, merger entry gates of the copy's buffer             100  -0.012 to +0.065 -
 ======================================================== ==== ================ ================
 
 Each side's figures are about its own mean. The top's side and the
-partition's side of each copy have means within 0.08 ns at both corners.
+partition's side of each copy have means within 0.04 ns at slow and 0.09 ns
+at fast.
 
 The gated groups of both levels lie within 0.09 ns of their side's mean, as
 on release 1.0, and the top's new tree within 0.13 ns. The partition's port
 tree is tight in itself (0.06 ns) but arrives 0.44 ns early at slow and
-0.28 ns early at fast, and every worst pair has one of its registers on one
-side. At the CTS stage the port tree stood at the gated port groups'
+0.28 ns early at fast, earlier than release 1.0's ungated port registers
+(-0.25 ns on their mean), and every worst pair has a register of the port
+tree on its partition side. The trial's gain at slow is the top's side. At the CTS stage the port tree stood at the gated port groups'
 arrival on the placement's estimate. On the extracted routed partition the
 gated groups are about 0.57 ns later than that estimate and the port tree
 only about 0.06 ns later (the port registers' mean at slow is 3.745 ns in
@@ -311,11 +316,12 @@ extraction that left its 3 colliding leaf nets without parasitics: setup
 +0.137 ns (release 1.0: +0.151 ns), hold +0.027 ns (+0.033 ns), port
 register skew 0.320 ns (0.244 ns; the partition's limit with macros is
 0.5 ns) and clock-pin slew 121.3 ps (136.96 ps). Setup is 0.014 ns lower and
-hold 0.006 ns lower, from the ECO rounds' repair of a start 0.5 ns worse
-(setup -0.71 ns and hold -0.23 ns before the first round, against -0.20 and
--0.01 ns on release 1.0): the port registers moved later by up to 0.45 ns
-against the partition's other registers, which shifted its internal paths'
-balance.
+hold 0.006 ns lower. The first ECO round started from setup -0.71 ns and
+hold -0.23 ns (release 1.0: -0.20 and -0.01 ns), and the rounds repaired it
+to these figures. The worse start was not traced path by path; the likely
+cause is the clock arrivals that the trial changed, the port gates delayed
+by 0.1 to 0.2 ns and the ungated port registers moved to a tree of their
+own.
 
 What remains, and what was not tried: the trim would have to be measured
 on the extracted routed database, for example as a clock round in the first
