@@ -362,9 +362,19 @@ failed on it. The case below was shown on the release build's flat timing.
        tree came out about 0.5 ns slower on extraction than on the stage's
        estimate and its new port tree did not. The trial's patch is a record
        (runs/clock_balance_attempt4.patch); the flow keeps release 1.0's
-       trees, and the miss stands in signoff/pending.
+       trees, and the miss stands in signoff/pending. A fifth attempt
+       trims those trees on the extracted routed design at both levels,
+       in a stage between the detailed route and the timing ECO rounds,
+       with a third ECO round at the top. On its working build V every
+       boundary pair is within 0.188 ns at slow and 0.124 ns at fast, and
+       flat timing passes; the corners still pull the trees apart by up
+       to 0.13 ns. Its flow is the patch
+       runs/clock_balance_attempt5.patch; the release run of that flow
+       from a clean checkout has not been made, so the item stays open.
      - own port-skew check at slow and fast on a clean-checkout
        ``make signoff`` of the trial (runs/clock_balance.rst, Fourth
+       attempt); for the fifth attempt, the own port-skew, flat-timing and
+       boundary-pairs runs on build V (runs/clock_balance.rst, Fifth
        attempt)
 
 Status

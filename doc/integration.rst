@@ -554,8 +554,13 @@ boundary register skew                  every partition at slow and u_strip0 at 
 A fourth attempt after the release, a trial outside the flow, gave the
 ungated boundary registers of each level clock trees of their own. On the
 routed trial the worst pairs were 0.41 to 0.52 ns at slow and 0.26 to 0.32 ns
-at fast (runs/clock_balance.rst, Fourth attempt). Until the skew is met, the
-chip team should budget each boundary path for the release's figures above.
+at fast (runs/clock_balance.rst, Fourth attempt). A fifth attempt, also
+outside the flow on main, trims those trees on the extracted routed design;
+its working build V has every boundary pair within 0.188 ns at slow and
+0.124 ns at fast and passes sign-off at both levels (runs/clock_balance.rst,
+Fifth attempt), but no release run of its flow from a clean checkout has
+been made. Until a release carries it, the chip team should budget each
+boundary path for the release's figures above.
 
 Also open:
 

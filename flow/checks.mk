@@ -105,12 +105,15 @@ own-port-skew:
 
 # BOUNDARY PAIRS
 # A report beside the port-skew check: every register pair across the partitions' pins with
-# both clock arrivals, and each boundary register with the clock cells above it.
+# both clock arrivals, and each boundary register with the clock cells above it; then the
+# worst pair of each copy and the clock groups' spread (flow/common/pair_table.py).
 .PHONY: boundary-pairs
 boundary-pairs:
 	$(call own_sta,pairs_slow,../flow/common/boundary_pairs,slow,sdc/tsf_top.func.sdc)
 	$(call own_sta,pairs_fast,../flow/common/boundary_pairs,fast,sdc/tsf_top.func.sdc)
 	$(call own_verdict,pairs_slow pairs_fast)
+	python3 flow/common/pair_table.py $(OWN_DIR)/logs/pairs_slow.rpt $(OWN_DIR)/logs/pairs_fast.rpt \
+	    > $(OWN_DIR)/logs/pairs_table.txt && cat $(OWN_DIR)/logs/pairs_table.txt
 
 # FLOORPLAN
 own-utilization:

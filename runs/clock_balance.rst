@@ -329,3 +329,207 @@ timing ECO with buffers at each new tree's root and leaves, or the CTS
 stage's clock wire model calibrated against extraction. No fifth variant was
 tried. The flow stays at release 1.0's, and the miss stays in
 signoff/pending.
+
+Fifth attempt: the trim on the extracted routed database
+--------------------------------------------------------
+
+The four attempts above balanced on the CTS stage's placement estimate. The
+fifth measures and trims on the routed, extracted database, as a post-route
+clock ECO does. It keeps the fourth attempt's trees (the port tree
+clk_core_ports in the partition, the boundary tree clk_core_boundary at the
+top) and adds a trim stage to each level between the detailed route and the
+first timing ECO round. Its flow is the patch
+``runs/clock_balance_attempt5.patch`` (``git diff`` of the release 1.0 flow
+and the attempt's branch trim at 60f2093, which the repository does not
+keep): the fourth attempt's changes, ``flow/common/clock_trim.tcl``,
+``flow/strip_engine/trim.tcl``, ``flow/tsf_top/trim.tcl``, and a third ECO
+round at the top (below). The flow on main stays release 1.0's until a
+release run of the patched flow from a clean checkout passes.
+
+The trim stage:
+
+- The stage extracts the routed level at slow and fast as the timing ECO
+  does and reads both corners at once. It measures nominal arrivals: the
+  constraints' derates come off while it measures, as the own port-skew
+  check's midway between early and late cancels them, and the latest
+  arrival is then the slow corner's and the earliest the fast corner's.
+- First it upsizes the clock buffers whose registers see more than 0.17 ns
+  of slew at slow, which the first ECO round did before (14 in the
+  partition, none at the top), so that the trim sees the final clock cells.
+- In the partition it measures the 17 registers of the port tree against
+  the 173 gated port registers. At the top it measures each copy's port
+  registers, at the clock pin's extracted arrival plus the views'
+  port-register mean (without the views' late derate), against the top's
+  gated boundary registers of that copy, then the boundary tree's 37
+  registers against the four copies' mean.
+- The trim is made at the tree root's input or the partition's clock pin,
+  one step at a time on the session's parasitics: where the larger of the
+  two corners' offsets says the group is early, a sg13g2_buf_8 goes in
+  beside the input; where it says late, the buffer that drives the input
+  comes out if the CTS stage or an earlier trim put it there. A step stands
+  only if it lowers the larger offset. The buffer that then drives the
+  input and the root itself take the size, sg13g2_buf_1 to _16, that leaves
+  the larger offset smallest.
+- Then the level is legalized and routed again as the timing ECO routes it,
+  written, extracted and measured. The stage stops when both corners are
+  within 0.05 ns, when no step lowers the larger offset, or after three
+  trims.
+- The timing ECO rounds follow on the trimmed clocks, and the partition's
+  views are written from their result, so that the top's CTS stage and its
+  trim read the trimmed arrivals.
+
+A buffer chain does not scale between the corners as the main trees do. On
+the routed partition, the five buffers of the first trim added 0.504 ns at
+slow and 0.219 ns at fast on the session's parasitics, a ratio of 2.3,
+where the offset that they had to close was 0.446 and 0.296 ns, a ratio of
+1.5: the main trees' delay is more in their wires, whose extracted delay
+changes with the corner's capacitance factor alone. No count of buffers
+meets both corners. The rule above therefore trims until the two corners'
+offsets have opposite signs and about equal size, and states both.
+
+Build V
+~~~~~~~
+
+Build V is the working build of the fifth attempt (/var/cache/tsf-V). Its
+partition starts from trial U's routed database (the fourth attempt's flow
+at d1e1033 with the leaf nets named apart, the same file as a clean
+checkout's route gives, md5sum of both), and every later stage of both
+levels ran with this attempt's flow; the top's third ECO round (below) and
+its finish and GDS were run by hand with the stage scripts, since the
+changed mode check would have rebuilt the top from synthesis. A clean
+checkout of the flow's first commit (/var/cache/tsf-R11) gave the same
+partition, byte for byte, to its final database and views, and its partition
+sign-off is quoted below; that run was stopped at the top, which lacked the
+third ECO round.
+
+The partition's trim stage (``build/strip_engine/reports/trim.rpt``), at
+the port tree's root, against the 173 gated port registers:
+
+===== ============ ============ ============ ============ ============ ============ ========
+Round gated, slow  tree, slow   offset, slow gated, fast  tree, fast   offset, fast buffers
+===== ============ ============ ============ ============ ============ ============ ========
+1     3.658        3.212        +0.446       1.695        1.399        +0.296       +5
+2     3.658        3.743        -0.085       1.695        1.622        +0.073       0
+===== ============ ============ ============ ============ ============ ============ ========
+
+In round 1 the five buffers, the last an sg13g2_buf_2, were to leave
+-0.058 ns at slow and +0.077 ns at fast on the session's parasitics; the
+routed result was -0.085 and +0.073 ns, the chain's new wires adding
+0.027 ns at slow. In round 2 the larger offset, late at slow, called for a
+buffer to come out; without the chain's last buffer the larger offset was
+no smaller on the session's parasitics, nor with another size of that
+buffer or of the root, so the stage stopped there: the port tree is
+0.085 ns late at slow and 0.073 ns early at fast, against 0.446 and
+0.296 ns early before.
+
+The top's trim stage (``build/tsf_top/reports/trim.rpt``), built on those
+views. Each copy's port registers are measured against the top's gated
+boundary registers of the copy, and the boundary tree against the four
+copies' mean; a positive offset means that the group is early. The boundary
+tree's row of round 1 is measured after that round's trims of the pins, on
+the session's parasitics (before them it read +0.073 and +0.067 ns):
+
+===== ================== ======== ======== ========
+Round Group              slow     fast     buffers
+===== ================== ======== ======== ========
+1     u_strip0/clk_core  +0.043   -0.058   0
+1     u_strip1/clk_core  +0.026   -0.068   0
+1     u_strip2/clk_core  +0.121   -0.033   +1
+1     u_strip3/clk_core  +0.112   -0.025   +1
+1     clk_core_boundary  +0.119   +0.087   +1
+2     u_strip0/clk_core  +0.031   -0.063   0
+2     u_strip1/clk_core  +0.033   -0.066   0
+2     u_strip2/clk_core  +0.021   -0.079   0
+2     u_strip3/clk_core  +0.012   -0.068   0
+2     clk_core_boundary  -0.044   +0.019   0
+===== ================== ======== ======== ========
+
+The partitions' pins stay 0.06 to 0.08 ns late at fast against 0.01 to
+0.03 ns early at slow, the same pull between the corners, and the stage
+stopped after one trim.
+
+Top third ECO round
+~~~~~~~~~~~~~~~~~~~
+
+Build V's top first finished with setup -0.059 ns at slow, at the clock
+gate of ``g_steer[3].u_write_steer.u_write_gate``: the path from
+``e1_valid`` passes a hold cell that the global route stage's hold repair put
+on ``e1_valid``'s output (``hold6990``, 0.64 ns), and the second round's
+repair read
++0.190 ns where its route left -0.059 ns, as the partition's second round
+did on build D. The top now has a third round that only resizes cells, as
+the partition's (``flow/tsf_top/eco3.tcl``): one cell upsized gave
++0.107 ns on the extracted wires, and the hold repair added seven buffers
+in function mode and none in shift mode. The top's final report then reads setup +0.158 ns and hold
++0.080 ns (release 1.0's top: +0.181 and +0.074 ns at sign-off).
+
+Boundary pairs before and after the trim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make boundary-pairs`` on each build's final databases, written as
+netlists with every cell and extracted at slow and fast by
+``flow/common/write_spef.tcl``: before the trim, trial T (the same trees
+without the trim stages, on its renamed copy); after it, build V. The full
+tables, with every clock group, are ``runs/boundary_pairs_trial_T.txt`` and
+``runs/boundary_pairs_build_V.txt``.
+
+======== ================ ================ ========================================================================
+Copy     trial T          build V          build V's worst pair at slow (launch to capture)
+         slow / fast      slow / fast
+======== ================ ================ ========================================================================
+u_strip0 +0.414 / -0.319  -0.163 / -0.124  cfg_data[3] to u_strip0/u_cfg.data_q[3]
+u_strip1 +0.514 / -0.260  -0.145 / -0.105  cfg_data[3] to u_strip1/u_cfg.data_q[3]
+u_strip2 +0.434 / -0.258  -0.188 / -0.114  u_strip2/hit_last to u_cand_merge.g_buffer[2].u_buffer.entry[2][24]
+u_strip3 +0.524 / -0.263  +0.168 / +0.110  bist_check to u_strip3/u_mem.b_read
+======== ================ ================ ========================================================================
+
+The own port-skew check passes at both corners on build V: every boundary
+pair within 0.188 ns at slow and 0.124 ns at fast against 0.3 ns, the image
+link's registers within 0.106 ns of their mean and the candidate link's
+within 0.120 ns. By clock group, about each side's mean over the four
+copies:
+
+======================================================== ==== ================ ================ ================ ================
+Group                                                    regs trial T, slow    trial T, fast    build V, slow    build V, fast
+======================================================== ==== ================ ================ ================ ================
+partition, port tree (clk_core_ports)                    15   -0.486 to -0.428 -0.326 to -0.276 +0.052 to +0.101 -0.090 to -0.051
+partition, u_cfg.u_cg_pin                                43   +0.007 to +0.019 +0.011 to +0.020 -0.033 to -0.019 -0.006 to +0.003
+partition, u_wr.u_cg                                     79   +0.055 to +0.067 +0.030 to +0.037 -0.001 to +0.009 +0.008 to +0.013
+top, boundary tree (clk_core_boundary)                   36   -0.139 to +0.019 -0.011 to +0.122 -0.065 to +0.087 -0.016 to +0.131
+top, u_cfg_regs.u_copy_gate                              43   -0.042 to -0.001 -0.030 to -0.005 +0.077 to +0.103 +0.016 to +0.035
+======================================================== ==== ================ ================ ================ ================
+
+What remains is the pull between the corners: the port tree and the top's
+boundary tree each sit late at one corner and early at the other by up to
+0.13 ns, and the worst pairs put one of them against the opposite side's
+gated groups.
+
+The ECO rounds' start
+~~~~~~~~~~~~~~~~~~~~~
+
+The fourth attempt's partition started its first ECO round at setup
+-0.71 ns and hold -0.22 ns (trial U; release 1.0: -0.20 and -0.01 ns). Both
+were read again on the routed databases, extracted as the round extracts
+them, with the worst paths in full (/var/cache/tsf-trace):
+
+- Hold: the worst paths are scan shift paths from the port tree's registers
+  into gated registers, ``hit_last`` to ``u_cfg.data_q[38]``'s SCD at
+  -0.22 ns among them. At fast the port tree clocked ``hit_last`` at
+  1.33 ns against 1.76 ns at the gated register. The cause is the port
+  tree's early arrival. Build V, trimmed, starts at hold -0.01 ns
+  (TNS -0.02 ns), as release 1.0 did.
+- Setup: the worst endpoint is release 1.0's, ``g_lane[0].u_accum.sum[229]``
+  from ``accum_first``, 0.51 ns worse. Its data path is 0.37 ns longer: the
+  same cells in the same places, but the net that ``place12641`` drives to
+  its channel buffer 860 um away carries 0.49 pF against 0.22 pF, and the
+  trial upsized that buffer to sg13g2_buf_2. The other 0.14 ns is clock:
+  the launch clock is 0.41 ns later and the capture clock 0.27 ns later.
+  Most of both is one common change: the port tree's root chain hangs on
+  the clock port buffer's net, which grew from 0.32 to 0.45 pF, and the
+  wire from it to the tree's first buffer (``channel_buf_518``) became
+  0.30 ns slower at slow. That part is common to launch and capture. The
+  net's longer route was not traced further. Build V, trimmed, starts at
+  setup -0.81 ns at the same endpoint, whose data path its route made
+  0.09 ns longer again. The trim does not touch that path, and the rounds
+  repair it.
+

@@ -22,17 +22,21 @@ proc arrival {pin} {
     return [expr {($late + $early) / 2.0}]
 }
 
-# The clock cells above a pin, nearest first, up to a clock gate or a port.
+# The clock cells above a pin, nearest first, up to a clock gate or a port. The drivers are
+# found on each net, since the timer's fanin search does not leave a clock pin; a partition's
+# port net has no driver inside, and the walk goes on outside the copy's pin, which it lists.
 proc clock_cells {pin} {
     set cells {}
+    set net [get_nets -of_objects $pin]
     for {set level 0} {$level < 40} {incr level} {
-        set driver {}
-        foreach fanin [get_fanin -to $pin -flat -pin_levels 1] {
-            if {$fanin ne $pin && ![get_property $fanin is_port] && [get_property $fanin direction] eq "output"} {
-                lappend driver $fanin
-            }
-        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {$driver eq ""} {
+            set outside [get_pins -quiet [get_full_name $net]]
+            if {[llength $outside] == 1 && [get_property $outside is_hierarchical]} {
+                lappend cells [get_full_name $outside]
+                set net [get_nets -of_objects $outside]
+                continue
+            }
             lappend cells "port"
             break
         }
@@ -42,7 +46,7 @@ proc clock_cells {pin} {
         if {[string match *lgcp* $ref]} break
         set input [get_pins -quiet [get_full_name $cell]/A]
         if {$input eq ""} break
-        set pin $input
+        set net [get_nets -of_objects $input]
     }
     return $cells
 }

@@ -36,7 +36,12 @@ against 0.3 ns (own port-skew check; below and in `signoff/pending`). The
 release goes out with that miss listed. A fourth attempt after the release, a
 trial that gave the ungated boundary registers trees of their own, narrowed
 the worst pairs but did not meet the target, and its patch is kept as a record
-without entering the flow (runs/clock_balance.rst).
+without entering the flow (runs/clock_balance.rst). A fifth attempt trims
+those trees on the extracted routed design. Its working build V meets the
+target (every boundary pair within 0.188 ns at slow and 0.124 ns at fast) and
+passes sign-off and every own check at both levels, but its flow is a patch
+(runs/clock_balance_attempt5.patch) that no release run from a clean checkout
+has yet built, so the flow and the release stay at 1.0.
 
 The release build repeated the working builds E (partition) and TE (its top)
 exactly: every stage's database is the same file byte for byte, and the GDS
@@ -104,21 +109,22 @@ Open:
 
 - Boundary register skew (own port-skew check). The top's boundary
   registers and the partitions' port registers are balanced as groups (their
-  means lie within 0.08 ns at slow), but single pairs stand up to 0.76 ns
-  apart against 0.3 ns. Four attempts are recorded (runs/clock_balance.rst):
-  the partition views' insertion taken as the port registers' mean, the
-  partition's register tree rebuilt, every gated tree and partition pin of
-  the top delayed to the latest group, and, after the release, a trial that
-  gave the ungated boundary registers of each level a tree of their own,
-  delayed to the gated groups' arrival. Its CTS stages balanced the
-  boundary registers of both levels to within 0.15 ns on the placement's
-  estimate, but the routed trial's worst pairs are 0.41 to 0.52 ns at slow
-  and 0.26 to 0.32 ns at fast (release 1.0: 0.49 to 0.76 and 0.21 to 0.33): there the
-  partition's main tree came out about 0.5 ns slower than estimated and the
-  new port tree's compact delay chain did not, so the partition's ungated
-  port registers arrive 0.44 ns early at slow (the top's new tree lies
-  within 0.13 ns). Its patch stays a record
-  (runs/clock_balance_attempt4.patch), and the flow is release 1.0's.
+  means lie within 0.08 ns at slow), but on release 1.0 single pairs stand up
+  to 0.76 ns apart against 0.3 ns. Five attempts are recorded
+  (runs/clock_balance.rst): the partition views' insertion taken as the port
+  registers' mean, the partition's register tree rebuilt, every gated tree
+  and partition pin of the top delayed to the latest group, a trial that gave
+  the ungated boundary registers of each level a tree of their own (worst
+  pairs 0.41 to 0.52 ns at slow, because the CTS stage's estimate read the
+  main trees 0.57 ns short), and a fifth attempt that trims those trees on
+  the extracted routed design in a stage of its own at each level, with a
+  third, sizing-only ECO round at the top. On the fifth attempt's working
+  build V (/var/cache/tsf-V) every pair is within 0.188 ns at slow and
+  0.124 ns at fast, flat timing passes, and sign-off passes at both levels
+  (partition setup +0.092 ns, 0.059 ns below release 1.0's). What is left
+  open is the release run: a clean-checkout `make -j2 signoff` of the
+  patched flow (runs/clock_balance_attempt5.patch), its record and a
+  release 1.1. Until then the flow is release 1.0's.
 - Between each image link pin and its register stand the input buffer and
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
