@@ -557,9 +557,10 @@ routed trial the worst pairs were 0.41 to 0.52 ns at slow and 0.26 to 0.32 ns
 at fast (runs/clock_balance.rst, Fourth attempt). A fifth attempt, also
 outside the flow on main, trims those trees on the extracted routed design;
 its working build V has every boundary pair within 0.188 ns at slow and
-0.124 ns at fast and passes sign-off at both levels (runs/clock_balance.rst,
-Fifth attempt), but no release run of its flow from a clean checkout has
-been made. Until a release carries it, the chip team should budget each
+0.124 ns at fast; its partition passes sign-off and its top every sign-off
+check but the record of its cell area (runs/clock_balance.rst, Fifth
+attempt), but no release run of its flow from a clean checkout has been
+made. Until a release carries it, the chip team should budget each
 boundary path for the release's figures above.
 
 Also open:

@@ -402,6 +402,14 @@ partition, byte for byte, to its final database and views, and its partition
 sign-off is quoted below; that run was stopped at the top, which lacked the
 third ECO round.
 
+No instance and net share a name in build V's netlists (the fourth
+attempt's trial T broke sign-off's netlist reader that way): sign-off's rtl,
+equivalence, power and gate-level checks read both levels' netlists and
+pass, its parasitics check passes at both levels, and the own checks' flat
+loads find no loaded net without parasitics. The CTS stage's clock wire
+model was not calibrated against the extraction; the trim alone closes the
+offset.
+
 The partition's trim stage (``build/strip_engine/reports/trim.rpt``), at
 the port tree's root, against the 173 gated port registers:
 
@@ -533,3 +541,73 @@ them, with the worst paths in full (/var/cache/tsf-trace):
   0.09 ns longer again. The trim does not touch that path, and the rounds
   repair it.
 
+Sign-off of build V
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` at each level on build V's final databases
+(/var/cache/tsf-V/signoff, logs in /var/cache/tsf-V/signoff_logs):
+
+- ``strip_engine``: SIGNOFF PASS, 30 passed; not applicable: frozen,
+  rebuilt, levels, faults. The clean checkout's partition (/var/cache/tsf-R11,
+  the same final database and views) gave the same figures, with the lock
+  check not applicable there, since that checkout had no locked limits beside
+  it.
+- ``tsf_top``: SIGNOFF FAIL on one check, the record: the top's standard-cell
+  area is 252,777 um2 against the 247,323 um2 recorded from release 1.0, and
+  the record allows 4,950 um2 (2%). Every other check passes (30 passed;
+  not applicable: frozen, rebuilt, faults). The area is that of the trees'
+  and the trim's buffers and of more hold repair (13,874 placed cells
+  against 13,666). A release run's ``--record`` rewrites the record with the
+  new figures; build V's run was not a release run, and runs/signoff.csv
+  keeps release 1.0's.
+
+============================ ============== ============== ==========================================
+Figure                       release 1.0    build V        Run
+============================ ============== ============== ==========================================
+partition setup (slow)       +0.151 ns      +0.092 ns      sign-off slack check
+partition hold (fast)        +0.033 ns      +0.035 ns      sign-off slack check
+partition port skew          0.244 ns       0.299 ns       sign-off clocks check, at most 0.5 ns
+partition clock-pin slew     136.96 ps      111.16 ps      sign-off clocks check
+partition power, IR drop     73.80 mW,      74.14 mW,      sign-off power and ir
+                             2.92 mV        2.90 mV
+top setup (slow)             +0.181 ns      +0.158 ns      sign-off slack check
+top hold (fast)              +0.074 ns      +0.080 ns      sign-off slack check
+top port skew                0.224 ns       0.124 ns       sign-off clocks check
+top clock-pin slew           106.97 ps      104.61 ps      sign-off clocks check
+top power, IR drop           307.9 mW,      310.6 mW,      sign-off power and ir
+                             3.06 mV        2.88 mV
+flat setup / hold            +0.151 /       +0.092 /       own flat-timing check, both modes
+                             +0.033 ns      +0.035 ns
+============================ ============== ============== ==========================================
+
+``make own-checks`` on build V's sign-off netlists, extractions and IR
+results passes every check (/var/cache/tsf-V/signoff_logs/own_checks.log):
+the boundary pairs within 0.188 ns at slow and 0.124 ns at fast as above,
+flat timing as in the table, scan shift through 72 chains of at most 337
+flops, 0 of 773 reset samples unknown, utilization 52.64%, the widest
+channel 39.36 um, static IR drop 6.16 mV on VDD and 7.23 mV on VSS with
+both levels together at 1.25x, and the top's aspect 2.044:1.
+
+Setup is lower than release 1.0's at both levels:
+
+- Partition, by 0.059 ns. The worst path is another one:
+  ``g_lane[1].u_shift.g_mac[1].sh[0]`` to ``g_lane[1].slot_bits[194]``,
+  which had +0.58 ns on release 1.0 (each build's sign-off netlist and
+  extraction read by sta, /var/cache/tsf-trace/path_release.rpt and
+  path_R11.rpt). Its data path is 0.45 ns longer, most of it at ``_38059_``, an
+  sg13g2_nor2_1 whose long net to its channel buffer is 0.28 ns slower, and
+  its launch clock is 0.08 ns later against its capture. Both of its clocks
+  are gated groups of the main tree; neither is a trimmed tree. The
+  difference comes from the placement and routes that the fourth attempt's
+  CTS stage and the trim changed, and was not traced further.
+- Top, by 0.023 ns. The worst path starts at
+  ``u_cand_merge.g_buffer[0].u_buffer.read_ptr[0]`` and ends at the FIFO's
+  write data, as release 1.0's fourth path did (+0.225 ns there, to
+  ``fifo_data[29]``). On build V (to ``fifo_data[43]``) its data path is
+  0.34 ns longer and its capture clock 0.27 ns later against its launch.
+
+Hold is higher at both levels.
+
+What is left for the target: the release run, a ``make -j2 signoff`` of the
+patched flow from a clean checkout, whose ``--record`` run also records the
+top's new area.

@@ -52,6 +52,7 @@ strip_engine      build D, channel chains, incremental ECO     signoff   -0.413 
 strip_engine      build E, third ECO round sizing only         signoff   +0.151   0        +0.033   0         0    718,379      strip_engine_signoff.rst
 strip_engine      release 1.0, make signoff, clean checkout    signoff   +0.151   0        +0.033   0         0    718,379      release_1_0.rst
 strip_engine      trial T, boundary trees (fourth attempt)     signoff   +0.137   0        +0.027   0         0    721,220      clock_balance.rst
+strip_engine      build V, trees trimmed routed (fifth)        signoff   +0.092   0        +0.035   0         0    720,847      clock_balance.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -74,6 +75,8 @@ tsf_top           on build C's views, trees balanced           signoff   -0.129 
 tsf_top           on build E's views, incremental ECO          signoff   +0.181   0        +0.074   0         0    247,323      tsf_top_signoff.rst
 tsf_top           release 1.0, make signoff, clean checkout    signoff   +0.181   0        +0.074   0         0    247,323      release_1_0.rst
 tsf_top           trial T, boundary trees (fourth attempt)     cts       +0.109   0        +0.005   not run   no   not recorded clock_balance.rst
+tsf_top           build V, trimmed, two ECO rounds (fifth)     finish    -0.059   -0.059   +0.064   0         0    not recorded clock_balance.rst
+tsf_top           build V, third ECO round, sizing (fifth)     signoff   +0.158   0        +0.080   0         0    252,777      clock_balance.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The
@@ -84,6 +87,10 @@ stopped. Rows at the sign-off stage give sign-off's own figures, with TNS as
 the sum of the misses, and 0 under DRC for no routing rule marker in the
 flow. The top's last two rows give the markers of sign-off's DRC check
 instead (29 of rule NW.b1, then none).
+
+Build V's top row is a sign-off run that fails on its record check alone:
+its cell area lies 2.2% over release 1.0's recorded figure
+(runs/clock_balance.rst, Sign-off of build V).
 
 The row marked CI is the placed report of a CI run from a clean clone at
 commit 3fe886a, the first with the RTL timing changes on the 1000 um outline.

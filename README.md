@@ -38,8 +38,11 @@ trial that gave the ungated boundary registers trees of their own, narrowed
 the worst pairs but did not meet the target, and its patch is kept as a record
 without entering the flow (runs/clock_balance.rst). A fifth attempt trims
 those trees on the extracted routed design. Its working build V meets the
-target (every boundary pair within 0.188 ns at slow and 0.124 ns at fast) and
-passes sign-off and every own check at both levels, but its flow is a patch
+target (every boundary pair within 0.188 ns at slow and 0.124 ns at fast),
+the partition passes sign-off, the top every sign-off check but the record of
+its cell area (2.2% over release 1.0's, which a release run's `--record`
+rewrites), and every own check passes (`make own-checks` on its sign-off
+outputs). Its flow is a patch
 (runs/clock_balance_attempt5.patch) that no release run from a clean checkout
 has yet built, so the flow and the release stay at 1.0.
 
@@ -47,8 +50,9 @@ The release build repeated the working builds E (partition) and TE (its top)
 exactly: every stage's database is the same file byte for byte, and the GDS
 files hold the same layout. Its sign-off figures equal those recorded in
 `runs/signoff.csv` from `signoff run --record` on the release build. Commits
-after 0fab129 add records, documents and hand-off reports, and change no RTL,
-testbench, constraint, flow stage or sign-off configuration. They take the
+after 0fab129 add records, documents, hand-off reports and the boundary pair
+report (`make boundary-pairs`), and change no RTL, testbench, constraint, flow
+stage or sign-off configuration. They take the
 own clock-slew check out of `make own-checks`: it measured only under a
 clock-path slew limit in an SDC, which neither level sets, so it could not
 fail, and sign-off's clocks check holds clock-pin slew at typical (doc/spec.rst,
@@ -120,8 +124,9 @@ Open:
   the extracted routed design in a stage of its own at each level, with a
   third, sizing-only ECO round at the top. On the fifth attempt's working
   build V (/var/cache/tsf-V) every pair is within 0.188 ns at slow and
-  0.124 ns at fast, flat timing passes, and sign-off passes at both levels
-  (partition setup +0.092 ns, 0.059 ns below release 1.0's). What is left
+  0.124 ns at fast, flat timing passes, the partition passes sign-off
+  (setup +0.092 ns, 0.059 ns below release 1.0's) and the top every check
+  but the record of its cell area (setup +0.158 ns). What is left
   open is the release run: a clean-checkout `make -j2 signoff` of the
   patched flow (runs/clock_balance_attempt5.patch), its record and a
   release 1.1. Until then the flow is release 1.0's.
@@ -165,7 +170,7 @@ in `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make tsf_top-eco` | the top's two timing ECO rounds on its routed database |
 | `make handoff` | the hand-off views (below) |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure (scan shift through every chain, a four-state reset simulation on the RTL and on both final netlists, flat timing, routed utilization, channels, IR drop and current density at 1.25x peak, TopMetal2 spacing, taps, die aspect, port-register skew); clock-pin slew is sign-off's clocks check at typical |
-| `make boundary-pairs` | a report beside the port-skew check: every register pair across the partitions' pins with both clock arrivals, and each boundary register with the clock cells above it, at slow and fast (`build/own_checks/logs/pairs_*.rpt`) |
+| `make boundary-pairs` | a report beside the port-skew check: every register pair across the partitions' pins with both clock arrivals, and each boundary register with the clock cells above it, at slow and fast (`build/own_checks/logs/pairs_*.rpt`), then the worst pair of each copy and each clock group's spread (`pairs_table.txt`, flow/common/pair_table.py) |
 | `make eco` | the functional ECO flow (below); no ECO has been applied |
 | `bash tb/run_bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
