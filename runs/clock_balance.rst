@@ -608,6 +608,22 @@ Setup is lower than release 1.0's at both levels:
 
 Hold is higher at both levels.
 
+Weaknesses of the trim as it stands:
+
+- A buffer chain cannot meet both corners, so up to 0.13 ns of pull between
+  slow and fast stays in the trees (above).
+- The round's figures between the steps are read on the session's
+  parasitics, where the nets that a step adds or changes have none. A step
+  that is tried and undone can move the figures of later steps in the same
+  round: on a test of the top's stage on trial T's databases, a buffer
+  tried and taken out at one partition's pin moved the boundary tree's
+  offset by 0.012 ns. Each round's result is measured again on a new
+  extraction, which is what the stage judges.
+- The top's report gives the boundary tree's round-1 offsets after that
+  round's trims of the pins.
+- The CTS stage's clock wire model was not calibrated against the
+  extraction.
+
 What is left for the target: the release run, a ``make -j2 signoff`` of the
 patched flow from a clean checkout, whose ``--record`` run also records the
 top's new area.
