@@ -107,7 +107,7 @@ foreach port [get_ports * -filter "direction == output"] {
         lappend clock_pins {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
     }
 }
-set clock_pins [lsort -unique [lmap pin $clock_pins {
+set clock_pins [pins_by_name [lmap pin $clock_pins {
     if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set pin
 }]]

@@ -72,7 +72,7 @@ proc port_register_pins {} {
         }
     }
     # A clock gate's enable is an endpoint too, but only flip-flops count.
-    return [lsort -unique [lmap pin $pins {
+    return [pins_by_name [lmap pin $pins {
         if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set pin
     }]]

@@ -58,7 +58,7 @@ if {$root eq "NULL"} {
 }
 set tree_pins {}
 set gated_pins {}
-foreach pin [lsort -unique $pins] {
+foreach pin [pins_by_name $pins] {
     if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     set group ""

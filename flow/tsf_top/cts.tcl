@@ -170,7 +170,7 @@ proc group_input {iterm} {
 }
 
 set balance_inputs {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
+foreach pin [pins_by_name [all_registers -clock clk_core -clock_pins]] {
     if {![flop_clock $pin]} continue
     # the boundary tree is delayed on its own below
     if {[sta::sta_to_db_pin $pin] in $boundary_iterms} continue
@@ -239,7 +239,7 @@ set boundary_pins {}
 for {set strip 0} {$strip < 4} {incr strip} {
     lappend boundary_pins {*}[boundary_register_clocks $strip]
 }
-set boundary_pins [lsort -unique $boundary_pins]
+set boundary_pins [pins_by_name $boundary_pins]
 # Legalization moves the new buffers, so a second pass follows it.
 set fine_buffers 0
 foreach pass {1 2} {

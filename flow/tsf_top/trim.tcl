@@ -76,7 +76,7 @@ for {set strip 0} {$strip < 4} {incr strip} {
         stage_fail "only [llength $gated_pins($strip)] gated boundary registers of u_strip$strip"
     }
 }
-set tree_pins [lsort -unique $tree_pins]
+set tree_pins [pins_by_name $tree_pins]
 if {[llength $tree_pins] < 8} {
     stage_fail "only [llength $tree_pins] registers on clk_core_boundary"
 }
