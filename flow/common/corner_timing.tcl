@@ -39,3 +39,20 @@ if {[info exists ::env(PATHS)]} {
 if {[info exists ::env(CHECKS)]} {
     report_check_types -violators -max_slew -max_capacitance -max_fanout
 }
+
+# PORT TIMING
+# Worst slack of each port group, as the integration notes list them. Inputs are timed from
+# their ports and outputs to theirs.
+if {[info exists ::env(PORT_TIMING)]} {
+    proc port_slack {direction ports delay} {
+        set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $delay -group_path_count 1]
+        if {![llength $paths]} {
+            return "none"
+        }
+        return [format %.3f [get_property [lindex $paths 0] slack]]
+    }
+    foreach {label direction ports} $::env(PORT_TIMING) {
+        puts [format "PORT_TIMING %s %s %s %s setup %s hold %s" $level $mode $corner $label \
+            [port_slack $direction $ports max] [port_slack $direction $ports min]]
+    }
+}
