@@ -22,6 +22,15 @@ require_constraints sdc/tsf_top.func.sdc
 eco_report $reports/eco3_before.txt
 set old_cells [eco_cells $block]
 
+# ELECTRICAL
+# As in the partition's third round: nets over the kit's 0.3 pF limit, with 5% in hand for the
+# hold buffers and the route's diodes, ahead of the timing repair, and the fanout limit lifted
+# because the timer counts a diode as fanout and sign-off does not.
+set_max_fanout 1000 [current_design]
+repair_design -slew_margin 5 -cap_margin 5
+set_max_fanout 8 [current_design]
+puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
+
 # SIZING
 # The rounds before time the nets that they change as wire-load models (EST-0027): on the top
 # built on the fifth attempt's trimmed partition, the second round's repair read +0.190 ns and
@@ -37,14 +46,6 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# ELECTRICAL
-# As in the partition's third round: nets that the hold repair took over the kit's 0.3 pF
-# limit, with 5% in hand for the route's diodes, and the fanout limit lifted because the timer
-# counts a diode as fanout and sign-off does not.
-set_max_fanout 1000 [current_design]
-repair_design -slew_margin 5 -cap_margin 5
-set_max_fanout 8 [current_design]
-puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
 eco_legalize $block $old_cells
 check_placement -verbose
 global_connect
