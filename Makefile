@@ -79,7 +79,8 @@ $(STRIP_DIR)/eco2.odb: $(call hashed,$(STRIP_DIR)/eco.odb flow/strip_engine/eco2
 	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco2.log flow/strip_engine/eco2.tcl > /dev/null
 
 # The third round only resizes cells, so that its repair is timed on extracted wires alone.
-$(STRIP_DIR)/eco3.odb: $(call hashed,$(STRIP_DIR)/eco2.odb flow/strip_engine/eco3.tcl flow/common/eco.tcl $(STRIP_STAGE))
+$(STRIP_DIR)/eco3.odb: $(call hashed,$(STRIP_DIR)/eco2.odb flow/strip_engine/eco3.tcl flow/common/eco.tcl \
+    flow/common/eco_loads.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco3.log flow/strip_engine/eco3.tcl > /dev/null
 
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.

@@ -1,5 +1,6 @@
 source flow/common/settings.tcl
 source flow/common/eco.tcl
+source flow/common/eco_loads.tcl
 source flow/strip_engine/scan.tcl
 set design strip_engine
 
@@ -27,20 +28,6 @@ free_test_controls
 eco_report $reports/eco3_before.rpt
 set old_cells [eco_cells $block]
 
-# ELECTRICAL
-# A net can leave the second round near the kit's 0.3 pF limit, and this round's hold buffers
-# and the route's antenna diodes come on top. On the release run of 6e7cce7, fanout15819 (an
-# sg13g2_buf_1) ended at 303.7 fF and u_mem2 A_BIST_REN behind it at 1.27 ns against 0.595 ns
-# at slow. Every cell has that same cap limit, so such a net is split by repair_design, with 5%
-# in hand. It runs first, as in the rounds before, because after the hold repair it stops on a
-# net whose global route the repair changed (RSZ-0074). Sign-off counts a diode as capacitance
-# but not as fanout, and the timer counts it as both, so the fanout limit is lifted for this
-# repair alone.
-set_max_fanout 1000 [current_design]
-repair_design -slew_margin 5 -cap_margin 5
-set_max_fanout 8 [current_design]
-puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
-
 # SIZING
 # The rounds before time the nets that they change as wire-load models (EST-0027): on build D
 # the second round's repair read +0.215 ns where its route left -0.41 ns. This round only
@@ -48,8 +35,17 @@ puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
 # route will give. Hold is repaired after it with the usual setup margin.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
 
+# LOADS
+# The second round's repair times its new nets on wire-load models, and this round's hold
+# buffers, route and diodes add to them. On the release run of 6e7cce7 fanout15819, an
+# sg13g2_buf_1 that the second round added, ended at 303.7 fF against its 0.3 pF limit, and
+# u_mem2 A_BIST_REN behind it at 1.27 ns against 0.595 ns at slow. Buffers loaded over 80% of
+# their limit are upsized, and so are the drivers of macro pins over 0.45 ns, before hold is
+# repaired. Both only resize cells.
+puts "ECO [eco_loaded_buffers 0.8] loaded buffers upsized"
+puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
 eco_legalize $block $old_cells
 check_placement -verbose -report_file_name $reports/eco3_legality.rpt
 global_connect

@@ -104,7 +104,7 @@ $(TSF_TOP_BUILD)/eco2.odb: $(call hashed,$(TSF_TOP_BUILD)/eco.odb $(TSF_TOP_COMM
 
 # The third round only resizes cells, so that its repair is timed on extracted wires alone.
 $(TSF_TOP_BUILD)/eco3.odb: $(call hashed,$(TSF_TOP_BUILD)/eco2.odb $(TSF_TOP_COMMON) flow/tsf_top/eco3.tcl \
-		flow/common/eco.tcl)
+		flow/common/eco.tcl flow/common/eco_loads.tcl)
 	$(call tsf_top_stage,eco3,eco3,7200)
 
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.
