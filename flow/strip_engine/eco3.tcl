@@ -28,6 +28,16 @@ free_test_controls
 eco_report $reports/eco3_before.rpt
 set old_cells [eco_cells $block]
 
+# LOADS
+# The second round's repair times its new nets on wire-load models, and this round's hold
+# buffers, route and diodes add to them. On the release run of 6e7cce7 fanout15819, an
+# sg13g2_buf_1 that the second round added, ended at 303.7 fF against its 0.3 pF limit, and
+# u_mem2 A_BIST_REN behind it at 1.27 ns against 0.595 ns at slow. Buffers loaded over 80% of
+# their limit are upsized, and so are the drivers of macro pins over 0.45 ns, ahead of the
+# timing repair, so that it times the new sizes. Both only resize cells.
+puts "ECO [eco_loaded_buffers 0.8] loaded buffers upsized"
+puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
+
 # SIZING
 # The rounds before time the nets that they change as wire-load models (EST-0027): on build D
 # the second round's repair read +0.215 ns where its route left -0.41 ns. This round only
@@ -36,15 +46,6 @@ set old_cells [eco_cells $block]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap
 
-# LOADS
-# The second round's repair times its new nets on wire-load models, and this round's hold
-# buffers, route and diodes add to them. On the release run of 6e7cce7 fanout15819, an
-# sg13g2_buf_1 that the second round added, ended at 303.7 fF against its 0.3 pF limit, and
-# u_mem2 A_BIST_REN behind it at 1.27 ns against 0.595 ns at slow. Buffers loaded over 80% of
-# their limit are upsized, and so are the drivers of macro pins over 0.45 ns, before hold is
-# repaired. Both only resize cells.
-puts "ECO [eco_loaded_buffers 0.8] loaded buffers upsized"
-puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
 eco_legalize $block $old_cells
 check_placement -verbose -report_file_name $reports/eco3_legality.rpt

@@ -23,6 +23,12 @@ require_constraints sdc/tsf_top.func.sdc
 eco_report $reports/eco3_before.txt
 set old_cells [eco_cells $block]
 
+# LOADS
+# As in the partition's third round, buffers loaded over 80% of their limit and the drivers of
+# macro pins over 0.45 ns are upsized ahead of the timing repair.
+puts "ECO [eco_loaded_buffers 0.8] loaded buffers upsized"
+puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
+
 # SIZING
 # The rounds before time the nets that they change as wire-load models (EST-0027): on the top
 # built on the fifth attempt's trimmed partition, the second round's repair read +0.190 ns and
@@ -34,11 +40,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap
 
-# LOADS
-# As in the partition's third round, buffers loaded over 80% of their limit and the drivers of
-# macro pins over 0.45 ns are upsized before hold is repaired.
-puts "ECO [eco_loaded_buffers 0.8] loaded buffers upsized"
-puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
