@@ -624,6 +624,80 @@ Weaknesses of the trim as it stands:
 - The CTS stage's clock wire model was not calibrated against the
   extraction.
 
-What is left for the target: the release run, a ``make -j2 signoff`` of the
+What was left for the target: the release run, a ``make -j2 signoff`` of the
 patched flow from a clean checkout, whose ``--record`` run also records the
 top's new area.
+
+Release runs of the fifth attempt's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch went into the flow at 0132f8c, and the top's new cell area into
+runs/signoff.csv at ee3f268 (``signoff run --only placement --record`` on
+build V's layout). Each run below is a ``make -j2 signoff`` in a clean clone
+under /work, next to the locked limits.
+
+========== =========================== ===============================================================
+Commit     Run (build folder)          Result
+========== =========================== ===============================================================
+ee3f268    R12, empty, stopped         the partition's clock tree stage wrote another database than
+                                       builds R11 and V of the same inputs
+6e7cce7    R12, empty                  partition SIGNOFF FAIL on the electrical check alone; the top's
+                                       build was stopped
+e3fa5f1    R12b, R12's from the        partition SIGNOFF FAIL: antenna, slack, electrical and record
+           partition's third round
+6fcca31    R12c, the same              partition SIGNOFF FAIL: slack and record
+beedd5f    R12e, the same              @@R12E@@
+========== =========================== ===============================================================
+
+Order of the pin lists. In ee3f268's run the partition's CTS stage delayed
+its port groups in another order than builds R11 and V had (the same
+``CLOCK port registers behind`` lines, u_peak's group before u_hits'), so
+its buffers got other names and places. The flow sorted lists of timer pins
+with ``lsort -unique``, which orders their handles, and a handle names the
+pin's address. The lists are now sorted on the pins' names
+(``pins_by_name`` in flow/common/settings.tcl) at both CTS stages, both trim
+stages and the partition's views. After that change a second clean run
+(R13, /var/cache/tsf-R13, stopped after the trim stage) wrote the same
+synthesis netlist and the same floorplan, grid, placement, clock tree,
+global route, detailed route and trim databases as R12, byte for byte, while
+another run shared the machine.
+
+The electrical miss of 6e7cce7. Sign-off's electrical check on R12's
+partition (/var/cache/tsf-R12-first/strip_engine_report.json)::
+
+    slew/func/slow_1p08V_125C fail 1 pins over; worst u_mem.u_mem2.u_macro/A_BIST_REN 1.267 ns (at most 0.5952)
+    capacitance/func/slow_1p08V_125C fail 1 pins over; worst fanout15819/X 303.7 fF (at most 300)
+
+``fanout15819`` is an sg13g2_buf_1, whose Liberty limit is 0.3 pF, that the
+second ECO round added with nine loads on its wire-load estimate. The third
+round's hold repair gave its net a tenth, and with two antenna diodes it
+ended 1.2% over the limit. The macro pin behind it then saw 1.27 ns. The
+third round had read the slew miss at its start (eco3_before.rpt) but only
+resizes cells for timing. Every other check passed, with setup +0.148 ns
+and hold +0.027 ns.
+
+Two mends of that round were run on R12's build from the third ECO round:
+
+- e3fa5f1 ran ``repair_design`` with 5% in hand ahead of the round's timing
+  repair (after it, repair_design stopped with RSZ-0074 on a net whose
+  global route the hold repair had changed). It split two nets, and the
+  route that followed left setup at -0.041 ns, an antenna miss on
+  ``net15743`` (ratio 222.9) and four macro pins of u_mem2 over their slew
+  limit, with fanout15819 at 308.6 fF.
+- 6fcca31 resized instead: each buffer over 80% of its limit (0.3 pF for
+  sg13g2_buf_1 to 2.4 pF for sg13g2_buf_8, flow/common/eco_loads.tcl) takes
+  the next size that brings it under, and macro pin drivers over 0.45 ns
+  become sg13g2_buf_8. It resized 7 buffers and 7 drivers, after the
+  round's setup repair. Electrical and antenna checks passed, and setup
+  failed at -0.048 ns, on ``accum_first`` to ``g_lane[1].u_accum.sum[224]``.
+- beedd5f moves the resizing ahead of the setup repair, so that the repair
+  times the new sizes. @@R12E_TEXT@@
+
+Each ECO round routes every signal net again in detail from its guides
+(``eco_clear_wires``), because the router refused a database in which the
+untouched nets kept their wires. A round that changes a few cells therefore
+gives every long net a new route. The ``accum_first`` net, a broadcast to
+both lanes through a chain of sg13g2_buf_1 and sg13g2_buf_2 repeaters, is
+the partition's most route-sensitive path: +0.148 ns after 6e7cce7's third
+round and -0.041 and -0.048 ns after the two mends, with the same cells on
+the path. @@CLOSING@@

@@ -42,8 +42,10 @@ puts "ECO [eco_macro_pin_drivers 0.45] macro input drivers upsized"
 # The rounds before time the nets that they change as wire-load models (EST-0027): on build D
 # the second round's repair read +0.215 ns where its route left -0.41 ns. This round only
 # resizes cells, so that every net keeps its extracted wires and the repair reads what the
-# route will give. Hold is repaired after it with the usual setup margin.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+# route will give. The route still moves the long nets: accum_first to g_lane[1].u_accum.sum[224]
+# read +0.121 ns in the round and -0.048 ns after its route (run R12c), so the sizing keeps
+# 0.3 ns in hand. Hold is repaired after it with the usual setup margin.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap
 
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.1
