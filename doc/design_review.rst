@@ -369,13 +369,19 @@ failed on it. The case below was shown on the release build's flat timing.
        boundary pair is within 0.188 ns at slow and 0.124 ns at fast, and
        flat timing passes; the corners still pull the trees apart by up
        to 0.13 ns. Its flow is the patch
-       runs/clock_balance_attempt5.patch; the release run of that flow
-       from a clean checkout has not been made, so the item stays open.
+       runs/clock_balance_attempt5.patch. Its release runs from a clean
+       checkout found three faults, the order of the pin lists, a buffer
+       of the partition's second ECO round over its capacitance limit
+       and a setup path that the third round's route moved. With the
+       three mended, the partition passes sign-off from its third ECO
+       round (run R12f), but no top has been built with that flow and no
+       clean-checkout run has passed, so the item stays open.
      - own port-skew check at slow and fast on a clean-checkout
        ``make signoff`` of the trial (runs/clock_balance.rst, Fourth
        attempt); for the fifth attempt, the own port-skew, flat-timing and
        boundary-pairs runs on build V (runs/clock_balance.rst, Fifth
-       attempt)
+       attempt), and sign-off of the release runs R12 to R12f
+       (runs/clock_balance.rst, Release runs of the fifth attempt's flow)
 
 Status
 ------

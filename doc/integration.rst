@@ -559,8 +559,10 @@ outside the flow on main, trims those trees on the extracted routed design;
 its working build V has every boundary pair within 0.188 ns at slow and
 0.124 ns at fast; its partition passes sign-off and its top every sign-off
 check but the record of its cell area (runs/clock_balance.rst, Fifth
-attempt), but no release run of its flow from a clean checkout has been
-made. Until a release carries it, the chip team should budget each
+attempt). Its release runs from a clean checkout found three faults of
+that flow; with them mended, the partition passes sign-off, but no top has
+been built with it and no release carries it yet (runs/clock_balance.rst,
+Release runs of the fifth attempt's flow). Until a release carries it, the chip team should budget each
 boundary path for the release's figures above.
 
 Also open:

@@ -339,9 +339,11 @@ clock ECO does. It keeps the fourth attempt's trees (the port tree
 clk_core_ports in the partition, the boundary tree clk_core_boundary at the
 top) and adds a trim stage to each level between the detailed route and the
 first timing ECO round. Its flow is the patch
-``runs/clock_balance_attempt5.patch`` (``git diff`` of the release 1.0 flow
-and the attempt's branch trim at 60f2093, which the repository does not
-keep): the fourth attempt's changes, ``flow/common/clock_trim.tcl``,
+``runs/clock_balance_attempt5.patch``, now the ``git diff`` of the release
+1.0 flow and e736f69. Build V ran the attempt's branch trim at 60f2093, which
+the repository does not keep, and e736f69 adds the release runs' fixes to it
+(Release runs of the fifth attempt's flow, below). The patch holds the
+fourth attempt's changes, ``flow/common/clock_trim.tcl``,
 ``flow/strip_engine/trim.tcl``, ``flow/tsf_top/trim.tcl``, and a third ECO
 round at the top (below). The flow on main stays release 1.0's until a
 release run of the patched flow from a clean checkout passes.
@@ -646,7 +648,8 @@ ee3f268    R12, empty, stopped         the partition's clock tree stage wrote an
 e3fa5f1    R12b, R12's from the        partition SIGNOFF FAIL: antenna, slack, electrical and record
            partition's third round
 6fcca31    R12c, the same              partition SIGNOFF FAIL: slack and record
-beedd5f    R12e, the same              @@R12E@@
+beedd5f    R12e, the same              the same third-round database as R12c, byte for byte
+e736f69    R12f, a copy of the same    partition SIGNOFF PASS, 30 passed; the top was not built
 ========== =========================== ===============================================================
 
 Order of the pin lists. In ee3f268's run the partition's CTS stage delayed
@@ -691,7 +694,12 @@ Two mends of that round were run on R12's build from the third ECO round:
   round's setup repair. Electrical and antenna checks passed, and setup
   failed at -0.048 ns, on ``accum_first`` to ``g_lane[1].u_accum.sum[224]``.
 - beedd5f moves the resizing ahead of the setup repair, so that the repair
-  times the new sizes. @@R12E_TEXT@@
+  times the new sizes. The round wrote the same database as R12c's: its
+  setup repair found no endpoint under its 0.05 ns margin, since
+  ``sum[224]`` read +0.121 ns in the round.
+- e736f69 keeps 0.3 ns in hand in the round's sizing repair. It resized two
+  cells on that path (+0.323 ns in the round), and the partition passed
+  sign-off (R12f, /var/cache/tsf-R12d/signoff/strip_engine).
 
 Each ECO round routes every signal net again in detail from its guides
 (``eco_clear_wires``), because the router refused a database in which the
@@ -700,4 +708,35 @@ gives every long net a new route. The ``accum_first`` net, a broadcast to
 both lanes through a chain of sg13g2_buf_1 and sg13g2_buf_2 repeaters, is
 the partition's most route-sensitive path: +0.148 ns after 6e7cce7's third
 round and -0.041 and -0.048 ns after the two mends, with the same cells on
-the path. @@CLOSING@@
+the path. The 0.3 ns margin of e736f69 is sized for that movement.
+
+R12f's partition against release 1.0's and build V's, sign-off's figures:
+
+======================== ============== ============== ==============
+Figure                   release 1.0    build V        R12f
+======================== ============== ============== ==============
+setup (slow)             +0.151 ns      +0.092 ns      +0.285 ns
+hold (fast)              +0.033 ns      +0.035 ns      +0.031 ns
+port skew                0.244 ns       0.299 ns       0.295 ns
+clock-pin slew           136.96 ps      111.16 ps      109.02 ps
+power                    73.80 mW       74.14 mW       74.16 mW
+static IR drop           2.92 mV        2.90 mV        2.93 mV
+placed cells             44,133         44,273         44,274
+cell area                718,379 um2    720,847 um2    720,823 um2
+======================== ============== ============== ==============
+
+Hold is 0.002 ns below release 1.0's, at
+``buf_h[363]`` to ``g_lane[0].slot_bits[212]``'s scan input, a path of the
+main tree that the trim does not touch; the round repairs hold with 0.03 ns
+in hand.
+
+The top was not built on R12f's partition, and the top's third round now
+also resizes loaded buffers (flow/tsf_top/eco3.tcl), so the top with this
+flow has no figures yet. R12f ran from the third ECO round on a copy of
+R12's build, not from a clean checkout, and its own checks and boundary
+pairs were not run. The flow on main is release 1.0's again, and the
+fifth attempt's flow with these fixes is
+``runs/clock_balance_attempt5.patch`` (a ``git diff`` of release 1.0's flow
+and e736f69). What is left for the target is one clean-checkout
+``make -j2 signoff`` of that flow, which builds the top for the first time
+with it, then its record, release runs and hand-off.

@@ -53,10 +53,10 @@ strip_engine      build E, third ECO round sizing only         signoff   +0.151 
 strip_engine      release 1.0, make signoff, clean checkout    signoff   +0.151   0        +0.033   0         0    718,379      release_1_0.rst
 strip_engine      trial T, boundary trees (fourth attempt)     signoff   +0.137   0        +0.027   0         0    721,220      clock_balance.rst
 strip_engine      build V, trees trimmed routed (fifth)        signoff   +0.092   0        +0.035   0         0    720,847      clock_balance.rst
-strip_engine      R12, release run of 6e7cce7 (fifth)         signoff   +0.148   0        +0.027   0         0    720,652      clock_balance.rst
+strip_engine      R12, release run of 6e7cce7 (fifth)          signoff   +0.148   0        +0.027   0         0    720,652      clock_balance.rst
 strip_engine      R12b, repair_design in the third round       signoff   -0.041   -0.047   +0.032   0         0    720,828      clock_balance.rst
 strip_engine      R12c, loaded buffers resized                 signoff   -0.048   -0.059   +0.032   0         0    720,850      clock_balance.rst
-@@R12FROW@@
+strip_engine      R12f, sizing with 0.3 ns in hand (e736f69)   signoff   +0.285   0        +0.031   0         0    720,823      clock_balance.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -95,6 +95,8 @@ instead (29 of rule NW.b1, then none).
 The R12 rows are the fifth attempt's release runs (runs/clock_balance.rst,
 Release runs of the fifth attempt's flow). R12 failed the electrical check on
 one net, and R12b also the antenna check; R12c passed both, and missed setup.
+R12b, R12c and R12f ran from the third ECO round on R12's build, and the top
+was built on none of them.
 
 Build V's top row is a sign-off run that fails on its record check alone:
 its cell area lies 2.2% over release 1.0's recorded figure

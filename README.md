@@ -39,20 +39,26 @@ the worst pairs but did not meet the target, and its patch is kept as a record
 without entering the flow (runs/clock_balance.rst). A fifth attempt trims
 those trees on the extracted routed design. Its working build V meets the
 target (every boundary pair within 0.188 ns at slow and 0.124 ns at fast),
-the partition passes sign-off, the top every sign-off check but the record of
-its cell area (2.2% over release 1.0's, which a release run's `--record`
-rewrites), and every own check passes (`make own-checks` on its sign-off
-outputs). Its flow is a patch
-(runs/clock_balance_attempt5.patch) that no release run from a clean checkout
-has yet built, so the flow and the release stay at 1.0.
+and every own check and the partition's sign-off pass on it. Its release
+runs from a clean checkout then found three faults of its flow: pin lists
+walked in an order that changed from run to run, a buffer of the partition's
+second ECO round over its capacitance limit after the third, and a setup
+miss of -0.048 ns on the partition's accum_first path after the mend of
+that buffer. With the three mended, the partition passes sign-off when run
+from its third ECO round (run R12f, setup +0.285 ns), but no top has been
+built with that flow and no clean-checkout run of it has passed. Its flow
+is the patch runs/clock_balance_attempt5.patch, and the flow and the
+release stay at 1.0.
 
 The release build repeated the working builds E (partition) and TE (its top)
 exactly: every stage's database is the same file byte for byte, and the GDS
 files hold the same layout. Its sign-off figures equal those recorded in
 `runs/signoff.csv` from `signoff run --record` on the release build. Commits
-after 0fab129 add records, documents, hand-off reports and the boundary pair
-report (`make boundary-pairs`), and change no RTL, testbench, constraint, flow
-stage or sign-off configuration. They take the
+after 0fab129 add records, documents, hand-off reports, the boundary pair
+report (`make boundary-pairs`) and port-group slacks in the corner timing
+script (`PORT_TIMING`), and change no RTL, testbench, constraint, flow stage
+or sign-off configuration; the fifth attempt's flow was on main between
+0132f8c and e736f69 for its release runs and was taken out again. They take the
 own clock-slew check out of `make own-checks`: it measured only under a
 clock-path slew limit in an SDC, which neither level sets, so it could not
 fail, and sign-off's clocks check holds clock-pin slew at typical (doc/spec.rst,
@@ -129,7 +135,12 @@ Open:
   but the record of its cell area (setup +0.158 ns). What is left
   open is the release run: a clean-checkout `make -j2 signoff` of the
   patched flow (runs/clock_balance_attempt5.patch), its record and a
-  release 1.1. Until then the flow is release 1.0's.
+  release 1.1. A first release run of it failed the partition's electrical
+  check on one net, and after the mends of that net and of the setup path
+  it uncovered, the partition passes sign-off from its third ECO round
+  (R12f) while the top with that flow is not built yet
+  (runs/clock_balance.rst, Release runs of the fifth attempt's flow). Until
+  then the flow is release 1.0's.
 - Between each image link pin and its register stand the input buffer and
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
