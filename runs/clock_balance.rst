@@ -732,7 +732,13 @@ in hand.
 
 The top was not built on R12f's partition, and the top's third round now
 also resizes loaded buffers (flow/tsf_top/eco3.tcl), so the top with this
-flow has no figures yet. R12f ran from the third ECO round on a copy of
+flow has no sign-off figures yet. That round alone ran once, with e736f69's
+script, on a copy of build V's top from its second round (V's partition
+views, /var/cache/tsf-test): it resized no loaded buffer, upsized 7 macro
+pin drivers and routed with 0 violations. The corner timing script on its
+database read setup +0.177 ns at slow and hold +0.076 ns at fast (build V's
+top after its own third round: +0.158 and +0.080 ns at sign-off). No
+finish stage or sign-off ran on it. R12f ran from the third ECO round on a copy of
 R12's build, not from a clean checkout, and its own checks and boundary
 pairs were not run. The flow on main is release 1.0's again, and the
 fifth attempt's flow with these fixes is
