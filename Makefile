@@ -53,7 +53,7 @@ $(STRIP_DIR)/place.odb: $(call hashed,$(STRIP_DIR)/pdn.odb flow/strip_engine/pla
 	$(STRIP_ENV) timeout 2400 $(OPENROAD) -log $(STRIP_DIR)/logs/place.log flow/strip_engine/place.tcl > /dev/null
 
 $(STRIP_DIR)/cts.odb: $(call hashed,$(STRIP_DIR)/place.odb flow/strip_engine/cts.tcl flow/strip_engine/channels.tcl \
-    $(STRIP_STAGE))
+    flow/common/register_subtree.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 3600 $(OPENROAD) -log $(STRIP_DIR)/logs/cts.log flow/strip_engine/cts.tcl > /dev/null
 
 $(STRIP_DIR)/groute.odb: $(call hashed,$(STRIP_DIR)/cts.odb flow/strip_engine/groute.tcl $(STRIP_STAGE))
@@ -62,8 +62,14 @@ $(STRIP_DIR)/groute.odb: $(call hashed,$(STRIP_DIR)/cts.odb flow/strip_engine/gr
 $(STRIP_DIR)/route.odb: $(call hashed,$(STRIP_DIR)/groute.odb flow/strip_engine/route.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 10800 $(OPENROAD) -log $(STRIP_DIR)/logs/route.log flow/strip_engine/route.tcl > /dev/null
 
+# The clock trim delays the port tree on the extracted routed wires until it meets the gated
+# port registers, and routes again.
+$(STRIP_DIR)/trim.odb: $(call hashed,$(STRIP_DIR)/route.odb flow/strip_engine/trim.tcl flow/common/clock_trim.tcl \
+    flow/common/eco.tcl $(STRIP_STAGE))
+	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/trim.log flow/strip_engine/trim.tcl > /dev/null
+
 # The timing ECO repairs on the extracted routed wires and routes again what it touched.
-$(STRIP_DIR)/eco.odb: $(call hashed,$(STRIP_DIR)/route.odb flow/strip_engine/eco.tcl flow/common/eco.tcl \
+$(STRIP_DIR)/eco.odb: $(call hashed,$(STRIP_DIR)/trim.odb flow/strip_engine/eco.tcl flow/common/eco.tcl \
     flow/strip_engine/channels.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco.log flow/strip_engine/eco.tcl > /dev/null
 
@@ -73,7 +79,8 @@ $(STRIP_DIR)/eco2.odb: $(call hashed,$(STRIP_DIR)/eco.odb flow/strip_engine/eco2
 	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco2.log flow/strip_engine/eco2.tcl > /dev/null
 
 # The third round only resizes cells, so that its repair is timed on extracted wires alone.
-$(STRIP_DIR)/eco3.odb: $(call hashed,$(STRIP_DIR)/eco2.odb flow/strip_engine/eco3.tcl flow/common/eco.tcl $(STRIP_STAGE))
+$(STRIP_DIR)/eco3.odb: $(call hashed,$(STRIP_DIR)/eco2.odb flow/strip_engine/eco3.tcl flow/common/eco.tcl \
+    flow/common/eco_loads.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 7200 $(OPENROAD) -log $(STRIP_DIR)/logs/eco3.log flow/strip_engine/eco3.tcl > /dev/null
 
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.
@@ -126,7 +133,7 @@ $(STRIP_DIR)/check_floorplan.ok: $(call hashed,$(STRIP_DIR)/place.odb flow/check
 	@touch $@
 
 .PHONY: ci strip_engine strip_engine-synth strip_engine-floorplan strip_engine-pdn strip_engine-place \
-    strip_engine-cts strip_engine-groute strip_engine-route strip_engine-eco strip_engine-finish strip_engine-gds \
+    strip_engine-cts strip_engine-groute strip_engine-route strip_engine-trim strip_engine-eco strip_engine-finish strip_engine-gds \
     strip_engine-abstract strip_engine-picture strip_engine-check ci-strip_engine
 
 strip_engine-synth: $(STRIP_DIR)/synth.v
@@ -136,6 +143,7 @@ strip_engine-place: $(STRIP_DIR)/place.odb
 strip_engine-cts: $(STRIP_DIR)/cts.odb
 strip_engine-groute: $(STRIP_DIR)/groute.odb
 strip_engine-route: $(STRIP_DIR)/route.odb
+strip_engine-trim: $(STRIP_DIR)/trim.odb
 strip_engine-eco: $(STRIP_DIR)/eco3.odb
 strip_engine-finish: $(STRIP_DIR)/final.odb
 strip_engine-gds: $(STRIP_DIR)/final.gds

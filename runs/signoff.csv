@@ -21,7 +21,7 @@ tsf_top,bench_load_cycles,6144
 tsf_top,bench_peak_end_ns,463973
 tsf_top,bench_peak_start_ns,325893
 tsf_top,bench_vote_cycles,16442
-tsf_top,cell_area_um2,247323
+tsf_top,cell_area_um2,252777
 tsf_top,core_area_um2,1.01096e+07
 tsf_top,die_area_um2,1.01654e+07
 tsf_top,excepted_endpoints,120

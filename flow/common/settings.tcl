@@ -33,6 +33,19 @@ set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 file mkdir $reports
 
+# PIN LISTS
+# A timer pin's handle names its address, so a list sorted on handles changes order from one
+# session to the next. Each list that the flow walks in order is sorted on the pins' names
+# instead, once each: a rebuild then repeats the same steps. Seen on the partition's clock tree
+# stage, whose port groups came in another order in one of several runs of the same inputs.
+proc pins_by_name {pins} {
+    set named {}
+    foreach pin $pins {
+        lappend named [list [get_full_name $pin] $pin]
+    }
+    return [lmap entry [lsort -unique -index 0 $named] {lindex $entry 1}]
+}
+
 # DESIGN LOADING
 proc read_kit {{corners {slow fast}}} {
     foreach lef $::kit_lefs {

@@ -91,20 +91,26 @@ write_timing_model -library_name ${design}_$view -cell_name $design $lib
 # The model gives clk_core the latency of the partition's latest and earliest registers, and the
 # top's tree builder aims the clock pin earlier by the max value. The top's registers talk only
 # to the port registers, so both values become the port registers' mean latency at this corner.
+# The port registers are the flip-flops on paths through the data pins, as in the CTS stage:
+# the scan pins and the clock gates' enables are left out.
 set clock_pins {}
 foreach port [get_ports * -filter "direction == input"] {
-    if {[get_full_name $port] in {clk_core scan_en test_mode}} continue
+    if {[get_full_name $port] in {clk_core scan_en test_mode} || [string match scan_in* [get_full_name $port]]} continue
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
         lappend clock_pins {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
     }
 }
 foreach port [get_ports * -filter "direction == output"] {
+    if {[string match scan_out* [get_full_name $port]]} continue
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
         if {[get_property $pin is_port]} continue
         lappend clock_pins {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
     }
 }
-set clock_pins [lsort -unique $clock_pins]
+set clock_pins [pins_by_name [lmap pin $clock_pins {
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set pin
+}]]
 if {[llength $clock_pins] < 100} {
     error "only [llength $clock_pins] port registers found behind the ports"
 }

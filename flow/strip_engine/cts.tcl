@@ -1,6 +1,7 @@
 source flow/common/settings.tcl
 source flow/strip_engine/scan.tcl
 source flow/strip_engine/channels.tcl
+source flow/common/register_subtree.tcl
 set design strip_engine
 
 read_kit
@@ -43,6 +44,54 @@ foreach inst [$block getInsts] {
     }
 }
 
+# PORT REGISTER TREE
+# Every flip-flop on a path through a data pin is a port register. The gated ones sit in tight
+# groups behind their clock gates, but the ungated ones shared the register tree with the
+# partition's other ungated registers, a tree over the whole partition: on release 1.0 they
+# arrived 0.25 ns before the port registers' mean at slow, spread over 0.38 ns
+# (runs/clock_balance.rst). They get a small tree of their own, clk_core_ports
+# (flow/common/register_subtree.tcl): its root's input stays open while the tree builder runs,
+# then hangs on the clock port's net, with one leaf buffer for each cluster of port registers,
+# and root and leaves are delayed to the gated port registers' mean. The gated port registers
+# keep their gates on the main tree; the subtree is aimed at their mean, so that the two meet
+# at one arrival.
+# The scan pins are test pins, not data pins: their chains begin and end anywhere in the core.
+proc port_register_pins {} {
+    set pins {}
+    foreach port [get_ports * -filter "direction == input"] {
+        if {[get_full_name $port] in {clk_core scan_en test_mode} || [string match scan_in* [get_full_name $port]]} continue
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            lappend pins {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        }
+    }
+    foreach port [get_ports * -filter "direction == output"] {
+        if {[string match scan_out* [get_full_name $port]]} continue
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {[get_property $pin is_port]} continue
+            lappend pins {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        }
+    }
+    # A clock gate's enable is an endpoint too, but only flip-flops count.
+    return [pins_by_name [lmap pin $pins {
+        if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set pin
+    }]]
+}
+set port_pins [port_register_pins]
+set port_iterms {}
+foreach pin $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq $clock_net} {
+        lappend port_iterms $iterm
+    }
+}
+if {[llength $port_pins] < 100 || [llength $port_iterms] < 4} {
+    error "[llength $port_pins] port registers, [llength $port_iterms] of them ungated"
+}
+set ports_root [subtree_create $block clk_core_ports $port_iterms]
+puts "CLOCK [llength $port_iterms] of [llength $port_pins] port registers are ungated and move to clk_core_ports"
+detailed_placement
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
 set_wire_rc -clock -layer Metal4
@@ -60,27 +109,35 @@ detailed_placement
 # the port skew limit, and the setup and hold misses at u_mem0.wen and the collars' fail
 # registers. The chain goes, the root hangs off the net above it, and the root is delayed again
 # below by buffers beside it, measured once the tree's other buffers stand.
+proc remove_delay_chain {root} {
+    set chain 0
+    set net [[$root findITerm A] getNet]
+    while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+        set driver [clock_driver_of $net]
+        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        [$root findITerm A] disconnect
+        [$inst findITerm A] disconnect
+        [$inst findITerm X] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        [$root findITerm A] connect $above
+        set net $above
+        incr chain
+    }
+    puts "CLOCK [$root getName] on [$net getName] after removing $chain delay buffers"
+}
 set regs_root [$block findInst clkbuf_regs_0_clk_core]
 if {$regs_root eq "NULL"} {
     error "the tree builder made no register tree root clkbuf_regs_0_clk_core"
 }
-set regs_chain 0
-set net [[$regs_root findITerm A] getNet]
-while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
-    set driver [clock_driver_of $net]
-    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
-    set inst [$driver getInst]
-    set above [[$inst findITerm A] getNet]
-    [$regs_root findITerm A] disconnect
-    [$inst findITerm A] disconnect
-    [$inst findITerm X] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    [$regs_root findITerm A] connect $above
-    set net $above
-    incr regs_chain
-}
-puts "CLOCK register tree root on [$net getName] after removing $regs_chain delay buffers"
+remove_delay_chain $regs_root
+
+# The port tree hangs on the clock port's net, with one leaf buffer for each cluster of port
+# registers (subtree_build).
+set ports_leaves [subtree_build $block $ports_root $clock_net]
+detailed_placement
 
 # Tree nets that cross a macro get a repeater in a side channel, as the data nets did.
 file delete $reports/cts_channels.rpt
@@ -272,12 +329,16 @@ proc mean_arrival {iterms} {
     return [expr {$total / [llength $iterms]}]
 }
 set regs_sinks [tree_sinks [[$regs_root findITerm X] getNet]]
+set ports_sinks [tree_sinks [[$ports_root findITerm X] getNet]]
+if {[llength $ports_sinks] != [llength $port_iterms]} {
+    error "clk_core_ports reaches [llength $ports_sinks] registers, not [llength $port_iterms]"
+}
 set other_sinks {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_s?df} $master]} continue
     set iterm [$inst findITerm CLK]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && $iterm ni $regs_sinks} {
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && $iterm ni $regs_sinks && $iterm ni $ports_sinks} {
         lappend other_sinks $iterm
     }
 }
@@ -301,6 +362,60 @@ for {set pad 0} {$pad < 40} {incr pad} {
 if {$regs_mean > $target + 0.3} {
     puts "WARNING the register tree stays [format %.3f [expr {$regs_mean - $target}]] ns after the other registers"
 }
+detailed_placement
+
+# PORT REGISTER TREE LATENCY
+# The gated port registers stand in groups, one for each clock gate, that differ by up to 0.15 ns.
+# The latest group sets the target. Each other group's gate is delayed at its clock pin until its
+# port registers reach it, and the port tree's root until its latest leaf does, then each earlier
+# leaf, all within 35 ps, on the placement's wire estimate at slow (delay_to_target).
+estimate_parasitics -placement
+set port_groups [dict create]
+foreach pin $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm in $ports_sinks} continue
+    set net [$iterm getNet]
+    set gate ""
+    for {set level 0} {$level < 20 && $gate eq ""} {incr level} {
+        set driver [clock_driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            set gate $inst
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    if {$gate eq ""} {
+        error "[get_full_name $pin] is neither on the port tree nor behind a clock gate"
+    }
+    dict lappend port_groups $gate $iterm
+}
+set port_target -1e9
+dict for {gate iterms} $port_groups {
+    set port_target [expr {max($port_target, [mean_arrival $iterms])}]
+}
+# Legalization moves the new buffers, so a second pass follows it.
+set trims 0
+foreach pass {1 2} {
+    dict for {gate iterms} $port_groups {
+        set before [mean_arrival $iterms]
+        set added [delay_to_target [$gate findITerm CLK] [list mean_arrival $iterms] $port_target \
+            [string map {. _ [ _ ] _ \\ ""} [$gate getName]]_port_delay]
+        puts [format "CLOCK port registers behind %s: %d at %.3f ns, %.3f ns after %d buffers" [$gate getName] \
+            [llength $iterms] $before [mean_arrival $iterms] $added]
+        incr trims $added
+    }
+    incr trims [subtree_trim $ports_root $ports_leaves $port_target]
+    detailed_placement
+    estimate_parasitics -placement
+}
+set gated_ports [concat {*}[dict values $port_groups]]
+set port_arrivals [lmap iterm [concat $ports_sinks $gated_ports] {get_property [sta_pin $iterm] arrival_max_rise}]
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+puts [format "CLOCK port registers %d, mean %.3f ns, from %+.3f to %+.3f ns about it, %d port tree buffers" \
+    [llength $port_arrivals] $port_mean [expr {[tcl::mathfunc::min {*}$port_arrivals] - $port_mean}] \
+    [expr {[tcl::mathfunc::max {*}$port_arrivals] - $port_mean}] $trims]
 detailed_placement
 
 # TIMING REPAIR

@@ -5,7 +5,7 @@ source flow/strip_engine/channels.tcl
 set design strip_engine
 
 read_kit
-read_db $build_dir/route.odb
+read_db $build_dir/trim.odb
 set ::clock_tree_built 1
 read_constraints sdc/$design.func.sdc
 free_test_controls

@@ -40,7 +40,7 @@ proc port_register_clocks {ports} {
             }
         }
     }
-    return [lsort -unique $clocks]
+    return [pins_by_name $clocks]
 }
 
 # Clock pins of the top's registers that launch into a partition or capture from it
@@ -66,7 +66,7 @@ proc boundary_register_clocks {strip} {
             lappend clocks $clock
         }
     }
-    return [lsort -unique $clocks]
+    return [pins_by_name $clocks]
 }
 
 # Only flip-flops count, as in the mean that the port delays refer to, so clock gates and

@@ -1,5 +1,6 @@
 source flow/tsf_top/settings.tcl
 source flow/tsf_top/clocks.tcl
+source flow/common/register_subtree.tcl
 
 read_checkpoint place
 require_constraints sdc/tsf_top.func.sdc
@@ -76,6 +77,31 @@ foreach key [array names fifo_clock] {
 }
 detailed_placement
 
+# BOUNDARY REGISTER TREE
+# The top's ungated registers on paths into and out of the partitions hung on the register tree
+# of all the top's ungated registers, a tree along the whole spine: on release 1.0 they arrived
+# from 0.11 ns before to 0.61 ns after the partitions' port registers at slow
+# (runs/clock_balance.rst). They move to a tree of their own, clk_core_boundary, which is built
+# below from clusters, balanced with the other groups and trimmed leaf by leaf to the
+# partitions' mean arrival. Its registers serve several copies at once (the configuration, BIST
+# and sequencer broadcasts), so the four copies share the one tree and the one target, and the
+# partitions' clock pins are trimmed to that target too.
+set boundary_iterms {}
+for {set strip 0} {$strip < 4} {incr strip} {
+    foreach pin [boundary_register_clocks $strip] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] eq $fifo_tree(clk_core) && $iterm ni $boundary_iterms} {
+            lappend boundary_iterms $iterm
+        }
+    }
+}
+if {[llength $boundary_iterms] < 8} {
+    stage_fail "only [llength $boundary_iterms] ungated boundary registers"
+}
+set boundary_root [subtree_create $block clk_core_boundary $boundary_iterms]
+puts "CLOCK [llength $boundary_iterms] ungated boundary registers move to clk_core_boundary"
+detailed_placement
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on the tree too. The partitions are sinks whose
 # insertion delay the tree builder reads from their Liberty view. The builder's dummy loads
@@ -92,6 +118,8 @@ detailed_placement
 # saw the merger's gated clock 0.6 ns late and put delay cells on its setup paths.
 # Repeaters every 500 um make the estimate and the wire agree.
 repair_clock_nets -max_wire_length 500
+detailed_placement
+set boundary_leaves [subtree_build $block $boundary_root $fifo_tree(clk_core)]
 detailed_placement
 
 # TREE BALANCE
@@ -130,7 +158,7 @@ proc group_input {iterm} {
         if {[string match *lgcp* $master]} {
             return [$inst findITerm CLK]
         }
-        if {[string match clkbuf_regs_* [$inst getName]]} {
+        if {[string match clkbuf_regs_* [$inst getName]] || [$inst getName] eq "clk_core_boundary_root"} {
             return [$inst findITerm A]
         }
         if {![string match sg13g2_buf_* $master]} {
@@ -142,8 +170,10 @@ proc group_input {iterm} {
 }
 
 set balance_inputs {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
+foreach pin [pins_by_name [all_registers -clock clk_core -clock_pins]] {
     if {![flop_clock $pin]} continue
+    # the boundary tree is delayed on its own below
+    if {[sta::sta_to_db_pin $pin] in $boundary_iterms} continue
     set input [group_input [sta::sta_to_db_pin $pin]]
     if {$input eq "NULL"} {
         stage_fail "no clock gate or register tree root above [get_full_name $pin]"
@@ -200,8 +230,57 @@ dict for {input pins} $balance_inputs {
     puts $balance_report [format "  %-60s %5s %8.3f" "[[$input getInst] getName]/[[$input getMTerm] getName]" \
         [expr {$pins eq "partition" ? "-" : [llength $pins]}] [group_mean $input $pins]]
 }
+
+# BOUNDARY TRIM
+# The partitions and the groups that hold boundary registers are delayed further, to within
+# 20 ps of the target (delay_to_target), and the boundary tree's root and leaves are delayed to
+# the partitions' mean.
+set boundary_pins {}
+for {set strip 0} {$strip < 4} {incr strip} {
+    lappend boundary_pins {*}[boundary_register_clocks $strip]
+}
+set boundary_pins [pins_by_name $boundary_pins]
+# Legalization moves the new buffers, so a second pass follows it.
+set fine_buffers 0
+foreach pass {1 2} {
+    dict for {input pins} $balance_inputs {
+        if {$pins ne "partition"} {
+            set boundary 0
+            foreach pin $pins {
+                if {$pin in $boundary_pins} {
+                    set boundary 1
+                    break
+                }
+            }
+            if {!$boundary} continue
+        }
+        set name [string map {. _ [ _ ] _ \\ ""} [[$input getInst] getName]]_fine
+        incr fine_buffers [delay_to_target $input [list group_mean $input $pins] $target $name]
+    }
+    estimate_parasitics -placement
+    set partition_means {}
+    for {set strip 0} {$strip < 4} {incr strip} {
+        lappend partition_means [group_mean [[$block findInst u_strip$strip] findITerm clk_core] partition]
+    }
+    if {$pass == 1} {
+        set boundary_target [expr {[tcl::mathop::+ {*}$partition_means] / 4.0}]
+    }
+    incr fine_buffers [subtree_trim $boundary_root $boundary_leaves $boundary_target]
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts $balance_report [format "fine: %d buffers, partitions %s ns, boundary tree target %.3f ns" $fine_buffers \
+    [join [lmap mean $partition_means {format %.3f $mean}] " "] $boundary_target]
+dict for {input pins} $balance_inputs {
+    puts $balance_report [format "  %-60s %5s %8.3f" "[[$input getInst] getName]/[[$input getMTerm] getName]" \
+        [expr {$pins eq "partition" ? "-" : [llength $pins]}] [group_mean $input $pins]]
+}
+foreach leaf $boundary_leaves {
+    set sinks [subtree_sinks $leaf]
+    puts $balance_report [format "  %-60s %5d %8.3f" [$leaf getName] [llength $sinks] [subtree_mean $sinks]]
+}
 close $balance_report
-puts "CLOCK $delay_buffers buffers balance the clk_core tree, see $reports/cts_tree_balance.txt"
+puts "CLOCK $delay_buffers and $fine_buffers buffers balance the clk_core tree, see $reports/cts_tree_balance.txt"
 detailed_placement
 
 # FIFO CLOCKS

@@ -1,7 +1,7 @@
 source flow/tsf_top/settings.tcl
 source flow/common/eco.tcl
 
-read_checkpoint route
+read_checkpoint trim
 set ::clock_tree_built 1
 require_constraints sdc/tsf_top.func.sdc
 set_layer_parasitics

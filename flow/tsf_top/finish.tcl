@@ -1,7 +1,7 @@
 source flow/tsf_top/settings.tcl
 source flow/tsf_top/clocks.tcl
 
-read_checkpoint eco2
+read_checkpoint eco3
 set ::clock_tree_built 1
 require_constraints sdc/tsf_top.func.sdc
 set_layer_parasitics

@@ -2,7 +2,7 @@ source flow/tsf_top/settings.tcl
 
 set stage $::env(STAGE)
 set mode $::env(MODE)
-if {$stage in {cts route eco eco2 final}} {
+if {$stage in {cts route trim eco eco2 eco3 final}} {
     set ::clock_tree_built 1
 }
 read_checkpoint $stage

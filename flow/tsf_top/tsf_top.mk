@@ -41,7 +41,7 @@ define tsf_top_stage
 endef
 
 .PHONY: tsf_top-synth tsf_top-floorplan tsf_top-pdn tsf_top-place tsf_top-cts tsf_top-route \
-	tsf_top-eco tsf_top-finish tsf_top-gds
+	tsf_top-trim tsf_top-eco tsf_top-finish tsf_top-gds
 
 tsf_top-synth: $(TSF_TOP_BUILD)/synth.odb
 tsf_top-floorplan: $(TSF_TOP_BUILD)/floorplan.odb
@@ -49,7 +49,8 @@ tsf_top-pdn: $(TSF_TOP_BUILD)/pdn.odb
 tsf_top-place: $(TSF_TOP_BUILD)/place.odb
 tsf_top-cts: $(TSF_TOP_BUILD)/cts.odb
 tsf_top-route: $(TSF_TOP_BUILD)/route.odb
-tsf_top-eco: $(TSF_TOP_BUILD)/eco2.odb
+tsf_top-trim: $(TSF_TOP_BUILD)/trim.odb
+tsf_top-eco: $(TSF_TOP_BUILD)/eco3.odb
 tsf_top-finish: $(TSF_TOP_BUILD)/final.odb
 tsf_top-gds: $(TSF_TOP_BUILD)/final.gds
 
@@ -79,14 +80,20 @@ $(TSF_TOP_BUILD)/place.odb: $(call hashed,$(TSF_TOP_BUILD)/pdn.odb $(TSF_TOP_COM
 	$(call tsf_top_stage,place,place,3600)
 
 $(TSF_TOP_BUILD)/cts.odb: $(call hashed,$(TSF_TOP_BUILD)/place.odb $(TSF_TOP_COMMON) \
-		flow/tsf_top/cts.tcl flow/tsf_top/clocks.tcl)
+		flow/tsf_top/cts.tcl flow/tsf_top/clocks.tcl flow/common/register_subtree.tcl)
 	$(call tsf_top_stage,cts,cts,3600)
 
 $(TSF_TOP_BUILD)/route.odb: $(call hashed,$(TSF_TOP_BUILD)/cts.odb $(TSF_TOP_COMMON) flow/tsf_top/route.tcl)
 	$(call tsf_top_stage,route,route,10800)
 
+# The clock trim delays the partitions' clock pins and the boundary tree on the extracted
+# routed wires until the boundary registers meet, and routes again.
+$(TSF_TOP_BUILD)/trim.odb: $(call hashed,$(TSF_TOP_BUILD)/route.odb $(TSF_TOP_COMMON) flow/tsf_top/trim.tcl \
+		flow/tsf_top/clocks.tcl flow/common/clock_trim.tcl flow/common/eco.tcl)
+	$(call tsf_top_stage,trim,trim,7200)
+
 # The timing ECO repairs on the extracted routed wires and routes again what it touched.
-$(TSF_TOP_BUILD)/eco.odb: $(call hashed,$(TSF_TOP_BUILD)/route.odb $(TSF_TOP_COMMON) flow/tsf_top/eco.tcl \
+$(TSF_TOP_BUILD)/eco.odb: $(call hashed,$(TSF_TOP_BUILD)/trim.odb $(TSF_TOP_COMMON) flow/tsf_top/eco.tcl \
 		flow/common/eco.tcl)
 	$(call tsf_top_stage,eco,eco,7200)
 
@@ -95,8 +102,13 @@ $(TSF_TOP_BUILD)/eco2.odb: $(call hashed,$(TSF_TOP_BUILD)/eco.odb $(TSF_TOP_COMM
 		flow/common/eco.tcl)
 	$(call tsf_top_stage,eco2,eco2,7200)
 
+# The third round only resizes cells, so that its repair is timed on extracted wires alone.
+$(TSF_TOP_BUILD)/eco3.odb: $(call hashed,$(TSF_TOP_BUILD)/eco2.odb $(TSF_TOP_COMMON) flow/tsf_top/eco3.tcl \
+		flow/common/eco.tcl flow/common/eco_loads.tcl)
+	$(call tsf_top_stage,eco3,eco3,7200)
+
 # The finish stage also writes final.def, final.v and the cell and port lists that the stream checks.
-$(TSF_TOP_BUILD)/final.odb: $(call hashed,$(TSF_TOP_BUILD)/eco2.odb $(TSF_TOP_COMMON) \
+$(TSF_TOP_BUILD)/final.odb: $(call hashed,$(TSF_TOP_BUILD)/eco3.odb $(TSF_TOP_COMMON) \
 		flow/tsf_top/finish.tcl flow/tsf_top/clocks.tcl)
 	$(call tsf_top_stage,final,finish,3600)
 
