@@ -354,34 +354,25 @@ failed on it. The case below was shown on the release build's flat timing.
        register on one side: those hang on register trees that span a
        whole level (runs/clock_balance.rst, Boundary pairs at release 1.0).
      - high
-     - Open. A trial gave the ungated boundary registers of each level a
-       clock tree of their own, delayed with the gated groups and the
-       partitions' clock pins to one target each at the CTS stage. On the
-       routed design the worst pairs were 0.41 to 0.52 ns at slow and
-       0.26 to 0.32 ns at fast, still over the limit: the partition's main
-       tree came out about 0.5 ns slower on extraction than on the stage's
-       estimate and its new port tree did not. The trial's patch is a record
-       (runs/clock_balance_attempt4.patch); the flow keeps release 1.0's
-       trees, and the miss stands in signoff/pending. A fifth attempt
-       trims those trees on the extracted routed design at both levels,
-       in a stage between the detailed route and the timing ECO rounds,
-       with a third ECO round at the top. On its working build V every
-       boundary pair is within 0.188 ns at slow and 0.124 ns at fast, and
-       flat timing passes; the corners still pull the trees apart by up
-       to 0.13 ns. Its flow is the patch
-       runs/clock_balance_attempt5.patch. Its release runs from a clean
-       checkout found three faults, the order of the pin lists, a buffer
-       of the partition's second ECO round over its capacitance limit
-       and a setup path that the third round's route moved. With the
-       three mended, the partition passes sign-off from its third ECO
-       round (run R12f), but no top has been built with that flow and no
-       clean-checkout run has passed, so the item stays open.
+     - Closed in release 1.1. The ungated boundary registers of each level
+       have a clock tree of their own (the partition's port tree
+       clk_core_ports and the top's boundary tree clk_core_boundary), and
+       a trim stage at each level, between the detailed route and the
+       timing ECO rounds, delays those trees' roots and the partitions'
+       clock pins on the extracted routed design until the larger of the
+       slow and fast offsets stops falling. The top has a third ECO round
+       that resizes cells and repairs hold, as the partition's does. Four earlier attempts balanced on the CTS stage's
+       placement estimate and missed (runs/clock_balance.rst). On the
+       release run every boundary pair is within 0.224 ns at slow and
+       0.133 ns at fast; the corners still pull the port tree apart by up
+       to 0.11 ns.
      - own port-skew check at slow and fast on a clean-checkout
        ``make signoff`` of the trial (runs/clock_balance.rst, Fourth
        attempt); for the fifth attempt, the own port-skew, flat-timing and
        boundary-pairs runs on build V (runs/clock_balance.rst, Fifth
-       attempt), and sign-off of the release runs R12 to R12f
-       (runs/clock_balance.rst, Release runs of the fifth attempt's flow)
+       attempt), the release runs R12 to R12f, and the release run R14 of
+       845116a: SIGNOFF PASS at both levels, OWN CHECKS PASS and
+       ``make boundary-pairs`` (runs/release_1_1.rst)
 
 Status
 ------

@@ -345,8 +345,8 @@ the repository does not keep, and e736f69 adds the release runs' fixes to it
 (Release runs of the fifth attempt's flow, below). The patch holds the
 fourth attempt's changes, ``flow/common/clock_trim.tcl``,
 ``flow/strip_engine/trim.tcl``, ``flow/tsf_top/trim.tcl``, and a third ECO
-round at the top (below). The flow on main stays release 1.0's until a
-release run of the patched flow from a clean checkout passes.
+round at the top (below). The patch went onto main at 845116a, and that
+commit's release run passed (Release 1.1, below).
 
 The trim stage:
 
@@ -726,9 +726,10 @@ cell area                718,379 um2    720,847 um2    720,823 um2
 ======================== ============== ============== ==============
 
 Hold is 0.002 ns below release 1.0's, at
-``buf_h[363]`` to ``g_lane[0].slot_bits[212]``'s scan input, a path of the
-main tree that the trim does not touch; the round repairs hold with 0.03 ns
-in hand.
+``g_lane[1].u_fetch.word[114]`` to ``g_lane[0].u_fetch.rd_word[65]``'s scan
+input (sign-off's slack check), a path of the main tree that the trim does
+not touch; the round repairs hold with 0.03 ns in hand, and its own last
+endpoint was ``g_lane[0].slot_bits[212]``'s scan input at +0.030 ns.
 
 The top was not built on R12f's partition, and the top's third round now
 also resizes loaded buffers (flow/tsf_top/eco3.tcl), so the top with this
@@ -740,9 +741,38 @@ database read setup +0.177 ns at slow and hold +0.076 ns at fast (build V's
 top after its own third round: +0.158 and +0.080 ns at sign-off). No
 finish stage or sign-off ran on it. R12f ran from the third ECO round on a copy of
 R12's build, not from a clean checkout, and its own checks and boundary
-pairs were not run. The flow on main is release 1.0's again, and the
-fifth attempt's flow with these fixes is
+pairs were not run. The flow on main went back to release 1.0's at 49cd1a1,
+with the fifth attempt's flow and these fixes kept as
 ``runs/clock_balance_attempt5.patch`` (a ``git diff`` of release 1.0's flow
-and e736f69). What is left for the target is one clean-checkout
-``make -j2 signoff`` of that flow, which builds the top for the first time
-with it, then its record, release runs and hand-off.
+and e736f69).
+
+Release 1.1
+~~~~~~~~~~~
+
+845116a applies the patch to main again, with the top's recorded cell area
+set to build V's 252,777 um2 (the record allows 2%). Its clean-checkout
+``make -j2 signoff`` (run R14, /var/cache/tsf-R14) passed: SIGNOFF PASS at
+both levels and OWN CHECKS PASS. The run, its figures and its hand-off are
+runs/release_1_1.rst; the partition's databases are R12f's byte for byte,
+and the top's are those of build S14, the same commit's top built first on a
+copy of R12f's partition (/var/cache/tsf-S14).
+
+The boundary pairs of the release build (``runs/boundary_pairs_release_1_1.txt``)
+lie within 0.224 ns at slow and 0.133 ns at fast, against 0.414 to 0.524 ns
+and 0.258 to 0.319 ns on trial T before the trim, and 0.49 to 0.76 ns and
+0.21 to 0.33 ns on release 1.0. The trim stages of the release run stopped
+after one trim at both levels, as on build V: the partition's port tree
+ended 0.093 ns late at slow and 0.067 ns early at fast (0.447 and 0.296 ns
+early before it), and the top's partition pins and boundary tree within
+0.09 ns at both corners.
+
+Against build V, the top's worst boundary pairs moved from V's 0.105 to
+0.188 ns to 0.111 to 0.224 ns. At slow every copy's worst pair now launches
+from the partition's ``hit_last``, a port-tree register, into the merger's
+entry gate registers, the two groups that the trim leaves furthest apart at
+slow (the port tree +0.033 to +0.087 ns late, the earliest entry gate
+0.121 to 0.128 ns early). The top's setup slack is +0.032 ns, 0.149 ns below
+release 1.0's: the third round's full reroute moved the merger's read
+pointer path to the FIFO write data from +0.13 to +0.032 ns, and the top's
+round keeps only 0.05 ns in hand (runs/release_1_1.rst, Slack below release
+1.0's).

@@ -57,6 +57,7 @@ strip_engine      R12, release run of 6e7cce7 (fifth)          signoff   +0.148 
 strip_engine      R12b, repair_design in the third round       signoff   -0.041   -0.047   +0.032   0         0    720,828      clock_balance.rst
 strip_engine      R12c, loaded buffers resized                 signoff   -0.048   -0.059   +0.032   0         0    720,850      clock_balance.rst
 strip_engine      R12f, sizing with 0.3 ns in hand (e736f69)   signoff   +0.285   0        +0.031   0         0    720,823      clock_balance.rst
+strip_engine      release 1.1, make signoff, clean checkout    signoff   +0.285   0        +0.031   0         0    720,823      release_1_1.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -81,6 +82,7 @@ tsf_top           release 1.0, make signoff, clean checkout    signoff   +0.181 
 tsf_top           trial T, boundary trees (fourth attempt)     cts       +0.109   0        +0.005   not run   no   not recorded clock_balance.rst
 tsf_top           build V, trimmed, two ECO rounds (fifth)     finish    -0.059   -0.059   +0.064   0         0    not recorded clock_balance.rst
 tsf_top           build V, third ECO round, sizing (fifth)     signoff   +0.158   0        +0.080   0         0    252,777      clock_balance.rst
+tsf_top           release 1.1, make signoff, clean checkout    signoff   +0.032   0        +0.062   0         0    253,029      release_1_1.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The
@@ -96,7 +98,8 @@ The R12 rows are the fifth attempt's release runs (runs/clock_balance.rst,
 Release runs of the fifth attempt's flow). R12 failed the electrical check on
 one net, and R12b also the antenna check; R12c passed both, and missed setup.
 R12b, R12c and R12f ran from the third ECO round on R12's build, and the top
-was built on none of them.
+was built on none of them. The release 1.1 rows are run R14 of 845116a, whose
+partition databases are R12f's byte for byte.
 
 Build V's top row is a sign-off run that fails on its record check alone:
 its cell area lies 2.2% over release 1.0's recorded figure

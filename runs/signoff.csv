@@ -4,34 +4,34 @@ strip_engine,bench_load_cycles,6144
 strip_engine,bench_peak_end_ns,463973
 strip_engine,bench_peak_start_ns,325893
 strip_engine,bench_vote_cycles,16442
-strip_engine,cell_area_um2,718379
+strip_engine,cell_area_um2,720823
 strip_engine,core_area_um2,1.96222e+06
 strip_engine,die_area_um2,1.98781e+06
 strip_engine,excepted_endpoints,0
 strip_engine,exceptions,4
-strip_engine,hold_slack_ns,0.03258
+strip_engine,hold_slack_ns,0.030842
 strip_engine,period_ns,8.68
-strip_engine,power_mw,73.7964
-strip_engine,setup_slack_ns,0.150891
+strip_engine,power_mw,74.1631
+strip_engine,setup_slack_ns,0.285324
 strip_engine,synth_cells,30049
 strip_engine,timed_endpoints,22729
-strip_engine,wire_length_um,3.27484e+06
+strip_engine,wire_length_um,3.28061e+06
 tsf_top,bench_lanes,2
 tsf_top,bench_load_cycles,6144
 tsf_top,bench_peak_end_ns,463973
 tsf_top,bench_peak_start_ns,325893
 tsf_top,bench_vote_cycles,16442
-tsf_top,cell_area_um2,252777
+tsf_top,cell_area_um2,253029
 tsf_top,core_area_um2,1.01096e+07
 tsf_top,die_area_um2,1.01654e+07
 tsf_top,excepted_endpoints,120
 tsf_top,exceptions,36
-tsf_top,hold_slack_ns,0.073827
-tsf_top,max_delays_ns,172.053
+tsf_top,hold_slack_ns,0.062237
+tsf_top,max_delays_ns,173.648
 tsf_top,period_ns,8.68
-tsf_top,power_mw,307.944
-tsf_top,setup_slack_ns,0.180959
+tsf_top,power_mw,310.737
+tsf_top,setup_slack_ns,0.031849
 tsf_top,synth_cells,5131
 tsf_top,timed_endpoints,9843
 tsf_top,vote_lane_cycles,32884
-tsf_top,wire_length_um,1.50577e+06
+tsf_top,wire_length_um,1.52658e+06
