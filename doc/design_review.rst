@@ -333,7 +333,8 @@ Findings after release 1.0
 --------------------------
 
 Release 1.0 passed sign-off at both levels, but the own port-skew check
-failed on it. The case below was shown on the release build's flat timing.
+failed on it. The case below was shown on the release build's flat timing,
+and release 1.1 closes it.
 
 .. list-table::
    :header-rows: 1

@@ -13,11 +13,11 @@ finder specification.
 ================================ ============================================ =====
 Item                             Value                                        Run
 ================================ ============================================ =====
-block outline                    4558.08 x 2230.20 um, 10,165,430 um2         TE
+block outline                    4558.08 x 2230.20 um, 10,165,430 um2         R1
 spine height                     400.68 um along the north edge               TE
-partition outline                1100.16 x 1806.84 um                         E
-placed cells                     13,666 at the top, 44,133 in each partition  TE, E
-logic cells at synthesis         125,224 over both levels                     TE
+partition outline                1100.16 x 1806.84 um                         R1
+placed cells                     13,905 at the top, 44,274 in each partition  R1
+logic cells at synthesis         125,224 over both levels                     R1
 ================================ ============================================ =====
 
 Figures
@@ -25,34 +25,38 @@ Figures
 
 Every measured figure in these notes stands once, in a table of its section,
 with the run that made it. The runs are listed below. A new build replaces
-the figures in place. The top was built on the views of partition build E, so
-the partition's figures are build E's.
+the figures in place.
 
-Release 1.0 (run R) rebuilt E and TE from a clean checkout with `make -j2
-signoff`. Every database that it wrote is the same file as E's or TE's, byte
-for byte, and its sign-off runs gave the same figures (runs/release_1_0.rst),
-so the figures of E and TE below are those of the release.
+Release 1.1 (run R1) is the release that these notes describe: a clean
+checkout of 845116a built both levels with `make -j2 signoff`, with the clock
+trim stages and the third ECO round at the top, and passed sign-off at both
+levels and every own check (runs/release_1_1.rst). Figures still marked E,
+TE or R are release 1.0's (run R rebuilt builds E and TE byte for byte,
+runs/release_1_0.rst) and were not measured again on release 1.1: the pin
+places and the spine, set in the floorplans, which are the same files as
+release 1.0's at both levels (md5sum), and the tap currents.
 
 ====== ========================================================================= ======================================
 Run    What ran                                                                  Results
 ====== ========================================================================= ======================================
 E      whole sign-off of partition build E, after its third ECO round            /var/cache/tsf-E/signoff/strip_engine
 TE     whole sign-off of the top built on build E's views, after two ECO rounds  /var/cache/tsf-E/signoff/tsf_top
-OC-E   the project's own checks on the final views of E and TE                   /var/cache/tsf-E/own_checks.log
 TB     the testbench runs inside TE's sign-off, on RTL                           /var/cache/tsf-E/signoff/tsf_top/bench
 TE-pin terminals listed from TE's routed database with OpenROAD                  /var/cache/tsf-E/tsf_top/final.odb
 TE-ir  tap currents summed from TE's IR results (Power)                          /var/cache/tsf-E/signoff/tsf_top/ir
 W      sign-off's power check on the trial layouts over the whole workload run   /var/cache/pw-out/tsf_top_whole
 R      make -j2 signoff from a clean checkout of 0fab129 (release 1.0)           /var/cache/tsf-release/signoff
-R-BIST sign-off's power check on R's layouts over the bench's second BIST run    /var/cache/tsf-release/handoff/modes
-R-SH   shift power estimate on R's layouts (flow/common/shift_power.tcl)         /var/cache/tsf-release/handoff
-R-DK   the kit's density deck and a strict copy of its antenna deck on R's GDS   /var/cache/tsf-release/handoff
+R1     make -j2 signoff from a clean checkout of 845116a (release 1.1)           /var/cache/tsf-R14/signoff
+OC-R1  the project's own checks inside R1                                        /var/cache/tsf-R14/signoff_logs
+PT-R1  flow/common/corner_timing.tcl with PORT_TIMING on R1's top, each corner   /var/cache/tsf-R14/port_timing
+       and mode in a session of its own
+H-R1   make handoff on R1's build: BIST and shift power, density, strict antenna /var/cache/tsf-R14/handoff
 ====== ========================================================================= ======================================
 
 Timing is sign-off's at the slow corner (1.08 V, 125 C) for setup and at the
 fast corner (1.32 V, -40 C) for hold, with its extraction. Power, IR drop and
-currents are at the typical corner (1.2 V, 25 C) in mode func. Both E and TE
-passed sign-off, and what stays open is listed under Open items.
+currents are at the typical corner (1.2 V, 25 C) in mode func. Both levels of
+R1 passed sign-off, and what stays open is listed under Open items.
 
 Clocks
 ------
@@ -72,8 +76,8 @@ mean.
 ========= ============ ============ ============ ================================= =====
 Clock     Slow         Typical      Fast         Spread at slow                    Run
 ========= ============ ============ ============ ================================= =====
-clk_core  5.700 ns     3.608 ns     2.481 ns     0.224 ns over 83 port registers   TE
-clk_host  1.646 ns     1.038 ns     0.701 ns     0.093 ns over 107 port registers  TE
+clk_core  6.451 ns     4.097 ns     2.828 ns     0.120 ns over 83 port registers   R1
+clk_host  1.693 ns     1.066 ns     0.720 ns     0.252 ns over 107 port registers  R1
 ========= ============ ============ ============ ================================= =====
 
 - Every register uses the rising edge. The two clocks are asynchronous to
@@ -85,7 +89,9 @@ clk_host  1.646 ns     1.038 ns     0.701 ns     0.093 ns over 107 port register
 - Most of clk_core's insertion is a chain of sg13g2_buf_16 delay buffers
   behind the input buffer. The tree builder added it to bring the top's
   registers level with the partitions' port registers, whose own tree starts
-  at the partition pin.
+  at the partition pin, and the trim stage set it on the extracted design.
+- clk_host's widest port register is cand_last, 0.252 ns after the mean at
+  slow and 0.118 ns at fast.
 - In scan shift both clock ports carry the 25 MHz scan clock, from one
   source.
 - Both clocks must run during a reset and during BIST.
@@ -170,16 +176,16 @@ the reference edge the neighbour's data may change.
 ================================ ======== ================ ================ =========== =========== =====
 Ports                            Clock    Input delay      Output delay     Setup slack Hold slack  Run
 ================================ ======== ================ ================ =========== =========== =====
-img_data, img_valid              clk_core 5.64 ns (65%)                     0.356 ns    0.139 ns    TE
-img_ready                        clk_core                  5.64 ns (65%)    2.136 ns    0.194 ns    TE
-bist_start                       clk_core 3.47 ns (40%)                     2.023 ns    0.271 ns    TE
-bist_done, bist_fail             clk_core                  3.47 ns (40%)    3.677 ns    0.363 ns    TE
-cand_ready                       clk_host 4.5 ns (45%)                      1.215 ns    0.201 ns    TE
-cand_data, cand_valid, cand_last clk_host                  4.5 ns (45%)     3.951 ns    0.138 ns    TE
-scan_in, scan_en, test_mode      scan     16.0 ns (40%)                     19.396 ns   0.137 ns    TE
-scan_out                         scan                      16.0 ns (40%)    19.044 ns   0.221 ns    TE
-rst_core_n                       clk_core 8.68 ns bound                     3.107 ns                TE
-rst_host_n                       clk_host 10.0 ns bound                     5.334 ns                TE
+img_data, img_valid              clk_core 5.64 ns (65%)                     0.255 ns    0.284 ns    PT-R1
+img_ready                        clk_core                  5.64 ns (65%)    1.548 ns    0.386 ns    PT-R1
+bist_start                       clk_core 3.47 ns (40%)                     2.075 ns    0.214 ns    PT-R1
+bist_done, bist_fail             clk_core                  3.47 ns (40%)    3.812 ns    0.260 ns    PT-R1
+cand_ready                       clk_host 4.5 ns (45%)                      1.242 ns    0.156 ns    PT-R1
+cand_data, cand_valid, cand_last clk_host                  4.5 ns (45%)     3.757 ns    0.156 ns    PT-R1
+scan_in, scan_en, test_mode      scan     16.0 ns (40%)                     19.062 ns   0.165 ns    PT-R1
+scan_out                         scan                      16.0 ns (40%)    19.188 ns   0.227 ns    PT-R1
+rst_core_n                       clk_core 8.68 ns bound                     3.167 ns                PT-R1
+rst_host_n                       clk_host 10.0 ns bound                     5.320 ns                PT-R1
 ================================ ======== ================ ================ =========== =========== =====
 
 - The scan rows are mode shift, with both clocks at 40 ns. In mode func the
@@ -272,16 +278,16 @@ section IR drop).
 Mode and part                      Power                                           Run
 ================================== =============================================== =====
 length of the peak window          138,080 ns (15,908 clk_core cycles)             TB
-func peak window, whole block      307.9 mW, with 100% of 35,824 pins annotated    TE
-func peak window, each engine      73.80 mW, of it 30.59 mW in its SRAM macros     E
-func peak window, top's own cells  12.25 mW                                        TE
-func peak window, FIFO macros      0.51 mW                                         TE
+func peak window, whole block      310.7 mW, with 100% of 36,341 pins annotated    R1
+func peak window, each engine      74.16 mW, of it 30.59 mW in its SRAM macros     R1
+func peak window, top's own cells  13.58 mW                                        R1
+func peak window, FIFO macros      0.51 mW                                         R1
 func whole workload run, block     212.6 mW on the trial layouts                   W
-BIST, whole block                  109.47 mW over 64,000 ns of the second BIST run R-BIST
-BIST, each engine                  22.68 mW, of it 17.07 mW in its SRAM macros     R-BIST
-shift at 25 MHz, whole block       about 41.7 mW (estimate)                        R-SH
-shift at 25 MHz, each engine       about 9.34 mW (estimate)                        R-SH
-shift at 25 MHz, top's own cells   about 4.35 mW (estimate)                        R-SH
+BIST, whole block                  112.72 mW over 64,000 ns of the second BIST run H-R1
+BIST, each engine                  23.16 mW, of it 17.07 mW in its SRAM macros     H-R1
+shift at 25 MHz, whole block       about 42.8 mW (estimate)                        H-R1
+shift at 25 MHz, each engine       about 9.45 mW (estimate)                        H-R1
+shift at 25 MHz, top's own cells   about 4.96 mW (estimate)                        H-R1
 capture and idle                   not measured
 ================================== =============================================== =====
 
@@ -316,7 +322,9 @@ VSS  north  2279.04 um   2208.08 um   29.8 mA                 TE-ir
 VSS  north  3418.56 um   2208.08 um   37.0 mA                 TE-ir
 ==== ====== ============ ============ ======================= ======
 
-The IR analysis feeds each tap as an 18 x 18 um source box at an ideal
+The tap currents are release 1.0's (TE-ir) and were not summed again on
+release 1.1, whose peak power is 0.9% higher (310.7 against 307.9 mW). The
+IR analysis feeds each tap as an 18 x 18 um source box at an ideal
 supply. A tap's current is the sum over the resistors that join a TopMetal2
 node inside its box to any other node, from the current file of that
 analysis, times 1.25. The six taps of each rail add up to the block's whole
@@ -326,10 +334,10 @@ nearly all the power, stand along the south edge.
 ================================== ========================================= ================ =====
 Check                              Measured                                  Limit            Run
 ================================== ========================================= ================ =====
-static IR drop, both levels, 1.25x VDD 6.58 mV, VSS 6.98 mV                  24 mV per rail   OC-E
-static IR drop, top alone, 1x      3.06 mV (0.25%)                           1%               TE
-strap and via current, 1.25x       worst 31.8% (partition Metal1, VSS)       70% of DC limit  OC-E
-TopMetal2 at the taps, 1.25x       2.55 mA/um, 15.9% of 16 mA/um (VDD)       70% of DC limit  OC-E
+static IR drop, both levels, 1.25x VDD 5.97 mV, VSS 7.49 mV                  24 mV per rail   OC-R1
+static IR drop, top alone, 1x      3.06 mV (0.25%)                           1%               R1
+strap and via current, 1.25x       worst 34.8% (partition Metal1, VSS)       70% of DC limit  OC-R1
+TopMetal2 at the taps, 1.25x       2.57 mA/um, 16.0% of 16 mA/um (VDD)       70% of DC limit  OC-R1
 ================================== ========================================= ================ =====
 
 - The drop is measured from the taps. Drop between the pads and the taps
@@ -366,11 +374,11 @@ Scan chains:
 ========================= ========================================== ========== =====
 Chains                    Domain and place                           Flops      Run
 ========================= ========================================== ========== =====
-16 s to 16 s + 14         chains 0 to 14 of `u_strip<s>`, clk_core   337 each   OC-E
-16 s + 15                 chain 15 of `u_strip<s>`, clk_core         328        OC-E
-64 to 70                  the top's own, clk_core                    224 to 225 OC-E
-71                        the top's own, clk_host                    324        OC-E
-all 72                                                               23,427     OC-E
+16 s to 16 s + 14         chains 0 to 14 of `u_strip<s>`, clk_core   337 each   OC-R1
+16 s + 15                 chain 15 of `u_strip<s>`, clk_core         328        OC-R1
+64 to 70                  the top's own, clk_core                    224 to 225 OC-R1
+71                        the top's own, clk_host                    324        OC-R1
+all 72                                                               23,427     OC-R1
 ========================= ========================================== ========== =====
 
 Scan sequence:
@@ -429,11 +437,11 @@ and sign-off timed the top with them. The same views come with the hand-off.
 ================ ===================================================================================== =====
 View             Contents                                                                              Run
 ================ ===================================================================================== =====
-LEF              the partition's outline, 218 signal pins on the north edge on Metal2 and Metal4, VDD  E
+LEF              the partition's outline, 218 signal pins on the north edge on Metal2 and Metal4, VDD  R1
                  and VSS as TopMetal1 pins, Metal1 to Metal5 blocked over the whole outline
-Liberty          one file per corner (slow, typical, fast), written from the routed database with the  E
+Liberty          one file per corner (slow, typical, fast), written from the routed database with the  R1
                  flow's extraction at sign-off's capacitance factors, and with no power
-GDS, netlist     the routed partition, merged into the block's GDS and used for flat timing            E
+GDS, netlist     the routed partition, merged into the block's GDS and used for flat timing            R1
 ================ ===================================================================================== =====
 
 - The top draws its own TopMetal1 straps exactly on the partition's TopMetal1
@@ -454,28 +462,27 @@ GDS, netlist     the routed partition, merged into the block's GDS and used for 
 The views were checked against flat timing of both routed netlists, each
 with sign-off's extraction of its level, the partition's read under every
 instance. The flat run meets setup and hold as timing on the views does, and
-puts the port registers' insertion 0.05 to 0.11 ns below the views'. Only the
-flat run shows how far the top's boundary registers stand from the
-partitions' port registers.
+puts the port registers' insertion 0.08 to 0.17 ns below the views', which
+carry the late derate. Only the flat run shows how far the top's boundary
+registers stand from the partitions' port registers.
 
 ============================================= ===================== ============================== =========
 Figure                                        Abstract              Flat                           Run
 ============================================= ===================== ============================== =========
-partition insertion, slow                     3.290 ns              3.177 to 3.178 ns (4 copies)   E, OC-E
-partition insertion, typical                  2.119 ns              not measured                   E
-partition insertion, fast                     1.461 ns              1.411 ns (4 copies)            E, OC-E
-setup, slow                                   +0.181 ns             +0.151 ns                      TE, OC-E
-hold, fast                                    +0.074 ns             +0.033 ns                      TE, OC-E
-boundary register pairs, slow                 not seen              0.487 to 0.755 ns apart        OC-E
-boundary register pairs, fast                 not seen              0.213 to 0.331 ns apart        OC-E
+partition insertion, slow                     3.775 ns              3.605 to 3.610 ns (4 copies)   R1, OC-R1
+partition insertion, typical                  2.483 ns              not measured                   R1
+partition insertion, fast                     1.747 ns              1.667 to 1.669 ns (4 copies)   R1, OC-R1
+setup, slow                                   +0.032 ns             +0.032 ns                      R1, OC-R1
+hold, fast                                    +0.062 ns             +0.031 ns                      R1, OC-R1
+boundary register pairs, slow                 not seen              0.131 to 0.224 ns apart        OC-R1
+boundary register pairs, fast                 not seen              0.111 to 0.133 ns apart        OC-R1
 ============================================= ===================== ============================== =========
 
-- On the views the worst setup path lies at the top, from
-  u_cand_fifo.u_fifo_mem_hi.a_addr[4] to the clock gate of
-  u_cand_merge.u_write_gate. Flat, the worst setup and hold paths lie inside
-  the partitions and are those of the partition's own run, into
-  u_mem.u_collar0.fail and into the scan data pin of
-  g_lane[0].u_fetch.rd_word[71].
+- The worst setup path lies at the top on the views and flat alike, from
+  u_cand_merge.g_buffer[1].u_buffer.read_ptr[0] to the FIFO write data
+  register fifo_data[24]. Flat, the worst hold path lies inside the
+  partitions and is that of the partition's own run, into the scan data pin
+  of g_lane[0].u_fetch.rd_word[65].
 - The flat check reads the platform's cell Liberty (revision 0.1.3), as
   sign-off does. The run record Flow timing against sign-off's found that the
   kit's own revision 0.1.4 times the partition's worst path 0.13 ns slower.
@@ -506,8 +513,8 @@ strip_engine GDS, netlists with and without physical-only cells, LEF, Liberty at
 - The maps and CSVs come from a power and IR run of the sign-off command on
   the final layout, and each level's `ir_activity.txt` gives the workload
   window, the power, the annotated pins and the commands behind them. For
-  release 1.0 they were built by `make handoff` into
-  /var/cache/tsf-release/handoff (runs/release_1_0.rst), with the power in
+  release 1.1 they were built by `make handoff` into
+  /var/cache/tsf-R14/handoff (runs/release_1_1.rst), with the power in
   BIST and shift and the density and antenna reports (Power, Open items).
 
 Guarantees and needs
@@ -538,41 +545,26 @@ The block needs:
 Open items
 ----------
 
-Both levels pass sign-off in release 1.0 (run R): the partition passed 30
+Both levels pass sign-off in release 1.1 (run R1): the partition passed 30
 checks and the top 31, with and without the release bars, and the other
-checks do not apply. The project's own checks in the same run pass except
-the boundary register skew, so the design is not signed off.
+checks do not apply. The project's own checks in the same run pass, the
+boundary register skew among them (every boundary pair within 0.224 ns at
+slow and 0.133 ns at fast against 0.3 ns, under Partition views), so the
+design is signed off.
 
-======================================= ============================================================ =========
-Item                                    Figure                                                       Run
-======================================= ============================================================ =========
-boundary register skew                  every partition at slow and u_strip0 at fast, against 0.3 ns OC-E
-                                        (figures under Partition views), widest from
-                                        u_strip0/hit_valid to u_cand_merge.g_buffer[0] write_ptr[2]
-======================================= ============================================================ =========
-
-A fourth attempt after the release, a trial outside the flow, gave the
-ungated boundary registers of each level clock trees of their own. On the
-routed trial the worst pairs were 0.41 to 0.52 ns at slow and 0.26 to 0.32 ns
-at fast (runs/clock_balance.rst, Fourth attempt). A fifth attempt, also
-outside the flow on main, trims those trees on the extracted routed design;
-its working build V has every boundary pair within 0.188 ns at slow and
-0.124 ns at fast; its partition passes sign-off and its top every sign-off
-check but the record of its cell area (runs/clock_balance.rst, Fifth
-attempt). Its release runs from a clean checkout found three faults of
-that flow; with them mended, the partition passes sign-off, but no top has
-been built with it and no release carries it yet (runs/clock_balance.rst,
-Release runs of the fifth attempt's flow). Until a release carries it, the chip team should budget each
-boundary path for the release's figures above.
+The top's setup margin is small: +0.032 ns at slow, on the path from
+u_cand_merge.g_buffer[1].u_buffer.read_ptr[0] to the FIFO write data. The
+chip team's own extraction of the block may read it differently, and a
+chip-level ECO near the spine's east end should retime it.
 
 Also open:
 
 - fill: neither GDS carries any, and sign-off's DRC runs leave density out.
-  The kit's density deck (R-DK) finds the partition's Activ at 34.0% and its
-  Metal1 to Metal5 at 30.0, 19.1, 23.4, 24.2 and 13.2% against a minimum of
+  The kit's density deck (H-R1) finds the partition's Activ at 34.1% and its
+  Metal1 to Metal5 at 30.1, 19.1, 23.3, 24.2 and 13.3% against a minimum of
   35%, TopMetal2 at 0% against 25%, and some 800 um windows under 25% on
   Metal2 to Metal5. Over the whole block, partitions included, Activ is at
-  32.3% and Metal1 to Metal5 at 27.0, 16.5, 20.9, 20.6 and 12.4%, and 202
+  32.3% and Metal1 to Metal5 at 27.0, 16.5, 20.8, 20.6 and 12.5%, and 201
   windows of 800 um are under 25% on Metal1 to Metal5. No layer is over a
   maximum. The chip's fill step must add fill over the block.
 - antenna rules at the partition's inputs, which the top's antenna check
@@ -580,12 +572,11 @@ Also open:
   places a diode beside each partition input and beside each gate that a
   partition output drives. A stricter copy of the kit's antenna deck, which
   counts a diode only on the layers that already join it, marks no gate
-  behind a partition pin (R-DK). It marks three SRAM input gates in the
-  partition, inside u_mem.u_mem3 beside its pins A_DIN[9], A_BM[11] and
-  A_DIN[50], whose channel nets run about 290 um, at ratios of 200.2 to
-  208.5, and in the top the input of the hold delay cell hold6355, on a
-  200 um net of the top's own, at 200.5, against 200 each. The kit's own deck
-  and sign-off's antenna check pass both levels.
+  behind a partition pin and none of the top's own (H-R1). It marks four
+  gate shapes of SRAM inputs in the partition, inside u_mem.u_mem3 near
+  x 830 and 861 um, y 187 to 194 um in the partition's coordinates, at
+  ratios of 203.1 and 204.0 against 200. The kit's own deck and sign-off's
+  antenna check pass both levels.
 - the hold delay cells between the image link pins and their registers,
   which the plan's rule of nothing but a buffer does not allow; sign-off
   passes the link's port budget with them

@@ -137,10 +137,10 @@ cannot take, and default arms of state cases.
 The whole sign-off run also simulates every run on the final netlist of each
 level (gatesim), the bist run included, so memory BIST passes on the final
 netlists there. The scan shift through every chain on the final netlists is
-the own check in checks/scan_shift.py. In release 1.0 both passed at both
-levels: the bist run's seven BISTs ended as their cases expect, and all 72
-chains shifted, the longest of 337 flops (runs/release_1_0.rst, Test on the
-final netlists).
+the own check in checks/scan_shift.py. In releases 1.0 and 1.1 both passed
+at both levels: the bist run's seven BISTs ended as their cases expect, and
+all 72 chains shifted, the longest of 337 flops (runs/release_1_0.rst and
+runs/release_1_1.rst, Test on the final netlists).
 
 Mutants
 -------

@@ -20,83 +20,76 @@ side channels beside the macros take cells at a third of their rows, except
 beside `u_mem1`. The routed top is 4558.08 x 2230.20 um, with the four
 partitions below the spine and the FIFO macros at its east end.
 
-Release 1.0 is commit 0fab129. `make -j2 signoff` from a clean checkout of it,
-with an empty build folder (/var/cache/tsf-release), rebuilt both levels to
-GDS with every timing ECO round and ran the sign-off command and the own
-checks (runs/release_1_0.rst):
+Release 1.1 is commit 845116a. `make -j2 signoff` from a clean checkout of
+it, with an empty build folder (/var/cache/tsf-R14), rebuilt both levels to
+GDS with each level's clock trim stage and three timing ECO rounds, and ran
+the sign-off command and the own checks (runs/release_1_1.rst):
 
 - `strip_engine`: SIGNOFF PASS, and SIGNOFF PASS with `--release`.
 - `tsf_top`: SIGNOFF PASS, and SIGNOFF PASS with `--release`.
-- Own checks: every one passes but the boundary register skew.
+- Own checks: OWN CHECKS PASS, the boundary register skew among them.
 
-**The design is not signed off.** The sign-off command passes at both levels,
-but one target that the command does not measure is missed: the top's
-boundary registers stand up to 0.76 ns from the partitions' port registers,
-against 0.3 ns (own port-skew check; below and in `signoff/pending`). The
-release goes out with that miss listed. A fourth attempt after the release, a
-trial that gave the ungated boundary registers trees of their own, narrowed
-the worst pairs but did not meet the target, and its patch is kept as a record
-without entering the flow (runs/clock_balance.rst). A fifth attempt trims
-those trees on the extracted routed design. Its working build V meets the
-target (every boundary pair within 0.188 ns at slow and 0.124 ns at fast),
-and every own check and the partition's sign-off pass on it. Its release
-runs from a clean checkout then found three faults of its flow: pin lists
-walked in an order that changed from run to run, a buffer of the partition's
-second ECO round over its capacitance limit after the third, and a setup
-miss of -0.048 ns on the partition's accum_first path after the mend of
-that buffer. With the three mended, the partition passes sign-off when run
-from its third ECO round (run R12f, setup +0.285 ns), but no top has been
-built with that flow and no clean-checkout run of it has passed. Its flow
-is the patch runs/clock_balance_attempt5.patch, and the flow and the
-release stay at 1.0.
+**The design is signed off** by that run (R1 in doc/integration.rst): the
+sign-off command passes at both levels and every own check passes. The
+boundary register skew that release 1.0 missed (pairs up to 0.76 ns apart
+against 0.3 ns) is met: every boundary pair is within 0.224 ns at slow and
+0.133 ns at fast. It took five attempts (runs/clock_balance.rst); the fifth
+gives the ungated boundary registers of each level a clock tree of their own
+and trims those trees on the extracted routed design, in a stage of its own
+between the detailed route and the timing ECO rounds, with a third ECO
+round at the top that resizes cells and repairs hold. Its flow came onto
+main from `runs/clock_balance_attempt5.patch`, which stays as the record of
+the change from release 1.0's flow.
 
-The release build repeated the working builds E (partition) and TE (its top)
-exactly: every stage's database is the same file byte for byte, and the GDS
-files hold the same layout. Its sign-off figures equal those recorded in
-`runs/signoff.csv` from `signoff run --record` on the release build. Commits
-after 0fab129 add records, documents, hand-off reports, the boundary pair
-report (`make boundary-pairs`) and port-group slacks in the corner timing
-script (`PORT_TIMING`), and change no RTL, testbench, constraint, flow stage
-or sign-off configuration; the fifth attempt's flow was on main between
-0132f8c and e736f69 for its release runs and was taken out again. They take the
-own clock-slew check out of `make own-checks`: it measured only under a
-clock-path slew limit in an SDC, which neither level sets, so it could not
-fail, and sign-off's clocks check holds clock-pin slew at typical (doc/spec.rst,
-Clock trees).
+Release 1.0 (commit 0fab129, runs/release_1_0.rst) passed sign-off at both
+levels with the boundary skew missed and listed. Against it, release 1.1's
+partition has more setup slack (+0.285 against +0.151 ns) and 0.002 ns less
+hold slack, and the top 0.149 ns less setup slack (+0.032 ns) and 0.012 ns
+less hold slack; runs/release_1_1.rst gives the paths and why.
+
+The release build repeated the runs before it exactly: every stage's
+database of the partition is the same file as run R12f's, and
+every database of the top the same as build S14's, byte for byte. Its
+sign-off figures are those recorded in `runs/signoff.csv` by `signoff run
+--record` on the release build. Commits after 845116a add records and
+documents only. Since release 1.0, `make own-checks` no longer runs an own
+clock-slew check: it measured only under a clock-path slew limit in an SDC,
+which neither level sets, so it could not fail, and sign-off's clocks check
+holds clock-pin slew at typical (doc/spec.rst, Clock trees).
 
 The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Every figure is from the release run of 0fab129 (runs/release_1_0.rst):
+Every figure is from the release run of 845116a (runs/release_1_1.rst):
 "partition" is `strip_engine` and "top" is `tsf_top` as that run built them,
 and the own checks are the ones that ran inside it (log
-/var/cache/tsf-release/signoff_logs/own_checks.log). Timing is sign-off's own
+/var/cache/tsf-R14/signoff_logs/own_checks.log). Timing is sign-off's own
 at the slow corner for setup and the fast corner for hold, on its extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | partition +0.151 ns; top +0.181 ns | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
-| clk_host setup | 10.0 ns | within the top's figure above | runs/tsf_top_signoff.rst |
-| Hold | 50 ps uncertainty, every corner | partition +0.033 ns at fast; top +0.074 ns at fast | runs/strip_engine_signoff.rst, runs/tsf_top_signoff.rst |
+| clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | partition +0.285 ns; top +0.032 ns | runs/release_1_1.rst |
+| clk_host setup | 10.0 ns | within the top's figure above | runs/release_1_1.rst |
+| Hold | 50 ps uncertainty, every corner | partition +0.031 ns at fast; top +0.062 ns at fast | runs/release_1_1.rst |
 | Port budgets | image link 65%, candidate link 45%, test pins 40% | held by sign-off's sdc check at both levels | sign-off sdc |
-| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | partition 0.244 ns, top 0.224 ns (sign-off); boundary pairs 0.49 to 0.76 ns at slow and 0.21 to 0.33 ns at fast, with the two sides' means within 0.08 ns (miss) | sign-off clocks check, own port-skew check |
-| Clock-pin slew | 150 ps at typical | partition 136.96 ps, top 106.97 ps | sign-off clocks check |
+| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | partition 0.295 ns, top 0.252 ns (sign-off); boundary pairs within 0.224 ns at slow and 0.133 ns at fast | sign-off clocks check, own port-skew check |
+| Clock-pin slew | 150 ps at typical | partition 109.02 ps, top 103.48 ps | sign-off clocks check |
 | Tile load | at most 6,144 cycles | 6,144 | bench workload (signoff bench) |
 | Vote time x lanes | at most 40,000 | 16,442 x 2 = 32,884 | bench workload (signoff bench) |
-| Cells | estimated about 18,000 per engine, 14,000 at the top | planned about 30,000 per engine and 5,100 at the top at synthesis, 44,000 per engine routed (doc/spec.rst, Cell count); partition 30,026 at synthesis and 44,133 placed, top 5,120 and 13,666 | sign-off size and placement |
-| Utilization | 53% +/- 1 in the routed partition | partition 52.48% | own utilization check |
+| Cells | estimated about 18,000 per engine, 14,000 at the top | planned about 30,000 per engine and 5,100 at the top at synthesis, 44,000 per engine routed (doc/spec.rst, Cell count); partition 30,026 at synthesis and 44,274 placed, top 5,120 and 13,905 | sign-off size and placement |
+| Utilization | 53% +/- 1 in the routed partition | partition 52.64% | own utilization check |
 | Partition outline | die-area goal 2,005,000 um2 | 1100.16 x 1806.84 um, 1,987,813 um2 | sign-off goals |
 | Top outline | die-area goal 10,250,000 um2, about 2:1 | 4558.08 x 2230.20 um, 10,165,430 um2, 2.044:1 | sign-off goals, own aspect check |
 | Channels between partitions | at most 40 um | 39.36 um | own channels check |
-| Static IR drop | at most 24 mV per rail at 1.25x peak | VDD 6.58 mV, VSS 6.98 mV, both levels together, over the peak window | own supply check |
-| Strap and via current density | under 70% of the LEF DC limit at 1.25x peak | worst 31.8% (partition, VSS) | own supply check |
-| Power at peak | the sustained voting window | partition 73.80 mW over the 138,080 ns window; top 307.9 mW (295.7 mW of it in the macros and the four engines); sign-off IR drop 2.92 mV (partition) and 3.06 mV (top) | sign-off power and ir, runs/power_peak.rst |
+| Static IR drop | at most 24 mV per rail at 1.25x peak | VDD 5.97 mV, VSS 7.49 mV, both levels together, over the peak window | own supply check |
+| Strap and via current density | under 70% of the LEF DC limit at 1.25x peak | worst 34.8% (partition, VSS) | own supply check |
+| Power at peak | the sustained voting window | partition 74.16 mW over the 138,080 ns window; top 310.7 mW (297.2 mW of it in the macros and the four engines); sign-off IR drop 2.93 mV (partition) and 3.06 mV (top) | sign-off power and ir, runs/power_peak.rst |
 | DRC and LVS | no error, no waiver | pass at both levels | sign-off drc and lvs |
 | Scan | chains of at most 500 flops | 72 chains, longest 337, shift passes through every chain on the final netlists | own scan shift check |
-| Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels: seven BISTs, three without a fault and four with the fault that each must report | sign-off gatesim, runs/release_1_0.rst |
+| Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels: seven BISTs, three without a fault and four with the fault that each must report | sign-off gatesim, runs/release_1_1.rst |
 | Reset | no control output unknown after reset | 0 of 773 samples unknown, on the RTL and on both final netlists | own reset check |
-| Flat timing | no negative slack across the hierarchy | setup +0.151 ns at slow and hold +0.033 ns at fast, in both modes | own flat-timing check |
+| Flat timing | no negative slack across the hierarchy | setup +0.032 ns at slow and hold +0.031 ns at fast, in both modes | own flat-timing check |
 | Coverage | 90% of lines and branches | strip_engine 100% / 99.2%, tsf_top 98.1% / 96.9% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 18 of 20 | sign-off mutants |
 
@@ -105,60 +98,47 @@ at the slow corner for setup and the fast corner for hold, on its extraction.
 Closed: the specification and interface (`doc/`), the reference model and
 generated cases, the testbench runs at both levels, coverage and mutants
 (both in CI), the RTL (frozen), the constraints by mode, the flow of both
-levels to GDS with its timing ECO rounds after routing, the flow's timing
-equal to sign-off's at every corner (runs/flow_correlation.rst), the
-partition floorplan at 53% within its die-area goal with the top following
-(runs/strip_engine_floorplan.rst), the clock trees of both levels balanced
-to the partition's insertion delay (runs/clock_balance.rst), power and IR
-over the peak window (runs/power_peak.rst), sign-off at both levels in the
-release run from a clean checkout (runs/release_1_0.rst), flat timing, every
-own check but one, and the hand-off views of the release build (`make
-handoff`), power in BIST and an estimate in shift among them.
+levels to GDS with its clock trim stages and timing ECO rounds after
+routing, the flow's timing equal to sign-off's at every corner
+(runs/flow_correlation.rst), the partition floorplan at 53% within its
+die-area goal with the top following (runs/strip_engine_floorplan.rst), the
+clock trees of both levels balanced to the partition's insertion delay and
+the boundary register skew (runs/clock_balance.rst), power and IR over the
+peak window (runs/power_peak.rst), sign-off at both levels and every own
+check in the release run from a clean checkout (runs/release_1_1.rst), flat
+timing, and the hand-off views of the release build (`make handoff`), power
+in BIST and an estimate in shift among them.
 
 Open:
 
-- Boundary register skew (own port-skew check). The top's boundary
-  registers and the partitions' port registers are balanced as groups (their
-  means lie within 0.08 ns at slow), but on release 1.0 single pairs stand up
-  to 0.76 ns apart against 0.3 ns. Five attempts are recorded
-  (runs/clock_balance.rst): the partition views' insertion taken as the port
-  registers' mean, the partition's register tree rebuilt, every gated tree
-  and partition pin of the top delayed to the latest group, a trial that gave
-  the ungated boundary registers of each level a tree of their own (worst
-  pairs 0.41 to 0.52 ns at slow, because the CTS stage's estimate read the
-  main trees 0.57 ns short), and a fifth attempt that trims those trees on
-  the extracted routed design in a stage of its own at each level, with a
-  third, sizing-only ECO round at the top. On the fifth attempt's working
-  build V (/var/cache/tsf-V) every pair is within 0.188 ns at slow and
-  0.124 ns at fast, flat timing passes, the partition passes sign-off
-  (setup +0.092 ns, 0.059 ns below release 1.0's) and the top every check
-  but the record of its cell area (setup +0.158 ns). What is left
-  open is the release run: a clean-checkout `make -j2 signoff` of the
-  patched flow (runs/clock_balance_attempt5.patch), its record and a
-  release 1.1. A first release run of it failed the partition's electrical
-  check on one net, and after the mends of that net and of the setup path
-  it uncovered, the partition passes sign-off from its third ECO round
-  (R12f) while the top with that flow is not built yet
-  (runs/clock_balance.rst, Release runs of the fifth attempt's flow). Until
-  then the flow is release 1.0's.
+- The top's setup margin is +0.032 ns at slow, on the path from
+  `u_cand_merge.g_buffer[1].u_buffer.read_ptr[0]` to the FIFO write data.
+  The top's third ECO round keeps 0.05 ns in hand (the partition's 0.3 ns),
+  and its full detailed reroute moved this path from +0.13 to +0.032 ns
+  (runs/release_1_1.rst, Slack below release 1.0's).
+- The trim leaves up to 0.11 ns of pull between the corners in the
+  partition's port tree, judges its steps on the session's parasitics, and
+  the CTS stage's clock wire model is not calibrated against the extraction
+  (runs/clock_balance.rst, Fifth attempt). Every ECO round routes all
+  signal nets again in detail, so small netlist changes move long paths by
+  up to about 0.2 ns.
 - Between each image link pin and its register stand the input buffer and
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
   judges that rule.
 - Neither GDS carries fill. The kit's density deck finds the partition's
-  Activ at 34.0% and its Metal1 to Metal5 at 13.2 to 30.0% against a
+  Activ at 34.1% and its Metal1 to Metal5 at 13.3 to 30.1% against a
   minimum of 35%, and no window over a maximum (`make handoff`, density
   reports). The chip's fill step must add fill over the block.
 - A stricter copy of the kit's antenna deck, which counts a diode only on
-  the layers that already join it, marks three SRAM input gates in the
-  partition (ratios 200.2 to 208.5, inside `u_mem.u_mem3` beside pins on
-  channel nets of about 290 um) and one hold delay cell at the top (200.5),
-  against 200, and no gate behind a partition pin.
+  the layers that already join it, marks four gate shapes inside the
+  partition's `u_mem.u_mem3` (ratios 203.1 and 204.0) against 200, and no
+  gate of the top's own and none behind a partition pin (`make handoff`).
   The kit's own deck and sign-off's antenna check pass.
 - Power in capture mode and at the slow and fast corners is not measured,
   and shift power is an estimate without a simulated workload.
 
-The first stands in `signoff/pending`.
+No item stands in a pending list: sign-off and every own check pass.
 
 ## Tools
 
@@ -174,11 +154,13 @@ in `$FLOW_HOME/platforms/ihp-sg13g2`.
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its stage checks and the floorplan check, and `signoff run --early` on each level |
 | `make` | both levels to GDS, and the hand-off views in `build/handoff` (below) |
-| `make -j2 signoff` | rebuilds every level to GDS (through the timing ECO rounds), runs `signoff run` on the partition while the top is built, then on the top, and `make own-checks`; logs in `build/signoff_logs` |
+| `make -j2 signoff` | rebuilds every level to GDS (through the clock trim and the timing ECO rounds), runs `signoff run` on the partition while the top is built, then on the top, and `make own-checks`; logs in `build/signoff_logs` |
 | `make strip_engine-gds` | the partition from RTL to GDS |
-| `make strip_engine-eco` | the partition's three timing ECO rounds on its routed database (the third resizes cells only) |
+| `make strip_engine-trim` | the partition's clock trim on its routed, extracted database: the port tree's root delayed to the gated port registers' mean at slow and fast (`build/strip_engine/reports/trim.rpt`) |
+| `make strip_engine-eco` | the partition's three timing ECO rounds on its trimmed database (the third resizes loaded buffers, macro pin drivers and cells on setup paths, and repairs hold) |
 | `make tsf_top-gds` | the top from RTL to GDS, on the partition's views in `build/strip_engine/abstract` |
-| `make tsf_top-eco` | the top's two timing ECO rounds on its routed database |
+| `make tsf_top-trim` | the top's clock trim: each partition's clock pin and the boundary tree's root delayed on the extracted design against the views' port-register mean (`build/tsf_top/reports/trim.rpt`) |
+| `make tsf_top-eco` | the top's three timing ECO rounds on its trimmed database (the third as the partition's) |
 | `make handoff` | the hand-off views (below) |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure (scan shift through every chain, a four-state reset simulation on the RTL and on both final netlists, flat timing, routed utilization, channels, IR drop and current density at 1.25x peak, TopMetal2 spacing, taps, die aspect, port-register skew); clock-pin slew is sign-off's clocks check at typical |
 | `make boundary-pairs` | a report beside the port-skew check: every register pair across the partitions' pins with both clock arrivals, and each boundary register with the clock cells above it, at slow and fast (`build/own_checks/logs/pairs_*.rpt`), then the worst pair of each copy and each clock group's spread (`pairs_table.txt`, flow/common/pair_table.py) |
