@@ -95,9 +95,10 @@ The `--record` and `--release` runs ran from a second clean clone of
 `--out`. The `--record` runs rewrote runs/signoff.csv with the release
 build's figures, and that file is committed after the release commit: the
 partition's cell area, slacks, power and wire length, and the top's cell
-area, slacks, power, wire length and summed max delays. Both `--release` runs note that the kit's extra rules were
-not run ("this is a release of over 10,000 cells"); the whole runs inside
-`make signoff` ran them and passed.
+area, slacks, power, wire length and summed max delays. Both `--release`
+runs note that the kit's extra rules were not run ("this is a release of
+over 10,000 cells"); the whole runs inside `make signoff` ran them and
+passed.
 
 **The design is signed off.** One clean-checkout run of 845116a passed the
 sign-off command at both levels and every own check, the boundary register
@@ -153,9 +154,10 @@ Three figures are lower than release 1.0's:
   round's input (S14's copy, the same file as the release run's); the third
   round's sizing repair, which keeps 0.05 ns in hand at the top, found no
   endpoint to repair, and its full detailed reroute (every signal net is
-  routed again from its guides) left +0.032 ns. On the routed path the
-  weak drivers carry long nets: ``fanout6953`` (sg13g2_buf_1, 0.149 pF,
-  0.943 ns slew) and ``_3897_`` (sg13g2_o21ai_1, 0.110 pF, 1.062 ns slew).
+  routed again from its guides) left +0.032 ns. On the routed path weak
+  drivers carry long nets (the finish stage's timing report):
+  ``fanout6953`` (sg13g2_buf_1, 0.149 pF, 0.943 ns slew) and ``_3897_``
+  (sg13g2_o21ai_1, 0.110 pF, 1.062 ns slew).
   The partition's third round keeps 0.3 ns in hand for the same movement
   of its ``accum_first`` broadcast (runs/clock_balance.rst, Release runs of
   the fifth attempt's flow); the top's keeps 0.05 ns, so the top's margin
