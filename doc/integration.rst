@@ -554,8 +554,8 @@ design is signed off.
 
 The top's setup margin is small: +0.032 ns at slow, on the path from
 u_cand_merge.g_buffer[1].u_buffer.read_ptr[0] to the FIFO write data. The
-chip team's own extraction of the block may read it differently, and a
-chip-level ECO near the spine's east end should retime it.
+chip team's own extraction of the block may read it differently, and any
+chip-level change near the spine's east end should time it again.
 
 Also open:
 
