@@ -51,6 +51,8 @@ OC-R1  the project's own checks inside R1                                       
 PT-R1  flow/common/corner_timing.tcl with PORT_TIMING on R1's top, each corner   /var/cache/tsf-R14/port_timing
        and mode in a session of its own
 H-R1   make handoff on R1's build: BIST and shift power, density, strict antenna /var/cache/tsf-R14/handoff
+V-R1   the block views' rules of make handoff and make top-views-check on R1's   /var/cache/h_abs/tsf_top/views_check
+       routed top (runs/top_views.rst)
 ====== ========================================================================= ======================================
 
 Timing is sign-off's at the slow corner (1.08 V, 125 C) for setup and at the
@@ -499,17 +501,24 @@ Hand-off views
 Level        Views
 ============ ========================================================================
 tsf_top      GDS with the partitions and macros merged, netlists with and without
-             physical-only cells, SPEF at slow, typical and fast, SDC of the modes
-             func and shift, IR-drop and current-density maps and CSVs at 1.25x,
-             power in BIST and shift, density and strict antenna reports
+             physical-only cells, LEF, Liberty at slow, typical and fast, SPEF at
+             slow, typical and fast, SDC of the modes func and shift, IR-drop and
+             current-density maps and CSVs at 1.25x, power in BIST and shift,
+             density and strict antenna reports
 strip_engine GDS, netlists with and without physical-only cells, LEF, Liberty at
              slow, typical and fast, SPEF at slow, typical and fast, SDC of the
              modes func and shift, IR-drop and current-density maps and CSVs,
              power in BIST and shift, density and strict antenna reports
 ============ ========================================================================
 
-- No LEF or Liberty view of `tsf_top` is made. The chip team times the block
-  from its netlist and SPEF with the partition's views or its netlist.
+- The LEF of `tsf_top` blocks Metal1 to TopMetal2 over the whole outline and
+  keeps the supply pins. Its Liberty gives each clock the early and late
+  arrival of the register that the port budgets count from, as the min and
+  max clock tree path, and its setup and hold values include the block's
+  OCV. Its clock-to-output arcs are nominal, so a chip session must derate
+  the block's cell delays but not its timing checks. Timed this way on a
+  one-instance netlist, the views give every image and candidate link slack
+  within 0.011 ns of flat timing at each corner (V-R1).
 - The maps and CSVs come from a power and IR run of the sign-off command on
   the final layout, and each level's `ir_activity.txt` gives the workload
   window, the power, the annotated pins and the commands behind them. For

@@ -18,8 +18,8 @@ handoff_supply = final_physical.v final_logical.v ir_activity.txt \
 HANDOFF_FILES := \
     $(addprefix $(HANDOFF_STRIP)/,final.gds strip_engine.lef $(HANDOFF_CORNERS:%=strip_engine_%.lib) \
         strip_engine.func.sdc strip_engine.shift.sdc $(HANDOFF_CORNERS:%=strip_engine_%.spef) $(handoff_supply)) \
-    $(addprefix $(HANDOFF_TOP)/,final.gds tsf_top.func.sdc tsf_top.shift.sdc \
-        $(HANDOFF_CORNERS:%=tsf_top_%.spef) $(handoff_supply))
+    $(addprefix $(HANDOFF_TOP)/,final.gds tsf_top.lef $(HANDOFF_CORNERS:%=tsf_top_%.lib) tsf_top.func.sdc \
+        tsf_top.shift.sdc $(HANDOFF_CORNERS:%=tsf_top_%.spef) $(handoff_supply))
 
 .PHONY: handoff handoff-views
 
@@ -66,6 +66,79 @@ $(HANDOFF_TOP)/tsf_top_%.spef: $(call hashed,$(HANDOFF_TOP_DB) $(HANDOFF_SPEF_SC
 	BUILD_DIR=build/tsf_top DB=$(HANDOFF_TOP_DB) CORNER=$* SPEF=$@ \
 	    timeout 900 $(HANDOFF_OPENROAD) flow/common/write_spef.tcl > build/tsf_top/logs/spef_$*.log 2>&1 \
 	    || { tail -20 build/tsf_top/logs/spef_$*.log; exit 1; }
+
+# BLOCK VIEWS OF THE TOP
+# The chip places and times tsf_top as a block. Its LEF and its Liberty at each corner are
+# written from the final database on the partition's views, one corner a session. A Liberty
+# without a min and max clock tree path on both clocks fails the rule.
+HANDOFF_TOP_BUILD ?= build/tsf_top
+HANDOFF_PARTITION_VIEWS ?= $(TSF_TOP_PARTITION_ABSTRACT)
+HANDOFF_ABSTRACT_SCRIPTS := flow/tsf_top/abstract.tcl flow/common/settings.tcl sdc/tsf_top.func.sdc
+HANDOFF_INSERTION_SCRIPT := flow/tsf_top/view_insertion.py
+HANDOFF_ABSTRACT_ENV = BUILD_DIR=$(HANDOFF_TOP_BUILD) DB=$(HANDOFF_TOP_DB) TSF_TOP_ABSTRACT=$(HANDOFF_PARTITION_VIEWS) OUT=$@
+
+$(HANDOFF_TOP)/tsf_top.lef: $(call hashed,$(HANDOFF_TOP_DB) $(HANDOFF_ABSTRACT_SCRIPTS) \
+    $(HANDOFF_PARTITION_VIEWS)/strip_engine.lef)
+	@mkdir -p $(@D) $(HANDOFF_TOP_BUILD)/logs
+	$(HANDOFF_ABSTRACT_ENV) VIEW=lef timeout 900 $(HANDOFF_OPENROAD) flow/tsf_top/abstract.tcl \
+	    > $(HANDOFF_TOP_BUILD)/logs/abstract_lef.log 2>&1 || { tail -20 $(HANDOFF_TOP_BUILD)/logs/abstract_lef.log; exit 1; }
+
+$(HANDOFF_TOP)/tsf_top_%.lib: $(call hashed,$(HANDOFF_TOP_DB) $(HANDOFF_ABSTRACT_SCRIPTS) $(HANDOFF_INSERTION_SCRIPT) \
+    $(HANDOFF_PARTITION_VIEWS)/strip_engine.lef $(HANDOFF_PARTITION_VIEWS)/strip_engine_%.lib)
+	@mkdir -p $(@D) $(HANDOFF_TOP_BUILD)/logs
+	$(HANDOFF_ABSTRACT_ENV) VIEW=$* timeout 1800 $(HANDOFF_OPENROAD) flow/tsf_top/abstract.tcl \
+	    > $(HANDOFF_TOP_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF_TOP_BUILD)/logs/abstract_$*.log; exit 1; }
+	$(PYTHON_EXE) $(HANDOFF_INSERTION_SCRIPT) $@
+
+# VIEW CHECK
+# Each corner's LEF and Liberty are timed on a one-instance netlist with the top's port budgets
+# (flow/tsf_top/view_timing.tcl) and compared, port group by port group, with flat timing of
+# the routed top on sign-off's SPEF and the partition's views, as sign-off times it. The
+# tolerance covers the clock driver of the top's SDC, which the views leave to the chip and
+# whose derate moves the flat input slacks by up to 0.011 ns at slow (runs/top_views.rst).
+TOP_VIEWS_DIR ?= $(HANDOFF_TOP_BUILD)/views_check
+TOP_VIEWS_LEF ?= $(HANDOFF_TOP)/tsf_top.lef
+TOP_VIEWS_LIBS ?= $(HANDOFF_TOP)
+TOP_VIEWS_SPEF ?= build/signoff/tsf_top/parasitics
+TOP_VIEWS_TOLERANCE := 0.02
+TOP_VIEWS_GROUPS := img_data from {img_data[*] img_valid} img_ready to img_ready \
+    cand_ready from cand_ready cand_data to {cand_data[*] cand_valid cand_last}
+TOP_VIEWS_SPEF_slow := slow_1p08V_125C
+TOP_VIEWS_SPEF_typ := typ_1p20V_25C
+TOP_VIEWS_SPEF_fast := fast_1p32V_m40C
+TOP_VIEWS_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_SPEF)/$(TOP_VIEWS_SPEF_$(corner)).spef)
+TOP_VIEWS_SCRIPTS := flow/common/port_timing.tcl flow/common/settings.tcl sdc/tsf_top.func.sdc
+
+# One session a corner and side, whose figures are kept apart from its log
+define top_views_session
+	@mkdir -p $(TOP_VIEWS_DIR)/logs $(HANDOFF_TOP_BUILD)/logs
+	$(1) PORT_TIMING='$(TOP_VIEWS_GROUPS)' timeout 900 $(HANDOFF_OPENROAD) $(2) > $(TOP_VIEWS_DIR)/logs/$(notdir $(@:.txt=.log)) 2>&1 \
+	    || { tail -20 $(TOP_VIEWS_DIR)/logs/$(notdir $(@:.txt=.log)); exit 1; }
+	grep -E '^(PINS|INSERTION|CORNER_TIMING|PORT_TIMING) ' $(TOP_VIEWS_DIR)/logs/$(notdir $(@:.txt=.log)) > $@
+endef
+
+$(TOP_VIEWS_DIR)/view_%.txt: $(call hashed,$(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)/tsf_top_%.lib flow/tsf_top/view_timing.tcl \
+    $(TOP_VIEWS_SCRIPTS))
+	$(call top_views_session,BUILD_DIR=$(HANDOFF_TOP_BUILD) CORNER=$* LEF=$(TOP_VIEWS_LEF) LIB=$(TOP_VIEWS_LIBS)/tsf_top_$*.lib,\
+	    flow/tsf_top/view_timing.tcl)
+
+$(TOP_VIEWS_DIR)/flat_%.txt: $(call hashed,$(HANDOFF_TOP_DB) $(TOP_VIEWS_SPEFS) flow/common/corner_timing.tcl \
+    $(HANDOFF_PARTITION_VIEWS)/strip_engine.lef $(HANDOFF_PARTITION_VIEWS)/strip_engine_%.lib $(TOP_VIEWS_SCRIPTS))
+	$(call top_views_session,BUILD_DIR=$(HANDOFF_TOP_BUILD) LEVEL=tsf_top CORNER=$* DB=$(HANDOFF_TOP_DB) \
+	    ABSTRACT=$(HANDOFF_PARTITION_VIEWS) SPEF=$(TOP_VIEWS_SPEF)/$(TOP_VIEWS_SPEF_$*).spef,flow/common/corner_timing.tcl)
+
+TOP_VIEWS_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/view_$(corner).txt $(TOP_VIEWS_DIR)/flat_$(corner).txt)
+
+$(TOP_VIEWS_DIR)/table.txt: $(call hashed,$(TOP_VIEWS_FIGURES) flow/tsf_top/view_compare.py)
+	$(PYTHON_EXE) flow/tsf_top/view_compare.py --dir $(TOP_VIEWS_DIR) --corners $(HANDOFF_CORNERS) \
+	    --groups '$(TOP_VIEWS_GROUPS)' --tolerance $(TOP_VIEWS_TOLERANCE) --out $@
+
+.SECONDARY: $(call hashed,$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_LIBS)/tsf_top_$(corner).lib \
+    $(HANDOFF_PARTITION_VIEWS)/strip_engine_$(corner).lib))
+
+.PHONY: top-views-check
+top-views-check: $(TOP_VIEWS_DIR)/table.txt $(TOP_VIEWS_FIGURES)
+	@cat $<
 
 # NETLISTS
 # Both are written from the final database. final_physical.v holds every instance, and

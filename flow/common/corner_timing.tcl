@@ -1,4 +1,5 @@
 source flow/common/settings.tcl
+source flow/common/port_timing.tcl
 
 # One corner a session, as sign-off times them
 set level $::env(LEVEL)
@@ -15,13 +16,18 @@ read_kit $corner
 read_db $::env(DB)
 
 # PARASITICS
-# Extracted as the finish stage does, with the corner's capacitance factor. The constraints
-# come after them, because the port delays count from the registers' mean clock arrival.
-set spef $build_dir/corner_timing_$level.spef
-extract_corners
-write_spef $spef
-read_corner_spefs $spef
-file delete $spef
+# Extracted as the finish stage does, with the corner's capacitance factor, or sign-off's SPEF
+# of the corner read as it is, since its C_UNIT line carries the factor. The constraints come
+# after them, because the port delays count from the registers' mean clock arrival.
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    set spef $build_dir/corner_timing_$level.spef
+    extract_corners
+    write_spef $spef
+    read_corner_spefs $spef
+    file delete $spef
+}
 set ::clock_tree_built 1
 read_constraints sdc/$level.$mode.sdc
 
@@ -41,18 +47,6 @@ if {[info exists ::env(CHECKS)]} {
 }
 
 # PORT TIMING
-# Worst slack of each port group, as the integration notes list them. Inputs are timed from
-# their ports and outputs to theirs.
 if {[info exists ::env(PORT_TIMING)]} {
-    proc port_slack {direction ports delay} {
-        set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $delay -group_path_count 1]
-        if {![llength $paths]} {
-            return "none"
-        }
-        return [format %.3f [get_property [lindex $paths 0] slack]]
-    }
-    foreach {label direction ports} $::env(PORT_TIMING) {
-        puts [format "PORT_TIMING %s %s %s %s setup %s hold %s" $level $mode $corner $label \
-            [port_slack $direction $ports max] [port_slack $direction $ports min]]
-    }
+    report_port_timing "$level $mode $corner" $::env(PORT_TIMING)
 }
