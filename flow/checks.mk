@@ -115,6 +115,29 @@ boundary-pairs:
 	python3 flow/common/pair_table.py $(OWN_DIR)/logs/pairs_slow.rpt $(OWN_DIR)/logs/pairs_fast.rpt \
 	    > $(OWN_DIR)/logs/pairs_table.txt && cat $(OWN_DIR)/logs/pairs_table.txt
 
+# CLOCK BREAKDOWN
+# Insertion of each level at slow and fast on its extracted database, split by stage, with the
+# clock drivers by role and the clock group's power from sign-off's instance report.
+CLOCK_BREAKDOWN_DIR ?= build/clock_breakdown
+CLOCK_BREAKDOWN_PARASITICS ?= extracted
+CLOCK_BREAKDOWN_ABSTRACT ?= build/strip_engine/abstract
+CLOCK_BREAKDOWN_POWER ?= $(OWN_SIGNOFF)
+
+.PHONY: clock-breakdown
+clock-breakdown:
+	@mkdir -p $(CLOCK_BREAKDOWN_DIR)
+	@for level in strip_engine tsf_top; do for corner in slow fast; do \
+	    db=$(OWN_STRIP_DB); [ $$level = strip_engine ] || db=$(OWN_TOP_DB); \
+	    BUILD_DIR=$(CLOCK_BREAKDOWN_DIR) LEVEL=$$level CORNER=$$corner DB=$$db \
+	        ABSTRACT=$(CLOCK_BREAKDOWN_ABSTRACT) PARASITICS=$(CLOCK_BREAKDOWN_PARASITICS) \
+	        OUT=$(CLOCK_BREAKDOWN_DIR)/$${level}_$$corner timeout 1800 $(OWN_OPENROAD) flow/common/clock_breakdown.tcl \
+	        > $(CLOCK_BREAKDOWN_DIR)/$${level}_$$corner.log 2>&1 \
+	        || { tail -5 $(CLOCK_BREAKDOWN_DIR)/$${level}_$$corner.log; exit 1; }; \
+	done; \
+	python3 flow/common/clock_breakdown.py $$level $(CLOCK_BREAKDOWN_DIR)/$${level}_slow \
+	    $(CLOCK_BREAKDOWN_DIR)/$${level}_fast $(if $(filter none,$(CLOCK_BREAKDOWN_POWER)),,$(CLOCK_BREAKDOWN_POWER)/$$level/power) > $(CLOCK_BREAKDOWN_DIR)/$$level.txt \
+	    || exit 1; cat $(CLOCK_BREAKDOWN_DIR)/$$level.txt; done
+
 # FLOORPLAN
 own-utilization:
 	$(call own_openroad,utilization,DB=$(OWN_STRIP_DB) timeout 600 $(OWN_OPENROAD) checks/utilization.tcl)
