@@ -138,6 +138,25 @@ clock-breakdown:
 	    $(CLOCK_BREAKDOWN_DIR)/$${level}_fast $(if $(filter none,$(CLOCK_BREAKDOWN_POWER)),,$(CLOCK_BREAKDOWN_POWER)/$$level/power) > $(CLOCK_BREAKDOWN_DIR)/$$level.txt \
 	    || exit 1; cat $(CLOCK_BREAKDOWN_DIR)/$$level.txt; done
 
+# CLOCK POWER
+# An estimate of each level's clock group power at typical before sign-off, on a database that
+# sign-off has not seen, with the activity of a signed-off build (CLOCK_POWER_ACTIVITY).
+CLOCK_POWER_DIR ?= build/clock_power
+CLOCK_POWER_PARASITICS ?= extracted
+CLOCK_POWER_ACTIVITY ?= $(OWN_SIGNOFF)
+
+.PHONY: clock-power
+clock-power:
+	@mkdir -p $(CLOCK_POWER_DIR)
+	@for level in strip_engine tsf_top; do \
+	    db=$(OWN_STRIP_DB); [ $$level = strip_engine ] || db=$(OWN_TOP_DB); \
+	    BUILD_DIR=$(CLOCK_POWER_DIR) LEVEL=$$level DB=$$db ABSTRACT=$(CLOCK_BREAKDOWN_ABSTRACT) \
+	        PARASITICS=$(CLOCK_POWER_PARASITICS) ACTIVITY=$(CLOCK_POWER_ACTIVITY)/$$level/activity/activity.tcl \
+	        OUT=$(CLOCK_POWER_DIR)/$$level.tsv timeout 1800 $(OWN_OPENROAD) flow/common/clock_power.tcl \
+	        > $(CLOCK_POWER_DIR)/$$level.log 2>&1 || { tail -5 $(CLOCK_POWER_DIR)/$$level.log; exit 1; }; \
+	    grep '^CLOCK_POWER' $(CLOCK_POWER_DIR)/$$level.log || exit 1; \
+	done
+
 # FLOORPLAN
 own-utilization:
 	$(call own_openroad,utilization,DB=$(OWN_STRIP_DB) timeout 600 $(OWN_OPENROAD) checks/utilization.tcl)
