@@ -53,7 +53,7 @@ $(STRIP_DIR)/place.odb: $(call hashed,$(STRIP_DIR)/pdn.odb flow/strip_engine/pla
 	$(STRIP_ENV) timeout 2400 $(OPENROAD) -log $(STRIP_DIR)/logs/place.log flow/strip_engine/place.tcl > /dev/null
 
 $(STRIP_DIR)/cts.odb: $(call hashed,$(STRIP_DIR)/place.odb flow/strip_engine/cts.tcl flow/strip_engine/channels.tcl \
-    flow/common/register_subtree.tcl $(STRIP_STAGE))
+    flow/common/register_subtree.tcl flow/common/clock_tree.tcl $(STRIP_STAGE))
 	$(STRIP_ENV) timeout 3600 $(OPENROAD) -log $(STRIP_DIR)/logs/cts.log flow/strip_engine/cts.tcl > /dev/null
 
 $(STRIP_DIR)/groute.odb: $(call hashed,$(STRIP_DIR)/cts.odb flow/strip_engine/groute.tcl $(STRIP_STAGE))

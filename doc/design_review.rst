@@ -375,6 +375,88 @@ and release 1.1 closes it.
        845116a: SIGNOFF PASS at both levels, OWN CHECKS PASS and
        ``make boundary-pairs`` (runs/release_1_1.rst)
 
+Findings on the clock trees of release 1.2
+------------------------------------------
+
+Release 1.2 rebuilds the clk_core trees of both levels for insertion and
+power (doc/spec.rst, Clock trees). The plan of that change was reviewed
+before the build, with the cases below. Rows stay open until the release
+build's run named in the last column has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - The chip clocks the deserializer's flops to the block's insertion,
+       6.451 ns at slow and 2.828 ns at fast in release 1.1. With the top at
+       4.5 ns and the chip unchanged, the image link's port registers keep
+       0.60 ns inside the cycle against about 2.55 ns planned, and without a
+       fast target the spread that the chip's tree must copy has no bound.
+     - high
+     - Open. The integration notes list the new insertion at slow and fast
+       as an interface change from release 1.1, the top's Liberty carries it
+       (``make handoff`` writes tsf_top.lef and tsf_top_<corner>.lib), and
+       fast targets stand beside the slow ones: partition at most 1.2 ns,
+       top at most 2.0 ns.
+     - own insertion measure (``make clock-breakdown``) at slow and fast on
+       the release build, the port timing table, and
+       ``make top-views-check`` on the release build's views
+   * - DR-29
+     - If each top register group takes its own delay of about 4.3 ns from
+       the trunk, only the pin buffer is common, and a top
+       register-to-register path carries 5% of 4.3 ns on each side: 0.16 ns
+       of setup and 0.07 ns of hold at fast, more than the top's slacks.
+     - medium
+     - Open. The top's register branch takes one shared delay behind the
+       clock input buffer, and its groups get only small trims.
+     - sign-off setup and hold at the top, with the common clock path of
+       the worst paths quoted from the timing report (runs/top_clock_tree.rst
+       for the trial builds)
+   * - DR-30
+     - A trunk tapped along its way from the north pin reaches the register
+       band about 1,600 um and five repeaters after the port band, so near
+       and far taps differ by 0.5 to 0.8 ns, which either the port
+       registers' paths or many delay buffers must take.
+     - medium
+     - Open. The pin buffer feeds one centre point beside the datapath band
+       and three branches run to the bands' taps, with the planned delay at
+       each tap at slow and fast in the specification. The branches differ
+       in length on purpose: the shortest feeds the datapath band, whose
+       gated trees are the deepest (doc/spec.rst, Clock trees).
+     - own insertion measure per band at the CTS stage (run W20) and on the
+       extracted design, and sign-off's port register skew
+   * - DR-31
+     - The outline was set for release 1.1's routed cells at 53%, and every
+       1,000 um2 removed lowers utilization by 0.073 points. Taking out
+       about 30,000 um2 of clock buffers gives about 50.5%, outside the own
+       check's band.
+     - medium
+     - Open. After the first routed build of the new trees, the partition's
+       outline is set again from its routed cell area for 53% by the method
+       of runs/strip_engine_floorplan.rst, and the top follows with an
+       aspect of about 2:1 and channels of at most 40 um, within the
+       die-area goals.
+     - own utilization, aspect and channel checks and sign-off's goals on
+       the release build
+   * - DR-32
+     - sg13g2_slgcp_1 is the only gate size. At the centroid of 1,066 sinks,
+       driving eight buffers and their wire, it gives 0.4 to 0.9 ns of slew
+       at slow, and a leaf of eight clock pins needs more than a size-1
+       driver.
+     - low
+     - Open. Every gate drives one buffer beside it, and leaves are sized
+       at slow: sg13g2_buf_4 up to 90 fF (0.16 ns of slew at slow) and
+       sg13g2_buf_8 up to 180 fF. Stages and clock power are recounted in
+       the specification.
+     - sign-off's electrical check at slow and its clocks check at typical
+       on the release build
+
 Status
 ------
 

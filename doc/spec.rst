@@ -332,6 +332,93 @@ Clock trees
   would bind to it. The project therefore has no clock-slew check of its
   own; one that measured only under such a limit could not fail.
 
+Partition tree. The clock pin feeds an sg13g2_buf_16 8 um inside the pin,
+and a trunk runs from it east along the port band and down the east side
+channel (x = 1021 um) to a centre point at y = 900 um, beside the datapath
+band. From the centre, three branches run to taps at the centre of their
+loads in the port band, the datapath band and the register band. Each tap
+drives a fanout-8 tree to the clock pins of the gates in its band and to the
+roots of the two ungated subtrees, `clk_core_regs` for the ungated registers
+and `clk_core_ports` for the ungated port registers.
+
+=================== =============== ================ ================
+Tap                 Branch length   Planned, slow    Planned, fast
+=================== =============== ================ ================
+datapath band       476 um          0.94 ns          0.43 ns
+register band       1,161 um        1.07 ns          0.50 ns
+port band           921 um          1.09 ns          0.51 ns
+=================== =============== ================ ================
+
+The planned delays are the CTS stage's wire estimate at the tap buffer's
+output (run W20). The branches are not of equal length. The datapath band
+holds the deepest gated trees (the lanes, `u_best` and `u_peak`, four levels
+below the gate), while the port and register bands hold only trees of one or
+two levels. The shortest branch therefore feeds the deepest trees. Equal
+branches would make the datapath band about 0.2 ns later (one more repeater
+and 700 um of wire) and raise every other tree with it. The spread that
+remains comes from the trees' depths, 1.50 to 2.26 ns at the gated registers
+before balance in run W20, and the balance buffers take it.
+
+- Trunk and branch repeaters are sg13g2_buf_16 at most 640 um apart. The
+  wire is Metal4 and Metal5 at double width and double spacing (0.40 um and
+  0.42 um, rule `clk_trunk`). At slow it has about 0.34 ohm/um and
+  0.24 fF/um (release 1.1's sign-off extraction, runs/clock_power.rst,
+  with the width doubled), and the cell gives 0.31 kohm from its Liberty
+  delay slope and 16.2 fF of input. A stretch of 640 um then takes about
+  0.17 ns with a slew of about 0.11 ns at typical. The delay per millimetre
+  would keep falling up to about 1.8 mm, but beyond about 850 um the slew
+  passes the 150 ps clock limit at typical, so the slew sets the spacing.
+- Every gate stands at the centroid of its registers and drives one buffer
+  beside it, the root of its own fanout-8 tree (DR-32). No gate has copies.
+  The lanes' gates clock registers in three bands (for the accumulator of
+  lane 0, 426 of 490 in the datapath band and its side channels, 40 in and
+  beside the register band, 24 beside `u_mem0` and `u_mem2`), so their trees
+  are the latest. The gate balance absorbs that spread.
+- Below each gate or tap the loads are split into groups of at most 8 by
+  recursive bisection, each group gets a buffer at its centre, and the
+  buffers are grouped again until at most 8 remain. 1,066 registers take
+  134 leaves, 17 and 3 branch buffers and the root.
+- Each buffer is sized for its estimated load, the pins' capacitance plus
+  0.21 fF/um on 1.3 times the half perimeter. A leaf is an sg13g2_buf_4 up
+  to 90 fF (slew 0.16 ns at slow, 0.10 ns at typical) and an sg13g2_buf_8
+  up to 180 fF. A buffer above the leaves is an sg13g2_buf_8 up to 60 fF and
+  an sg13g2_buf_16 beyond.
+- Balance comes from the structure first. Each gate's clock pin is then
+  delayed with sg13g2_buf_4 until its registers' mean meets the latest
+  gated tree's mean, the ungated subtrees are delayed to the gated
+  registers, and the trim on the extracted design follows as before.
+- A register sits 10 to 12 cells below the pin, against 16 to 25 in release
+  1.1, and the tree has about 970 drivers against 2,605.
+
+Top tree. The clock input buffer feeds two branches that run along the spine
+side by side on the same rule, with sg13g2_buf_8 repeaters at most 640 um
+apart. The partitions' branch splits at the centre between the middle clock
+pins and again halfway between each pair, so the four pins see the same wire
+and the same cells. The register branch first takes one shared delay of
+sg13g2_dlygate4sd3_1 cells, then runs beside it and ends in one tree for each
+quarter of the spine and one below each gate. Its delay is sized from the
+partitions' timing views, so that the latest register group arrives at the
+partitions' mean pin arrival plus their insertion: new views change the
+delay and not the script. The shared delay is common to every top register,
+so pessimism removal cancels its derate on the top's own paths (DR-29).
+sg13g2_dlygate4sd3_1 scales from fast to slow by 2.32, close to the
+partition's 2.16, so the register branch tracks the partitions at both
+corners to about 0.07 ns per ns of delay.
+
+================================ ================ ================
+Insertion                        Slow             Fast
+================================ ================ ================
+partition, target                at most 2.5 ns   at most 1.2 ns
+partition, CTS estimate (W20)    2.32 ns
+top, target                      at most 4.5 ns   at most 2.0 ns
+================================ ================ ================
+
+The top's insertion is the partitions' pin arrival, about 1.9 ns at slow,
+plus the partition's insertion. The clock group's power at typical over the
+peak window is about 10 mW at the partition by the CTS stage's estimate (run
+W20, flow/common/clock_power.tcl), against 20.9 mW by the same estimate on
+release 1.1, and the top's is about 5.7 mW (runs/top_clock_tree.rst).
+
 Crossings
 ~~~~~~~~~
 

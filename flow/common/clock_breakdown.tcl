@@ -61,6 +61,7 @@ set roles {
     macro_clock     {name *_clock_buf}
     leaf            {name {clkbuf_leaf_* *_leaf*}}
     repeater        {name {wire* max_length*}}
+    trunk           {name {clk_core_trunk_* clk_core_branch_*}}
     tree            {name {clkbuf_* *_root *_branch*}}
 }
 proc driver_role {inst} {

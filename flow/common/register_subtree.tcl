@@ -181,11 +181,11 @@ proc subtree_slot {} {
 # DELAY TO A TARGET
 # Buffers at one clock input (a dbITerm: a leaf's or root's input, a clock gate's clock pin or a
 # partition's clock pin) until the mean that the script returns comes within 35 ps below the
-# target, half the delay of the smallest buffer. Each buffer is an sg13g2_buf_8 beside the input;
-# where the last one overshoots by more than 20 ps, it takes the size of sg13g2_buf_1 to
-# sg13g2_buf_16 that lands nearest the target, since one buffer's delay (about 0.1 ns at slow)
-# is coarser than the aim. Returns the number of buffers added.
-proc delay_to_target {input mean_script target name} {
+# target, half the delay of the smallest buffer. Each buffer is an sg13g2_buf_8, or the cell
+# given, beside the input. Where the last one overshoots by more than 20 ps, it takes the size of
+# sg13g2_buf_1 to sg13g2_buf_16 that lands nearest the target, since one buffer's delay (about
+# 0.1 ns at slow) is coarser than the aim. Returns the number of buffers added.
+proc delay_to_target {input mean_script target name {cell sg13g2_buf_8}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inst [$input getInst]
@@ -216,7 +216,7 @@ proc delay_to_target {input mean_script target name} {
         for {set pad 0} {$pad < $count} {incr pad} {
             set pin [subtree_pin $input]
             set buffer_name ${name}_$::subtree_count
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
                 -location [subtree_slot] -buffer_name $buffer_name -net_name $buffer_name
             incr added
         }
@@ -232,7 +232,7 @@ proc delay_to_target {input mean_script target name} {
         if {$mean > $target - 0.035} break
         set pin [subtree_pin $input]
         set buffer_name ${name}_$::subtree_count
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
             -location [subtree_slot] -buffer_name $buffer_name -net_name $buffer_name
         incr added
         estimate_parasitics -placement
@@ -244,8 +244,9 @@ proc delay_to_target {input mean_script target name} {
                 error "no buffer $buffer_name drives [[$input getInst] getName] after insert_buffer"
             }
             set buffer [$driver getInst]
-            set best [list [expr {abs($mean - $target)}] sg13g2_buf_8]
-            foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16} {
+            set best [list [expr {abs($mean - $target)}] $cell]
+            foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+                if {$master eq $cell} continue
                 $buffer swapMaster [[ord::get_db] findMaster $master]
                 estimate_parasitics -placement
                 set error [expr {abs([uplevel #0 $mean_script] - $target)}]

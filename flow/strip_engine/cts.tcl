@@ -2,6 +2,7 @@ source flow/common/settings.tcl
 source flow/strip_engine/scan.tcl
 source flow/strip_engine/channels.tcl
 source flow/common/register_subtree.tcl
+source flow/common/clock_tree.tcl
 set design strip_engine
 
 read_kit
@@ -92,51 +93,119 @@ set ports_root [subtree_create $block clk_core_ports $port_iterms]
 puts "CLOCK [llength $port_iterms] of [llength $port_pins] port registers are ungated and move to clk_core_ports"
 detailed_placement
 
-# CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
-set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -obstruction_aware
+# CLOCK GATES
+# Each gate stands at the centroid of its registers, so that the tree's root buffer of its net
+# lands beside it and the gate drives that one buffer.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    lappend gates $inst
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 
-# REGISTER TREE
-# The tree builder gives the 75 ungated registers a tree of their own (clk_core_regs) and delays
-# its root to the gated trees' latency by a chain of buffers from the clock port. Legalization
-# puts that chain's buffers north and south of the macro stack by turns, the channel repeaters
-# follow each turn, and on partition build B the chain held 16 buffers and three repeaters that
-# made the register tree 1.75 ns later than the gated registers at slow: 17 port registers over
-# the port skew limit, and the setup and hold misses at u_mem0.wen and the collars' fail
-# registers. The chain goes, the root hangs off the net above it, and the root is delayed again
-# below by buffers beside it, measured once the tree's other buffers stand.
-proc remove_delay_chain {root} {
-    set chain 0
-    set net [[$root findITerm A] getNet]
-    while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
-        set driver [clock_driver_of $net]
-        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
-        set inst [$driver getInst]
-        set above [[$inst findITerm A] getNet]
-        [$root findITerm A] disconnect
-        [$inst findITerm A] disconnect
-        [$inst findITerm X] disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        [$root findITerm A] connect $above
-        set net $above
-        incr chain
-    }
-    puts "CLOCK [$root getName] on [$net getName] after removing $chain delay buffers"
+# UNGATED REGISTERS
+# The registers left on clk_core get a subtree of their own, clk_core_regs, whose root is
+# delayed to the gated registers below.
+set regs_iterms [lmap iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+}]
+if {[llength $regs_iterms] < 20} {
+    error "only [llength $regs_iterms] ungated registers on clk_core"
 }
-set regs_root [$block findInst clkbuf_regs_0_clk_core]
-if {$regs_root eq "NULL"} {
-    error "the tree builder made no register tree root clkbuf_regs_0_clk_core"
-}
-remove_delay_chain $regs_root
+set regs_root [subtree_create $block clk_core_regs $regs_iterms]
+$regs_root swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+clock_cluster_tree [[$regs_root findITerm X] getNet] clk_core_regs 0
+puts "CLOCK [llength $regs_iterms] ungated registers move to clk_core_regs"
 
-# The port tree hangs on the clock port's net, with one leaf buffer for each cluster of port
+# GATED TREES
+# Every gate drives one root buffer beside it, and a fanout-8 tree below that root.
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set name [string map {. _ [ _ ] _ \\ ""} [$gate getName]]
+    set leaves [clock_cluster_tree $net [string map {_u_cell ""} $name] 1]
+    puts "CLOCK [$gate getName]: [llength $leaves] leaves"
+}
+detailed_placement
+
+# CLOCK TRUNK
+# The pin buffer drives a trunk down the east side channel to a centre point beside the datapath
+# band, and three branches run from there to taps in the port band, the datapath band and the
+# register band. Repeaters are sg13g2_buf_16 at most 640 um apart on Metal4 and Metal5 at double
+# width and spacing (doc/spec.rst, Clock trees).
+create_ndr -name clk_trunk -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
+set port_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
+set pin_y [expr {double([$port_box yMin]) / $dbu - 8.0}]
+set tap_loads [lmap iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+}]
+foreach iterm $tap_loads {
+    $iterm disconnect
+}
+[$ports_root findITerm A] disconnect
+[$regs_root findITerm A] disconnect
+lappend tap_loads [$regs_root findITerm A]
+set pin_buffer [subtree_buffer $block sg13g2_buf_16 clk_core_port_buf $clock_net clk_core_port \
+    [list [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]]]
+set trunk_source [[$pin_buffer findITerm X] getNet]
+assign_ndr -ndr clk_trunk -net [$trunk_source getName]
+
+set channel_x 1021.0
+set centre_y 900.0
+set centre_net [clock_line clk_core_trunk $trunk_source \
+    [list [list $pin_x $pin_y] [list $channel_x $pin_y] [list $channel_x $centre_y]] sg13g2_buf_16 640.0 clk_trunk]
+
+# Each load goes to the tap of its band, and each tap stands at its loads' centre.
+set bands {port 1292.0 datapath 512.0 register -1.0}
+set band_loads [dict create]
+foreach iterm $tap_loads {
+    lassign [clock_point $iterm] x y
+    foreach {band floor} $bands {
+        if {$y / double($dbu) >= $floor} {
+            dict lappend band_loads $band $iterm
+            break
+        }
+    }
+}
+set tap_nets [dict create]
+foreach {band floor} $bands {
+    if {![dict exists $band_loads $band]} continue
+    set loads [dict get $band_loads $band]
+    lassign [subtree_centre [lmap iterm $loads {$iterm getInst}]] tap_x tap_y
+    set tap_x [expr {double($tap_x) / $dbu}]
+    set tap_y [expr {double($tap_y) / $dbu}]
+    set tap_net [clock_line clk_core_branch_$band $centre_net \
+        [list [list $channel_x $centre_y] [list $channel_x $tap_y] [list $tap_x $tap_y]] sg13g2_buf_16 640.0 clk_trunk]
+    foreach iterm $loads {
+        $iterm connect $tap_net
+    }
+    dict set tap_nets $band $tap_net
+    puts [format "CLOCK tap %s at (%.0f, %.0f) um: %d loads" $band $tap_x $tap_y [llength $loads]]
+}
+
+# TAP TREES
+# The gates' clock pins and the register tree's root hang on a fanout-8 tree below each tap,
+# and the port tree on the port band's tap, with one leaf buffer for each cluster of port
 # registers (subtree_build).
-set ports_leaves [subtree_build $block $ports_root $clock_net]
+set ports_leaves [subtree_build $block $ports_root [dict get $tap_nets port]]
+dict for {band tap_net} $tap_nets {
+    clock_cluster_tree $tap_net clk_core_${band}_tree 0
+}
 detailed_placement
 
 # Tree nets that cross a macro get a repeater in a side channel, as the data nets did.
@@ -217,84 +286,11 @@ foreach macro $macros {
 }
 detailed_placement
 
-# LONG CLOCK NETS
-# A few upper tree nets reach registers 500 um or more from their buffer, and those clock pins
-# see about 450 ps of slew at the typical corner. Each group of such far register clock pins
-# gets a buffer of its own at its centre.
-set far [expr {400 * $dbu}]
-set group_size [expr {150 * $dbu}]
-set clock_buffers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} continue
-    set box [[$driver getInst] getBBox]
-    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set groups {}
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} continue
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} continue
-        set placed 0
-        for {set index 0} {$index < [llength $groups]} {incr index} {
-            lassign [lindex $groups $index 0] group_x group_y
-            if {abs($x - $group_x) + abs($y - $group_y) <= $group_size} {
-                lset groups $index 1 end+1 $iterm
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} {
-            lappend groups [list [list $x $y] [list $iterm]]
-        }
-    }
-    foreach group $groups {
-        set pins {}
-        set sum_x 0
-        set sum_y 0
-        foreach iterm [lindex $group 1] {
-            set box [[$iterm getInst] getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            lappend pins [get_pins [string map {[ \[ ] \]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-        }
-        set count [llength $pins]
-        set name [string map {. _ [ _ ] _} [$net getName]]_far$clock_buffers
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {[ \[ ] \]} [$net getName]]] -load_pins $pins \
-            -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
-            -buffer_name ${name}_buf -net_name $name
-        incr clock_buffers
-    }
-}
-puts "CLOCK $clock_buffers buffers at far register clock pins"
-detailed_placement
-
-# CLOCK PORT
-# The port net reached the repeaters and the tree's first buffers across the port band, 531 fF
-# that the input's driving cell took 1.41 ns to charge at slow on build B. A buffer at the pin
-# takes that load, so the partition's latency no longer rests on whatever drives the pin.
-set port_box [[$block findBTerm clk_core] getBBox]
-set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
-set port_y [expr {double([$port_box yMin]) / $dbu - 8.0}]
-insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets clk_core] -location [list $port_x $port_y] \
-    -buffer_name clk_core_port_buf -net_name clk_core_port
-detailed_placement
-
-# REGISTER TREE LATENCY
-# Buffers beside the register tree's root bring the mean clock arrival at its registers to that
-# of the other registers, on the placement's wire estimate.
-estimate_parasitics -placement
+# TREE ARRIVALS
+set_wire_rc -clock -layer Metal4
 set ::clock_tree_built 1
 read_constraints sdc/$design.func.sdc
+estimate_parasitics -placement
 proc tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -328,6 +324,36 @@ proc mean_arrival {iterms} {
     }
     return [expr {$total / [llength $iterms]}]
 }
+
+# GATE BALANCE
+# The tree builder balances no gate against another here. Each gate's clock pin is delayed until
+# the mean arrival at its registers meets the latest gate's mean, on the placement's wire
+# estimate at slow, so that these buffers take only the residue of the subtrees' depths.
+set gate_target -1e9
+foreach gate $gates {
+    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+        error "[$gate getName] clocks no register"
+    }
+    set gate_sinks($gate) $sinks
+    set gate_target [expr {max($gate_target, [mean_arrival $sinks])}]
+}
+set balance_buffers 0
+foreach gate $gates {
+    set before [mean_arrival $gate_sinks($gate)]
+    set added [delay_to_target [$gate findITerm CLK] [list mean_arrival $gate_sinks($gate)] $gate_target \
+        [string map {. _ [ _ ] _ \\ ""} [$gate getName]]_balance sg13g2_buf_4]
+    puts [format "CLOCK gate %s: %d registers at %.3f ns, %.3f ns after %d buffers" [$gate getName] \
+        [llength $gate_sinks($gate)] $before [mean_arrival $gate_sinks($gate)] $added]
+    incr balance_buffers $added
+}
+puts [format "CLOCK gates balanced to %.3f ns with %d buffers" $gate_target $balance_buffers]
+detailed_placement
+
+# REGISTER TREE LATENCY
+# Buffers beside the register tree's root bring the mean clock arrival at its registers to that
+# of the other registers, on the placement's wire estimate.
+estimate_parasitics -placement
 set regs_sinks [tree_sinks [[$regs_root findITerm X] getNet]]
 set ports_sinks [tree_sinks [[$ports_root findITerm X] getNet]]
 if {[llength $ports_sinks] != [llength $port_iterms]} {
