@@ -457,6 +457,106 @@ build's run named in the last column has been made.
      - sign-off's electrical check at slow and its clocks check at typical
        on the release build
 
+The specification's section on the new trees was then reviewed afresh
+against the requirements and the plan alone. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - The lanes' gates clock registers in three bands, their trees are the
+       latest, and the plan asks for gate copies per band in that case. The
+       40 registers of lane 0's accumulator in the register band lie about
+       1,450 um from the gate around `u_mem1`, and the gate balance shifts a
+       whole tree but cannot take the skew inside it.
+     - high
+     - Open. No copies were made in run W20, whose extracted insertion
+       (2.329 / 1.010 ns) meets the targets. The lanes' trees spread 0.37 to
+       0.60 ns at slow, as in release 1.1. Copies go into the RTL if the
+       partition's timing after the ECO rounds or sign-off's port skew shows
+       that spread.
+     - partition setup and hold after the ECO rounds and at sign-off, and
+       the own insertion measure per tree
+   * - DR-34
+     - Where a branch splits, one repeater drives two or three stretches: the
+       partition's centre buffer drives 476 + 640 + 640 um, about 0.19 ns of
+       slew at slow. Sign-off's clocks check reads register clock pins only.
+     - high
+     - Open. The spacing leaves a third of the slew limit in hand for the
+       splits (doc/spec.rst, Clock trees). The slew at every clock buffer
+       and gate input is to be read from the extracted design.
+     - slew report at every clock-tree input pin at slow and typical on
+       the extracted partition and top
+   * - DR-35
+     - The slews in the spacing derivation did not follow from the
+       specification's own inputs: a 640 um stretch gives about 0.09 ns at
+       slow, not 0.11 ns at typical, and 150 ps at slow is reached near
+       1 mm.
+     - medium
+     - Closed in the specification, which now gives those figures.
+     - extracted delay and slew per trunk stretch
+   * - DR-36
+     - The planned tap delays were not derived from the stretch model, the
+       trunk's length was not stated, and the port band's tap lies at the
+       east end of the band, about 900 um from the west port registers.
+     - medium
+     - Partly closed. The trunk (about 1,370 um) is stated, and the tap
+       delays are the CTS stage's estimate of run W20. The port band's tap
+       stands at the centre of its loads, which are mostly gates in the east
+       side channel. The west port registers hang on `clk_core_ports`, whose
+       root is balanced to the gated port registers.
+     - CTS arrival at each tap, and the port registers' spread in the trim
+       stage's report
+   * - DR-37
+     - Unequal branches change the plan, and the balance takes up to
+       0.76 ns of spread with sg13g2_buf_4, up to 7 cells on the shallowest
+       gates, not only the residue.
+     - medium
+     - Open. The specification gives the reason for the unequal branches.
+       W20 has 103 balance buffers, against 110 delay buffers in release
+       1.1. Smaller balance cells (sg13g2_buf_1, sg13g2_dlygate4sd1_1) were
+       not tried.
+     - CTS stage's balance log and the breakdown's driver table
+   * - DR-38
+     - Fast figures were missing, and the top's fast insertion, about
+       1.9 + 1.07 ns, leaves little room under 2.0 ns.
+     - medium
+     - Closed in the specification, which now gives slow and fast figures
+       and the corner at which the shared delay is sized.
+     - own insertion measure at slow and fast on both extracted levels
+   * - DR-39
+     - Leaves are sized for 150 ps at typical. An sg13g2_buf_4 leaf at
+       90 fF gives 0.16 ns at slow, and no check reads buffer, gate or macro
+       clock pins.
+     - medium
+     - Open. Sign-off's clocks check at typical is the specification's
+       limit. The leaves' slew at slow is to be read on the extracted
+       design, and the thresholds lowered if any leaf passes 150 ps there.
+     - the slew report of DR-34
+   * - DR-40
+     - The ungated roots' place in the tree was unclear, and `clk_core_regs`
+       spans every band.
+     - low
+     - Closed in the specification. The macro clock rule stands as before
+       (a macro's clock no later than its `rd_word` registers).
+     - macro clock against `rd_word` arrival in the flat timing, and the
+       SRAM read path at sign-off
+   * - DR-41
+     - The outline, the release 1.1 driver count and the top's power method
+       were not carried through: about 30,000 um2 less clock area puts
+       utilization near 50.4%.
+     - low
+     - Partly closed. The driver counts are given both ways, and DR-31
+       sets the outline again. W20's trim stage reads 49.02%.
+     - own utilization check on the release build, sign-off power at both
+       levels
+
 Status
 ------
 

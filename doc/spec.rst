@@ -333,13 +333,14 @@ Clock trees
   own; one that measured only under such a limit could not fail.
 
 Partition tree. The clock pin feeds an sg13g2_buf_16 8 um inside the pin,
-and a trunk runs from it east along the port band and down the east side
-channel (x = 1021 um) to a centre point at y = 900 um, beside the datapath
-band. From the centre, three branches run to taps at the centre of their
+and a trunk of about 1,370 um runs from it east along the port band and down
+the east side channel (x = 1021 um) to a centre point at y = 900 um, beside
+the datapath band. From the centre, three branches run to taps at the centre of their
 loads in the port band, the datapath band and the register band. Each tap
-drives a fanout-8 tree to the clock pins of the gates in its band and to the
-roots of the two ungated subtrees, `clk_core_regs` for the ungated registers
-and `clk_core_ports` for the ungated port registers.
+drives a fanout-8 tree to the clock pins of the gates in its band. The root
+of `clk_core_regs`, the subtree of the ungated registers, hangs on the tree
+of its own band, and the root of `clk_core_ports`, that of the ungated port
+registers, on the port band's.
 
 =================== =============== ================ ================
 Tap                 Branch length   Planned, slow    Planned, fast
@@ -365,9 +366,10 @@ before balance in run W20, and the balance buffers take it.
   0.24 fF/um (release 1.1's sign-off extraction, runs/clock_power.rst,
   with the width doubled), and the cell gives 0.31 kohm from its Liberty
   delay slope and 16.2 fF of input. A stretch of 640 um then takes about
-  0.17 ns with a slew of about 0.11 ns at typical. The delay per millimetre
-  would keep falling up to about 1.8 mm, but beyond about 850 um the slew
-  passes the 150 ps clock limit at typical, so the slew sets the spacing.
+  0.17 ns, with a slew of about 0.09 ns at slow at its far end. The delay
+  per millimetre would keep falling up to about 1.8 mm, but near 1 mm the
+  slew reaches 150 ps at slow. The spacing keeps a third of that in hand,
+  because the centre buffer drives three stretches at once.
 - Every gate stands at the centroid of its registers and drives one buffer
   beside it, the root of its own fanout-8 tree (DR-32). No gate has copies.
   The lanes' gates clock registers in three bands (for the accumulator of
@@ -387,8 +389,10 @@ before balance in run W20, and the balance buffers take it.
   delayed with sg13g2_buf_4 until its registers' mean meets the latest
   gated tree's mean, the ungated subtrees are delayed to the gated
   registers, and the trim on the extracted design follows as before.
-- A register sits 10 to 12 cells below the pin, against 16 to 25 in release
-  1.1, and the tree has about 970 drivers against 2,605.
+- A register sits 10 to 15 cells below the pin, against 16 to 25 in release
+  1.1. The tree has about 970 drivers, against 1,855 after release 1.1's CTS
+  stage and 2,605 on its final database, where the later stages' trims and
+  the tree builder's dummy loads count too.
 
 Top tree. The clock input buffer feeds two branches that run along the spine
 side by side on the same rule, with sg13g2_buf_8 repeaters at most 640 um
@@ -405,16 +409,21 @@ sg13g2_dlygate4sd3_1 scales from fast to slow by 2.32, close to the
 partition's 2.16, so the register branch tracks the partitions at both
 corners to about 0.07 ns per ns of delay.
 
-================================ ================ ================
-Insertion                        Slow             Fast
-================================ ================ ================
-partition, target                at most 2.5 ns   at most 1.2 ns
-partition, CTS estimate (W20)    2.32 ns
-top, target                      at most 4.5 ns   at most 2.0 ns
-================================ ================ ================
+===================================== ================ ================
+Insertion                             Slow             Fast
+===================================== ================ ================
+partition, target                     at most 2.5 ns   at most 1.2 ns
+partition, trim stage, extracted      2.33 ns          1.01 ns
+top, target                           at most 4.5 ns   at most 2.0 ns
+top, expected                         about 4.2 ns     about 1.9 ns
+===================================== ================ ================
 
-The top's insertion is the partitions' pin arrival, about 1.9 ns at slow,
-plus the partition's insertion. The clock group's power at typical over the
+The partition's figures are from run W20 (runs/strip_engine_clock_tree.rst).
+The top's insertion is the partitions' pin arrival, about 1.9 ns at slow and
+0.9 ns at fast, plus the partition's insertion, so the top's fast figure has
+little room under its target. The shared delay is sized at slow, and one
+sg13g2_dlygate4sd3_1 is about 0.58 ns there, so the trims take up to 0.3 ns
+of residue. The clock group's power at typical over the
 peak window is about 10 mW at the partition by the CTS stage's estimate (run
 W20, flow/common/clock_power.tcl), against 20.9 mW by the same estimate on
 release 1.1, and the top's is about 5.7 mW (runs/top_clock_tree.rst).

@@ -1,0 +1,96 @@
+strip_engine: clk_core tree for release 1.2
+============================================
+
+Release 1.1's partition tree had 2,605 clock drivers and an insertion of
+3.775 ns at slow (runs/clock_power.rst). Most of it came from the tree
+builder: a binary H-tree with a buffer every 100 um above and below each
+gate, delay buffers that brought every shallow tree to the deepest one, and
+dummy loads. We rebuilt the tree in the CTS stage (flow/strip_engine/cts.tcl
+with flow/common/clock_tree.tcl) to the structure in doc/spec.rst, Clock
+trees. Every run below starts from release 1.1's placed partition (run R14).
+
+Tree builder settings first
+---------------------------
+
+We first kept the tree builder and changed its settings, judged on the CTS
+stage's database with the own insertion measure on the placement estimate
+(builds /var/cache/tsf-C1 to tsf-C7).
+
+========================================== ============== ======== =========
+Build                                      Port regs, ns  Drivers  Clock mW
+========================================== ============== ======== =========
+R14, release 1.1's CTS stage               3.394 / 1.602  1,855    20.86
+C1: buffer distance 300, sg13g2_buf_4      2.999 / 1.417  1,580
+leaves, no dummy loads
+C7: gated nets built apart (-clk_nets),    3.049 / 1.444  1,685
+gates balanced by the flow
+========================================== ============== ======== =========
+
+Slow and fast are separated by a slash, and clock power is the typical
+estimate of flow/common/clock_power.tcl. The lane 0 accumulator's path in C7
+shows why the settings cannot reach 2.5 ns. Above its gate the tree builder
+left five cells for 1.39 ns, with nets of 987, 1,209 and 1,019 um on
+sg13g2_buf_8 and sg13g2_buf_4 drivers::
+
+    clk_core_port_buf14855   sg13g2_buf_16  (546,1799)  0.196 ns  fanout 2  987 um
+    channel_buf_518          sg13g2_buf_8   (1021,1281) 0.658 ns  fanout 2  599 um
+    clkbuf_0_clk_core        sg13g2_buf_16  (661,1130)  0.951 ns  fanout 2  503 um
+    clkbuf_1_0__f_clk_core   sg13g2_buf_16  (643,888)   1.140 ns  fanout 4  1209 um
+    clkbuf_leaf_6_clk_core   sg13g2_buf_4   (546,585)   1.568 ns  fanout 5  1019 um
+    g_lane[0].u_accum...     sg13g2_slgcp_1 (553,850)   1.909 ns
+
+Below the gate, the binary tree took four more levels before the leaf. A
+tree that splits in two at each level needs twice the levels of one that
+splits in eight, and the kit's fanout limit of 8 allows the latter.
+
+Own tree (run W20)
+------------------
+
+The pin buffer drives sg13g2_buf_16 repeaters east along the port band and
+down the east side channel to a centre point at (1021, 900) um. Three
+branches end in taps at the centre of each band's loads: the datapath band's
+at (648, 997), the port band's at (814, 1693) and the register band's at
+(554, 204) um. Below each tap and each gate, the loads are bisected into
+groups of at most 8, level by level, and each buffer is sized for its load.
+The gates keep the flow's balance, now with sg13g2_buf_4. W20 is a
+``make strip_engine-finish`` from the CTS stage on, in a build seeded with
+R14's placed partition, at commit 8f82e02.
+
+=================================== ============== ============== =========
+Figure                              R14            W20            Measured on
+=================================== ============== ============== =========
+insertion, slow / fast, CTS stage   3.394 / 1.602  2.536 / 1.248  estimate
+insertion, slow / fast, trim stage  3.775 / 1.747  2.329 / 1.010  extracted
+clock drivers                       2,605          972
+cells from pin to a register        16 to 25       10 to 15
+clock group power, typical          21.675 mW      10.305 mW      extracted
+stage means at slow: above the      1.978 / 1.072  1.211 / 0.557  extracted
+gates / below the gates
+=================================== ============== ============== =========
+
+R14's extracted figures are from its final database (run M1), W20's from the
+trim stage's database. The power is flow/common/clock_power.tcl with R14's
+peak-window activity at typical, which gives R14's sign-off figure exactly.
+The trim's own extraction reads the port registers' mean at 2.305 ns at slow
+and 0.997 ns at fast in its first round.
+
+The 972 drivers are 687 leaves (613 sg13g2_buf_4, 62 sg13g2_buf_8, 12
+sg13g2_buf_16), 118 tree buffers, 103 balance buffers, 32 gates, 19 channel
+repeaters, 8 trunk and branch repeaters, the pin buffer and the 4 macro
+clock buffers. There are no dummy loads.
+
+The CTS stage's log balances the gates to 2.260 ns on its own wire model
+(Metal4 without the slow corner's 1.12), while the breakdown's placement
+estimate reads the port registers 0.22 ns later. The extraction lands
+between the two.
+
+What is open
+------------
+
+- The partition's routed cell area fell from 716,833 um2 (R14's final) to
+  667,587 um2 at W20's trim, so utilization is 49.02% against 53% +/- 1 (own
+  utilization check on trim.odb). The outline is set again from the routed
+  area (DR-31).
+- The lanes' trees spread 0.37 to 0.60 ns from their earliest to their
+  latest register at slow, as in release 1.1. No gate copies were made.
+- Sign-off was not run on W20, and the top was not rebuilt on its views.
