@@ -59,6 +59,8 @@ strip_engine      R12c, loaded buffers resized                 signoff   -0.048 
 strip_engine      R12f, sizing with 0.3 ns in hand (e736f69)   signoff   +0.285   0        +0.031   0         0    720,823      clock_balance.rst
 strip_engine      release 1.1, make signoff, clean checkout    signoff   +0.285   0        +0.031   0         0    720,823      release_1_1.rst
 strip_engine      M1: clock breakdown of release 1.1 (R14)     finish                                                           clock_power.rst
+strip_engine      R14 third round again, full detailed route   eco       +0.285   0        +0.031   0         0    not recorded eco_incremental_route.rst
+strip_engine      R14 third round again, changed nets only     eco       +0.293   0        +0.030   0         0    not recorded eco_incremental_route.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -85,6 +87,8 @@ tsf_top           build V, trimmed, two ECO rounds (fifth)     finish    -0.059 
 tsf_top           build V, third ECO round, sizing (fifth)     signoff   +0.158   0        +0.080   0         0    252,777      clock_balance.rst
 tsf_top           release 1.1, make signoff, clean checkout    signoff   +0.032   0        +0.062   0         0    253,029      release_1_1.rst
 tsf_top           M1: clock breakdown of release 1.1 (R14)     finish                                                           clock_power.rst
+tsf_top           R14 third round again, full detailed route   eco       +0.032   0        +0.062   0         0    not recorded eco_incremental_route.rst
+tsf_top           R14 third round again, changed nets only     eco       +0.129   0        +0.080   0         0    not recorded eco_incremental_route.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The

@@ -2,10 +2,28 @@
 # Used by both levels' eco.tcl. The routed wires are extracted, the repairs run on them, and
 # the nets that they touch are routed again, globally and in detail.
 
-# Extracted wires into each corner, with sign-off's capacitance factors
+# Extracted wires into each corner, with sign-off's capacitance factors. Extraction rewrites the
+# wires that it reads (segments merged, the router's patches dropped), and the router then
+# refuses the steps onto off-grid macro pins and ports (DRT-1010) and marks the rest. Each net
+# is therefore extracted on a copy of its wire, and the router's own wire is put back.
 proc eco_parasitics {spef} {
+    set block [ord::get_db_block]
+    set wires {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append $wire
+        $wire detach
+        $copy attach $net
+        lappend wires $net $wire
+    }
     extract_corners
     write_spef $spef
+    foreach {net wire} $wires {
+        odb::dbWire_destroy [$net getWire]
+        $wire attach $net
+    }
     read_corner_spefs $spef
     file delete $spef
 }
@@ -69,20 +87,47 @@ proc eco_legalize {block old_cells} {
     }
 }
 
-# Every signal net loses its wires and is routed in detail again from its guide. A route that kept the
-# untouched nets' wires left 451,467 markers after its first pass, and nets at macro pins and
-# ports kept a diagonal step to the off-grid pin that the router refuses to read back
-# (DRT-1010).
-proc eco_clear_wires {block} {
-    set cleared 0
+# Each signal net's pins, with the master and place of every cell on it. A net whose entry
+# differs after the edits has new or lost pins, or a cell that was resized or moved.
+proc eco_connections {block} {
+    set connections [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+
+proc eco_changed_nets {block old_connections} {
+    set changed {}
+    dict for {name pins} [eco_connections $block] {
+        if {![dict exists $old_connections $name] || [dict get $old_connections $name] ne $pins} {
+            lappend changed $name
         }
     }
-    return $cleared
+    return $changed
+}
+
+# Only the changed nets lose their wires. The detailed route adds theirs around the wires
+# that every other net keeps. Returns the number of changed nets.
+proc eco_clear_wires {block old_connections} {
+    set changed [eco_changed_nets $block $old_connections]
+    foreach name $changed {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [llength $changed]
 }
 
 # The global route of the routed database stands for every net that the repairs leave alone,
@@ -136,6 +181,19 @@ proc eco_macro_pin_drivers {limit} {
     return [llength $drivers]
 }
 
+# Signal nets with two or more pins and no wire
+proc eco_unrouted_nets {block} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    return $unrouted
+}
+
 # The router names each net that it still refuses (DRT-1010) before it starts, and stops.
 # Those nets lose their wires too, and the route is started again.
 proc eco_detailed_route {block report} {
@@ -144,6 +202,10 @@ proc eco_detailed_route {block report} {
         set code [catch {detailed_route -output_drc $report -verbose 1} result]
         set output [utl::teeStringEnd]
         if {!$code} {
+            set unrouted [eco_unrouted_nets $block]
+            if {[llength $unrouted]} {
+                error "detailed_route left [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+            }
             return [drt::detailed_route_num_drvs]
         }
         set names [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $output]
@@ -179,9 +241,11 @@ proc eco_antennas {block report drc_report} {
             break
         }
         set old_cells [eco_cells $block]
+        set old_connections [eco_connections $block]
         repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
         eco_legalize $block $old_cells
         global_connect
+        puts "ECO antenna round $round: [eco_clear_wires $block $old_connections] changed nets routed again in detail"
         set violations [eco_detailed_route $block $drc_report]
         puts "ECO antenna round $round: $violations violations"
     }

@@ -1,36 +1,6 @@
 # FUNCTIONAL ECO ON THE FROZEN DATABASE
 # Used by both levels' functional_eco.tcl, together with the timing ECO's procedures.
 
-# Each signal net's pins, with the master and place of every cell on it. A net whose entry
-# differs after the edits has new or lost pins, or a cell that was resized or moved.
-proc eco_connections {block} {
-    set connections [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins [$bterm getName]
-        }
-        dict set connections [$net getName] [lsort $pins]
-    }
-    return $connections
-}
-
-proc eco_changed_nets {block old_connections} {
-    set changed {}
-    dict for {name pins} [eco_connections $block] {
-        if {![dict exists $old_connections $name] || [dict get $old_connections $name] ne $pins} {
-            lappend changed $name
-        }
-    }
-    return $changed
-}
-
 # Cells with outputs, none of which drives a load. Spares are dont_touch and never count.
 proc eco_dead_cells {block} {
     set dead {}

@@ -38,6 +38,7 @@ read_constraints sdc/$design.func.sdc
 free_test_controls
 eco_report $reports/eco_before.rpt
 set old_cells [eco_cells $block]
+set old_connections [eco_connections $block]
 
 # CLOCK SLEW
 # The clock pins must see at most 150 ps at typical. A leaf buffer whose loads see more than
@@ -72,7 +73,7 @@ global_connect
 
 # REROUTE
 puts "ECO [eco_end_route $reports/eco_congestion.rpt] nets routed again globally"
-puts "ECO [eco_clear_wires $block] nets cleared for detailed routing"
+puts "ECO [eco_clear_wires $block $old_connections] changed nets routed again in detail"
 set violations [eco_detailed_route $block $reports/eco_drc.rpt]
 puts "ECO $violations violations"
 set violations [eco_antennas $block $reports/eco_antennas.rpt $reports/eco_drc.rpt]

@@ -27,6 +27,7 @@ read_constraints sdc/$design.func.sdc
 free_test_controls
 eco_report $reports/eco3_before.rpt
 set old_cells [eco_cells $block]
+set old_connections [eco_connections $block]
 
 # LOADS
 # The second round's repair times its new nets on wire-load models, and this round's hold
@@ -55,7 +56,7 @@ global_connect
 
 # REROUTE
 puts "ECO [eco_end_route $reports/eco3_congestion.rpt] nets routed again globally"
-puts "ECO [eco_clear_wires $block] nets cleared for detailed routing"
+puts "ECO [eco_clear_wires $block $old_connections] changed nets routed again in detail"
 set violations [eco_detailed_route $block $reports/eco3_drc.rpt]
 puts "ECO $violations violations"
 set violations [eco_antennas $block $reports/eco3_antennas.rpt $reports/eco3_drc.rpt]

@@ -92,8 +92,8 @@ proc port_means {} {
 
 # ROUNDS
 # Each round extracts the routed partition, measures, trims and routes again as the timing ECO
-# does (flow/common/eco.tcl). The database is written before each extraction, since extraction
-# drops the router's patches; the last one written is the stage's result.
+# does (flow/common/eco.tcl). The database is written before each extraction, and the last one
+# written is the stage's result.
 set report [open $reports/trim.rpt w]
 puts $report "# port tree clk_core_ports against the gated port registers, extracted, nominal delays"
 puts $report "# round  gated slow  tree slow  offset slow  gated fast  tree fast  offset fast  buffers"
@@ -104,6 +104,7 @@ for {set round 1} {$round <= 4} {incr round} {
     eco_start_route
     eco_parasitics $build_dir/trim_extracted.spef
     set old_cells [eco_cells $block]
+    set old_connections [eco_connections $block]
     set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
     # The timing ECO upsizes the clock buffers whose registers see more than 0.17 ns of slew
     # at slow (flow/strip_engine/eco.tcl); that moves their arrivals, so it is done here first.
@@ -140,7 +141,7 @@ for {set round 1} {$round <= 4} {incr round} {
     check_placement -verbose -report_file_name $reports/trim_legality.rpt
     global_connect
     puts "TRIM [eco_end_route $reports/trim_congestion.rpt] nets routed again globally"
-    puts "TRIM [eco_clear_wires $block] nets cleared for detailed routing"
+    puts "TRIM [eco_clear_wires $block $old_connections] changed nets routed again in detail"
     set violations [eco_detailed_route $block $reports/trim_drc.rpt]
     set violations [eco_antennas $block $reports/trim_antennas.rpt $reports/trim_drc.rpt]
     if {$violations} {

@@ -23,6 +23,7 @@ eco_parasitics $build_dir/eco_extracted.spef
 require_constraints sdc/tsf_top.func.sdc
 eco_report $reports/eco_before.txt
 set old_cells [eco_cells $block]
+set old_connections [eco_connections $block]
 
 # CLOCK SLEW
 # The clock pins must see at most 150 ps at typical. A leaf buffer whose loads see more than
@@ -53,7 +54,7 @@ global_connect
 
 # REROUTE
 puts "ECO [eco_end_route $reports/eco_congestion.rpt] nets routed again globally"
-puts "ECO [eco_clear_wires $block] nets cleared for detailed routing"
+puts "ECO [eco_clear_wires $block $old_connections] changed nets routed again in detail"
 set violations [eco_detailed_route $block $reports/eco_drc.rpt]
 puts "ECO $violations violations"
 set violations [eco_antennas $block $reports/eco_antennas.txt $reports/eco_drc.rpt]

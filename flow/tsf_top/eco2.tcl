@@ -23,6 +23,7 @@ eco_parasitics $build_dir/eco2_extracted.spef
 require_constraints sdc/tsf_top.func.sdc
 eco_report $reports/eco2_before.txt
 set old_cells [eco_cells $block]
+set old_connections [eco_connections $block]
 
 # REPAIR
 # Setup keeps 0.1 ns in hand for the next route, and hold is repaired in each mode's own case
@@ -45,7 +46,7 @@ global_connect
 
 # REROUTE
 puts "ECO [eco_end_route $reports/eco2_congestion.rpt] nets routed again globally"
-puts "ECO [eco_clear_wires $block] nets cleared for detailed routing"
+puts "ECO [eco_clear_wires $block $old_connections] changed nets routed again in detail"
 set violations [eco_detailed_route $block $reports/eco2_drc.rpt]
 puts "ECO $violations violations"
 set violations [eco_antennas $block $reports/eco2_antennas.txt $reports/eco2_drc.rpt]

@@ -22,6 +22,7 @@ eco_parasitics $build_dir/eco3_extracted.spef
 require_constraints sdc/tsf_top.func.sdc
 eco_report $reports/eco3_before.txt
 set old_cells [eco_cells $block]
+set old_connections [eco_connections $block]
 
 # LOADS
 # As in the partition's third round, buffers loaded over 80% of their limit and the drivers of
@@ -50,7 +51,7 @@ global_connect
 
 # REROUTE
 puts "ECO [eco_end_route $reports/eco3_congestion.rpt] nets routed again globally"
-puts "ECO [eco_clear_wires $block] nets cleared for detailed routing"
+puts "ECO [eco_clear_wires $block $old_connections] changed nets routed again in detail"
 set violations [eco_detailed_route $block $reports/eco3_drc.rpt]
 puts "ECO $violations violations"
 set violations [eco_antennas $block $reports/eco3_antennas.txt $reports/eco3_drc.rpt]

@@ -49,15 +49,7 @@ if {$edits eq ""} {
     global_connect
 
     # ROUTING
-    # Only the nets whose pins changed or moved lose their wires. The rest keep their routing.
-    set nets [eco_changed_nets $block $old_connections]
-    foreach name $nets {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO [llength $nets] nets routed again"
+    puts "ECO [eco_clear_wires $block $old_connections] nets routed again"
     global_route -end_incremental -congestion_report_file $reports/functional_eco_congestion.rpt
     set violations [eco_detailed_route $block $reports/functional_eco_drc.rpt]
     set violations [eco_antennas $block $reports/functional_eco_antennas.rpt $reports/functional_eco_drc.rpt]

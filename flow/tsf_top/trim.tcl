@@ -116,6 +116,7 @@ for {set round 1} {$round <= 4} {incr round} {
     eco_start_route
     eco_parasitics $build_dir/trim_extracted.spef
     set old_cells [eco_cells $block]
+    set old_connections [eco_connections $block]
     set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
     # The timing ECO upsizes the clock buffers whose registers see more than 0.17 ns of slew
     # at slow (flow/tsf_top/eco.tcl); that moves their arrivals, so it is done here first.
@@ -164,7 +165,7 @@ for {set round 1} {$round <= 4} {incr round} {
     check_placement -verbose
     global_connect
     puts "TRIM [eco_end_route $reports/trim_congestion.rpt] nets routed again globally"
-    puts "TRIM [eco_clear_wires $block] nets cleared for detailed routing"
+    puts "TRIM [eco_clear_wires $block $old_connections] changed nets routed again in detail"
     set violations [eco_detailed_route $block $reports/trim_drc.rpt]
     set violations [eco_antennas $block $reports/trim_antennas.txt $reports/trim_drc.rpt]
     if {$violations} {

@@ -119,9 +119,13 @@ Open:
 - The trim leaves up to 0.11 ns of pull between the corners in the
   partition's port tree, judges its steps on the session's parasitics, and
   the CTS stage's clock wire model is not calibrated against the extraction
-  (runs/clock_balance.rst, Fifth attempt). Every ECO round routes all
-  signal nets again in detail, so small netlist changes move long paths by
-  up to about 0.2 ns.
+  (runs/clock_balance.rst, Fifth attempt).
+- The ECO rounds now route again in detail only the nets that they change.
+  On release 1.1's inputs the top's third round then kept the path to
+  `fifo_data[24]` at +0.129 ns, where the full route left +0.032 ns
+  (runs/eco_incremental_route.rst).
+  The design has not been built or signed off with these rounds, and only
+  the third round of each level has been run.
 - Between each image link pin and its register stand the input buffer and
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
