@@ -90,10 +90,10 @@ diodes).
 The top's worst setup path is the same in all three databases, from
 ``u_cand_merge.g_buffer[1].u_buffer.read_ptr[0]`` to ``fifo_data[24]``. The
 full route took it from +0.128 to +0.032 ns, as at sign-off of release 1.1,
-and the incremental route left it at +0.129 ns. At both levels the full route gave
-the same wires, net for net, as release 1.1's third round, and the
-partition's incremental round the same wires as an earlier run of the same
-scripts (/var/cache/h_eco/incr).
+and the incremental route left it at +0.129 ns. At both levels the full
+route gave the same wires, net for net, as release 1.1's third round, and
+the partition's incremental round the same wires as an earlier run of the
+same scripts (/var/cache/h_eco/incr).
 
 Nets that the router routes again
 ---------------------------------
@@ -102,10 +102,10 @@ At the partition the router gave a new wire to 12 unchanged nets, which it
 ripped up to clear markers beside the new cells. At the top it gave one to
 227, and 198 of them are clock nets with the clock tree's non-default rule
 (CTS_NDR_0), such as ``clknet_0_clk_core_buffered`` and the trim's delay
-nets. Read back, their kept wires are marked for Metal1 spacing at their pin
-access, beside the rails and each other, although the route that wrote them
-ended with no marker. A diagnostic run with a marker report after each pass
-(/var/cache/h_eco/diag, the same scripts) shows it::
+nets (``delaynet_*``). Read back, their kept wires are marked for Metal1
+spacing at their pin access, beside the rails and each other, although the
+route that wrote them ended with no marker. A diagnostic run with a marker
+report after each pass (/var/cache/h_eco/diag, the same scripts) shows it::
 
     violation type: Metal Spacing
         srcs: net:VDD net:delaynet_178_clk_core
@@ -113,17 +113,41 @@ ended with no marker. A diagnostic run with a marker report after each pass
 
 After the second pass 593 of the 596 markers were Metal1 spacing, 201 of
 them against VDD or VSS. The router clears them itself in its last passes by
-routing those clock nets again, so we keep the incremental route at
-the top as well. The new clock wires moved hold at fast from +0.066 to
+routing those clock nets again, so we keep the incremental route at the
+top as well. The new clock wires moved hold at fast from +0.066 to
 +0.080 ns.
+
+The top's trim stage
+--------------------
+
+We also ran the top's trim stage with this branch's scripts on release 1.1's
+routed top (/var/cache/h_eco/t_incr, 3 min 56 s). Its one route changed 6
+nets and left 0 markers after 581 in its first pass, with no antenna round.
+As in release 1.1, the second round stopped with no step that lowers the
+larger offset. The router gave a new wire to 223 of the 11,173 unchanged
+nets, 197 of them clock nets, where release 1.1's full route gave one to
+3,904.
+
+The partitions whose clock pins the trim did not touch now keep their
+offsets from one round to the next (ns, slow and fast, from trim.rpt):
+
+================= ================= ======================== ========================
+Clock pin         round 1           round 2, release 1.1     round 2, changed nets
+================= ================= ======================== ========================
+u_strip0/clk_core -0.015 / -0.088   -0.021 / -0.090          -0.015 / -0.088
+u_strip1/clk_core -0.015 / -0.078   -0.029 / -0.086          -0.015 / -0.078
+u_strip2/clk_core +0.161 / -0.021   +0.061 / -0.066          +0.062 / -0.065
+u_strip3/clk_core +0.024 / -0.063   +0.017 / -0.068          +0.024 / -0.064
+clk_core_boundary +0.052 / +0.053   -0.046 / +0.008          -0.051 / +0.005
+================= ================= ======================== ========================
 
 Not checked
 -----------
 
-- Only the third round of each level was run. The first and second rounds,
-  both trim stages and the functional ECO use the same procedures but were
-  not run with them. The top's trim inserts delay buffers on NDR clock nets,
-  so its route will take more of them again.
+- Only the third round of each level and the top's trim stage were run.
+  The first and second rounds, the partition's trim stage and the functional
+  ECO use the same procedures but were not run with them, and no stage after
+  these was run on their outputs.
 - Opens were checked only as signal nets without a wire and through the
   router's markers. The connection of each wire to every pin was not
   checked, and sign-off was not run on either output. A cell moved off its

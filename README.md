@@ -125,7 +125,7 @@ Open:
   `fifo_data[24]` at +0.129 ns, where the full route left +0.032 ns
   (runs/eco_incremental_route.rst).
   The design has not been built or signed off with these rounds, and only
-  the third round of each level has been run.
+  the third round of each level and the top's trim have been run.
 - Between each image link pin and its register stand the input buffer and
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
