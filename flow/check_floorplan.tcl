@@ -1,9 +1,9 @@
 source flow/common/settings.tcl
 
 # TARGETS
-# Utilization is cell area over the core less the macros, near 45% when placed and 53% when routed.
+# Utilization is cell area over the core less the macros, near 51% when placed and 53% when routed.
 dict set targets strip_engine {
-    utilization_placed  {0.44 0.50}
+    utilization_placed  {0.48 0.54}
     utilization_routed  {0.52 0.54}
     die_area_max        2005000
     macros              {u_mem2 MX u_mem0 R0 u_mem1 MX u_mem3 MX}

@@ -45,8 +45,9 @@ if {[array size macro] != 4} {
 
 # The core is sized from the netlist for 53% of the free core once routed. The clock tree,
 # repair and hold buffers took the cell area from 605,117 um2 here, after scan replacement and
-# the tie cells, to 718,366 um2 routed, a growth of 1.19.
-set routed_growth 1.19
+# the tie cells, to 667,587 um2 at the trim stage of run W20, and release 1.1's ECO rounds
+# added about 4,200 um2 more, a growth of 1.11.
+set routed_growth 1.11
 set routed_utilization 0.53
 set die_width $partition_grid_die_width
 set margin_x [expr {10 * $site_width}]
