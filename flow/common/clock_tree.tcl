@@ -30,6 +30,26 @@ proc clock_groups {points count} {
         [clock_groups [lrange $sorted $split end] [expr {$count - $left_count}]]]
 }
 
+proc clock_reach {group} {
+    set xs [lmap point $group {lindex $point 0}]
+    set ys [lmap point $group {lindex $point 1}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+proc clock_split_far {groups} {
+    set result {}
+    foreach group $groups {
+        if {[llength $group] > 1 && [clock_reach $group] > $::clock_group_reach} {
+            lappend result {*}[clock_split_far [clock_groups $group 2]]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
+}
+
 # Smallest buffer whose load stays within its share: wire from the half perimeter of the pins
 # and input capacitance from the Liberty.
 proc clock_master {kind driver_xy iterms} {
@@ -57,12 +77,16 @@ proc clock_master {kind driver_xy iterms} {
     return sg13g2_buf_16
 }
 
-# Largest load of each buffer, in farads. A leaf takes the smallest cell that keeps the clock slew
-# limit, and the levels above take the faster cells.
+# Largest load of each buffer, in farads. A leaf takes the smallest cell that keeps 120 ps of slew
+# at slow, and the levels above take the faster cells.
 set clock_buffer_loads {
-    leaf {sg13g2_buf_4 90e-15 sg13g2_buf_8 180e-15}
-    branch {sg13g2_buf_8 60e-15}
+    leaf {sg13g2_buf_4 60e-15 sg13g2_buf_8 120e-15}
+    branch {sg13g2_buf_8 50e-15}
 }
+
+# Longest half perimeter of a group, in um. A longer net is split again, because its wire alone
+# passes the slew limit behind an sg13g2_buf_16 (run W20's lane trees).
+set clock_group_reach 500.0
 
 # Builds the tree below net, whose loads must all be clock inputs, and returns its leaf buffers.
 # With a root, the net's driver feeds one buffer beside it, which drives the top level.
@@ -81,6 +105,7 @@ proc clock_cluster_tree {net name with_root} {
     while {[llength $nodes] > 8} {
         set points [lmap iterm $nodes {clock_point $iterm}]
         set groups [clock_groups $points [expr {([llength $nodes] + 7) / 8}]]
+        set groups [clock_split_far $groups]
         set next {}
         set index 0
         foreach group $groups {
