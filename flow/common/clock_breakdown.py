@@ -129,6 +129,23 @@ def position_table(rows, power_dir):
         print(f"{where:52s} {group[where]:7d} {watts[where] * 1e3:9.3f}")
 
 
+def slew_table(prefixes):
+    print(f"{'clock input slews':20s} {'corner':>6s} {'pins':>6s} {'max ns':>7s} {'over 0.15':>9s}  worst")
+    for prefix in prefixes:
+        with open(prefix + ".slews.tsv") as handle:
+            corner = handle.readline().rstrip("\n").split("\t")[-1]
+            rows = [line.rstrip("\n").split("\t") for line in handle]
+        if not rows:
+            sys.exit(f"no clock input in {prefix}.slews.tsv")
+        for kind in ("register", "macro", "gate", "buffer"):
+            chosen = [row for row in rows if row[2] == kind]
+            if not chosen:
+                continue
+            worst = max(chosen, key=lambda row: float(row[3]))
+            over = sum(1 for row in chosen if float(row[3]) > 0.15)
+            print(f"{kind:20s} {corner:>6s} {len(chosen):6d} {float(worst[3]):7.3f} {over:9d}  {worst[0]}")
+
+
 def main():
     if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
@@ -154,6 +171,8 @@ def main():
     role_table(slow, power_dir)
     print()
     position_table(figures["slow"][2], power_dir)
+    print()
+    slew_table((slow, fast))
 
 
 if __name__ == "__main__":

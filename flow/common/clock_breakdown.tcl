@@ -223,6 +223,29 @@ foreach name [lsort [dict keys $drivers]] {
 }
 close $channel
 
+# CLOCK PIN SLEWS
+# Every input on a clock net, the tree's own buffers and gates too, since sign-off's clocks check
+# reads only the clock pins of registers.
+set channel [open $out.slews.tsv w]
+puts $channel "pin\tcell\tkind\tslew\t$corner"
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_antenna* [$master getName]]} continue
+        set pin [sta_pin $iterm]
+        set slew [get_property $pin slew_max_rise]
+        if {![string is double -strict $slew]} {
+            error "[get_full_name $pin] has no slew"
+        }
+        set kind [expr {[$master isBlock] ? "macro" : [regexp {^sg13g2_s?df} [$master getName]] ? "register"
+            : [string match *lgcp* [$master getName]] ? "gate" : "buffer"}]
+        puts $channel [format "%s\t%s\t%s\t%.4f" [string map {\\ {}} [get_full_name $pin]] [$master getName] $kind $slew]
+    }
+}
+close $channel
+
 # PORT REGISTERS
 # The partition's views give the mean of its port registers as the insertion.
 if {$level eq "strip_engine"} {
