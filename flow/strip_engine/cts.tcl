@@ -168,11 +168,11 @@ assign_ndr -ndr clk_trunk -net [$trunk_source getName]
 # The centre point stands in the east side channel at the datapath band's middle height. The
 # bands are read from the macros: the port band's loads lie above u_mem0, the datapath band's
 # above u_mem1.
-set macro_box(0) [[$block findInst u_mem.u_mem0.u_macro] getBBox]
-set macro_box(1) [[$block findInst u_mem.u_mem1.u_macro] getBBox]
-set port_floor [expr {double([$macro_box(0) yMin]) / $dbu}]
-set datapath_floor [expr {double([$macro_box(1) yMax]) / $dbu}]
-set channel_x [expr {(double([$macro_box(0) xMax]) / $dbu + double([[$block getCoreArea] xMax]) / $dbu) / 2}]
+set stack_box(0) [[$block findInst u_mem.u_mem0.u_macro] getBBox]
+set stack_box(1) [[$block findInst u_mem.u_mem1.u_macro] getBBox]
+set port_floor [expr {double([$stack_box(0) yMin]) / $dbu}]
+set datapath_floor [expr {double([$stack_box(1) yMax]) / $dbu}]
+set channel_x [expr {(double([$stack_box(0) xMax]) / $dbu + double([[$block getCoreArea] xMax]) / $dbu) / 2}]
 set centre_y [expr {($port_floor + $datapath_floor) / 2}]
 set centre_net [clock_line clk_core_trunk $trunk_source \
     [list [list $pin_x $pin_y] [list $channel_x $pin_y] [list $channel_x $centre_y]] sg13g2_buf_16 640.0 clk_trunk]
