@@ -122,9 +122,12 @@ foreach index {0 1 2 3} {
 # on Metal2 and Metal4, and take cells at a third of their rows, so that most of those tracks
 # stay free. Beside u_mem1 they take none: open, they let global placement spread datapath
 # registers past u_mem1 into the south register band, and 1,861 nets' worth of overflow then
-# crossed the macro. The register bands and the port band take 30% and 35%.
+# crossed the macro. The register bands and the port band take 20% and 35%. With the outline
+# set for release 1.2's smaller clock tree, a register band at 30% took 14% more cells than
+# release 1.1's and the spill's nets left 919 overflow in the west channel beside u_mem1 (run
+# W21).
 set channel_density 33  ;# percent of the rows
-set band_density 30
+set band_density 20
 set port_band_density 35
 set core_box [$block getCoreArea]
 foreach index {0 1 2 3} {
