@@ -10,14 +10,14 @@ proc clock_arrival {pin side} {
 }
 
 # The partition's own insertion delay as its Liberty view gives it, the mean of the rise and
-# fall values of max_clock_tree_path on clk_core, which is also what the tree builder reads.
-proc partition_insertion {corner} {
+# fall values of max_clock_tree_path (or min_clock_tree_path) on clk_core.
+proc partition_insertion {corner {type max}} {
     set channel [open $::abstract_dir/strip_engine_$corner.lib]
     set text [read $channel]
     close $channel
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-0-9.]+)"\);} \
-            $text -> rise fall]} {
-        stage_fail "strip_engine_$corner.lib gives no clock tree path on clk_core"
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-0-9.]+)"\);} $type]
+    if {![regexp $pattern $text -> rise fall]} {
+        stage_fail "strip_engine_$corner.lib gives no ${type}_clock_tree_path on clk_core"
     }
     return [expr {($rise + $fall) / 2.0}]
 }

@@ -77,15 +77,28 @@ foreach key [array names fifo_clock] {
 }
 detailed_placement
 
+# PARTITION CLOCK PINS
+# The partitions leave the clock net before the tree builder runs. On the net they made the
+# builder delay the top's registers by the partitions' insertion with a chain of its own, 40
+# sg13g2_buf_16 deep in release 1.1. They are hung on the partitions' branch below.
+set partition_pins {}
+for {set strip 0} {$strip < 4} {incr strip} {
+    set iterm [[$block findInst u_strip$strip] findITerm clk_core]
+    if {[$iterm getNet] ne $fifo_tree(clk_core)} {
+        stage_fail "u_strip$strip/clk_core is not on [$fifo_tree(clk_core) getName]"
+    }
+    $iterm disconnect
+    lappend partition_pins $iterm
+}
+
 # BOUNDARY REGISTER TREE
 # The top's ungated registers on paths into and out of the partitions hung on the register tree
 # of all the top's ungated registers, a tree along the whole spine: on release 1.0 they arrived
 # from 0.11 ns before to 0.61 ns after the partitions' port registers at slow
 # (runs/clock_balance.rst). They move to a tree of their own, clk_core_boundary, which is built
-# below from clusters, balanced with the other groups and trimmed leaf by leaf to the
-# partitions' mean arrival. Its registers serve several copies at once (the configuration, BIST
-# and sequencer broadcasts), so the four copies share the one tree and the one target, and the
-# partitions' clock pins are trimmed to that target too.
+# below from clusters, hung on the register branch and trimmed leaf by leaf to the partitions'
+# mean arrival. Its registers serve several copies at once (the configuration, BIST and
+# sequencer broadcasts), so the four copies share the one tree and the one target.
 set boundary_iterms {}
 for {set strip 0} {$strip < 4} {incr strip} {
     foreach pin [boundary_register_clocks $strip] {
@@ -102,34 +115,155 @@ set boundary_root [subtree_create $block clk_core_boundary $boundary_iterms]
 puts "CLOCK [llength $boundary_iterms] ungated boundary registers move to clk_core_boundary"
 detailed_placement
 
+# CLOCK BRANCHES
+# Two branches leave the clock input buffer and run along the spine side by side, one to the
+# partitions' clock pins and one to the top's register groups. Both split at the centre
+# between the middle pins and again halfway between each pair, so every pin sees the same wire
+# and the same buffers. The repeaters are sg13g2_buf_8 at most 640 um apart, the spacing of
+# least delay on the double-width Metal5 wire at slow (runs/top_clock_tree.rst).
+set repeater_master sg13g2_buf_8
+set repeater_spacing 640.0
+create_ndr -name clk_trunk -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
+set branch_nets {}
+
+proc point_along {points distance} {
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $step} {
+            set share [expr {$step > 0 ? $distance / $step : 0.0}]
+            return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    return [lindex $points end]
+}
+
+# A line of repeaters along the points ({x y} in um), the first on the first point and as many
+# as keep every stretch within the spacing. Returns the net that the last one drives.
+proc branch_line {name source points} {
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set count [expr {max(1, int(ceil($length / $::repeater_spacing - 1e-6)))}]
+    set net $source
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [point_along $points [expr {$length * $index / $count}]] x y
+        set inst [subtree_buffer $::block $::repeater_master ${name}_$index $net ${name}_${index}_clk \
+            [list [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]]
+        set net [[$inst findITerm X] getNet]
+        assign_ndr -ndr clk_trunk -net [$net getName]
+        lappend ::branch_nets $net
+    }
+    return $net
+}
+
+# Returns the trunk's last net, at the centre, and the four ends in the partitions' order.
+proc branch_tree {name source row} {
+    lassign $::input_point input_x input_y
+    set trunk [branch_line ${name}_trunk $source [list $::input_point [list $input_x $row] [list $::centre_x $row]]]
+    set ends {}
+    foreach side {west east} half_x [list $::west_x $::east_x] columns [list [lrange $::pin_columns 0 1] [lrange $::pin_columns 2 3]] {
+        set half [branch_line ${name}_$side $trunk [list [list $::centre_x $row] [list $half_x $row]]]
+        foreach column $columns {
+            lappend ends [branch_line ${name}_leaf[llength $ends] $half [list [list $half_x $row] [list $column $row]]]
+        }
+    }
+    return [concat [list $trunk] $ends]
+}
+
+set pin_columns {}
+foreach iterm $partition_pins {
+    set box [$iterm getBBox]
+    lappend pin_columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_top [expr {double([$box yMax]) / $dbu}]
+}
+if {$pin_columns ne [lsort -real $pin_columns]} {
+    stage_fail "the partitions' clock pins are not in order from west to east: $pin_columns"
+}
+set centre_x [expr {([lindex $pin_columns 1] + [lindex $pin_columns 2]) / 2.0}]
+set west_x [expr {([lindex $pin_columns 0] + [lindex $pin_columns 1]) / 2.0}]
+set east_x [expr {([lindex $pin_columns 2] + [lindex $pin_columns 3]) / 2.0}]
+lassign [[$block findInst clk_core_input_buf] getLocation] input_x input_y
+set input_point [list [expr {double($input_x) / $dbu}] [expr {double($input_y) / $dbu}]]
+
+set partition_branch [branch_tree clk_core_strips $fifo_tree(clk_core) [expr {$pin_top + 11.34}]]
+foreach iterm $partition_pins net [lrange $partition_branch 1 end] {
+    $iterm connect $net
+}
+set register_branch [branch_tree clk_core_top $fifo_tree(clk_core) [expr {$pin_top + 22.68}]]
+
+# The top's sinks on the clock net (clock gates and ungated registers) move to the register
+# branch's end in their quarter of the spine.
+set sinks {}
+foreach iterm [$fifo_tree(clk_core) getITerms] {
+    if {[$iterm isOutputSignal] || [string match clk_core_*_trunk_0 [[$iterm getInst] getName]]} continue
+    lappend sinks $iterm
+}
+set quarter_sinks {0 0 0 0}
+foreach iterm $sinks {
+    set x [expr {[lindex [subtree_centre [list [$iterm getInst]]] 0] / double($dbu)}]
+    set quarter [expr {($x > $west_x) + ($x > $centre_x) + ($x > $east_x)}]
+    $iterm disconnect
+    $iterm connect [lindex $register_branch [expr {$quarter + 1}]]
+    lset quarter_sinks $quarter [expr {[lindex $quarter_sinks $quarter] + 1}]
+}
+puts "CLOCK [llength $branch_nets] branch nets, quarter sinks $quarter_sinks"
+detailed_placement
+
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on the tree too. The partitions are sinks whose
-# insertion delay the tree builder reads from their Liberty view. The builder's dummy loads
-# once took a gated clock's root buffer to a fanout of 16, so none are used.
+# The kit's fanout limit of 8 holds on the tree too. The builder's dummy loads once took a
+# gated clock's root buffer to a fanout of 16, so none are used. clk_host's tree is built first
+# and as before, with the branches off the clock so that the builder sees clk_core without
+# sinks. Then the builder makes one tree below each end of the register branch and one below
+# each of clk_core's clock gates, since it leaves a gate's net without a tree when only the
+# roots above it are named.
+set branch_inputs [lmap name {clk_core_strips_trunk_0 clk_core_top_trunk_0} {[$block findInst $name] findITerm A}]
+foreach iterm $branch_inputs {
+    $iterm disconnect
+}
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -dont_use_dummy_load
+set tree_options {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -dont_use_dummy_load}
+clock_tree_synthesis {*}$tree_options
+foreach iterm $branch_inputs {
+    $iterm connect $fifo_tree(clk_core)
+}
+set tree_roots [lmap net [lrange $register_branch 1 end] {$net getName}]
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    if {[clock_root [$inst findITerm CLK]] ne "clk_core"} continue
+    lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
+}
+puts "CLOCK [llength $tree_roots] clk_core tree roots"
+# The first run's wire unit stays set and fails the second run's characterization (CTS-0065).
+foreach setting {wire_segment_distance_unit distance_between_buffers buffer_list root_buffer tree_buf} {
+    cts::reset_$setting
+}
+clock_tree_synthesis -clk_nets [join $tree_roots] {*}$tree_options
 detailed_placement
 
-# The tree builder leaves the wire from each input buffer to the root of its macro tree
-# unbuffered: 2.1 mm on clk_core_buffered to the spine's middle. The global-route estimate
-# read 0.82 ns for that stage at fast where the extraction reads 0.21 ns, so hold repair
-# saw the merger's gated clock 0.6 ns late and put delay cells on its setup paths.
-# Repeaters every 500 um make the estimate and the wire agree.
+# The tree builder leaves the wire from clk_host's input buffer to the root of its tree
+# unbuffered, and repeaters every 500 um make the estimate and the wire agree. The branches are
+# kept out of that repair, whose buffers would break their symmetry: they leave the clock while
+# it runs, since the repair refuses a net that is marked dont_touch with an error.
+foreach iterm $branch_inputs {
+    $iterm disconnect
+}
 repair_clock_nets -max_wire_length 500
+foreach iterm $branch_inputs {
+    $iterm connect $fifo_tree(clk_core)
+}
 detailed_placement
-set boundary_leaves [subtree_build $block $boundary_root $fifo_tree(clk_core)]
+set boundary_leaves [subtree_build $block $boundary_root [lindex $register_branch 0]]
 detailed_placement
 
-# TREE BALANCE
-# The tree builder balances the gated trees against each other coarsely. On the top built on
-# partition build A the boundary registers' clock arrived between 5.24 and 6.75 ns at slow, one
-# gated tree to the next, and the partitions' pins plus their insertion delay came 0.3 to 0.7 ns
-# ahead of their boundary registers. Each group of clk_core sinks, that is the registers behind
-# one clock gate, the ungated register tree and each partition, is delayed by buffers at its
-# clock input until its mean arrival lies within 50 ps of the latest group's, on the placement's
-# wire estimate at slow. The FIFO clocks are hung on the balanced tree below.
+# GROUPS
+# Each group of clk_core sinks, that is the registers behind one clock gate, the ungated
+# registers below one end of the register branch and the boundary tree, is timed at its clock
+# input on the placement's wire estimate at slow.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 require_constraints sdc/tsf_top.func.sdc
@@ -147,14 +281,17 @@ proc net_driver {net} {
 }
 
 proc group_input {iterm} {
-    set net [$iterm getNet]
+    set input $iterm
     for {set level 0} {$level < 60} {incr level} {
-        set driver [net_driver $net]
+        set driver [net_driver [$input getNet]]
         if {$driver eq "NULL"} {
             return NULL
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
+        if {[string match clk_core_top_* [$inst getName]]} {
+            return $input
+        }
         if {[string match *lgcp* $master]} {
             return [$inst findITerm CLK]
         }
@@ -164,7 +301,7 @@ proc group_input {iterm} {
         if {![string match sg13g2_buf_* $master]} {
             return NULL
         }
-        set net [[$inst findITerm A] getNet]
+        set input [$inst findITerm A]
     }
     return NULL
 }
@@ -180,61 +317,136 @@ foreach pin [pins_by_name [all_registers -clock clk_core -clock_pins]] {
     }
     dict lappend balance_inputs $input $pin
 }
-for {set strip 0} {$strip < 4} {incr strip} {
-    dict set balance_inputs [[$block findInst u_strip$strip] findITerm clk_core] partition
-}
 
 proc group_mean {input pins} {
-    set pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
-    if {$pins eq "partition"} {
-        return [expr {[clock_arrival $pin max] + $::balance_insertion}]
-    }
     return [lindex [arrival_spread $pins max] 1]
 }
 
+proc partition_means {} {
+    set means {}
+    for {set strip 0} {$strip < 4} {incr strip} {
+        lappend means [expr {[clock_arrival [get_pins u_strip$strip/clk_core] max] + $::balance_insertion}]
+    }
+    return $means
+}
+
+proc latest_group {} {
+    set latest -1e9
+    dict for {input pins} $::balance_inputs {
+        set latest [expr {max($latest, [group_mean $input $pins])}]
+    }
+    return $latest
+}
+
+# SHARED DELAY
+# The register branch takes one delay behind the clock input buffer, common to every top
+# register, so that pessimism removal still cancels its derate on the top's own paths. It brings
+# the latest group to the partitions' mean pin arrival plus the insertion of their views. Its
+# cells are sg13g2_dlygate4sd3_1, whose delay scales from fast to slow nearly as the partitions'
+# insertion does, and the last one takes the size of delay cell or sg13g2_buf_2 that lands
+# nearest.
+set partition_target [expr {[tcl::mathop::+ {*}[partition_means]] / 4.0}]
+set shared_pin [get_pins clk_core_top_trunk_0/A]
+set shared_iterm [sta::sta_to_db_pin $shared_pin]
+set shared_start [clock_arrival $shared_pin max]
+set shared_goal [expr {$shared_start + $partition_target - [latest_group]}]
+puts [format "CLOCK partitions at %.3f ns, latest group at %.3f ns, shared delay of %.3f ns to build" \
+    $partition_target [latest_group] [expr {$shared_goal - $shared_start}]]
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set shared_cells {}
+lassign $input_point chain_x chain_y
+for {set index 0} {$index < 40} {incr index} {
+    if {[clock_arrival $shared_pin max] > $shared_goal - 0.06} break
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $shared_pin] -load_pins $shared_pin \
+        -location [list [expr {$chain_x + 6.24 * ($index % 8)}] [expr {$chain_y - 3.78 * (1 + $index / 8)}]] \
+        -buffer_name clk_core_shared_$index -net_name clk_core_shared_${index}_clk
+    set cell [[net_driver [$shared_iterm getNet]] getInst]
+    lappend shared_cells $cell
+    estimate_parasitics -placement
+    if {[clock_arrival $shared_pin max] > $shared_goal + 0.03} {
+        set best {}
+        foreach master $delay_cells {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set error [expr {abs([clock_arrival $shared_pin max] - $shared_goal)}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $master]
+            }
+        }
+        $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        estimate_parasitics -placement
+        break
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+set shared_late 0.0
+set shared_early 0.0
+if {[llength $shared_cells]} {
+    set shared_first [get_pins [[lindex $shared_cells 0] getName]/A]
+    set shared_late [expr {[clock_arrival $shared_pin max] - [clock_arrival $shared_first max]}]
+    set shared_early [expr {[clock_arrival $shared_pin min] - [clock_arrival $shared_first min]}]
+}
+puts [format "CLOCK shared delay %.3f ns at slow and %.3f ns at fast from %d cells: %s" $shared_late $shared_early \
+    [llength $shared_cells] [lmap cell $shared_cells {[$cell getMaster] getName}]]
+
+# TREE BALANCE
+# Each group is delayed at its clock input until its mean lies within 50 ps of the target:
+# by sg13g2_dlygate4sd3_1 for each whole 0.6 ns, then by sg13g2_buf_2.
+set coarse_master sg13g2_dlygate4sd3_1
+set coarse_step 0.62
+set trim_master sg13g2_buf_2
+set trim_step 0.12
+set target $partition_target
 set balance_report [open $reports/cts_tree_balance.txt w]
+puts $balance_report [format "shared delay: %d cells, %.3f ns at slow, %.3f ns at fast, target %.3f ns" \
+    [llength $shared_cells] $shared_late $shared_early $target]
+dict for {input pins} $balance_inputs {
+    puts $balance_report [format "  %-60s %5s %8.3f" "[[$input getInst] getName]/[[$input getMTerm] getName]" \
+        [llength $pins] [group_mean $input $pins]]
+}
+
+proc delay_input {input masters name} {
+    set box [[$input getInst] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 7.56}]]
+    foreach master $masters {
+        set pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
+        set index $::delay_buffers
+        insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+            -buffer_name ${name}_balance$index -net_name ${name}_balance$index
+        incr ::delay_buffers
+    }
+}
+
 set delay_buffers 0
 for {set round 0} {$round < 8} {incr round} {
-    set means {}
-    dict for {input pins} $balance_inputs {
-        dict set means $input [group_mean $input $pins]
-    }
-    # The latest group at the start sets the target, since each buffer adds load above it too.
-    if {$round == 0} {
-        set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
-    }
-    set target [dict get $means $latest]
     set added 0
-    dict for {input mean} $means {
-        if {$target - $mean < 0.05} continue
-        set count [expr {max(1, round(($target - $mean) / 0.1))}]
-        set box [[$input getInst] getBBox]
-        if {[[[$input getInst] getMaster] isBlock]} {
-            set box [$input getBBox]
+    dict for {input pins} $balance_inputs {
+        set gap [expr {$target - [group_mean $input $pins]}]
+        if {$gap < 0.05} continue
+        set coarse [expr {int(($gap + 0.05) / $coarse_step)}]
+        set fine [expr {max(0, round(($gap - $coarse * $coarse_step) / $trim_step))}]
+        if {!$coarse && !$fine} {
+            set fine 1
         }
-        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax] + 2 * $row) / $dbu}]]
-        set name [string map {. _ [ _ ] _ \\ ""} [[$input getInst] getName]]
-        for {set index 0} {$index < $count} {incr index} {
-            set pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
-                -buffer_name ${name}_balance$delay_buffers -net_name ${name}_balance$delay_buffers
-            incr delay_buffers
-            incr added
-        }
+        set masters [concat [lrepeat $coarse $coarse_master] [lrepeat $fine $trim_master]]
+        delay_input $input $masters [string map {. _ [ _ ] _ \\ ""} [[$input getInst] getName]]
+        incr added [llength $masters]
     }
-    puts $balance_report [format "round %d: latest group %.3f ns, %d buffers added" $round $target $added]
+    puts $balance_report [format "round %d: target %.3f ns, %d cells added" $round $target $added]
     if {!$added} break
     estimate_parasitics -placement
 }
 dict for {input pins} $balance_inputs {
     puts $balance_report [format "  %-60s %5s %8.3f" "[[$input getInst] getName]/[[$input getMTerm] getName]" \
-        [expr {$pins eq "partition" ? "-" : [llength $pins]}] [group_mean $input $pins]]
+        [llength $pins] [group_mean $input $pins]]
 }
 
 # BOUNDARY TRIM
-# The partitions and the groups that hold boundary registers are delayed further, to within
-# 20 ps of the target (delay_to_target), and the boundary tree's root and leaves are delayed to
-# the partitions' mean.
+# The groups that hold boundary registers are delayed further, to within 20 ps of the target
+# (delay_to_target), and the boundary tree's root and leaves are delayed to the partitions'
+# mean. The partitions' pins keep their branch.
 set boundary_pins {}
 for {set strip 0} {$strip < 4} {incr strip} {
     lappend boundary_pins {*}[boundary_register_clocks $strip]
@@ -244,36 +456,34 @@ set boundary_pins [pins_by_name $boundary_pins]
 set fine_buffers 0
 foreach pass {1 2} {
     dict for {input pins} $balance_inputs {
-        if {$pins ne "partition"} {
-            set boundary 0
-            foreach pin $pins {
-                if {$pin in $boundary_pins} {
-                    set boundary 1
-                    break
-                }
+        set boundary 0
+        foreach pin $pins {
+            if {$pin in $boundary_pins} {
+                set boundary 1
+                break
             }
-            if {!$boundary} continue
         }
+        if {!$boundary} continue
         set name [string map {. _ [ _ ] _ \\ ""} [[$input getInst] getName]]_fine
-        incr fine_buffers [delay_to_target $input [list group_mean $input $pins] $target $name]
+        incr fine_buffers [delay_to_target $input [list group_mean $input $pins] $target $name $trim_master]
     }
     estimate_parasitics -placement
-    set partition_means {}
-    for {set strip 0} {$strip < 4} {incr strip} {
-        lappend partition_means [group_mean [[$block findInst u_strip$strip] findITerm clk_core] partition]
+    set boundary_target [expr {[tcl::mathop::+ {*}[partition_means]] / 4.0}]
+    set coarse [expr {int(($boundary_target - [subtree_latest $boundary_leaves] - 0.1) / $coarse_step)}]
+    if {$coarse > 0} {
+        delay_input [$boundary_root findITerm A] [lrepeat $coarse $coarse_master] clk_core_boundary_coarse
+        incr fine_buffers $coarse
+        estimate_parasitics -placement
     }
-    if {$pass == 1} {
-        set boundary_target [expr {[tcl::mathop::+ {*}$partition_means] / 4.0}]
-    }
-    incr fine_buffers [subtree_trim $boundary_root $boundary_leaves $boundary_target]
+    incr fine_buffers [subtree_trim $boundary_root $boundary_leaves $boundary_target $trim_master]
     detailed_placement
     estimate_parasitics -placement
 }
 puts $balance_report [format "fine: %d buffers, partitions %s ns, boundary tree target %.3f ns" $fine_buffers \
-    [join [lmap mean $partition_means {format %.3f $mean}] " "] $boundary_target]
+    [join [lmap mean [partition_means] {format %.3f $mean}] " "] $boundary_target]
 dict for {input pins} $balance_inputs {
     puts $balance_report [format "  %-60s %5s %8.3f" "[[$input getInst] getName]/[[$input getMTerm] getName]" \
-        [expr {$pins eq "partition" ? "-" : [llength $pins]}] [group_mean $input $pins]]
+        [llength $pins] [group_mean $input $pins]]
 }
 foreach leaf $boundary_leaves {
     set sinks [subtree_sinks $leaf]
