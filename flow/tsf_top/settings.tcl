@@ -26,6 +26,17 @@ proc read_checkpoint {stage} {
 
 source flow/tsf_top/checks.tcl
 
+# DATA SLEW LIMIT
+# The Liberty allows 2.51 ns and 0.3 pF on a size-1 output at slow, which left long nets on
+# sg13g2_buf_1 and sg13g2_o21ai_1 drivers with about 1 ns of slew (runs/top_repair.rst). The
+# top's repair holds every net to 0.75 ns at slow, less each stage's slew margin. The limit is
+# set here and not in the SDC, so that sign-off keeps the Liberty's.
+proc set_repair_limits {} {
+    set_dont_use $::dont_use_cells
+    set_max_fanout 8 [current_design]
+    set_max_transition 0.75 [current_design]
+}
+
 # The six supply taps of a net, {x y} in um: the outermost TopMetal2 straps at 25, 50
 # and 75% of the die width, on the south and north edges
 proc supply_taps {net} {
