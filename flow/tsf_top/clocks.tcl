@@ -146,3 +146,82 @@ proc report_clock_balance {path groups} {
     close $report
     return [list $worst_boundary $worst_port]
 }
+
+# REGISTER GROUPS
+# A group of clk_core flip-flops shares one clock input below the register branch: a clock
+# gate's clock pin, the root of an ungated register tree or the boundary tree's root. The
+# search climbs through buffers only, so that the trims above a group's input stay outside it.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc group_input {iterm} {
+    set input $iterm
+    for {set level 0} {$level < 60} {incr level} {
+        set driver [clock_driver [$input getNet]]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match clk_core_top_* [$inst getName]]} {
+            return $input
+        }
+        if {[string match *lgcp* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {[string match clkbuf_regs_* [$inst getName]] || [$inst getName] eq "clk_core_boundary_root"} {
+            return [$inst findITerm A]
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return NULL
+        }
+        set input [$inst findITerm A]
+    }
+    return NULL
+}
+
+proc group_name {input} {
+    return "[string map {\\ {}} [[$input getInst] getName]]/[[$input getMTerm] getName]"
+}
+
+proc register_groups {} {
+    set groups {}
+    foreach pin [pins_by_name [all_registers -clock clk_core -clock_pins]] {
+        if {![flop_clock $pin]} continue
+        set input [group_input [sta::sta_to_db_pin $pin]]
+        if {$input eq "NULL"} {
+            stage_fail "no clock gate or register tree root above [get_full_name $pin]"
+        }
+        dict lappend groups $input $pin
+    }
+    return $groups
+}
+
+# Writes each group's mean arrival, late at slow and early at fast, and returns the spread of
+# the means at each corner in ns.
+proc report_register_groups {path groups} {
+    set report [open $path w]
+    puts $report [format "%-64s %5s %8s %8s" group regs slow fast]
+    set spread {}
+    set table {}
+    dict for {input pins} $groups {
+        lappend table [list [group_name $input] [llength $pins] [lindex [arrival_spread $pins max] 1] \
+            [lindex [arrival_spread $pins min] 1]]
+    }
+    foreach row [lsort -real -index 2 $table] {
+        puts $report [format "%-64s %5d %8.3f %8.3f" {*}$row]
+    }
+    foreach index {2 3} {
+        set means [lsort -real [lmap row $table {lindex $row $index}]]
+        lappend spread [expr {[lindex $means end] - [lindex $means 0]}]
+    }
+    puts $report [format "%d groups, means spread over %.3f ns at slow and %.3f ns at fast" [llength $table] {*}$spread]
+    close $report
+    return $spread
+}

@@ -271,52 +271,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set ::balance_insertion [partition_insertion slow]
 set row [expr {round(3.78 * $dbu)}]
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc group_input {iterm} {
-    set input $iterm
-    for {set level 0} {$level < 60} {incr level} {
-        set driver [net_driver [$input getNet]]
-        if {$driver eq "NULL"} {
-            return NULL
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match clk_core_top_* [$inst getName]]} {
-            return $input
-        }
-        if {[string match *lgcp* $master]} {
-            return [$inst findITerm CLK]
-        }
-        if {[string match clkbuf_regs_* [$inst getName]] || [$inst getName] eq "clk_core_boundary_root"} {
-            return [$inst findITerm A]
-        }
-        if {![string match sg13g2_buf_* $master]} {
-            return NULL
-        }
-        set input [$inst findITerm A]
-    }
-    return NULL
-}
-
-set balance_inputs {}
-foreach pin [pins_by_name [all_registers -clock clk_core -clock_pins]] {
-    if {![flop_clock $pin]} continue
-    # the boundary tree is delayed on its own below
-    if {[sta::sta_to_db_pin $pin] in $boundary_iterms} continue
-    set input [group_input [sta::sta_to_db_pin $pin]]
-    if {$input eq "NULL"} {
-        stage_fail "no clock gate or register tree root above [get_full_name $pin]"
-    }
-    dict lappend balance_inputs $input $pin
-}
+# the boundary tree is delayed on its own below
+set balance_inputs [dict filter [register_groups] script {input pins} {expr {$input ne [$boundary_root findITerm A]}}]
 
 proc group_mean {input pins} {
     return [lindex [arrival_spread $pins max] 1]
@@ -338,42 +294,51 @@ proc latest_group {} {
     return $latest
 }
 
+proc report_groups {channel title} {
+    puts $channel $title
+    dict for {input pins} $::balance_inputs {
+        puts $channel [format "  %-64s %5s %8.3f" [group_name $input] [llength $pins] [group_mean $input $pins]]
+    }
+}
+
 # SHARED DELAY
 # The register branch takes one delay behind the clock input buffer, common to every top
 # register, so that pessimism removal still cancels its derate on the top's own paths. It brings
-# the latest group to the partitions' mean pin arrival plus the insertion of their views. Its
-# cells are sg13g2_dlygate4sd3_1, whose delay scales from fast to slow nearly as the partitions'
-# insertion does, and the last one takes the size of delay cell or sg13g2_buf_2 that lands
-# nearest.
+# the latest group up to the partitions' mean pin arrival plus the insertion of their views, so
+# that it follows the views without a change here. Its cells are sg13g2_dlygate4sd3_1, whose
+# delay scales from fast to slow nearly as the partitions' insertion does. The last one takes the
+# size of delay cell or sg13g2_buf_2 that lands nearest below the goal: a group above the target
+# cannot be brought back, and the groups' own trims close the rest.
 set partition_target [expr {[tcl::mathop::+ {*}[partition_means]] / 4.0}]
 set shared_pin [get_pins clk_core_top_trunk_0/A]
 set shared_iterm [sta::sta_to_db_pin $shared_pin]
 set shared_start [clock_arrival $shared_pin max]
-set shared_goal [expr {$shared_start + $partition_target - [latest_group]}]
+set latest_start [latest_group]
+set shared_goal [expr {$shared_start + $partition_target - $latest_start}]
 puts [format "CLOCK partitions at %.3f ns, latest group at %.3f ns, shared delay of %.3f ns to build" \
-    $partition_target [latest_group] [expr {$shared_goal - $shared_start}]]
+    $partition_target $latest_start [expr {$shared_goal - $shared_start}]]
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set shared_cells {}
 lassign $input_point chain_x chain_y
 for {set index 0} {$index < 40} {incr index} {
-    if {[clock_arrival $shared_pin max] > $shared_goal - 0.06} break
+    if {[clock_arrival $shared_pin max] > $shared_goal - 0.1} break
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $shared_pin] -load_pins $shared_pin \
         -location [list [expr {$chain_x + 6.24 * ($index % 8)}] [expr {$chain_y - 3.78 * (1 + $index / 8)}]] \
         -buffer_name clk_core_shared_$index -net_name clk_core_shared_${index}_clk
-    set cell [[net_driver [$shared_iterm getNet]] getInst]
+    set cell [[clock_driver [$shared_iterm getNet]] getInst]
     lappend shared_cells $cell
     estimate_parasitics -placement
-    if {[clock_arrival $shared_pin max] > $shared_goal + 0.03} {
+    if {[clock_arrival $shared_pin max] > $shared_goal} {
         set best {}
         foreach master $delay_cells {
             $cell swapMaster [[ord::get_db] findMaster $master]
             estimate_parasitics -placement
-            set error [expr {abs([clock_arrival $shared_pin max] - $shared_goal)}]
-            if {$best eq "" || $error < [lindex $best 0]} {
-                set best [list $error $master]
+            set arrival [clock_arrival $shared_pin max]
+            if {$arrival <= $shared_goal && ($best eq "" || $arrival > [lindex $best 0])} {
+                set best [list $arrival $master]
             }
         }
-        $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        $cell swapMaster [[ord::get_db] findMaster [expr {$best eq "" ? "sg13g2_buf_2" : [lindex $best 1]}]]
         estimate_parasitics -placement
         break
     }
@@ -390,21 +355,22 @@ if {[llength $shared_cells]} {
 puts [format "CLOCK shared delay %.3f ns at slow and %.3f ns at fast from %d cells: %s" $shared_late $shared_early \
     [llength $shared_cells] [lmap cell $shared_cells {[$cell getMaster] getName}]]
 
-# TREE BALANCE
-# Each group is delayed at its clock input until its mean lies within 50 ps of the target:
-# by sg13g2_dlygate4sd3_1 for each whole 0.6 ns, then by sg13g2_buf_2.
-set coarse_master sg13g2_dlygate4sd3_1
-set coarse_step 0.62
-set trim_master sg13g2_buf_2
-set trim_step 0.12
-set target $partition_target
+# With views of less insertion than the top's own tree, no shared delay is built, and the
+# groups meet at the latest one. The trim stage then delays the partitions' pins.
+set target [expr {max($partition_target, [latest_group])}]
 set balance_report [open $reports/cts_tree_balance.txt w]
-puts $balance_report [format "shared delay: %d cells, %.3f ns at slow, %.3f ns at fast, target %.3f ns" \
-    [llength $shared_cells] $shared_late $shared_early $target]
-dict for {input pins} $balance_inputs {
-    puts $balance_report [format "  %-60s %5s %8.3f" "[[$input getInst] getName]/[[$input getMTerm] getName]" \
-        [llength $pins] [group_mean $input $pins]]
-}
+puts $balance_report [format "shared delay: %d cells, %.3f ns at slow, %.3f ns at fast" \
+    [llength $shared_cells] $shared_late $shared_early]
+puts $balance_report [format "partitions %.3f ns, latest group %.3f ns before and %.3f ns after, target %.3f ns" \
+    $partition_target $latest_start [latest_group] $target]
+report_groups $balance_report "groups after the shared delay"
+
+# COARSE BALANCE
+# Each group takes one sg13g2_dlygate4sd3_1 at its clock input a round while it lies more than
+# 0.75 ns below the target, the cell's delay with a heavy load, so that none overshoots.
+set coarse_master sg13g2_dlygate4sd3_1
+set coarse_limit 0.75
+set trim_master sg13g2_buf_2
 
 proc delay_input {input masters name} {
     set box [[$input getInst] getBBox]
@@ -419,57 +385,38 @@ proc delay_input {input masters name} {
     }
 }
 
+proc input_label {input} {
+    return [string map {. _ [ _ ] _ \\ ""} [[$input getInst] getName]]
+}
+
 set delay_buffers 0
 for {set round 0} {$round < 8} {incr round} {
     set added 0
     dict for {input pins} $balance_inputs {
-        set gap [expr {$target - [group_mean $input $pins]}]
-        if {$gap < 0.05} continue
-        set coarse [expr {int(($gap + 0.05) / $coarse_step)}]
-        set fine [expr {max(0, round(($gap - $coarse * $coarse_step) / $trim_step))}]
-        if {!$coarse && !$fine} {
-            set fine 1
-        }
-        set masters [concat [lrepeat $coarse $coarse_master] [lrepeat $fine $trim_master]]
-        delay_input $input $masters [string map {. _ [ _ ] _ \\ ""} [[$input getInst] getName]]
-        incr added [llength $masters]
+        if {$target - [group_mean $input $pins] < $coarse_limit} continue
+        delay_input $input [list $coarse_master] [input_label $input]
+        incr added
     }
-    puts $balance_report [format "round %d: target %.3f ns, %d cells added" $round $target $added]
+    puts $balance_report [format "coarse round %d: %d cells added" $round $added]
     if {!$added} break
     estimate_parasitics -placement
 }
-dict for {input pins} $balance_inputs {
-    puts $balance_report [format "  %-60s %5s %8.3f" "[[$input getInst] getName]/[[$input getMTerm] getName]" \
-        [llength $pins] [group_mean $input $pins]]
-}
+detailed_placement
+estimate_parasitics -placement
 
-# BOUNDARY TRIM
-# The groups that hold boundary registers are delayed further, to within 20 ps of the target
-# (delay_to_target), and the boundary tree's root and leaves are delayed to the partitions'
-# mean. The partitions' pins keep their branch.
-set boundary_pins {}
-for {set strip 0} {$strip < 4} {incr strip} {
-    lappend boundary_pins {*}[boundary_register_clocks $strip]
-}
-set boundary_pins [pins_by_name $boundary_pins]
-# Legalization moves the new buffers, so a second pass follows it.
+# FINE BALANCE
+# Every group is then delayed by sg13g2_buf_2 to within 35 ps below and 20 ps above the target
+# (delay_to_target), and the boundary tree's root and leaves to the partitions' mean. The
+# partitions' pins keep their branch. Legalization moves the new buffers, so a second pass
+# follows it.
 set fine_buffers 0
 foreach pass {1 2} {
     dict for {input pins} $balance_inputs {
-        set boundary 0
-        foreach pin $pins {
-            if {$pin in $boundary_pins} {
-                set boundary 1
-                break
-            }
-        }
-        if {!$boundary} continue
-        set name [string map {. _ [ _ ] _ \\ ""} [[$input getInst] getName]]_fine
-        incr fine_buffers [delay_to_target $input [list group_mean $input $pins] $target $name $trim_master]
+        incr fine_buffers [delay_to_target $input [list group_mean $input $pins] $target [input_label $input]_fine $trim_master]
     }
     estimate_parasitics -placement
-    set boundary_target [expr {[tcl::mathop::+ {*}[partition_means]] / 4.0}]
-    set coarse [expr {int(($boundary_target - [subtree_latest $boundary_leaves] - 0.1) / $coarse_step)}]
+    set boundary_target [expr {max($target, [tcl::mathop::+ {*}[partition_means]] / 4.0)}]
+    set coarse [expr {int(($boundary_target - [subtree_latest $boundary_leaves] - 0.1) / $coarse_limit)}]
     if {$coarse > 0} {
         delay_input [$boundary_root findITerm A] [lrepeat $coarse $coarse_master] clk_core_boundary_coarse
         incr fine_buffers $coarse
@@ -481,13 +428,10 @@ foreach pass {1 2} {
 }
 puts $balance_report [format "fine: %d buffers, partitions %s ns, boundary tree target %.3f ns" $fine_buffers \
     [join [lmap mean [partition_means] {format %.3f $mean}] " "] $boundary_target]
-dict for {input pins} $balance_inputs {
-    puts $balance_report [format "  %-60s %5s %8.3f" "[[$input getInst] getName]/[[$input getMTerm] getName]" \
-        [llength $pins] [group_mean $input $pins]]
-}
+report_groups $balance_report "groups after the balance"
 foreach leaf $boundary_leaves {
     set sinks [subtree_sinks $leaf]
-    puts $balance_report [format "  %-60s %5d %8.3f" [$leaf getName] [llength $sinks] [subtree_mean $sinks]]
+    puts $balance_report [format "  %-64s %5d %8.3f" [$leaf getName] [llength $sinks] [subtree_mean $sinks]]
 }
 close $balance_report
 puts "CLOCK $delay_buffers and $fine_buffers buffers balance the clk_core tree, see $reports/cts_tree_balance.txt"
@@ -498,7 +442,7 @@ detailed_placement
 # it serves: the B_DOUT registers for port B and the address registers for port A. The
 # buffer input climbs the tree until the macro is clocked no later than that register.
 proc tree_parent {net} {
-    set driver [net_driver $net]
+    set driver [clock_driver $net]
     if {$driver eq "NULL"} {
         return NULL
     }
@@ -587,6 +531,7 @@ global_connect
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set balance [report_clock_balance $reports/cts_balance.txt $groups]
+set group_spread [report_register_groups $reports/cts_groups.txt [register_groups]]
 set channel [open $reports/cts_fifo_clocks.txt w]
 puts $channel [format "%-34s %s %-26s %2s %7s %7s %7s %7s" macro port source up late reg_late early reg_early]
 puts $channel [join $fifo_report \n]
@@ -609,6 +554,7 @@ puts $summary [format "setup WNS %.3f ns, TNS %.3f ns (slow)" \
 puts $summary [format "hold WNS %.3f ns, TNS %.3f ns (fast)" \
     [worst_path_slack -path_delay min -corner fast] [sta::total_negative_slack_cmd min]]
 puts $summary [format "partition balance %.3f ns, link registers %.3f ns from the mean" {*}$balance]
+puts $summary [format "register group means spread over %.3f ns at slow and %.3f ns at fast" {*}$group_spread]
 puts $summary "instances [llength [get_cells *]]"
 close $summary
 puts [exec cat $reports/cts_summary.txt]
@@ -617,7 +563,8 @@ puts [exec cat $reports/cts_summary.txt]
 require_constrained
 require_legal_macros 6
 require_supplies
-foreach limit {0.3 0.3} value $balance what {"partition balance" "link register skew"} {
+foreach limit {0.3 0.3 0.1 0.1} value [concat $balance $group_spread] \
+        what {"partition balance" "link register skew" "register group spread at slow" "register group spread at fast"} {
     if {$value > $limit} {
         puts "WARNING: $what is $value ns, over $limit ns"
     }

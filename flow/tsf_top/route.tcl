@@ -90,7 +90,7 @@ proc route_overflow {command} {
     return $overflow
 }
 file delete $reports/groute_congestion.rpt
-set overflow [route_overflow {global_route -allow_congestion -verbose -congestion_report_file $reports/groute_congestion.rpt}]
+set overflow [route_overflow [list global_route -allow_congestion -verbose -congestion_report_file $reports/groute_congestion.rpt]]
 puts "GROUTE overflow $overflow"
 if {$overflow} {
     write_db build/tsf_top/groute_failed.odb

@@ -121,6 +121,11 @@ for {set round 1} {$round <= 4} {incr round} {
     # at slow (flow/tsf_top/eco.tcl); that moves their arrivals, so it is done here first.
     if {$round == 1} {
         puts "TRIM [eco_clock_slew 0.17] clock buffers upsized"
+        set group_spread [report_register_groups $reports/trim_groups.txt [register_groups]]
+        puts [format "TRIM register group means spread over %.3f ns at slow and %.3f ns at fast" {*}$group_spread]
+        if {max([lindex $group_spread 0], [lindex $group_spread 1]) > 0.1} {
+            puts "WARNING the top's register groups spread over more than 0.1 ns, see $reports/trim_groups.txt"
+        }
     }
     set changed [expr {$masters ne [lmap inst [$block getInsts] {[$inst getMaster] getName}]}]
     set groups {}
