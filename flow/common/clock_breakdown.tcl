@@ -54,6 +54,8 @@ set roles {
     gate            {master *lgcp*}
     dummy_load      {name clkload*}
     pin_buffer      {name {clk_core_port_buf* clk_core_input_buf clk_host_input_buf}}
+    shared_delay    {name clk_core_shared_*}
+    spine_branch    {name {clk_core_strips_* clk_core_top_*}}
     far_pin         {name *_far*_buf*}
     channel         {name channel_buf_*}
     trim            {name {*_post_* *_trim* *_fine_*}}

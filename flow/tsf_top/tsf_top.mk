@@ -138,24 +138,3 @@ $(TSF_TOP_BUILD)/final.png: $(call hashed,$(TSF_TOP_BUILD)/final.odb flow/tsf_to
 
 .PHONY: tsf_top-picture
 tsf_top-picture: $(TSF_TOP_BUILD)/final.png
-
-# CLOCK MEASURES
-# The clk_core insertion, the partitions' pin arrivals, the boundary registers' spread and the
-# clock drivers of a routed stage, and its clock group's power at typical, each on the stage's own
-# extraction. The power takes the activity of a sign-off run by pin name.
-TSF_TOP_MEASURE_STAGE ?= trim
-TSF_TOP_ACTIVITY ?= build/signoff/tsf_top/activity/activity.tcl
-
-.PHONY: tsf_top-clock-insertion tsf_top-clock-power
-tsf_top-clock-insertion:
-	@mkdir -p $(TSF_TOP_BUILD)/logs
-	$(TSF_TOP_ENV) STAGE=$(TSF_TOP_MEASURE_STAGE) timeout 1800 $(TSF_TOP_OPENROAD) flow/tsf_top/clock_insertion.tcl \
-		> $(TSF_TOP_BUILD)/logs/clock_insertion_$(TSF_TOP_MEASURE_STAGE).log 2>&1 \
-		|| { tail -20 $(TSF_TOP_BUILD)/logs/clock_insertion_$(TSF_TOP_MEASURE_STAGE).log; exit 1; }
-	@cat $(TSF_TOP_BUILD)/reports/clock_insertion_$(TSF_TOP_MEASURE_STAGE).txt
-
-tsf_top-clock-power:
-	@mkdir -p $(TSF_TOP_BUILD)/logs
-	$(TSF_TOP_ENV) STAGE=$(TSF_TOP_MEASURE_STAGE) ACTIVITY=$(TSF_TOP_ACTIVITY) timeout 1800 $(TSF_TOP_OPENROAD) \
-		flow/tsf_top/clock_power.tcl > $(TSF_TOP_BUILD)/logs/clock_power_$(TSF_TOP_MEASURE_STAGE).log 2>&1 \
-		|| { tail -20 $(TSF_TOP_BUILD)/logs/clock_power_$(TSF_TOP_MEASURE_STAGE).log; exit 1; }
