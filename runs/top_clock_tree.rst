@@ -1,179 +1,213 @@
 tsf_top: clk_core tree with a partitions' branch and a shared register delay
 ===========================================================================
 
-The top's clk_core tree was rebuilt in the CTS stage on a copy of release 1.1's
-placed top (run R14, /var/cache/tsf-R14/tsf_top/place.odb) against release
-1.1's partition views (insertion 3.775 ns at slow, 1.747 ns at fast). The new
-build is in /var/cache/h_top/tsf_top. It went through the CTS, route and trim
-stages. The ECO rounds, the finish stage and sign-off were not run.
+The top's clk_core tree leaves the clock input buffer on two branches that run
+side by side along the spine. The partitions' branch (clk_core_strips_*) ends on
+the four u_strip clock pins, and every pin sees the same wire and the same
+sg13g2_buf_8 repeaters. The register branch (clk_core_top_*) takes one shared
+delay of delay cells behind the input buffer (clk_core_shared_*), then runs to
+the top's register groups, and each group gets a small trim at its clock input.
+The boundary tree clk_core_boundary hangs on the register branch's centre. No
+sg13g2_buf_16 delay chain remains on clk_core. clk_host is built as in release
+1.1.
 
-Structure
----------
+The build is in /var/cache/h_top/tsf_top. It was rebuilt from release 1.1's
+power grid database (/var/cache/tsf-R14/tsf_top/pdn.odb) through the place,
+CTS, route, trim, three ECO rounds and finish stages, with the data slew limit
+of runs/top_repair.rst and against release 1.1's partition views
+(/var/cache/tsf-R14/strip_engine/abstract). Every stage also passed its shift
+mode check. Sign-off was not run.
 
-The clock input buffer (clk_core_input_buf) drives two branches that run along
-the spine side by side:
+Repeater spacing and the choice of delay cell are unchanged from the first
+build of this tree (commit 12d3773): sg13g2_buf_8 at most 640 um apart, and a
+shared delay of sg13g2_dlygate4sd3_1, which scales from fast to slow by 2.32
+against the views' 2.16.
 
-- The partitions' branch (clk_core_strips_*) runs from the input buffer to the
-  centre between the two middle clock pins, splits there, splits again halfway
-  between each pair of pins and ends on the four u_strip pins. Every pin sees
-  the same wire and three sg13g2_buf_8 below the trunk's four, so the pins are
-  balanced by the structure alone. Its nets carry the non-default rule
-  clk_trunk (0.40 um width and 0.42 um spacing on Metal4 and Metal5).
-- The register branch (clk_core_top_*) is a copy of it three rows further
-  north. Behind the input buffer it takes the shared delay, sized from the
-  views: the latest register group is brought to the partitions' mean pin
-  arrival plus their max_clock_tree_path. Each of its four ends drives the
-  sinks of its quarter of the spine, and the tree builder makes one tree below
-  each end and below each of the 32 clock gates.
-- The boundary tree clk_core_boundary hangs on the register branch's centre,
-  with coarse sg13g2_dlygate4sd3_1 and sg13g2_buf_2 trims. Other groups get
-  trims of the same two cells.
+Shared delay and group balance
+------------------------------
 
-The partitions leave the clock net before the tree builder runs. On the net they
-made the builder delay the registers by their insertion with its own chain of
-sg13g2_buf_16, which is now gone. clk_host is built first with release 1.1's
-settings. Its build found the same five nets as before, and its clock group
-power matches to within 0.004 mW (table below).
+The CTS stage reads the partitions' insertion from the views' Liberty
+(max_clock_tree_path at slow) and adds it to the mean of the four pins' late
+arrivals. That sum is the target. The shared delay is then built cell by cell
+until the latest register group is within 0.1 ns below the target, and the last
+cell takes the size that lands nearest below it, so that no group starts above
+the target. New views therefore move the target and the length of the chain
+with no change to the scripts. With a partition of about 2.3 ns at slow, the
+target drops by about 1.47 ns, and the chain shrinks from 2.18 ns to about
+0.7 ns. If the views ever give less insertion than the top's own tree, no chain
+is built, the groups meet at the latest one and the trim stage delays the pins.
 
-Numbers derived
----------------
+In the first build the groups that held no boundary register were only rounded
+to 0.12 ns steps, and a late group could land above the target, since the
+shared delay was sized to the nearest cell. Now every group is brought to
+within 35 ps below and 20 ps above the target by sg13g2_buf_2 trims
+(delay_to_target), after one sg13g2_dlygate4sd3_1 a round for each group more
+than 0.75 ns short. The CTS stage writes the group means after repair to
+reports/cts_groups.txt, and the trim stage writes them on its first extraction
+to reports/trim_groups.txt. Both warn when the means spread over more than
+0.1 ns.
 
-Repeater spacing. For sg13g2_buf_8 at slow, the drive resistance read from the
-Liberty delay slope between 30 and 80 fF is about 1.04 kOhm, and its input
-capacitance is 8.0 fF. On Metal5 at double width the wire has about 0.34 Ohm/um
-and 0.115 fF/um (the platform's 0.0857 fF/um times 1.12 at slow, plus about 20%
-for the width). The spacing of least delay, sqrt(2 R C_in / (r c)), is about
-650 um, and 640 um is used. This gives four stretches of about 616 um from the
-input buffer to the centre and 570 um stretches after each split.
+=============================================== =============== ===============
+Register group means, spread                    slow            fast
+=============================================== =============== ===============
+CTS, placement estimate, derated (cts_groups)   0.127 ns        0.088 ns
+trim, extracted, nominal (trim_groups)          0.264 ns        0.124 ns
+=============================================== =============== ===============
 
-Shared delay cells. The delay per stage of chains of each cell was measured at
-slow and fast without derates:
-
-======================= ======== ======== ==========
-Cell, 3 fF load          slow ns  fast ns  slow/fast
-======================= ======== ======== ==========
-sg13g2_buf_2             0.106    0.045    2.37
-sg13g2_buf_8             0.096    0.042    2.31
-sg13g2_buf_16            0.095    0.042    2.27
-sg13g2_dlygate4sd1_1     0.212    0.086    2.46
-sg13g2_dlygate4sd3_1     0.585    0.252    2.32
-======================= ======== ======== ==========
-
-The partitions' views scale by 3.775 / 1.747 = 2.16. No cell reaches this
-ratio, and the ratio rises with load. sg13g2_dlygate4sd3_1 with a light load
-scales about as well as sg13g2_buf_16 does and costs much less power, so the
-chain is built from it. A delay of D ns at slow therefore comes out about
-0.07 D ns short at fast.
+On the extraction, the groups that took a long sg13g2_buf_2 trim (the 16 entry
+gates of u_cand_merge, 5 to 6 cells each) come out about 0.15 ns later than on
+the estimate, and the ungated groups with a delay cell come out early. The
+trim stage's warning fired on this build. The CTS stage's warning fired too, at
+0.127 ns.
 
 Results
 -------
 
-Figures are from flow/tsf_top/clock_insertion.tcl
-(``make tsf_top-clock-insertion``) on the trim stage's database, with its own
-extraction. Late arrivals are at slow and early ones at fast, each with the
-constraints' derate. Release 1.1 was measured the same way on R14's trim
-database (/var/cache/h_top/calib/out/reports).
+Insertion and drivers are from ``flow/common/clock_breakdown.tcl`` and clock
+power from ``flow/common/clock_power.tcl``, each run on the finish stage's
+database as ``make clock-breakdown`` and ``make clock-power`` run them, for the
+tsf_top part only (run folders /var/cache/h_top/measure/r14_final and
+/var/cache/h_top/measure/h_top_final). Power is at typical over the peak window,
+with R14's sign-off activity. Slacks are from the finish stage's own final
+timing (reports/final_summary.txt), and cell counts are its instance counts.
 
 =============================================== ============== ==============
-Figure                                          R14 trim       h_top trim
+Figure                                          R14 final      h_top final
 =============================================== ============== ==============
-clk_core insertion, slow / fast                 6.763 / 2.680  5.722 / 2.200
-insertion less view insertion, slow / fast      2.989 / 0.933  1.947 / 0.453
-partition pin arrival, slow                     2.938 to 3.037 1.840 to 1.990
+clk_core insertion, slow / fast                 6.673 / 2.933  5.514 / 2.346
+partition pin arrival, slow                     2.867 to 2.943 1.691 to 1.765
 shared delay, slow / fast (CTS estimate)        none           2.183 / 0.852
-clk_core clock drivers                          967            693
-  sg13g2_buf_16 / sg13g2_buf_8                  497 / 438      298 / 266
-  sg13g2_buf_2 / delay cells / gates            0 / 0 / 32     75 / 22 / 32
-clk_host clock drivers                          150            150
-clock group power, typical, peak window         11.119 mW      5.646 mW
-  clk_core / clk_host                           9.776 / 1.342  4.299 / 1.346
-boundary offset to pin plus view, slow / fast   0.161 / 0.294  0.246 / 0.357
-trim offsets after one trim, nominal, slow      -0.029 / 0.061 -0.015 / 0.083
-trim offsets after one trim, nominal, fast      -0.090 /       -0.145 /
-                                                -0.066         -0.107
-worst setup slack at trim, slow                 -0.149         -0.803
-worst hold slack at trim, fast                  -0.080         -0.073
+clock drivers, both clocks                      1,117          895
+clock group power                               11.097 mW      5.530 mW
+setup WNS, slow                                 +0.032 ns      +0.334 ns
+hold WNS, fast                                  +0.062 ns      +0.082 ns
+instances                                       104,441        106,617
 =============================================== ============== ==============
 
-Sign-off reads release 1.1's final database at 6.451 / 2.828 ns and
-11.097 mW of clock power. The method in flow/tsf_top/clock_power.tcl
-(``make tsf_top-clock-power``) gives 11.119 mW on R14's trim database, so it
-agrees with sign-off to within 0.2%. It reads sign-off's peak-window activity
-by pin name. Cells that the sign-off run did not have take the activity of the
-clock, or of the clock gate above them. It extracts with the flow's rules at
-typical, and it is an estimate, not sign-off's power check. The new clock group
-is 5.65 mW, below the 6.5 mW target. The plan's 9.3 mW for release 1.1 came
-from an earlier trial build. Sign-off's own figure for R14 is 11.10 mW.
+The 895 drivers are 473 tree buffers, 182 trims (162 sg13g2_buf_2), 148
+leaves, 35 gates, 24 branch repeaters, 4 shared delay cells, 22 delay cells
+(13 of them clk_host's sg13g2_buf_16 balance buffers), 4 macro clock buffers,
+2 pin buffers and 1 repeater. The data slew limit adds cells
+(runs/top_repair.rst), and the 2,176 more instances than R14 were not split
+by cause.
 
-With release 1.1's views, the insertion less the view insertion is 1.95 ns at
-slow and 0.45 ns at fast. With a partition of about 2.3 / 1.1 ns, the shared
-delay shrinks by the difference, and the top would land near 4.25 / 1.55 ns.
-That is within the 4.5 / 2.0 ns targets, but it was not built.
+The power target of 6.5 mW is met. The insertion targets (4.5 / 2.0 ns) are
+not met with release 1.1's views, because the shared delay carries the
+partitions' 3.775 ns. The new partition was not built here, so the expected
+figure of about 4.0 ns at slow with a 2.3 ns view was not measured.
 
-The boundary offsets in the table compare early arrivals at fast with the
-views' values, which carry the late derate. The trim stage compares nominal
-delays, and there the partitions' port registers stay within 0.145 ns of the
-top's gated boundary registers at both corners. At fast the top's registers
-come out 0.1 ns early, which matches the shared delay's ratio. Sign-off's pair
-check was not run.
-
-The CTS stage's estimate gave setup +0.864 ns and hold +0.029 ns after repair
-(R14: +0.479 / +0.011). After global routing it gave -0.053 / -0.034 ns (R14:
--0.059 / -0.008). Detailed routing left no violations.
+The trim stage stopped after three trims with the partitions' port registers
+0.118 to 0.147 ns later than the top's gated boundary registers at fast, and
+within 0.078 ns at slow (reports/trim.rpt). That fast offset is the delay
+cells' slow-to-fast ratio against the views'.
 
 Common clock path
 -----------------
 
-The worst setup path at the trim stage runs from
-u_cand_merge.g_buffer[3].u_buffer.write_ptr[1] to fifo_data[36]. Its clock
-paths share the input buffer, the four shared delay cells
-(clk_core_shared_0 to _3), the register branch's trunk and its east half down
-to the quarter's tree. Pessimism removal gives back 0.317 ns, against 0.021 ns
-on R14's worst path at the same stage::
+The worst register-to-register setup path on the finish database (extracted
+again with the flow's rules, reg_paths.txt in the h_top_final folder) is the
+one that failed in the first build, now with +1.154 ns. Its clock paths share
+the input buffer, the four shared delay cells and the register branch's trunk,
+and pessimism removal gives back 0.301 ns::
 
-    0.582    0.762 ^ clk_core_shared_05657/X (sg13g2_dlygate4sd3_1)
+    0.577    0.758 ^ clk_core_shared_08949/X (sg13g2_dlygate4sd3_1)
     ...
-    0.173    2.533 ^ clk_core_top_trunk_0/X (sg13g2_buf_8)
+    0.294    3.164 ^ clk_core_top_trunk_3/X (sg13g2_buf_8)
+    0.773    3.937 ^ clk_core_boundary_coarse_balance29112/X (sg13g2_dlygate4sd3_1)
     ...
-    0.002   13.820 ^ fifo_data[36]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-   -0.260   13.560   clock uncertainty
-    0.317   13.877   clock reconvergence pessimism
-           -0.803   slack (VIOLATED)
+    0.001    5.722 ^ u_cand_merge.g_buffer[0].u_buffer.write_ptr[0]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    ...
+    0.001   13.782 ^ fifo_data[34]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   -0.260   13.521   clock uncertainty
+    0.301   13.823   clock reconvergence pessimism
+            1.154   slack (MET)
 
-The launching register's clock arrives at 5.768 ns, and the capturing one at
-5.140 ns (early, slow). The entry gate's group was trimmed up to the target and
-the write gate's group was left below it. That 0.63 ns of skew is what the path
-lacks. The worst hold path (scan_in[69] to u_mbist.capture[3], -0.073 ns) has no
-common clock path, as in release 1.1 (-0.080 ns).
+The worst register-to-register hold path runs from
+g_steer[0].u_write_steer.hold_row[2] to e1_row[2] (+0.084 ns at fast). Its
+clock paths share everything down to clkbuf_0_clk_core_top_leaf0_0_clk, the
+first tree buffer below the west quarter's end, and pessimism removal takes
+0.172 ns. The finish stage's worst setup and hold paths are on
+ports (img_data[27] to reg_value[27], +0.334 ns) and on clk_host (+0.082 ns),
+and they have no common path beyond the port delay's reference register.
+
+Measures
+--------
+
+The top's own measures of the first build (flow/tsf_top/clock_insertion.tcl
+and clock_power.tcl) were compared once with the common ones on R14's final
+top, and then removed with their make targets:
+
+============================ ============== ==============
+R14 final, tsf_top           common         own (removed)
+============================ ============== ==============
+insertion, slow / fast       6.673 / 2.933  6.774 / 2.687
+clock group power            11.097 mW      11.130 mW
+============================ ============== ==============
+
+The own measure kept the constraints' sg13g2_buf_2 driving cell on the clock
+port, which adds 0.10 ns at slow, and it took early arrivals at fast with the
+0.95 derate, where the common one takes late arrivals with 1.05. The common
+measure starts at the pin, as the target does. The own power estimate set the
+activity of each clock cell from the clock, and the common one takes sign-off's
+activity on every pin, which gives sign-off's figure exactly. The common
+breakdown now names the shared delay and the spine branches as roles of their
+own.
+
+Trim stage crash
+----------------
+
+In the first build the trim stage crashed (signal 11) in its second round,
+after the legalization and before the incremental global route printed
+anything. Run alone on that build's trim database (/var/cache/h_top/crash),
+the same sequence did not crash:
+
+- swaps, legalization and the end of the incremental route in a fresh session,
+- two rounds of extraction, swaps and incremental route in one session, with and
+  without a full detailed route and the antenna check between them,
+- a buffer inserted and routed in one round and taken out in the next, with and
+  without a detailed route between them.
+
+The rebuilt trim stage ran three rounds with changes, each with a full detailed
+route, and did not crash. The cause was not found, and nothing in the trim was
+changed for it.
+
+One lead was seen. The route stage's second global route and the trim stage's
+later rounds wrote their congestion markers to files with garbled names in the
+working directory (16:03, 16:31 and 16:38 in this build). The global router
+appears to keep the report name of an earlier call after Tcl has freed it. A
+write through that stale name is a likely place for the crash, but it was not
+shown to be one. The three files were deleted.
+
+Other fixes
+-----------
+
+- The route stage passed its congestion report's name in braces, so the global
+  route got the literal text $reports and could not write its markers
+  (ODB-0269) once there was congestion to report. It is now built with list.
 
 What failed or was not checked
 ------------------------------
 
-- The trim stage crashed (signal 11) in its second round, after legalization
-  and before rerouting. trim.odb was written at the start of that round, so it
-  holds the first round's trim, which was routed in detail. All the trim
-  figures above come from that database. The crash was not investigated.
-- The ECO rounds, the finish stage, sign-off, the shift-mode stage checks and
-  the own checks were not run. So the release's setup and hold figures
-  (+0.032 / +0.062 ns) have no counterpart yet. At the trim stage, setup is
-  0.65 ns worse than R14's.
-- The clock nets are still routed on Metal3 to Metal5, so the branches are not
-  held to Metal4 and Metal5. Only the rule's width and spacing apply on those
-  two layers.
-- The 298 sg13g2_buf_16 are the tree builder's root buffers and the cells
-  that later repair resized. They were not traced cell by cell. None of them
-  form a chain.
-- The insertion measure was seen to fail on the unrouted CTS database ("no
-  parasitics extracted"). The power script was not run on a bad input.
-- A second global route in flow/tsf_top/route.tcl wrote a congestion report
-  under a garbled file name in the working directory. The file was deleted.
+- Sign-off, the own checks and the boundary pair check were not run, so the
+  sign-off setup and hold targets (+0.181 / +0.062 ns) and the 0.3 ns pair
+  bound are checked only by the flow's own timing and the trim report.
+- The register groups spread over 0.264 ns at slow on the extraction, against
+  the 0.1 ns that both stages warn at.
+- The flow's balance report gives 0.343 ns of partition balance at the finish
+  stage. It sets early arrivals at fast against the views' late-derated
+  insertion, as in the first build, and was not read further.
+- The trim crash was not reproduced, and the stale report name was not
+  confirmed as its cause.
+- The clock nets are still routed on Metal3 to Metal5.
 
 Recommendations
 ---------------
 
-- Trim the write gate's group in u_cand_merge toward the entry gates, or add a
-  skew bound between the two groups before the trim. Then run the ECO rounds
-  and compare setup with R14's +0.032 ns.
-- Find the trim crash in its second round, and run the stages to sign-off.
-- Set the clock layers to Metal4 and Metal5 for the branch nets, or for every
-  clock net, and check congestion in the band under the FIFO macros.
+- Trim the register groups on the trim stage's extraction as well, with the
+  same offsets as the pins, and use more delay cells and fewer sg13g2_buf_2 at
+  the CTS stage (a coarse limit near 0.6 ns), since the long buffer trims read
+  short on the estimate.
+- Pass -congestion_report_file to every global route of a session, or to none
+  after the first, and check that no marker file lands in the working
+  directory.
+- Build the top against the new partition's views and run sign-off.
