@@ -61,6 +61,9 @@ strip_engine      release 1.1, make signoff, clean checkout    signoff   +0.285 
 strip_engine      M1: clock breakdown of release 1.1 (R14)     finish                                                           clock_power.rst
 strip_engine      R14 third round again, full detailed route   eco       +0.285   0        +0.031   0         0    not recorded eco_incremental_route.rst
 strip_engine      R14 third round again, changed nets only     eco       +0.293   0        +0.030   0         0    not recorded eco_incremental_route.rst
+strip_engine      W20: own clock tree, release 1.1 outline     cts       0.00     0.00     0.00     0         no   not recorded strip_engine_clock_tree.rst
+strip_engine      W20: ECO round 1 after its repair, stopped   eco       +0.086   0        +0.041   0         0    not recorded strip_engine_clock_tree.rst
+strip_engine      W21: outline for 53% (1100.16 x 1723.68 um)  groute                               919       no   not recorded strip_engine_clock_tree.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst

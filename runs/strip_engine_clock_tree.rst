@@ -84,6 +84,55 @@ The CTS stage's log balances the gates to 2.260 ns on its own wire model
 estimate reads the port registers 0.22 ns later. The extraction lands
 between the two.
 
+The first ECO round found four setup misses on the extraction, the worst
+-0.892 ns at the sums of lane 1's accumulator, whose tree spreads the most,
+and its repair met them at +0.086 ns with four resized cells. W20 was stopped
+in that round to free the machine for W21, so its later rounds and its final
+timing were not run.
+
+Outline (run W21)
+-----------------
+
+W21 sets the outline again for 53% routed from W20's growth (605,117 um2 after
+scan replacement to 667,587 um2 at the trim stage, about 1.11 with the ECO
+rounds' buffers), by the floorplan stage's own sizing: the die becomes
+1100.16 x 1723.68 um (1,896,324 um2) with a datapath band of 696.96 um, and
+the placed partition reads 50.76%. W21 also carries the leaf sizes and the
+group split below and the ECO rounds that route only the nets they change.
+
+Global routing after the CTS stage left 919 overflow, 779 of it vertical,
+in the west side channel beside `u_mem1` and over the macro, on `rd_word`
+nets of `u_mem3` and on repair nets. The register band below `u_mem1` held
+27,866 um2 of cells after placement, against 24,418 um2 in release 1.1 (own
+count on place.odb), as the smaller datapath band spread its cells past
+`u_mem1` (the case runs/strip_engine_floorplan.rst describes), and their nets
+took the channel's tracks. The register band is now capped at 20% of its
+rows instead of 30%, and the placed band holds 19,352 um2 (run W21b).
+
+Clock slews
+-----------
+
+The breakdown also reads the slew at every clock input, since sign-off's
+clocks check reads only the registers' clock pins. On W20's trim stage:
+
+========== ====== ======= ============ ===========================================
+Inputs     Corner Pins    Worst        Over 0.15 ns
+========== ====== ======= ============ ===========================================
+registers  slow   5,383   0.206 ns     69
+registers  typ    5,383   0.152 ns     1 (g_lane[1].u_shift.g_mac[0].sh[3])
+gates      slow   32      0.145 ns     0
+buffers    slow   940     0.370 ns     118 (worst g_lane_1__u_accum_u_cg_branch1_2)
+buffers    typ    940     0.285 ns     50
+========== ====== ======= ============ ===========================================
+
+One register pin passes the 150 ps limit at typical, and the tree's own
+inputs see up to 0.37 ns at slow behind the lanes' roots, whose nets reach
+the far registers across 1,900 um. The leaf limits were set for 150 ps at
+typical, and the load estimate reads the routed wire light. The builder now
+sizes leaves for 120 ps at slow (sg13g2_buf_4 up to 60 fF, sg13g2_buf_8 up to
+120 fF) and splits again any group wider than 500 um, so a long root net
+becomes more, shorter branches. Run W21 builds with both.
+
 What is open
 ------------
 

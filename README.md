@@ -51,13 +51,31 @@ The release build repeated the runs before it exactly: every stage's
 database of the partition is the same file as run R12f's, and
 every database of the top the same as build S14's, byte for byte. Its
 sign-off figures are those recorded in `runs/signoff.csv` by `signoff run
---record` on the release build. Commits after 845116a add records and
-documents only. Since release 1.0, `make own-checks` no longer runs an own
+--record` on the release build. Since release 1.0, `make own-checks` no longer runs an own
 clock-slew check: it measured only under a clock-path slew limit in an SDC,
 which neither level sets, so it could not fail, and sign-off's clocks check
 holds clock-pin slew at typical (doc/spec.rst, Clock trees).
 
 The RTL is frozen (`runs/rtl_freeze.rst`).
+
+## Release 1.2 in progress
+
+Main carries the work toward release 1.2, which rebuilds the clock trees of
+both levels for insertion delay and clock power (doc/spec.rst, Clock trees).
+It has not been signed off, so **release 1.1 stands**, and every figure in
+the table below is release 1.1's. Measured so far on the partition alone
+(runs/strip_engine_clock_tree.rst):
+
+| Figure | Release 1.1 | Release 1.2 target | So far | Run |
+|---|---|---|---|---|
+| partition insertion, slow / fast | 3.775 / 1.747 ns | at most 2.5 / 1.2 ns | 2.329 / 1.010 ns at the trim stage, extracted | W20 |
+| partition clock drivers | 2,605 | | 972 | W20 |
+| partition clock group power, typical, peak window | 21.675 mW | at most 16.9 mW | 10.305 mW by flow/common/clock_power.tcl, not sign-off's | W20 |
+| utilization | 52.64% | 53% | 49.02% on the old outline; outline set again in W21 | W20 |
+
+The top's tree (item of the same release) and its views, the release run and
+sign-off at both levels are still to come. The ECO rounds now route only the
+nets they change (runs/eco_incremental_route.rst).
 
 ## Targets and results
 
