@@ -1,5 +1,5 @@
 tsf_top: clk_core tree with a partitions' branch and a shared register delay
-===========================================================================
+============================================================================
 
 The top's clk_core tree leaves the clock input buffer on two branches that run
 side by side along the spine. The partitions' branch (clk_core_strips_*) ends on
