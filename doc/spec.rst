@@ -569,7 +569,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-A `strip_engine` is 1100.16 x 1806.84 um with every port on its north edge.
+A `strip_engine` is 1100.16 x 1723.68 um with every port on its north edge.
 The four macros are 784.48 x 191.34 um with every signal pin on one long edge,
 so each faces logic. They are stacked from north to south as follows.
 
@@ -580,16 +580,17 @@ port band            122.40 um  `wr_port`, `cfg_` shadow registers, `hit_` and `
 `u_mem2`, MX         191.34 um  layers 8 to 11, pins up
 gap                  5.22 um    no rows
 `u_mem0`, R0         191.34 um  layers 0 to 3, pins down
-datapath band        780.12 um  `vote_seq`, `rd_word` and write mask expansion of `u_mem0` and `u_mem1`, `row_fetch`, the lanes, `best_track`, `peak_find`, `hit_queue`
+datapath band        696.96 um  `vote_seq`, `rd_word` and write mask expansion of `u_mem0` and `u_mem1`, `row_fetch`, the lanes, `best_track`, `peak_find`, `hit_queue`
 `u_mem1`, MX         191.34 um  layers 4 to 7, pins up
 register band        126.18 um  `rd_word` of `u_mem3`, its write mask expansion
 `u_mem3`, MX         191.34 um  layers 12 to 15, pins up
 ==================== ========== ==================================================
 
-The core (1799.28 um of rows) is sized from the netlist for 53% once routed:
-the cell area after scan replacement, 605,117 um2, grows by 1.19 through the
-clock tree, repair and hold buffers, as it did on earlier routes, and the core
-holds that at 53% plus the four macros. The die is 1,987,813 um2, under the
+The core (1716.12 um of rows) is sized from the netlist for 53% once routed:
+the cell area after scan replacement, 605,117 um2, grows by 1.11 through the
+clock tree, repair and hold buffers, as it did on the first route of release
+1.2's clock tree (run W20, where release 1.1's tree took 1.19), and the core
+holds that at 53% plus the four macros. The die is 1,896,324 um2, under the
 goal of 2,005,000 um2. The port band and the register band are sized for
 routing. `u_mem2` faces the port band, which holds its write and BIST sources,
 so it sits back to back with `u_mem0` and needs no register band of its own.
@@ -605,7 +606,10 @@ so it sits back to back with `u_mem0` and needs no register band of its own.
 - Global placement fills the side channels to a third of their rows, except
   beside `u_mem1`, where the channels hold no cells. Open there, they let
   datapath registers spread past `u_mem1` into the register band, and their
-  nets crossed the macro. The register band takes 30% and the port band 35%.
+  nets crossed the macro. The register band takes 20% and the port band 35%.
+  At 30% the register band took datapath cells once the datapath band
+  shrank to its present height, and their nets overflowed the west channel
+  beside `u_mem1` (run W21).
 - Rows stop 3.78 um from a macro's pin edge and 3.84 um from its sides, so
   that cell NWell keeps the 1.8 um of NW.b1 from the macro's NWell.
 - The pins sit in two groups over the side channels: BIST and the write port
@@ -617,7 +621,7 @@ so it sits back to back with `u_mem0` and needs no register band of its own.
 Top
 ~~~
 
-`tsf_top` is 4558.08 x 2230.20 um (2.04 to 1). A spine 400.68 um tall runs
+`tsf_top` is 4558.08 um wide and about 2147 um tall (about 2.12 to 1). A spine 400.68 um tall runs
 along the north edge, and the four partitions sit below it in a row,
 `u_strip0` at the west, all in R0 with their ports facing the spine.
 
@@ -711,17 +715,17 @@ Area and outline
 Item                                                  Value
 ===================================================== ===============
 cell area after scan replacement and tie cells         605,117 um2
-expected routed cell area, x 1.19                     720,089 um2
-free core at 53% routed utilization                   1,358,658 um2
+expected routed cell area, x 1.11                     671,680 um2
+free core at 53% routed utilization                   1,267,321 um2
 four macros, 4 x 784.48 x 191.34 um                   600,417 um2
-partition core, 476 rows of 3.78 um x 1090.56 um      1,962,223 um2
-outline, 1100.16 x 1806.84 um                         1,987,813 um2
-first placement, 53% / 1.12                           about 47.5%
+partition core, 454 rows of 3.78 um x 1090.56 um      1,871,532 um2
+outline, 1100.16 x 1723.68 um                         1,896,324 um2
+first placement, 53% / 1.04                           about 51%
 ===================================================== ===============
 
 Utilization is standard-cell area (no filler, decap, tap or antenna cells)
 over core area less macro area, measured on the routed partition. The clock
-tree, repair and hold buffers add about 11% of area after the first placement. A
+tree, repair and hold buffers add about 4% of area after the first placement. A
 routed cell area 3% off the expected one moves utilization by 1.6 points,
 outside the 53% +/- 1 window, so the growth factor is measured again on each
 route and the outline follows it.
@@ -730,9 +734,10 @@ The die follows from the partitions. Channels of width c centred at a quarter,
 a half and three quarters of the die width W need a partition pitch of W / 4,
 so W = 4 x (P + c) for a partition width P, with c / 2 left at the west and
 east ends. The 1100.16 um partition with 39.36 um channels gives W = 4558.08 um.
-The height is the 400.68 um spine, the 1806.84 um partition and a narrow south
-margin, 2230.20 um, so the outline is 2.04 to 1 and 10,165,430 um2, under the
-goal of 10,250,000 um2.
+The height is the 400.68 um spine, the 1723.68 um partition and a narrow south
+margin, about 2147 um, so the outline is about 2.12 to 1 and 9.79 mm2, under
+the goal of 10,250,000 um2. Release 1.1's top, on the 1806.84 um partition,
+was 4558.08 x 2230.20 um (2.04 to 1).
 
 The spine (about 1.39 mm2) holds the two FIFO macros (150,650 um2 each) and the
 top's estimated 14,000 cells, with room left for the broadcast buffers.
