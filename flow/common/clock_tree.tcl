@@ -85,8 +85,9 @@ set clock_buffer_loads {
 }
 
 # Longest half perimeter of a group, in um. A longer net is split again, because its wire alone
-# passes the slew limit behind an sg13g2_buf_16 (run W20's lane trees).
-set clock_group_reach 500.0
+# passes the slew limit behind an sg13g2_buf_16 (run W20's lane roots, about 1,900 um). At 500 um
+# the split added a level to the lanes' trees and 0.3 ns to the balance target (run W21b).
+set clock_group_reach 1000.0
 
 # Builds the tree below net, whose loads must all be clock inputs, and returns its leaf buffers.
 # With a root, the net's driver feeds one buffer beside it, which drives the top level.
