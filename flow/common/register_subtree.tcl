@@ -181,11 +181,12 @@ proc subtree_slot {} {
 # DELAY TO A TARGET
 # Buffers at one clock input (a dbITerm: a leaf's or root's input, a clock gate's clock pin or a
 # partition's clock pin) until the mean that the script returns comes within 35 ps below the
-# target, half the delay of the smallest buffer. Each buffer is an sg13g2_buf_8, or the cell
-# given, beside the input. Where the last one overshoots by more than 20 ps, it takes the size of
-# sg13g2_buf_1 to sg13g2_buf_16 that lands nearest the target, since one buffer's delay (about
-# 0.1 ns at slow) is coarser than the aim. Returns the number of buffers added.
-proc delay_to_target {input mean_script target name {cell sg13g2_buf_8}} {
+# target, half the delay of the smallest buffer. Each buffer is an sg13g2_buf_8, or the given
+# master, beside the input;
+# where the last one overshoots by more than 20 ps, it takes the size of sg13g2_buf_1 to
+# sg13g2_buf_16 that lands nearest the target, since one buffer's delay (about 0.1 ns at slow)
+# is coarser than the aim. Returns the number of buffers added.
+proc delay_to_target {input mean_script target name {master sg13g2_buf_8}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inst [$input getInst]
@@ -216,7 +217,7 @@ proc delay_to_target {input mean_script target name {cell sg13g2_buf_8}} {
         for {set pad 0} {$pad < $count} {incr pad} {
             set pin [subtree_pin $input]
             set buffer_name ${name}_$::subtree_count
-            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+            insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
                 -location [subtree_slot] -buffer_name $buffer_name -net_name $buffer_name
             incr added
         }
@@ -232,7 +233,7 @@ proc delay_to_target {input mean_script target name {cell sg13g2_buf_8}} {
         if {$mean > $target - 0.035} break
         set pin [subtree_pin $input]
         set buffer_name ${name}_$::subtree_count
-        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
             -location [subtree_slot] -buffer_name $buffer_name -net_name $buffer_name
         incr added
         estimate_parasitics -placement
@@ -244,14 +245,14 @@ proc delay_to_target {input mean_script target name {cell sg13g2_buf_8}} {
                 error "no buffer $buffer_name drives [[$input getInst] getName] after insert_buffer"
             }
             set buffer [$driver getInst]
-            set best [list [expr {abs($mean - $target)}] $cell]
-            foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-                if {$master eq $cell} continue
-                $buffer swapMaster [[ord::get_db] findMaster $master]
+            set best [list [expr {abs($mean - $target)}] $master]
+            foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+                if {$size eq $master} continue
+                $buffer swapMaster [[ord::get_db] findMaster $size]
                 estimate_parasitics -placement
                 set error [expr {abs([uplevel #0 $mean_script] - $target)}]
                 if {$error < [lindex $best 0]} {
-                    set best [list $error $master]
+                    set best [list $error $size]
                 }
             }
             $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
@@ -273,15 +274,15 @@ proc subtree_latest {leaves} {
 
 # The root is delayed until the latest leaf reaches the target, and each earlier leaf then until
 # its registers do. Returns the number of buffers added.
-proc subtree_trim {root leaves target} {
+proc subtree_trim {root leaves target {master sg13g2_buf_8}} {
     set name [string range [$root getName] 0 end-5]
-    set added [delay_to_target [$root findITerm A] [list subtree_latest $leaves] $target ${name}_delay]
+    set added [delay_to_target [$root findITerm A] [list subtree_latest $leaves] $target ${name}_delay $master]
     puts [format "CLOCK %s root: %d delay buffers, latest leaf %.3f ns, target %.3f ns" $name $added \
         [subtree_latest $leaves] $target]
     set index 0
     foreach leaf $leaves {
         set sinks [subtree_sinks $leaf]
-        set trims [delay_to_target [$leaf findITerm A] [list subtree_mean $sinks] $target ${name}_trim$index]
+        set trims [delay_to_target [$leaf findITerm A] [list subtree_mean $sinks] $target ${name}_trim$index $master]
         puts [format "CLOCK %s %s: %d registers at %.3f ns, %d trim buffers" $name [$leaf getName] [llength $sinks] \
             [subtree_mean $sinks] $trims]
         incr added $trims
