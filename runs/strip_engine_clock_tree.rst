@@ -109,6 +109,59 @@ count on place.odb), as the smaller datapath band spread its cells past
 took the channel's tracks. The register band is now capped at 20% of its
 rows instead of 30%, and the placed band holds 19,352 um2 (run W21b).
 
+W21b builds the partition on that floorplan from the synthesis netlist to
+the finish stage in 67 minutes (``make strip_engine-finish`` at 8 threads).
+Global routing ends with no overflow, detailed routing with no violation,
+and each ECO round routes only its changed nets again (574, 72 and fewer).
+R14's clock slew is sign-off's figure, W21b's the breakdown's.
+
+====================================== ============== ==============
+Figure, extracted, finish stage        R14            W21b
+====================================== ============== ==============
+insertion, slow / fast                 3.775 / 1.747  2.566 / 1.113
+clock drivers                          2,605          1,127
+utilization (own check)                52.64%         53.25%
+worst register clock slew, typical     109 ps         86 ps
+====================================== ============== ==============
+
+Sign-off on W21b (``make signoff-strip_engine`` in its build, without
+``--record``) passed every check but the record check, which compares the
+figures with release 1.1's recorded ones and failed on cell area, core and
+die area, power and wire length, all of which the new tree and outline
+change:
+
+====================================== ============== ==============
+Sign-off figure                        R14            W21b
+====================================== ============== ==============
+setup slack, slow                      +0.285 ns      +0.391 ns
+hold slack, fast                       +0.031 ns      +0.035 ns
+clock group power, peak window         21.675 mW      12.295 mW
+total power, peak window               74.163 mW      64.628 mW
+clock arrival, slow / fast             3.476 / 1.595  2.483 / 1.058
+port register skew                     0.295 ns       0.116 ns
+clock-pin slew, typical                109.02 ps      86.25 ps
+IR drop (static, partition alone)      2.93 mV        2.11 mV
+cell area                              720,823 um2    680,106 um2
+die area                               1,987,813 um2  1,896,324 um2
+====================================== ============== ==============
+
+.. image:: strip_engine_w21b.png
+
+W21b's routed partition (runs/strip_engine_w21b.png, written by
+``make strip_engine-picture`` from its final database): the port band, `u_mem2`
+and `u_mem0`, the datapath band, now 696.96 um tall, `u_mem1` with its empty
+side channels, the register band and `u_mem3`.
+
+The slow insertion misses 2.5 ns by 0.066 ns on the own measure (the port
+registers' mean, with no driving cell on the clock port). The CTS stage's balance target
+was 2.442 ns, against 2.260 ns in W20, because the 500 um group split added a
+level below the lanes' gates: lane 0's shifter took 0.866 ns below its gate,
+against 0.587 ns in W20 (breakdown on the CTS stage's estimate). A CTS stage
+on W21b's placement with the split at 1,000 um (run C9, 4 threads) balanced
+to 2.186 ns and put the port registers at 2.238 ns on the stage's own
+estimate, against 2.538 ns in W21b. Run W21c builds with it from W21b's
+placed database.
+
 Clock slews
 -----------
 

@@ -62,20 +62,26 @@ The RTL is frozen (`runs/rtl_freeze.rst`).
 
 Main carries the work toward release 1.2, which rebuilds the clock trees of
 both levels for insertion delay and clock power (doc/spec.rst, Clock trees).
-It has not been signed off, so **release 1.1 stands**, and every figure in
-the table below is release 1.1's. Measured so far on the partition alone
-(runs/strip_engine_clock_tree.rst):
+It has not been signed off, so **release 1.1 stands**, and every figure
+under "Targets and results" is release 1.1's. Measured so far, on the
+partition alone (runs/strip_engine_clock_tree.rst) and on the top with
+release 1.1's partition views (runs/top_clock_tree.rst):
 
 | Figure | Release 1.1 | Release 1.2 target | So far | Run |
 |---|---|---|---|---|
-| partition insertion, slow / fast | 3.775 / 1.747 ns | at most 2.5 / 1.2 ns | 2.329 / 1.010 ns at the trim stage, extracted | W20 |
-| partition clock drivers | 2,605 | | 972 | W20 |
-| partition clock group power, typical, peak window | 21.675 mW | at most 16.9 mW | 10.305 mW by flow/common/clock_power.tcl, not sign-off's | W20 |
-| utilization | 52.64% | 53% | 49.02% on the old outline; outline set again in W21 | W20 |
+| partition insertion, slow / fast (own measure) | 3.775 / 1.747 ns | at most 2.5 / 1.2 ns | 2.566 / 1.113 ns on the finish stage, extracted | W21b |
+| partition clock group power, peak window | 21.675 mW | at most 16.9 mW | 12.295 mW (sign-off) | W21b |
+| partition setup / hold | +0.285 / +0.031 ns | no lower | +0.391 / +0.035 ns (sign-off) | W21b |
+| partition clock drivers | 2,605 | | 1,127 | W21b |
+| utilization | 52.64% | 53% | 53.25% on 1100.16 x 1723.68 um | W21b |
+| top insertion, slow / fast (own measure) | 6.673 / 2.933 ns | at most 4.5 / 2.0 ns | 5.514 / 2.346 ns, finish stage | runs/top_clock_tree.rst |
+| top clock group power | 11.097 mW | at most 6.5 mW | 5.530 mW by flow/common/clock_power.tcl | runs/top_clock_tree.rst |
 
-The top's tree (item of the same release) and its views, the release run and
-sign-off at both levels are still to come. The ECO rounds now route only the
-nets they change (runs/eco_incremental_route.rst).
+Sign-off on W21b passed every check but the record check, which compares
+with release 1.1's recorded figures (runs/strip_engine_clock_tree.rst).
+The top has not yet been built on the new partition's views, and the release
+run with sign-off at both levels is still to come. The ECO rounds now route
+only the nets they change (runs/eco_incremental_route.rst).
 
 ## Targets and results
 
