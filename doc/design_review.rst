@@ -437,11 +437,12 @@ build's run named in the last column has been made.
        about 30,000 um2 of clock buffers gives about 50.5%, outside the own
        check's band.
      - medium
-     - Open. After the first routed build of the new trees, the partition's
-       outline is set again from its routed cell area for 53% by the method
-       of runs/strip_engine_floorplan.rst, and the top follows with an
-       aspect of about 2:1 and channels of at most 40 um, within the
-       die-area goals.
+     - Partly closed. The partition's outline was set again from run W20's
+       routed growth (1.11) by the floorplan stage's own sizing, to 1100.16 x
+       1723.68 um, and run W21b reads 53.25% on it. The register band was
+       capped at 20% to keep the routing beside `u_mem1` clear. The top,
+       which follows the partition's height (about 4558 x 2147 um), has not
+       been built on it yet.
      - own utilization, aspect and channel checks and sign-off's goals on
        the release build
    * - DR-32
@@ -450,10 +451,10 @@ build's run named in the last column has been made.
        at slow, and a leaf of eight clock pins needs more than a size-1
        driver.
      - low
-     - Open. Every gate drives one buffer beside it, and leaves are sized
-       at slow: sg13g2_buf_4 up to 90 fF (0.16 ns of slew at slow) and
-       sg13g2_buf_8 up to 180 fF. Stages and clock power are recounted in
-       the specification.
+     - Partly closed. Every gate drives one buffer beside it, and leaves are
+       sized for 120 ps at slow (sg13g2_buf_4 up to 60 fF, sg13g2_buf_8 up
+       to 120 fF). On run W21b the gates' clock pins see at most 88 ps at
+       slow and sign-off's clocks check reads 86.25 ps at typical.
      - sign-off's electrical check at slow and its clocks check at typical
        on the release build
 
@@ -489,8 +490,11 @@ against the requirements and the plan alone. Its findings follow.
        slew at slow. Sign-off's clocks check reads register clock pins only.
      - high
      - Open. The spacing leaves a third of the slew limit in hand for the
-       splits (doc/spec.rst, Clock trees). The slew at every clock buffer
-       and gate input is to be read from the extracted design.
+       splits (doc/spec.rst, Clock trees). The clock breakdown now reads the
+       slew at every clock input. On run W21b 98 tree buffer inputs pass
+       0.15 ns at slow, the worst 0.452 ns behind the root of
+       `clk_core_regs`, whose registers lie in every band. No register or
+       gate clock pin does.
      - slew report at every clock-tree input pin at slow and typical on
        the extracted partition and top
    * - DR-35
@@ -535,9 +539,10 @@ against the requirements and the plan alone. Its findings follow.
        90 fF gives 0.16 ns at slow, and no check reads buffer, gate or macro
        clock pins.
      - medium
-     - Open. Sign-off's clocks check at typical is the specification's
-       limit. The leaves' slew at slow is to be read on the extracted
-       design, and the thresholds lowered if any leaf passes 150 ps there.
+     - Closed for the registers. Run W20 had one register clock pin at
+       0.152 ns at typical. The leaves are now sized for 120 ps at slow, and
+       on run W21b no register clock pin passes 0.129 ns at slow or 0.086 ns
+       at typical (``make clock-breakdown``'s slew table).
      - the slew report of DR-34
    * - DR-40
      - The ungated roots' place in the tree was unclear, and `clk_core_regs`
