@@ -413,20 +413,20 @@ corners to about 0.07 ns per ns of delay.
 Insertion                             Slow             Fast
 ===================================== ================ ================
 partition, target                     at most 2.5 ns   at most 1.2 ns
-partition, trim stage, extracted      2.33 ns          1.01 ns
+partition, finish stage, extracted    2.29 ns          1.01 ns
 top, target                           at most 4.5 ns   at most 2.0 ns
 top, expected                         about 4.2 ns     about 1.9 ns
 ===================================== ================ ================
 
-The partition's figures are from run W20 (runs/strip_engine_clock_tree.rst).
+The partition's figures are from run W21c (runs/strip_engine_clock_tree.rst).
 The top's insertion is the partitions' pin arrival, about 1.9 ns at slow and
 0.9 ns at fast, plus the partition's insertion, so the top's fast figure has
 little room under its target. The shared delay is sized at slow, and one
 sg13g2_dlygate4sd3_1 is about 0.58 ns there, so the trims take up to 0.3 ns
 of residue. The clock group's power at typical over the
-peak window is about 10 mW at the partition by the CTS stage's estimate (run
-W20, flow/common/clock_power.tcl), against 20.9 mW by the same estimate on
-release 1.1, and the top's is about 5.7 mW (runs/top_clock_tree.rst).
+peak window is 10.83 mW at the partition by sign-off's power check (run W21c),
+against 21.68 mW on release 1.1, and the top's is about 5.5 mW by
+flow/common/clock_power.tcl (runs/top_clock_tree.rst).
 
 Crossings
 ~~~~~~~~~

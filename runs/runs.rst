@@ -66,6 +66,7 @@ strip_engine      W20: ECO round 1 after its repair, stopped   eco       +0.086 
 strip_engine      W21: outline for 53% (1100.16 x 1723.68 um)  groute                               919       no   not recorded strip_engine_clock_tree.rst
 strip_engine      W21b: register band at 20%, sign-off         signoff   +0.391   0        +0.035   0         0    680,106      strip_engine_clock_tree.rst
 strip_engine      C9: W21b placed, groups split beyond 1 mm    cts       0.00     0.00     0.00     not run   no   not recorded strip_engine_clock_tree.rst
+strip_engine      W21c: groups split beyond 1 mm, sign-off     signoff   +0.339   0        +0.032   0         0    674,937      strip_engine_clock_tree.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst

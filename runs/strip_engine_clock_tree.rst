@@ -162,6 +162,39 @@ to 2.186 ns and put the port registers at 2.238 ns on the stage's own
 estimate, against 2.538 ns in W21b. Run W21c builds with it from W21b's
 placed database.
 
+Groups split beyond 1 mm (run W21c)
+-----------------------------------
+
+W21c is W21b from its placed database on, with groups split only beyond
+1,000 um (``make strip_engine-finish`` and ``make signoff-strip_engine`` in its
+own build). Sign-off again passed every check but the record check (cell,
+core and die area, power and wire length against release 1.1's record).
+
+====================================== ============== ============== ==============
+Figure                                 R14            W21b           W21c
+====================================== ============== ============== ==============
+own insertion, slow / fast, extracted  3.775 / 1.747  2.566 / 1.113  2.293 / 1.005
+sign-off clock arrival, slow / fast    3.476 / 1.595  2.483 / 1.058  2.247 / 0.968
+setup slack, slow (sign-off)           +0.285 ns      +0.391 ns      +0.339 ns
+hold slack, fast (sign-off)            +0.031 ns      +0.035 ns      +0.032 ns
+clock group power (sign-off)           21.675 mW      12.295 mW      10.827 mW
+total power (sign-off)                 74.163 mW      64.628 mW      63.131 mW
+clock drivers                          2,605          1,127          968
+port register skew (sign-off)          0.295 ns       0.116 ns       0.186 ns
+clock-pin slew, typical (sign-off)     109.02 ps      86.25 ps       127.24 ps
+IR drop, partition alone (sign-off)    2.93 mV        2.11 mV        2.01 mV
+utilization (own check)                52.64%         53.25%         52.83%
+====================================== ============== ============== ==============
+
+W21c meets the partition's release 1.2 targets for insertion (2.5 / 1.2 ns),
+clock power (16.9 mW) and utilization, with setup and hold no lower than
+release 1.1's. The clock-pin slew rose to 127 ps at typical, and two register
+clock pins pass 0.15 ns at slow (g_lane[1].slot_bits[238], 0.168 ns), behind
+the longer nets that the coarser split leaves. The 86 tree buffer inputs over
+0.15 ns at slow remain (DR-34).
+
+.. image:: strip_engine_w21c.png
+
 Clock slews
 -----------
 
@@ -195,4 +228,5 @@ What is open
   area (DR-31).
 - The lanes' trees spread 0.37 to 0.60 ns from their earliest to their
   latest register at slow, as in release 1.1. No gate copies were made.
-- Sign-off was not run on W20, and the top was not rebuilt on its views.
+- Sign-off was not run on W20. Neither W21b nor W21c was built from a clean
+  checkout, and the top was not rebuilt on their views.

@@ -69,16 +69,17 @@ release 1.1's partition views (runs/top_clock_tree.rst):
 
 | Figure | Release 1.1 | Release 1.2 target | So far | Run |
 |---|---|---|---|---|
-| partition insertion, slow / fast (own measure) | 3.775 / 1.747 ns | at most 2.5 / 1.2 ns | 2.566 / 1.113 ns on the finish stage, extracted | W21b |
-| partition clock group power, peak window | 21.675 mW | at most 16.9 mW | 12.295 mW (sign-off) | W21b |
-| partition setup / hold | +0.285 / +0.031 ns | no lower | +0.391 / +0.035 ns (sign-off) | W21b |
-| partition clock drivers | 2,605 | | 1,127 | W21b |
-| utilization | 52.64% | 53% | 53.25% on 1100.16 x 1723.68 um | W21b |
+| partition insertion, slow / fast (own measure) | 3.775 / 1.747 ns | at most 2.5 / 1.2 ns | 2.293 / 1.005 ns on the finish stage, extracted | W21c |
+| partition clock group power, peak window | 21.675 mW | at most 16.9 mW | 10.827 mW (sign-off) | W21c |
+| partition setup / hold | +0.285 / +0.031 ns | no lower | +0.339 / +0.032 ns (sign-off) | W21c |
+| partition clock drivers | 2,605 | | 968 | W21c |
+| utilization | 52.64% | 53% | 52.83% on 1100.16 x 1723.68 um | W21c |
 | top insertion, slow / fast (own measure) | 6.673 / 2.933 ns | at most 4.5 / 2.0 ns | 5.514 / 2.346 ns, finish stage | runs/top_clock_tree.rst |
 | top clock group power | 11.097 mW | at most 6.5 mW | 5.530 mW by flow/common/clock_power.tcl | runs/top_clock_tree.rst |
 
-Sign-off on W21b passed every check but the record check, which compares
-with release 1.1's recorded figures (runs/strip_engine_clock_tree.rst).
+Sign-off on W21c, a partition build that did not start from a clean checkout,
+passed every check but the record check, which compares with release 1.1's
+recorded figures (runs/strip_engine_clock_tree.rst).
 The top has not yet been built on the new partition's views, and the release
 run with sign-off at both levels is still to come. The ECO rounds now route
 only the nets they change (runs/eco_incremental_route.rst).
