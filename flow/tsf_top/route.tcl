@@ -82,6 +82,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # global_route stops on congestion without writing anything, so congestion is allowed and
 # the overflow is read from its report. Detailed routing starts only from none. A full
 # global route takes seconds here, so it is run again after each repair.
+# Every call names its own congestion report: a call without one wrote its markers to a
+# file with a garbled name in the working directory, as the router keeps the name of the
+# call before it after Tcl has freed it (runs/top_clock_tree.rst).
 proc route_overflow {command} {
     tee -variable log $command
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
@@ -125,7 +128,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 global_connect
-set overflow [route_overflow {global_route -allow_congestion -verbose}]
+set overflow [route_overflow [list global_route -allow_congestion -verbose -congestion_report_file $reports/groute_repair_congestion.rpt]]
 if {$overflow} {
     stage_fail "global routing after repair leaves $overflow overflow"
 }
@@ -135,7 +138,7 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 detailed_placement
 check_placement -verbose
 global_connect
-set overflow [route_overflow {global_route -allow_congestion -verbose}]
+set overflow [route_overflow [list global_route -allow_congestion -verbose -congestion_report_file $reports/groute_antenna_congestion.rpt]]
 if {$overflow} {
     stage_fail "global routing after antenna repair leaves $overflow overflow"
 }

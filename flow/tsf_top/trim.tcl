@@ -12,7 +12,10 @@ source flow/common/clock_trim.tcl
 # port-register mean (flow/strip_engine/abstract.tcl), which the views give with the
 # constraints' late derate; the derate comes off here, as the round measures nominal delays.
 # The timing ECO rounds that follow repair the data paths on the trimmed clocks.
-read_checkpoint route
+# One round a session (ROUNDS below): the first reads the routed database, each later one the
+# database that the round before it routed again.
+set first_round [expr {[info exists ::env(TRIM_ROUND)] ? $::env(TRIM_ROUND) : 1}]
+read_checkpoint [expr {$first_round == 1 ? "route" : "trim_round"}]
 set ::clock_tree_built 1
 require_constraints sdc/tsf_top.func.sdc
 unset_timing_derate
@@ -104,14 +107,25 @@ proc tree_means {} {
 
 # ROUNDS
 # As in the partition's trim stage (flow/strip_engine/trim.tcl): extract, measure, trim, and route
-# again as the timing ECO does; the database is written before each extraction.
-set report [open $reports/trim.rpt w]
-puts $report "# offsets in ns, extracted, nominal delays: each partition's port registers against the top's gated"
-puts $report "# boundary registers of the copy, and the boundary tree clk_core_boundary against the partitions' mean"
-puts $report "# round  group                slow     fast    buffers"
+# again as the timing ECO does; the database is written before each extraction. Each round
+# runs in a session of its own, as each timing ECO round does. Once a session has routed in
+# detail, the router keeps its copy of the design, and the next round's incremental global
+# route updates that copy's pin access for the changed cells: on the top built on run W21c's
+# partition, the second round took out a delay buffer of the CTS stage, and that update
+# stopped on signal 11 in FlexGCWorker::initDesign under GlobalRouter::endIncremental. A
+# round that routes again writes trim_round.odb and the number of the next round to
+# trim_next, and the make rule starts the next session (flow/tsf_top/tsf_top.mk).
+file delete $build_dir/trim_next
+set report [open $reports/trim.rpt [expr {$first_round == 1 ? "w" : "a"}]]
+if {$first_round == 1} {
+    puts $report "# offsets in ns, extracted, nominal delays: each partition's port registers against the top's gated"
+    puts $report "# boundary registers of the copy, and the boundary tree clk_core_boundary against the partitions' mean"
+    puts $report "# round  group                slow     fast    buffers"
+}
 set aim 0.05
 set done 0
-for {set round 1} {$round <= 4} {incr round} {
+set next_round 0
+for {set round $first_round} {$round <= 4} {incr round} {
     write_db build/tsf_top/trim.odb
     eco_start_route
     eco_parasitics $build_dir/trim_extracted.spef
@@ -176,8 +190,16 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$violations} {
         puts "WARNING the trim's detailed route leaves $violations violations, see $reports/trim_drc.rpt"
     }
+    write_db $build_dir/trim_round.odb
+    set next_round [expr {$round + 1}]
+    break
 }
 close $report
-if {!$done} {
+if {$next_round} {
+    set channel [open $build_dir/trim_next w]
+    puts $channel $next_round
+    close $channel
+    puts "TRIM round [expr {$next_round - 1}] routed, round $next_round follows in a new session"
+} elseif {!$done} {
     puts "WARNING the top's boundary clocks are not within $aim ns, see $reports/trim.rpt"
 }

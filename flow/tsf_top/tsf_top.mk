@@ -87,10 +87,26 @@ $(TSF_TOP_BUILD)/route.odb: $(call hashed,$(TSF_TOP_BUILD)/cts.odb $(TSF_TOP_COM
 	$(call tsf_top_stage,route,route,10800)
 
 # The clock trim delays the partitions' clock pins and the boundary tree on the extracted
-# routed wires until the boundary registers meet, and routes again.
+# routed wires until the boundary registers meet, and routes again. Each round is a session of
+# its own: a round that routes again names the next in trim_next (flow/tsf_top/trim.tcl), and
+# every round's log goes into logs/trim.log.
 $(TSF_TOP_BUILD)/trim.odb: $(call hashed,$(TSF_TOP_BUILD)/route.odb $(TSF_TOP_COMMON) flow/tsf_top/trim.tcl \
 		flow/tsf_top/clocks.tcl flow/common/clock_trim.tcl flow/common/eco.tcl)
-	$(call tsf_top_stage,trim,trim,7200)
+	@mkdir -p $(TSF_TOP_BUILD)/logs
+	@rm -f $(TSF_TOP_BUILD)/trim_next $(TSF_TOP_BUILD)/trim_round.odb $(TSF_TOP_BUILD)/logs/trim.log
+	round=1; while [ $$round -le 4 ]; do \
+	    $(TSF_TOP_ENV) TRIM_ROUND=$$round timeout 7200 $(TSF_TOP_OPENROAD) flow/tsf_top/trim.tcl \
+	        > $(TSF_TOP_BUILD)/logs/trim_round$$round.log 2>&1; status=$$?; \
+	    cat $(TSF_TOP_BUILD)/logs/trim_round$$round.log >> $(TSF_TOP_BUILD)/logs/trim.log; \
+	    [ $$status -eq 0 ] || { tail -20 $(TSF_TOP_BUILD)/logs/trim_round$$round.log; exit 1; }; \
+	    [ -f $(TSF_TOP_BUILD)/trim_next ] || break; \
+	    next=$$(cat $(TSF_TOP_BUILD)/trim_next); \
+	    [ "$$next" -gt $$round ] || { echo "trim_next names round $$next after round $$round"; exit 1; }; \
+	    round=$$next; \
+	done; \
+	[ ! -f $(TSF_TOP_BUILD)/trim_next ] || { echo "the trim names a round after round 4"; exit 1; }
+	$(TSF_TOP_ENV) STAGE=trim MODE=shift timeout 600 $(TSF_TOP_OPENROAD) flow/tsf_top/mode_check.tcl \
+		> $(TSF_TOP_BUILD)/logs/trim_shift.log 2>&1 || { tail -20 $(TSF_TOP_BUILD)/logs/trim_shift.log; exit 1; }
 
 # The timing ECO repairs on the extracted routed wires and routes again what it touched.
 $(TSF_TOP_BUILD)/eco.odb: $(call hashed,$(TSF_TOP_BUILD)/trim.odb $(TSF_TOP_COMMON) flow/tsf_top/eco.tcl \
