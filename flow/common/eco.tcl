@@ -119,8 +119,23 @@ proc eco_changed_nets {block old_connections} {
 
 # Only the changed nets lose their wires. The detailed route adds theirs around the wires
 # that every other net keeps. Returns the number of changed nets.
-proc eco_clear_wires {block old_connections} {
+#
+# With ndr set, every net on a non-default rule loses its wires too, changed or not. The router
+# marks the kept wires of the top's clock nets on the clk_trunk rule for Metal1 spacing and
+# routes parts of them again (runs/eco_incremental_route.rst); on the top built on run W21c's
+# partition, five of those nets came back from such a round broken, and the next session's
+# detailed route stopped on them (DRT-0206, a pin not visited), with nothing changed
+# (runs/top_clock_tree.rst). Routed whole from their guides, as in the route stage, they read
+# back connected. The partition's rounds keep every unchanged wire.
+proc eco_clear_wires {block old_connections {ndr 0}} {
     set changed [eco_changed_nets $block $old_connections]
+    if {$ndr} {
+        foreach net [$block getNets] {
+            if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $changed} {
+                lappend changed [$net getName]
+            }
+        }
+    }
     foreach name $changed {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
@@ -233,7 +248,7 @@ proc eco_detailed_route {block report} {
 
 # A net that still breaks the antenna rule gets a diode and is routed again, as in the route
 # stage. Rerouted nets can break the rule again, so this repeats up to three times.
-proc eco_antennas {block report drc_report} {
+proc eco_antennas {block report drc_report {ndr 0}} {
     set violations [drt::detailed_route_num_drvs]
     for {set round 1} {$round <= 3} {incr round} {
         tee -file $report {check_antennas -verbose}
@@ -245,7 +260,7 @@ proc eco_antennas {block report drc_report} {
         repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
         eco_legalize $block $old_cells
         global_connect
-        puts "ECO antenna round $round: [eco_clear_wires $block $old_connections] changed nets routed again in detail"
+        puts "ECO antenna round $round: [eco_clear_wires $block $old_connections $ndr] changed nets routed again in detail"
         set violations [eco_detailed_route $block $drc_report]
         puts "ECO antenna round $round: $violations violations"
     }

@@ -54,10 +54,10 @@ global_connect
 
 # REROUTE
 puts "ECO [eco_end_route $reports/eco_congestion.rpt] nets routed again globally"
-puts "ECO [eco_clear_wires $block $old_connections] changed nets routed again in detail"
+puts "ECO [eco_clear_wires $block $old_connections 1] changed and non-default-rule nets routed again in detail"
 set violations [eco_detailed_route $block $reports/eco_drc.rpt]
 puts "ECO $violations violations"
-set violations [eco_antennas $block $reports/eco_antennas.txt $reports/eco_drc.rpt]
+set violations [eco_antennas $block $reports/eco_antennas.txt $reports/eco_drc.rpt 1]
 if {$violations} {
     puts "WARNING the ECO's detailed route leaves $violations violations, see $reports/eco_drc.rpt"
 }

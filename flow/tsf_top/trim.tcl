@@ -184,9 +184,9 @@ for {set round $first_round} {$round <= 4} {incr round} {
     check_placement -verbose
     global_connect
     puts "TRIM [eco_end_route $reports/trim_congestion.rpt] nets routed again globally"
-    puts "TRIM [eco_clear_wires $block $old_connections] changed nets routed again in detail"
+    puts "TRIM [eco_clear_wires $block $old_connections 1] changed and non-default-rule nets routed again in detail"
     set violations [eco_detailed_route $block $reports/trim_drc.rpt]
-    set violations [eco_antennas $block $reports/trim_antennas.txt $reports/trim_drc.rpt]
+    set violations [eco_antennas $block $reports/trim_antennas.txt $reports/trim_drc.rpt 1]
     if {$violations} {
         puts "WARNING the trim's detailed route leaves $violations violations, see $reports/trim_drc.rpt"
     }
