@@ -211,3 +211,123 @@ Recommendations
   after the first, and check that no marker file lands in the working
   directory.
 - Build the top against the new partition's views and run sign-off.
+
+Build on run W21c's partition (trial T21c)
+------------------------------------------
+
+The top was then built on the views of run W21c's partition
+(/var/cache/tsf-W21c/strip_engine/abstract), in the W21c build folder, with
+main's flow from synthesis to the finish stage. The partition's views give
+2.184 ns at slow and 0.957 ns at fast (nominal) for the port registers. This
+build is trial T21c; its sign-off is given below the fixes.
+
+The CTS stage set the target at 4.080 ns at slow, the partitions' pins plus
+the views' insertion. The latest register group stood at 3.299 ns before the
+shared delay, which took two cells (sg13g2_dlygate4sd3_1 and sg13g2_buf_2,
+0.763 ns at slow and 0.296 ns at fast), where release 1.1's partition needed
+four and 2.183 ns. The groups then lay between 3.026 and 4.069 ns, and 2
+coarse and 155 fine balance buffers brought them within 4.054 to 4.163 ns
+(reports/cts_tree_balance.txt). The CTS stage's group spread was 0.100 ns at
+slow; on the trim stage's first extraction it was 0.217 ns at slow and
+0.114 ns at fast, so both stages' warnings fired, as in the build on release
+1.1's views.
+
+Trim stage: two faults of the installed router
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+First, the trim stage stopped on signal 11 in its second round
+(/var/cache/tsf-W21c-top.log), in the incremental global route's update of
+the detailed router's pin access::
+
+    3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+    ...
+    11# drt::FlexPA::updateDirtyInsts()
+    12# drt::TritonRoute::updateDirtyPAData()
+    13# grt::GlobalRouter::updateDirtyRoutes(bool)
+    14# grt::GlobalRouter::endIncremental(bool)
+
+That round had taken out one of the CTS stage's delay buffers on the boundary
+tree (``trim_remove``) and added a trim at ``u_strip3``. The first round,
+which ran before any detailed route of the session, did not crash. Once a
+session has routed in detail, the router keeps its copy of the design, and
+the next incremental global route updates that copy's pin access for the
+changed cells. This is the crash that the build on release 1.1's views could
+not reproduce (Trim stage crash, above). The route stage also left two files
+with garbled names in the working folder again: its global routes after the
+first one passed no congestion report.
+
+Fix (f1b6385): each trim round runs in a session of its own, as each timing
+ECO round already did. A round that routes again writes ``trim_round.odb``
+and the number of the next round to ``trim_next``, and the make rule starts
+the next session; every round's log is also gathered in logs/trim.log. Every
+global route of the top's route stage now names its own congestion report.
+
+Second, the next build's second round got past the global route and stopped
+in the detailed route (DRT-0206, checkConnectivity) on five clock nets on the
+clk_trunk rule (``clk_core_strips_east_1_clk``, ``clk_core_strips_trunk_1_clk``,
+``clk_core_top_west_0_clk``, ``clk_core_top_trunk_1_clk`` and
+``clk_core_strips_leaf3_0_clk``), each with a pin not visited. None of the
+five had changed in that round. A test session that read the first round's
+output and ran the detailed route with nothing changed stopped on the same
+five nets, and the same test on the route stage's database passed. The first
+round's incremental detailed route, which routes parts of the kept
+non-default-rule clock nets again to clear Metal1 spacing markers
+(runs/eco_incremental_route.rst, Nets that the router routes again), had
+written them in a form that the router then reads back open.
+
+Fix (7a7d646): at the top, the trim rounds, the three timing ECO rounds and
+their antenna rounds clear the wires of every net on a non-default rule as
+well as those of the changed nets, and the router routes them whole from
+their guides, as the route stage does (``eco_clear_wires`` with its ``ndr``
+argument). The partition keeps every unchanged wire: its rounds passed
+sign-off on run W21c.
+
+With both fixes the trim stage ran four rounds without a fault, and the
+three ECO rounds routed 586, 232 and 176 nets in detail, of which 164 are the
+clock nets on the rule (logs/trim.log, eco.log, eco2.log, eco3.log).
+
+The cost is that those clock nets take new wires in every round, and with
+them new arrivals. The partitions' pins, which the trim did not touch, moved
+by up to 0.135 ns from one round to the next (reports/trim.rpt, ns, slow and
+fast, positive where the partition's port registers are early):
+
+================= ================= ================= ================= =================
+Clock pin         round 1           round 2           round 3           round 4
+================= ================= ================= ================= =================
+u_strip0/clk_core -0.147 / -0.103   -0.012 / -0.036   -0.102 / -0.075   -0.101 / -0.073
+u_strip1/clk_core -0.142 / -0.109   -0.022 / -0.062   -0.113 / -0.103   -0.111 / -0.099
+u_strip2/clk_core -0.061 / -0.074   -0.004 / -0.063   -0.038 / -0.074   -0.040 / -0.075
+u_strip3/clk_core -0.033 / -0.064   +0.024 / -0.053   -0.010 / -0.064   -0.012 / -0.065
+clk_core_boundary +0.005 / +0.007   -0.093 / -0.030   +0.068 / +0.037   -0.047 / -0.014
+================= ================= ================= ================= =================
+
+The trim can only delay a pin, and the partitions' port registers are late
+here, so it changed only the boundary tree (a buffer out in round 2, one in
+round 3) and stopped after the fourth measure at 0.111 ns, over its 0.05 ns
+aim, with its warning. The boundary pairs' bound is 0.3 ns; the pairs
+themselves are measured on the release build (runs/release_1_2.rst).
+
+Results of trial T21c
+~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-breakdown`` on the finish stage's database, without the power
+column (/var/cache/tsf-W21c/clock_breakdown_trial):
+
+=============================================== ====================
+Figure                                          T21c final
+=============================================== ====================
+clk_core insertion, slow / fast                 3.909 / 1.649 ns
+partition pin arrival, slow                     1.699 to 1.742 ns
+shared delay, slow / fast (CTS estimate)        0.763 / 0.296 ns
+clk_core drivers                                858
+setup WNS, slow (finish stage)                  +0.563 ns
+hold WNS, fast (finish stage)                   +0.082 ns
+instances                                       107,020
+=============================================== ====================
+
+The 858 clk_core drivers are 475 tree buffers, 149 trims (139 sg13g2_buf_2),
+153 leaves, 35 gates, 24 spine branch repeaters, 14 delay cells, 4 macro
+clock buffers, 2 pin buffers and the 2 shared delay cells. The insertion
+targets (4.5 / 2.0 ns) are met on this trial. At slow 9 register clock pins
+pass 0.15 ns (worst 0.163 ns) and 51 tree buffer inputs do (worst 0.422 ns at
+``clk_core_boundary_leaf0/A``); at fast none of the register pins does.

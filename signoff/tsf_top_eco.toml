@@ -106,6 +106,6 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 sources.VDD = [["TopMetal2", 1139.52, 21.78], ["TopMetal2", 2279.04, 21.78], ["TopMetal2", 3418.56, 21.78],
-               ["TopMetal2", 1139.52, 2184.08], ["TopMetal2", 2279.04, 2184.08], ["TopMetal2", 3418.56, 2184.08]]
+               ["TopMetal2", 1139.52, 2101.13], ["TopMetal2", 2279.04, 2101.13], ["TopMetal2", 3418.56, 2101.13]]
 sources.VSS = [["TopMetal2", 1139.52, 45.78], ["TopMetal2", 2279.04, 45.78], ["TopMetal2", 3418.56, 45.78],
-               ["TopMetal2", 1139.52, 2208.08], ["TopMetal2", 2279.04, 2208.08], ["TopMetal2", 3418.56, 2208.08]]
+               ["TopMetal2", 1139.52, 2125.13], ["TopMetal2", 2279.04, 2125.13], ["TopMetal2", 3418.56, 2125.13]]

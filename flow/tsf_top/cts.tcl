@@ -245,6 +245,65 @@ foreach setting {wire_segment_distance_unit distance_between_buffers buffer_list
 clock_tree_synthesis -clk_nets [join $tree_roots] {*}$tree_options
 detailed_placement
 
+# FANOUT
+# The builder leaves out the buffers of H-tree levels whose segments are short, and the root
+# then drives the buffers of the level below them: on trial T21c four of its roots
+# (clkbuf_0_clk_core_top_leaf3_0_clk_regs among them) drove 16 buffers each, over the kit's
+# fanout limit of 8, which sign-off's electrical check holds (runs/top_clock_tree.rst). The
+# loads of each of the builder's buffers that drives more than 8 are split by place, west to
+# east, into groups of at most 8, each behind an sg13g2_buf_8 at the group's centre. The
+# balance below takes the added level with the rest of the group's delay.
+proc split_clock_fanout {block limit} {
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        set count [llength $loads]
+        if {$count <= $limit} continue
+        set groups [expr {int(ceil(double($count) / $limit))}]
+        if {$groups > $limit} {
+            stage_fail "[$inst getName] drives $count clock inputs, more than $limit groups of $limit"
+        }
+        set size [expr {int(ceil(double($count) / $groups))}]
+        set loads [lsort -real -index 0 $loads]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set sx 0.0
+            set sy 0.0
+            set pins {}
+            foreach member $members {
+                lassign $member x y iterm
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                lappend pins [subtree_pin $iterm]
+            }
+            set n [llength $members]
+            set location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
+            set name [$inst getName]_split$group
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [subtree_pin $output]] -load_pins $pins \
+                -location $location -buffer_name $name -net_name ${name}_clk
+            incr added
+        }
+        puts "CLOCK [$inst getName] drove $count clock inputs, now $groups buffers of at most $size"
+    }
+    return $added
+}
+puts "CLOCK [split_clock_fanout $block 8] buffers split the builder's clock nets to a fanout of 8"
+detailed_placement
+
 # The tree builder leaves the wire from clk_host's input buffer to the root of its tree
 # unbuffered, and repeaters every 500 um make the estimate and the wire agree. The branches are
 # kept out of that repair, whose buffers would break their symmetry: they leave the clock while
