@@ -4,18 +4,18 @@ strip_engine,bench_load_cycles,6144
 strip_engine,bench_peak_end_ns,463973
 strip_engine,bench_peak_start_ns,325893
 strip_engine,bench_vote_cycles,16442
-strip_engine,cell_area_um2,720823
-strip_engine,core_area_um2,1.96222e+06
-strip_engine,die_area_um2,1.98781e+06
+strip_engine,cell_area_um2,674937
+strip_engine,core_area_um2,1.87153e+06
+strip_engine,die_area_um2,1.89632e+06
 strip_engine,excepted_endpoints,0
 strip_engine,exceptions,4
-strip_engine,hold_slack_ns,0.030842
+strip_engine,hold_slack_ns,0.031935
 strip_engine,period_ns,8.68
-strip_engine,power_mw,74.1631
-strip_engine,setup_slack_ns,0.285324
+strip_engine,power_mw,63.1307
+strip_engine,setup_slack_ns,0.339421
 strip_engine,synth_cells,30049
 strip_engine,timed_endpoints,22729
-strip_engine,wire_length_um,3.28061e+06
+strip_engine,wire_length_um,3.0974e+06
 tsf_top,bench_lanes,2
 tsf_top,bench_load_cycles,6144
 tsf_top,bench_peak_end_ns,463973
