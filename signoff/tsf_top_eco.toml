@@ -106,6 +106,6 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 sources.VDD = [["TopMetal2", 1139.52, 21.78], ["TopMetal2", 2279.04, 21.78], ["TopMetal2", 3418.56, 21.78],
-               ["TopMetal2", 1139.52, 2101.13], ["TopMetal2", 2279.04, 2101.13], ["TopMetal2", 3418.56, 2101.13]]
+               ["TopMetal2", 1139.52, 2135.08], ["TopMetal2", 2279.04, 2135.08], ["TopMetal2", 3418.56, 2135.08]]
 sources.VSS = [["TopMetal2", 1139.52, 45.78], ["TopMetal2", 2279.04, 45.78], ["TopMetal2", 3418.56, 45.78],
-               ["TopMetal2", 1139.52, 2125.13], ["TopMetal2", 2279.04, 2125.13], ["TopMetal2", 3418.56, 2125.13]]
+               ["TopMetal2", 1139.52, 2159.08], ["TopMetal2", 2279.04, 2159.08], ["TopMetal2", 3418.56, 2159.08]]

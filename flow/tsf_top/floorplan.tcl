@@ -48,6 +48,10 @@ set strip_top [expr {$strip_y + $strip_height}]
 set spine_minimum 400.0
 
 set die_width [expr {4 * $strip_width + 3 * $channel + 2 * $side_margin}]
+# The requirements ask for a rectangle of about 2:1, and the own aspect check holds 1.9 to
+# 2.1. On the 1723.68 um partition of release 1.2 a 400 um spine gives a die 2147.04 um tall,
+# 2.12:1 (trial T21c), so the spine grows until the die is at least a 2.09th of its width tall.
+set spine_minimum [expr {max($spine_minimum, $die_width / 2.09 - $row_height - $strip_top)}]
 set core_rows [expr {int(ceil(($strip_top + $spine_minimum - $core_y) / $row_height))}]
 set core_top [expr {$core_y + $core_rows * $row_height}]
 set die_height [expr {$core_top + $row_height}]
