@@ -380,8 +380,8 @@ Findings on the clock trees of release 1.2
 
 Release 1.2 rebuilds the clk_core trees of both levels for insertion and
 power (doc/spec.rst, Clock trees). The plan of that change was reviewed
-before the build, with the cases below. Rows stay open until the release
-build's run named in the last column has been made.
+before the build, with the cases below. The statuses give the release
+build's figures (runs R17 and R17b, runs/release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -399,11 +399,12 @@ build's run named in the last column has been made.
        0.60 ns inside the cycle against about 2.55 ns planned, and without a
        fast target the spread that the chip's tree must copy has no bound.
      - high
-     - Open. The integration notes list the new insertion at slow and fast
-       as an interface change from release 1.1, the top's Liberty carries it
-       (``make handoff`` writes tsf_top.lef and tsf_top_<corner>.lib), and
-       fast targets stand beside the slow ones: partition at most 1.2 ns,
-       top at most 2.0 ns.
+     - Closed on the release build (runs/release_1_2.rst). The top's insertion
+       is 3.964 ns at slow and 1.677 ns at fast, the partition's 2.293 and
+       1.005 ns, all under their targets; the integration notes list them and
+       the new outline as interface changes from release 1.1, and the top's
+       Liberty carries them (``make top-views-check``: every link within
+       0.009 ns of flat timing).
      - own insertion measure (``make clock-breakdown``) at slow and fast on
        the release build, the port timing table, and
        ``make top-views-check`` on the release build's views
@@ -413,8 +414,12 @@ build's run named in the last column has been made.
        register-to-register path carries 5% of 4.3 ns on each side: 0.16 ns
        of setup and 0.07 ns of hold at fast, more than the top's slacks.
      - medium
-     - Open. The top's register branch takes one shared delay behind the
-       clock input buffer, and its groups get only small trims.
+     - Closed on the release build. The shared delay is two cells
+       (0.763 ns at slow); the worst setup path between two top registers
+       (+0.928 ns) shares the input buffer, the shared delay and the
+       register branch's trunk, and pessimism removal gives back 0.171 ns.
+       Top setup +0.555 ns, hold +0.082 ns (runs/release_1_2.rst, Common
+       clock path).
      - sign-off setup and hold at the top, with the common clock path of
        the worst paths quoted from the timing report (runs/top_clock_tree.rst
        for the trial builds)
@@ -424,11 +429,10 @@ build's run named in the last column has been made.
        and far taps differ by 0.5 to 0.8 ns, which either the port
        registers' paths or many delay buffers must take.
      - medium
-     - Open. The pin buffer feeds one centre point beside the datapath band
-       and three branches run to the bands' taps, with the planned delay at
-       each tap at slow and fast in the specification. The branches differ
-       in length on purpose: the shortest feeds the datapath band, whose
-       gated trees are the deepest (doc/spec.rst, Clock trees).
+     - Closed on the release build. The pin buffer feeds one centre point
+       and three branches (doc/spec.rst, Clock trees); sign-off's port
+       register skew is 0.186 ns in the partition against 0.295 ns in
+       release 1.1.
      - own insertion measure per band at the CTS stage (run W20) and on the
        extracted design, and sign-off's port register skew
    * - DR-31
@@ -437,12 +441,10 @@ build's run named in the last column has been made.
        about 30,000 um2 of clock buffers gives about 50.5%, outside the own
        check's band.
      - medium
-     - Partly closed. The partition's outline was set again from run W20's
-       routed growth (1.11) by the floorplan stage's own sizing, to 1100.16 x
-       1723.68 um, and run W21b reads 53.25% on it. The register band was
-       capped at 20% to keep the routing beside `u_mem1` clear. The top,
-       which follows the partition's height (about 4558 x 2147 um), has not
-       been built on it yet.
+     - Closed on the release build: the partition is 1100.16 x 1723.68 um
+       at 52.83%, and the top 4558.08 x 2181.06 um (2.090:1, 9,941,446 um2)
+       with 39.36 um channels; its spine grew to 434.70 um because a 400 um
+       spine gave 2.12:1, outside the own aspect check.
      - own utilization, aspect and channel checks and sign-off's goals on
        the release build
    * - DR-32
@@ -451,10 +453,11 @@ build's run named in the last column has been made.
        at slow, and a leaf of eight clock pins needs more than a size-1
        driver.
      - low
-     - Partly closed. Every gate drives one buffer beside it, and leaves are
-       sized for 120 ps at slow (sg13g2_buf_4 up to 60 fF, sg13g2_buf_8 up
-       to 120 fF). On run W21b the gates' clock pins see at most 88 ps at
-       slow and sign-off's clocks check reads 86.25 ps at typical.
+     - Closed on the release build. Every gate drives one buffer beside it,
+       and leaves are sized for 120 ps at slow. The gates' clock pins see at
+       most 0.126 ns at slow in the partition and 0.130 ns at the top;
+       sign-off's electrical check passes, and its clocks check reads
+       127.24 ps (partition) and 99.37 ps (top) at typical.
      - sign-off's electrical check at slow and its clocks check at typical
        on the release build
 
@@ -477,11 +480,10 @@ against the requirements and the plan alone. Its findings follow.
        1,450 um from the gate around `u_mem1`, and the gate balance shifts a
        whole tree but cannot take the skew inside it.
      - high
-     - Open. No copies were made in run W20, whose extracted insertion
-       (2.329 / 1.010 ns) meets the targets. The lanes' trees spread 0.37 to
-       0.60 ns at slow, as in release 1.1. Copies go into the RTL if the
-       partition's timing after the ECO rounds or sign-off's port skew shows
-       that spread.
+     - Closed without copies. The lanes' trees spread up to 0.575 ns at slow
+       (g_lane[0].u_accum, 2.166 to 2.741 ns), but the partition meets setup
+       with +0.339 ns and hold with +0.032 ns at sign-off, and its port skew
+       is 0.186 ns, so no copy went into the RTL.
      - partition setup and hold after the ECO rounds and at sign-off, and
        the own insertion measure per tree
    * - DR-34
@@ -489,12 +491,12 @@ against the requirements and the plan alone. Its findings follow.
        partition's centre buffer drives 476 + 640 + 640 um, about 0.19 ns of
        slew at slow. Sign-off's clocks check reads register clock pins only.
      - high
-     - Open. The spacing leaves a third of the slew limit in hand for the
-       splits (doc/spec.rst, Clock trees). The clock breakdown now reads the
-       slew at every clock input. On run W21b 98 tree buffer inputs pass
-       0.15 ns at slow, the worst 0.452 ns behind the root of
-       `clk_core_regs`, whose registers lie in every band. No register or
-       gate clock pin does.
+     - Open. The clock breakdown reads the slew at every clock input. On the
+       release build 86 of 936 tree buffer inputs in the partition pass
+       0.15 ns at slow (worst 0.366 ns, at a lane accumulator's branch) and
+       80 of 842 at the top (worst 0.376 ns, clk_core_boundary_leaf0/A).
+       No gate or macro clock pin does; 2 partition register clock pins do,
+       at 0.168 ns. Not fixed in this release.
      - slew report at every clock-tree input pin at slow and typical on
        the extracted partition and top
    * - DR-35
@@ -523,9 +525,9 @@ against the requirements and the plan alone. Its findings follow.
        gates, not only the residue.
      - medium
      - Open. The specification gives the reason for the unequal branches.
-       W20 has 103 balance buffers, against 110 delay buffers in release
-       1.1. Smaller balance cells (sg13g2_buf_1, sg13g2_dlygate4sd1_1) were
-       not tried.
+       The release build has 86 delay and balance buffers in the partition
+       (61 sg13g2_buf_4, 25 sg13g2_buf_8), against 110 delay buffers in
+       release 1.1. Smaller balance cells were not tried.
      - CTS stage's balance log and the breakdown's driver table
    * - DR-38
      - Fast figures were missing, and the top's fast insertion, about
@@ -539,10 +541,12 @@ against the requirements and the plan alone. Its findings follow.
        90 fF gives 0.16 ns at slow, and no check reads buffer, gate or macro
        clock pins.
      - medium
-     - Closed for the registers. Run W20 had one register clock pin at
-       0.152 ns at typical. The leaves are now sized for 120 ps at slow, and
-       on run W21b no register clock pin passes 0.129 ns at slow or 0.086 ns
-       at typical (``make clock-breakdown``'s slew table).
+     - Partly closed. The leaves are sized for 120 ps at slow. On the
+       release build 2 of 5,383 partition register clock pins pass 0.15 ns
+       at slow (0.168 ns, g_lane[1].slot_bits), none at fast, and sign-off's
+       clocks check reads 127.24 ps at typical against 150 ps; at the top no
+       register clock pin passes 0.134 ns at slow (``make clock-breakdown``'s
+       slew table, runs/clock_breakdown_release_1_2_*.txt).
      - the slew report of DR-34
    * - DR-40
      - The ungated roots' place in the tree was unclear, and `clk_core_regs`
@@ -557,8 +561,9 @@ against the requirements and the plan alone. Its findings follow.
        were not carried through: about 30,000 um2 less clock area puts
        utilization near 50.4%.
      - low
-     - Partly closed. The driver counts are given both ways, and DR-31
-       sets the outline again. W20's trim stage reads 49.02%.
+     - Closed on the release build: utilization 52.83%, and sign-off power
+       63.13 mW (partition) and 260.76 mW (top), clock groups 10.827 and
+       5.237 mW.
      - own utilization check on the release build, sign-off power at both
        levels
 

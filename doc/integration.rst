@@ -13,10 +13,10 @@ finder specification.
 ================================ ============================================ =====
 Item                             Value                                        Run
 ================================ ============================================ =====
-block outline                    4558.08 x 2230.20 um, 10,165,430 um2         R1
-spine height                     400.68 um along the north edge               TE
-partition outline                1100.16 x 1806.84 um                         R1
-placed cells                     13,905 at the top, 44,274 in each partition  R1
+block outline                    4558.08 x 2181.06 um, 9,941,446 um2          R2
+spine height                     434.70 um along the north edge               R2
+partition outline                1100.16 x 1723.68 um                         R2
+placed cells                     14,349 at the top, 41,991 in each partition  R2
 logic cells at synthesis         125,224 over both levels                     R1
 ================================ ============================================ =====
 
@@ -27,14 +27,47 @@ Every measured figure in these notes stands once, in a table of its section,
 with the run that made it. The runs are listed below. A new build replaces
 the figures in place.
 
-Release 1.1 (run R1) is the release that these notes describe: a clean
-checkout of 845116a built both levels with `make -j2 signoff`, with the clock
-trim stages and the third ECO round at the top, and passed sign-off at both
-levels and every own check (runs/release_1_1.rst). Figures still marked E,
-TE or R are release 1.0's (run R rebuilt builds E and TE byte for byte,
-runs/release_1_0.rst) and were not measured again on release 1.1: the pin
-places and the spine, set in the floorplans, which are the same files as
-release 1.0's at both levels (md5sum), and the tap currents.
+Release 1.2 (run R2) is the release that these notes describe: the build
+of runs R17 and R17b (runs/release_1_2.rst), with the clock trees of both
+levels rebuilt for insertion and power, a new partition outline and the top
+following it. The partition passed sign-off with `--release`, the top's
+sign-off failed only on its record check before `--record` renewed the
+figures (its `--release` run is in runs/release_1_2.rst), and every own check
+passed. Figures marked R1 are release 1.1's (a clean checkout of
+845116a, runs/release_1_1.rst) and were not measured again on release 1.2:
+the synthesis, which is the same (RTL and scripts unchanged), the port
+timing table, the power in BIST and shift, the density and antenna reports,
+and the scan chains' lengths, which the own scan check confirmed (72 chains,
+the longest 337). Figures still marked E, TE or R are release 1.0's
+(runs/release_1_0.rst): the pin places, which the floorplans set as before,
+and the tap currents.
+
+Interface changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ============================ ============================ =====
+Item                             Release 1.1                  Release 1.2                  Run
+================================ ============================ ============================ =====
+clk_core insertion, slow         6.451 ns                     3.870 ns                     R2
+clk_core insertion, typical      4.097 ns                     2.433 ns                     R2
+clk_core insertion, fast         2.828 ns                     1.631 ns                     R2
+clk_host insertion, slow / fast  1.693 / 0.720 ns             1.580 / 0.667 ns             R2
+block outline                    4558.08 x 2230.20 um         4558.08 x 2181.06 um         R2
+block area                       10,165,430 um2               9,941,446 um2                R2
+spine height                     400.68 um                    434.70 um                    R2
+north supply taps (TopMetal2)    VDD 2184.08, VSS 2208.08 um  VDD 2135.08, VSS 2159.08 um  R2
+partition outline                1100.16 x 1806.84 um         1100.16 x 1723.68 um         R2
+================================ ============================ ============================ =====
+
+The chip clocks the deserializer's link flops to the block's clk_core
+insertion, so its tree to them must move by 2.58 ns at slow and 1.20 ns at
+fast. The insertion is sign-off's mean clock arrival at the block's clk_core
+registers, with the late derate; the top's Liberty gives 3.586 to 3.964 ns at
+slow and 1.517 to 1.677 ns at fast as the min and max clock tree path (V-R2),
+and the own measure without derate reads 3.964 / 1.677 ns to the mean of the
+top's 1,571 clk_core registers (runs/clock_breakdown_release_1_2_tsf_top.txt).
+The pins keep their names and sides; their places on the new outline were
+not compared with release 1.1's.
 
 ====== ========================================================================= ======================================
 Run    What ran                                                                  Results
@@ -47,6 +80,10 @@ TE-ir  tap currents summed from TE's IR results (Power)                         
 W      sign-off's power check on the trial layouts over the whole workload run   /var/cache/pw-out/tsf_top_whole
 R      make -j2 signoff from a clean checkout of 0fab129 (release 1.0)           /var/cache/tsf-release/signoff
 R1     make -j2 signoff from a clean checkout of 845116a (release 1.1)           /var/cache/tsf-R14/signoff
+R2     release 1.2's build (runs R17 and R17b, runs/release_1_2.rst), its         /var/cache/tsf-R17/signoff
+       make signoff and the --release runs of both levels
+OC-R2  the project's own checks inside R17b, and make boundary-pairs             /var/cache/tsf-R17/signoff_logs
+V-R2   make top-views-check on R2's routed top                                   /var/cache/tsf-R17/tsf_top/views_check
 OC-R1  the project's own checks inside R1                                        /var/cache/tsf-R14/signoff_logs
 PT-R1  flow/common/corner_timing.tcl with PORT_TIMING on R1's top, each corner   /var/cache/tsf-R14/port_timing
        and mode in a session of its own
@@ -78,8 +115,8 @@ mean.
 ========= ============ ============ ============ ================================= =====
 Clock     Slow         Typical      Fast         Spread at slow                    Run
 ========= ============ ============ ============ ================================= =====
-clk_core  6.451 ns     4.097 ns     2.828 ns     0.120 ns over 83 port registers   R1
-clk_host  1.693 ns     1.066 ns     0.720 ns     0.252 ns over 107 port registers  R1
+clk_core  3.870 ns     2.433 ns     1.631 ns     0.115 ns over 83 port registers   R2
+clk_host  1.580 ns     0.993 ns     0.667 ns     0.206 ns over 107 port registers  R2
 ========= ============ ============ ============ ================================= =====
 
 - Every register uses the rising edge. The two clocks are asynchronous to
@@ -280,10 +317,10 @@ section IR drop).
 Mode and part                      Power                                           Run
 ================================== =============================================== =====
 length of the peak window          138,080 ns (15,908 clk_core cycles)             TB
-func peak window, whole block      310.7 mW, with 100% of 36,341 pins annotated    R1
-func peak window, each engine      74.16 mW, of it 30.59 mW in its SRAM macros     R1
-func peak window, top's own cells  13.58 mW                                        R1
-func peak window, FIFO macros      0.51 mW                                         R1
+func peak window, whole block      260.8 mW, with 100% of 37,048 pins annotated    R2
+func peak window, each engine      63.13 mW, of it 30.59 mW in its SRAM macros     R2
+func peak window, top's own cells  7.73 mW                                         R2
+func peak window, FIFO macros      0.51 mW                                         R2
 func whole workload run, block     212.6 mW on the trial layouts                   W
 BIST, whole block                  112.72 mW over 64,000 ns of the second BIST run H-R1
 BIST, each engine                  23.16 mW, of it 17.07 mW in its SRAM macros     H-R1
@@ -313,19 +350,21 @@ Rail Edge   x            y            Current at 1.25x peak   Run
 VDD  south  1139.52 um   21.78 um     94.6 mA                 TE-ir
 VDD  south  2279.04 um   21.78 um     86.5 mA                 TE-ir
 VDD  south  3418.56 um   21.78 um     91.9 mA                 TE-ir
-VDD  north  1139.52 um   2184.08 um   16.5 mA                 TE-ir
-VDD  north  2279.04 um   2184.08 um   13.5 mA                 TE-ir
-VDD  north  3418.56 um   2184.08 um   17.8 mA                 TE-ir
+VDD  north  1139.52 um   2135.08 um   16.5 mA                 TE-ir
+VDD  north  2279.04 um   2135.08 um   13.5 mA                 TE-ir
+VDD  north  3418.56 um   2135.08 um   17.8 mA                 TE-ir
 VSS  south  1139.52 um   45.78 um     75.7 mA                 TE-ir
 VSS  south  2279.04 um   45.78 um     69.6 mA                 TE-ir
 VSS  south  3418.56 um   45.78 um     75.3 mA                 TE-ir
-VSS  north  1139.52 um   2208.08 um   33.4 mA                 TE-ir
-VSS  north  2279.04 um   2208.08 um   29.8 mA                 TE-ir
-VSS  north  3418.56 um   2208.08 um   37.0 mA                 TE-ir
+VSS  north  1139.52 um   2159.08 um   33.4 mA                 TE-ir
+VSS  north  2279.04 um   2159.08 um   29.8 mA                 TE-ir
+VSS  north  3418.56 um   2159.08 um   37.0 mA                 TE-ir
 ==== ====== ============ ============ ======================= ======
 
 The tap currents are release 1.0's (TE-ir) and were not summed again on
-release 1.1, whose peak power is 0.9% higher (310.7 against 307.9 mW). The
+release 1.1 or 1.2. Release 1.2's peak power is 15% lower (260.8 against
+307.9 mW), and its north taps lie at the y given here (R2), 49 um lower than
+release 1.0's with the lower die. The
 IR analysis feeds each tap as an 18 x 18 um source box at an ideal
 supply. A tap's current is the sum over the resistors that join a TopMetal2
 node inside its box to any other node, from the current file of that
@@ -336,9 +375,9 @@ nearly all the power, stand along the south edge.
 ================================== ========================================= ================ =====
 Check                              Measured                                  Limit            Run
 ================================== ========================================= ================ =====
-static IR drop, both levels, 1.25x VDD 5.97 mV, VSS 7.49 mV                  24 mV per rail   OC-R1
-static IR drop, top alone, 1x      3.06 mV (0.25%)                           1%               R1
-strap and via current, 1.25x       worst 34.8% (partition Metal1, VSS)       70% of DC limit  OC-R1
+static IR drop, both levels, 1.25x VDD 4.39 mV, VSS 5.28 mV                  24 mV per rail   OC-R2
+static IR drop, top alone, 1x      2.215 mV (0.18%)                          1%               R2
+strap and via current, 1.25x       worst 33.5% (partition, VSS)              70% of DC limit  OC-R2
 TopMetal2 at the taps, 1.25x       2.57 mA/um, 16.0% of 16 mA/um (VDD)       70% of DC limit  OC-R1
 ================================== ========================================= ================ =====
 
@@ -471,13 +510,13 @@ registers stand from the partitions' port registers.
 ============================================= ===================== ============================== =========
 Figure                                        Abstract              Flat                           Run
 ============================================= ===================== ============================== =========
-partition insertion, slow                     3.775 ns              3.605 to 3.610 ns (4 copies)   R1, OC-R1
-partition insertion, typical                  2.483 ns              not measured                   R1
-partition insertion, fast                     1.747 ns              1.667 to 1.669 ns (4 copies)   R1, OC-R1
-setup, slow                                   +0.032 ns             +0.032 ns                      R1, OC-R1
-hold, fast                                    +0.062 ns             +0.031 ns                      R1, OC-R1
-boundary register pairs, slow                 not seen              0.131 to 0.224 ns apart        OC-R1
-boundary register pairs, fast                 not seen              0.111 to 0.133 ns apart        OC-R1
+partition insertion, slow                     2.293 ns              2.215 to 2.267 ns (4 copies)   R2, OC-R2
+partition insertion, typical                  not read                not measured                   R2
+partition insertion, fast                     1.005 ns              0.968 to 0.989 ns (4 copies)   R2, OC-R2
+setup, slow                                   +0.555 ns             +0.582 ns                      R2, OC-R2
+hold, fast                                    +0.082 ns             +0.032 ns                      R2, OC-R2
+boundary register pairs, slow                 not seen              0.192 to 0.277 ns apart        OC-R2
+boundary register pairs, fast                 not seen              0.159 to 0.191 ns apart        OC-R2
 ============================================= ===================== ============================== =========
 
 - The worst setup path lies at the top on the views and flat alike, from

@@ -416,9 +416,12 @@ partition, target                     at most 2.5 ns   at most 1.2 ns
 partition, finish stage, extracted    2.29 ns          1.01 ns
 top, target                           at most 4.5 ns   at most 2.0 ns
 top, expected                         about 4.2 ns     about 1.9 ns
+top, release build, extracted         3.96 ns          1.68 ns
 ===================================== ================ ================
 
-The partition's figures are from run W21c (runs/strip_engine_clock_tree.rst).
+The partition's figures are from run W21c (runs/strip_engine_clock_tree.rst),
+whose databases the release build repeats byte for byte, and the top's from
+the release build (runs/release_1_2.rst).
 The top's insertion is the partitions' pin arrival, about 1.9 ns at slow and
 0.9 ns at fast, plus the partition's insertion, so the top's fast figure has
 little room under its target. The shared delay is sized at slow, and one
@@ -621,7 +624,7 @@ so it sits back to back with `u_mem0` and needs no register band of its own.
 Top
 ~~~
 
-`tsf_top` is 4558.08 um wide and about 2147 um tall (about 2.12 to 1). A spine 400.68 um tall runs
+`tsf_top` is 4558.08 um wide and 2181.06 um tall (2.090 to 1). A spine 434.70 um tall runs
 along the north edge, and the four partitions sit below it in a row,
 `u_strip0` at the west, all in R0 with their ports facing the spine.
 
@@ -734,12 +737,15 @@ The die follows from the partitions. Channels of width c centred at a quarter,
 a half and three quarters of the die width W need a partition pitch of W / 4,
 so W = 4 x (P + c) for a partition width P, with c / 2 left at the west and
 east ends. The 1100.16 um partition with 39.36 um channels gives W = 4558.08 um.
-The height is the 400.68 um spine, the 1723.68 um partition and a narrow south
-margin, about 2147 um, so the outline is about 2.12 to 1 and 9.79 mm2, under
+The height is the spine, the 1723.68 um partition and a narrow south margin.
+With the 400 um spine that the spine's routing needs, the die would be
+2147.04 um tall and 2.12 to 1, outside the own aspect check's 1.9 to 2.1, so
+the floorplan stage grows the spine until the die is at least W / 2.09 tall:
+434.70 um, a die of 4558.08 x 2181.06 um (2.090 to 1, 9,941,446 um2), under
 the goal of 10,250,000 um2. Release 1.1's top, on the 1806.84 um partition,
 was 4558.08 x 2230.20 um (2.04 to 1).
 
-The spine (about 1.39 mm2) holds the two FIFO macros (150,650 um2 each) and the
+The spine (about 1.98 mm2 at 434.70 um) holds the two FIFO macros (150,650 um2 each) and the
 top's estimated 14,000 cells, with room left for the broadcast buffers.
 
 Pins

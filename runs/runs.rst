@@ -67,6 +67,7 @@ strip_engine      W21: outline for 53% (1100.16 x 1723.68 um)  groute           
 strip_engine      W21b: register band at 20%, sign-off         signoff   +0.391   0        +0.035   0         0    680,106      strip_engine_clock_tree.rst
 strip_engine      C9: W21b placed, groups split beyond 1 mm    cts       0.00     0.00     0.00     not run   no   not recorded strip_engine_clock_tree.rst
 strip_engine      W21c: groups split beyond 1 mm, sign-off     signoff   +0.339   0        +0.032   0         0    674,937      strip_engine_clock_tree.rst
+strip_engine      R17: release 1.2 build, clean 7a7d646        signoff   +0.339   0        +0.032   0         0    674,937      release_1_2.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -95,6 +96,10 @@ tsf_top           release 1.1, make signoff, clean checkout    signoff   +0.032 
 tsf_top           M1: clock breakdown of release 1.1 (R14)     finish                                                           clock_power.rst
 tsf_top           R14 third round again, full detailed route   eco       +0.032   0        +0.062   0         0    not recorded eco_incremental_route.rst
 tsf_top           R14 third round again, changed nets only     eco       +0.129   0        +0.080   0         0    not recorded eco_incremental_route.rst
+tsf_top           T21c: on W21c views, trim crash (signal 11)  trim                                           no   not recorded top_clock_tree.rst
+tsf_top           T21c: one session a round, DRT-0206          trim                                           stop not recorded top_clock_tree.rst
+tsf_top           T21c: NDR nets routed whole, sign-off        signoff   +0.562   0        +0.082   0         0    245,858      top_clock_tree.rst
+tsf_top           R17b: release 1.2 build, e827ebf             signoff   +0.555   0        +0.082   0         0    245,229      release_1_2.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The
@@ -112,6 +117,13 @@ one net, and R12b also the antenna check; R12c passed both, and missed setup.
 R12b, R12c and R12f ran from the third ECO round on R12's build, and the top
 was built on none of them. The release 1.1 rows are run R14 of 845116a, whose
 partition databases are R12f's byte for byte.
+
+The release 1.2 rows: R17 is `make signoff` from a clean checkout of
+7a7d646, whose partition is W21c's byte for byte, and R17b the top rebuilt on
+it at e827ebf (runs/release_1_2.rst). T21c is the top's trial build on run
+W21c's partition: its sign-off failed on the electrical, ir, levels and
+record checks, which e827ebf fixes or which pass on the release build
+(runs/top_clock_tree.rst).
 
 Build V's top row is a sign-off run that fails on its record check alone:
 its cell area lies 2.2% over release 1.0's recorded figure

@@ -331,3 +331,38 @@ clock buffers, 2 pin buffers and the 2 shared delay cells. The insertion
 targets (4.5 / 2.0 ns) are met on this trial. At slow 9 register clock pins
 pass 0.15 ns (worst 0.163 ns) and 51 tree buffer inputs do (worst 0.422 ns at
 ``clk_core_boundary_leaf0/A``); at fast none of the register pins does.
+
+Sign-off of trial T21c
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tsf_top.toml`` on T21c (/var/cache/tsf-W21c/signoff/tsf_top)
+ended SIGNOFF FAIL, 27 passed, with four checks failed:
+
+- ``record``: the figures differ from release 1.1's recorded ones (power
+  260.8 against 310.7 mW), as they must after this change.
+- ``levels``: run W21c's partition report says FAIL, on its own record check.
+- ``electrical``: four of the tree builder's buffers drove 16 clock inputs
+  against the fanout limit of 8, in every mode and corner
+  (``clkbuf_0_clk_core_top_leaf3_0_clk_regs/X`` and the roots below the
+  write and hold gates of ``g_steer[0]`` and ``g_steer[1]``). The builder
+  leaves out the buffers of H-tree levels whose segments are short, and the
+  root then drives the buffers of the level below. The build on release
+  1.1's views had not been signed off, so this was not seen there.
+- ``ir``: the three north taps of each rail lay on no wire. The sign-off
+  configuration still gave them at y 2184.08 and 2208.08 um, for release
+  1.1's die of 2230.20 um; on the 2147.04 um die the pdn stage puts them at
+  2101.13 and 2125.13 um (reports/pdn_taps.txt).
+
+Fixes (16b52ec): the top's CTS stage splits the loads of each of the
+builder's buffers that drives more than 8 by place into groups of at most 8,
+each behind an sg13g2_buf_8 at the group's centre (``split_clock_fanout``;
+on T21c's placement it splits those four roots with 8 buffers), before the
+balance, which takes the added level with the group's other delay. The
+sign-off configurations of the top give the taps of the pdn stage's report.
+
+Its other figures, for comparison with release 1.1's top (310.7 mW, setup
++0.032 ns, hold +0.062 ns): setup +0.562 ns at slow, hold +0.082 ns at fast,
+clock group 5.264 mW, total power 260.8 mW, clk_core arrival 3.818 ns at
+slow and 1.605 ns at fast (sign-off's clocks check, derated), port register
+skew 0.141 ns, clock-pin slew 105.19 ps, die 4558.08 x 2147.04 um
+(9,786,380 um2), 14,493 placed cells.

@@ -1,0 +1,338 @@
+Release 1.2: clock trees rebuilt for insertion and power
+========================================================
+
+Release 1.2 is commit 0240412: the flow of e827ebf, which rebuilds the
+clk_core trees of both levels (doc/spec.rst, Clock trees;
+runs/strip_engine_clock_tree.rst, runs/top_clock_tree.rst), with
+runs/signoff.csv renewed from the release build by ``signoff run --record``
+(c4bd859 for the partition, 0240412 for the top). No RTL changed.
+
+How the release build was made
+------------------------------
+
+The release build is two runs of `make -j2 signoff` in one clone under /work
+with `build/` linked to /var/cache/tsf-R17, which was empty at the start:
+
+- **R17**, from a clean checkout of 7a7d646 (21:37). It built the partition
+  from RTL to GDS and views, signed it off (record check failed, below), and
+  built the top up to its ECO rounds. Meanwhile the top's trial build T21c,
+  on run W21c's identical partition, showed two faults at sign-off: four clock
+  buffers with a fanout of 16 and the north supply taps off the straps
+  (runs/top_clock_tree.rst, Sign-off of trial T21c). R17 was stopped.
+- **R17b**, the same clone moved to e827ebf (23:38). The partition's stages,
+  whose inputs are the same files at both commits, were not run again; the
+  partition was signed off again with the renewed record (c4bd859), the top
+  was rebuilt from its floorplan with the fanout split, the new taps and the
+  taller spine that the own aspect check asks for, and then signed off, and
+  the own checks ran.
+
+The release build is therefore not one run from an empty build folder.
+**Run R18** stands for that: a clean checkout of e827ebf's flow with an empty
+build folder (/var/cache/tsf-R18, started at 23:36 on 16b52ec, whose
+partition flow is the same, and moved to e827ebf before its top started),
+`make -j2 signoff-tsf_top-build` at the lowest priority. Every database of
+both levels that it wrote, from the partition's floorplan to its final
+database and from the top's synthesis to its final database, is the same
+file as the release build's (md5sum, 11 partition and 13 top databases).
+R18 ran no sign-off; the release build's sign-off stands for its databases.
+
+Stage times
+-----------
+
+From the files' times in the build folder. The partition ran on 8 threads,
+the top on 4. Other runs shared the machine: the top's trial T21c and its
+sign-off during R17, and during R17b run R18 and a CI run, both at the
+lowest priority.
+
+============================================ ============ ============ ========
+Stage                                        Run          Ended        Minutes
+============================================ ============ ============ ========
+start                                        R17          21:37:19
+partition synthesis                          R17          21:37:58     0.7
+partition floorplan, grid, placement         R17          21:40:10     2.2
+partition clock tree (with the gate balance) R17          22:00:53     20.7
+partition global route                       R17          22:02:41     1.8
+partition detailed route                     R17          22:13:47     11.1
+partition clock trim and ECO round 1         R17          22:21:36     7.8
+partition ECO rounds 2 and 3                 R17          22:34:38     13.0
+partition finish, GDS and views              R17          22:37:07     2.5
+start                                        R17b         23:38:51
+partition sign-off (beside the top build)    R17b         23:54:32     15.7
+top floorplan, grid, placement               R17b         23:42:02     3.2
+top clock tree                               R17b         23:53:49     11.8
+top global and detailed route                R17b         00:13:19     19.5
+top clock trim, three rounds                 R17b         about 00:19  about 6
+top ECO rounds 1, 2 and 3                    R17b         00:32:32     about 13
+top finish and GDS                           R17b         00:33:39     1.1
+top sign-off                                 R17b         01:09:09     35.5
+own checks                                   R17b         01:22:28     13.3
+============================================ ============ ============ ========
+
+The top's synthesis netlist is R17's (22:37), whose inputs did not change.
+
+Verdicts
+--------
+
+============================================ ======================================================== ==============================================
+Run                                          Verdict                                                  Results
+============================================ ======================================================== ==============================================
+R17 make signoff, strip_engine               SIGNOFF FAIL: 29 passed; failed: record                  replaced by R17b's
+R17b make signoff, strip_engine              SIGNOFF PASS strip_engine: 30 passed; not applicable:    /var/cache/tsf-R17/signoff/strip_engine
+                                             frozen, rebuilt, levels, faults
+R17b make signoff, tsf_top                   SIGNOFF FAIL tsf_top: 30 passed; failed: record; not     /var/cache/tsf-R17/signoff/tsf_top
+                                             applicable: frozen, rebuilt, faults
+R17b make signoff, own checks                OWN CHECKS PASS                                          /var/cache/tsf-R17/signoff_logs/own_checks.log
+signoff run strip_engine.toml --record       SIGNOFF PARTIAL (--only bench, size, placement,          /var/cache/tsf-R17/signoff_record/strip_engine
+                                             routing, power, slack, constrained, exceptions); 17
+                                             figures written (c4bd859)
+signoff run tsf_top.toml --record            SIGNOFF PARTIAL (the same checks); 18 figures written    /var/cache/tsf-R17/signoff_record/tsf_top
+                                             (0240412)
+signoff run strip_engine.toml --release      SIGNOFF PASS strip_engine: 30 passed; not applicable:    /var/cache/tsf-R17/signoff_release/strip_engine
+                                             frozen, rebuilt, levels, faults
+signoff run tsf_top.toml --release           see "The top's release run" below                        /var/cache/tsf-R17/signoff_release/tsf_top
+============================================ ======================================================== ==============================================
+
+The record check compares a run's main figures with runs/signoff.csv within
+2%. Before this release the file held release 1.1's figures, and this
+release moves them by design (power 63.1 against 74.2 mW at the partition,
+260.8 against 310.7 mW at the top; cell area 6% lower at the partition). R17's
+partition failed on that alone, and so did R17b's top. The partition's
+figures were recorded from R17's build while R17b was started, so R17b's
+partition passed its record check; the top's could only be recorded once
+R17b had built it. The `--record` runs ran with ``--only`` on the checks that
+give the recorded figures, which renews those figures (the partition's whole
+`--record` run was also started and is given below if it ended). The
+`--release` runs are whole runs with every check, from clones of e827ebf
+(partition, with c4bd859's figures) and 0240412 (top) whose `build/` links to
+the same folder, each with its own `--out`.
+
+Figures
+-------
+
+Sign-off's figures of the release build against release 1.1's
+(runs/release_1_1.rst). Insertion and clock drivers are from ``make
+clock-breakdown`` on the release build (runs/clock_breakdown_release_1_2_*.txt).
+
+==================================== ===================== ===================== ===================== =====================
+Figure                               strip_engine, 1.2     strip_engine, 1.1     tsf_top, 1.2          tsf_top, 1.1
+==================================== ===================== ===================== ===================== =====================
+setup slack, slow, func              +0.339 ns             +0.285 ns             +0.555 ns             +0.032 ns
+hold slack, fast, func               +0.032 ns             +0.031 ns             +0.082 ns             +0.062 ns
+hold slack, fast, shift              +0.032 ns             +0.031 ns             +0.082 ns             +0.062 ns
+clk_core insertion, slow / fast      2.293 / 1.005 ns      3.775 / 1.747 ns      3.964 / 1.677 ns      6.451 / 2.828 ns
+clock group power, peak window       10.827 mW             21.675 mW             5.237 mW              11.097 mW
+clock drivers (clock group)          968                   2,605                 877 (both clocks)     1,117 (both clocks)
+power over the peak window           63.13 mW              74.16 mW              260.76 mW             310.74 mW
+port register skew                   0.186 ns              0.295 ns              0.206 ns              0.252 ns
+clock-pin slew                       127.24 ps             109.02 ps             99.37 ps              103.48 ps
+cells at synthesis                   30,049                30,049                5,131                 5,131
+placed cells                         41,991                44,274                14,349                13,905
+standard-cell area                   674,937 um2           720,823 um2           245,229 um2           253,029 um2
+die width and height                 1100.16 x 1723.68 um  1100.16 x 1806.84 um  4558.08 x 2181.06 um  4558.08 x 2230.20 um
+die area                             1,896,324 um2         1,987,813 um2         9,941,446 um2         10,165,430 um2
+wire length                          3,097,400 um          3,280,610 um          1,464,863 um          1,526,580 um
+routing rule markers (sign-off)      0                     0                     0                     0
+DRC and LVS                          pass                  pass                  pass                  pass
+static IR drop (sign-off, 1x)        2.007 mV (0.17%)      2.93 mV (0.24%)       2.215 mV (0.18%)      3.06 mV (0.25%)
+lines and branches covered           100% and 99.2%        100% and 99.2%        98.1% and 96.9%       98.1% and 96.9%
+mutants caught, all and control      27 of 30, 20 of 20    27 of 30, 20 of 20    28 of 30, 18 of 20    28 of 30, 18 of 20
+==================================== ===================== ===================== ===================== =====================
+
+The top's power counts each engine at the partition's own power, so most of
+its drop (50.0 mW) is the four partitions' 11.0 mW each; the top's own cells
+take 7.73 mW (260.76 less 253.03 mW in the macros and engines) against
+13.58 mW. The top's release 1.1 insertion is sign-off's arrival at slow; the
+same measure as 1.2's gave 6.673 / 2.933 ns on release 1.1's top
+(runs/top_clock_tree.rst, Results). The partition's clock-pin slew rose from
+109 to 127 ps at typical, inside 150 ps; the cause was not analysed beyond
+the leaves' sizing for 120 ps at slow (doc/spec.rst, Clock trees).
+
+The top's finish stage reads 4 routing rule markers in the flow's own check
+(reports/final_summary.txt); sign-off's routing and DRC checks find none.
+
+Release 1.2 targets
+-------------------
+
+=============================================== ===================== ===================== =====================
+Target                                          Release 1.1           Release 1.2 target    Release 1.2
+=============================================== ===================== ===================== =====================
+partition insertion, slow / fast                3.775 / 1.747 ns      at most 2.5 / 1.2 ns  2.293 / 1.005 ns
+top clk_core insertion, slow / fast             6.451 / 2.828 ns      at most 4.5 / 2.0 ns  3.964 / 1.677 ns
+partition clock group power                     21.675 mW             at most 16.9 mW       10.827 mW
+top clock group power                           11.097 mW             at most 6.5 mW        5.237 mW
+utilization in the partition                    52.64%                53%                   52.83%
+partition outline                               1,987,813 um2         within 2,005,000 um2  1,896,324 um2
+die outline, aspect                             10,165,430 um2,       within 10,250,000     9,941,446 um2,
+                                                2.044:1               um2, about 2:1        2.090:1
+channels                                        39.36 um              at most 40 um         39.36 um
+boundary register pairs, slow / fast            0.224 / 0.133 ns      within 0.3 ns         0.277 / 0.191 ns
+partition setup / hold                          +0.285 / +0.031 ns    no lower              +0.339 / +0.032 ns
+top setup / hold                                +0.032 / +0.062 ns    setup at least        +0.555 / +0.082 ns
+                                                                      +0.181 ns, hold no
+                                                                      lower
+=============================================== ===================== ===================== =====================
+
+Every target is met. The boundary pairs are within the bound but further
+apart than in release 1.1: see Boundary pairs.
+
+The top's clock power of 5.237 mW covers both clocks (sign-off's clock
+group), and the breakdown's role table, which reads sign-off's instance
+report, gives the same total over its 877 drivers. clk_core's insertion at
+typical is 2.433 ns at the top by sign-off's clocks check (derated).
+
+Own checks
+----------
+
+From the own checks of R17b (own_checks.log):
+
+=================== ======================================================================
+Check               Result line
+=================== ======================================================================
+scan shift          SCAN PASS 72 chains of at most 337 flops shift in 465 cycles
+reset X, RTL        XCHECK PASS 773 samples of the control outputs over 400 clk_core
+                    cycles after reset
+reset X, netlists   XCHECK PASS 773 samples of the control outputs over 400 clk_core
+                    cycles after reset
+flat timing         FLAT PASS setup slack 0.582 ns at slow and hold slack 0.032 ns at fast
+                    (func); setup 18.489 ns and hold 0.032 ns (shift)
+utilization         UTIL PASS utilization 52.83%, within 53% +/- 1
+channels            CHANNEL PASS 3 channels, the widest 39.36 um, at most 40 um
+supply              SUPPLY PASS drop within 24 mV per rail and every strap and via within
+                    70% of its DC limit at 1.25x (VDD 4.390 mV, VSS 5.278 mV, both levels
+                    together; worst 33.5%, the partition's VSS; the top's 13.7% and 13.5%)
+TopMetal2 spacing   TM2 PASS TopMetal2 keeps 5 um beside lines wider than 5 um (TM2.bR)
+taps                TAPS PASS 6 taps per rail at 25, 50, 75% of the north and south edges
+aspect              ASPECT PASS 2.090:1, within 1.9 to 2.1
+port skew           SKEW PASS link and boundary registers within 0.3 ns at slow;
+                    SKEW PASS link and boundary registers within 0.3 ns at fast
+=================== ======================================================================
+
+The port-skew check reads the image link's registers within 0.098 ns of
+their mean at slow (0.041 at fast) and the candidate link's within 0.206 ns
+(0.087).
+
+Boundary pairs
+--------------
+
+`make boundary-pairs OWN_DIR=build/own_pairs` on the release build's sign-off
+netlists and extractions; the table is ``runs/boundary_pairs_release_1_2.txt``.
+
+======== ================ ================ ============================================================================
+Copy     release 1.1      release 1.2      release 1.2's worst pair at slow (launch to capture)
+         slow / fast      slow / fast
+======== ================ ================ ============================================================================
+u_strip0 -0.224 / -0.133  +0.242 / +0.159  g_steer[0].u_write_steer.wr_data[33] to u_strip0/u_mem.u_mem0.din[33]
+u_strip1 -0.176 / +0.117  -0.277 / -0.191  u_strip1/hit_data[14] to u_cand_merge.g_buffer[1].u_buffer.entry[3][14]
+u_strip2 -0.174 / -0.111  -0.192 / -0.167  u_strip2/hit_data[11] to u_cand_merge.g_buffer[2].u_buffer.entry[0][11]
+u_strip3 -0.131 / +0.119  -0.261 / -0.160  u_strip3/hit_data[22] to u_cand_merge.g_buffer[3].u_buffer.entry[0][22]
+======== ================ ================ ============================================================================
+
+The top's trim stage (reports/trim.rpt) put one buffer at the clock pins of
+u_strip0, u_strip1 and u_strip3 in its first round, where their port
+registers were 0.070 to 0.109 ns early at slow, and left them 0.087 to
+0.109 ns late after it (one sg13g2_buf_8 is coarser than the offset); its
+third round found no step that lowers the larger offset. The pairs from
+u_strip1 and u_strip3 into the merger's entry registers are the worst, as
+the partitions' port registers are late there. The trim cannot hasten a pin,
+so a finer trim cell (sg13g2_buf_1 or a delay cell) is the next step, not
+tried in this release.
+
+Common clock path
+-----------------
+
+From sign-off's timing reports (runs/common_clock_path_release_1_2.txt,
+written by flow/common/common_clock_path.py, which fails on a report without
+a path or a slack line):
+
+- **Worst setup path** (+0.555 ns, slow, group clk_core): ``u_strip3`` to
+  ``scan_out[50]``, from a partition pin to a port, so the launch and the
+  capture clock paths share only ``clk_core_input_buf``; the capture side is
+  the port delay's reference register on the register branch.
+- **Worst setup path between two top registers** (+0.928 ns):
+  ``u_cand_merge.g_buffer[3].u_buffer.write_ptr[1]`` to ``fifo_data[31]``.
+  The clock paths share seven cells, the input buffer, both cells of the
+  shared delay (``clk_core_shared_09643``, sg13g2_dlygate4sd3_1, and
+  ``clk_core_shared_19644``, sg13g2_buf_2) and the register branch's trunk
+  ``clk_core_top_trunk_0`` to ``_3``; they part at the boundary tree's
+  coarse balance cell and ``clk_core_top_east_0``. Pessimism removal gives
+  back 0.171 ns.
+- **Worst hold path** (+0.082 ns, fast, group clk_core):
+  ``u_cand_merge.g_buffer[1].u_buffer.entry[1][18]`` to ``entry[0][12]``.
+  Its clock paths share eleven cells, down to
+  ``clkbuf_0_clk_core_top_leaf2_0_clk``, and pessimism removal takes
+  0.103 ns.
+
+Release 1.1's worst setup path ran from ``read_ptr[0]`` through
+sg13g2_buf_1 and sg13g2_o21ai_1 drivers of 0.11 to 0.15 pF with about 1 ns of
+slew; with the top's repair held to 0.75 ns of slew (runs/top_repair.rst) the
+FIFO write data path now has +0.928 ns.
+
+The top's release run
+---------------------
+
+The top's `--release` run started at 02:07 from a clone of 0240412. Its
+verdict had not come when this record was written.
+
+Test on the final netlists
+--------------------------
+
+Memory BIST. Sign-off's gatesim check runs every bench run on each level's
+final netlist. The bist run passed at both levels; apart from the clock line,
+the lines are the same at both levels and the same as release 1.1's
+(gatesim/final/run.test=bist.seed1.log)::
+
+    run bist: 10 tiles, 2995 expected records
+    BIST 1 ended at 64479.4 ns, bist_fail 0, 0 clk_core cycles after bist_done fell
+    BIST 2 ended at 271002.6 ns, bist_fail 0, 7396 clk_core cycles after bist_done fell
+    BIST 3 ended at 355103.1 ns, bist_fail 0, 7397 clk_core cycles after bist_done fell
+    BIST 4 ended at 486839.5 ns, bist_fail 1, 0 clk_core cycles after bist_done fell
+    BIST 5 ended at 564013.4 ns, bist_fail 1, 0 clk_core cycles after bist_done fell
+    BIST 6 ended at 641178.6 ns, bist_fail 1, 0 clk_core cycles after bist_done fell
+    BIST 7 ended at 718352.5 ns, bist_fail 1, 0 clk_core cycles after bist_done fell
+    run bist: 10 tiles checked whole, 2985 candidate records delivered, 7 BIST runs
+    BENCH PASS
+
+Scan shift. The own scan check shifts through all 72 chains on both final
+netlists, with the trim, balance, split and ECO cells in, in mode shift
+(SCAN PASS above).
+
+Reset. The four-state reset simulation passed on the RTL and on both final
+netlists (XCHECK PASS above).
+
+Hand-off
+--------
+
+`make top-views-check` on the release build wrote the top's LEF and its
+Liberty at slow, typical and fast (build/handoff/tsf_top), read them back in
+OpenROAD and timed the image and candidate links through them against flat
+timing of the routed top at the same corner (runs/top_views_release_1_2.txt):
+every link's setup and hold slack lies within 0.009 ns of flat timing, against
+a tolerance of 0.020 ns (TOP VIEWS PASS). The Liberty gives clk_core's
+insertion as 3.586 to 3.964 ns at slow, 2.256 to 2.494 ns at typical and
+1.517 to 1.677 ns at fast (min and max clock tree path), and clk_host's as
+1.424 to 1.574, 0.896 to 0.990 and 0.602 to 0.665 ns.
+
+`make handoff` was started on the release build at 02:10, after its
+sign-off; it had not ended when this record was written.
+
+Still open
+----------
+
+- The release build is R17 with R17b, not one run from an empty folder;
+  run R18 rebuilt the same databases from one (above).
+- The boundary pairs reach 0.277 ns at slow against 0.3 ns, because the top's
+  trim has only sg13g2_buf_8 steps and cannot hasten a partition pin.
+- At the top every clock net on the clk_trunk rule is routed again whole in
+  every trim and ECO round (runs/top_clock_tree.rst), which moves the
+  partitions' pins between rounds.
+- Tree buffer inputs over 0.15 ns of slew at slow (DR-34): 86 of 936 in the
+  partition, the worst 0.366 ns at ``g_lane_0__u_accum_u_cg_branch1_2/A``,
+  and 80 of 842 at the top, the worst 0.376 ns at
+  ``clk_core_boundary_leaf0/A`` (runs/clock_breakdown_release_1_2_*.txt). No
+  gate or macro clock pin passes 0.15 ns at slow, and the worst register clock
+  pin sees 0.168 ns (2 of 5,383 in the partition pass 0.15 ns).
+- The partition's trim stage runs its rounds in one session.
+- The image link's hold delay cells between pins and registers, where the
+  plan allows only a buffer (doc/integration.rst, Open items).
+- No fill in either GDS; power in capture mode and at the slow and fast
+  corners is not measured, and shift power is an estimate.

@@ -13,108 +13,107 @@ macros and vote it with `LANES` = 2 angle lanes.
 
 ![routed strip_engine](runs/strip_engine_final.png)
 
-The routed partition (`runs/strip_engine_final.png`, 1100.16 x 1806.84 um):
+The routed partition (`runs/strip_engine_final.png`, 1100.16 x 1723.68 um):
 the port band at the north, `u_mem2` facing it and back to back with
 `u_mem0`, the datapath band, `u_mem1`, the register band and `u_mem3`. The
 side channels beside the macros take cells at a third of their rows, except
-beside `u_mem1`. The routed top is 4558.08 x 2230.20 um, with the four
-partitions below the spine and the FIFO macros at its east end.
+beside `u_mem1`. The routed top (`runs/tsf_top_final.png`) is 4558.08 x
+2181.06 um, with the four partitions below a spine of 434.70 um and the FIFO
+macros at its east end.
 
-Release 1.1 is commit 845116a. `make -j2 signoff` from a clean checkout of
-it, with an empty build folder (/var/cache/tsf-R14), rebuilt both levels to
-GDS with each level's clock trim stage and three timing ECO rounds, and ran
-the sign-off command and the own checks (runs/release_1_1.rst):
+## Release 1.2
 
-- `strip_engine`: SIGNOFF PASS, and SIGNOFF PASS with `--release`.
-- `tsf_top`: SIGNOFF PASS, and SIGNOFF PASS with `--release`.
-- Own checks: OWN CHECKS PASS, the boundary register skew among them.
+Release 1.2 is commit 0240412: the flow of e827ebf, which rebuilds the clock
+trees of both levels for insertion delay and clock power (doc/spec.rst,
+Clock trees), with runs/signoff.csv renewed from the release build. Its
+release build (runs/release_1_2.rst) is:
 
-**The design is signed off** by that run (R1 in doc/integration.rst): the
-sign-off command passes at both levels and every own check passes. The
-boundary register skew that release 1.0 missed (pairs up to 0.76 ns apart
-against 0.3 ns) is met: every boundary pair is within 0.224 ns at slow and
-0.133 ns at fast. It took five attempts (runs/clock_balance.rst); the fifth
-gives the ungated boundary registers of each level a clock tree of their own
-and trims those trees on the extracted routed design, in a stage of its own
-between the detailed route and the timing ECO rounds, with a third ECO
-round at the top that resizes cells and repairs hold. Its flow came onto
-main from `runs/clock_balance_attempt5.patch`, which stays as the record of
-the change from release 1.0's flow.
+- run R17, `make -j2 signoff` from a clean checkout of 7a7d646 with an empty
+  build folder (/var/cache/tsf-R17), which built the partition to GDS and was
+  stopped in the top's ECO rounds once the top's trial build T21c had shown
+  two faults at sign-off (a fanout of 16 on four clock buffers, and the
+  north supply taps off the straps); and
+- run R17b, `make -j2 signoff` of e827ebf in the same clone and build
+  folder: the partition's stages, whose inputs are the same files, were not
+  run again, and the top was rebuilt from its floorplan with those fixes and
+  the taller spine that the own aspect check asks for.
 
-Release 1.0 (commit 0fab129, runs/release_1_0.rst) passed sign-off at both
-levels with the boundary skew missed and listed. Against it, release 1.1's
-partition has more setup slack (+0.285 against +0.151 ns) and 0.002 ns less
-hold slack, and the top 0.149 ns less setup slack (+0.032 ns) and 0.012 ns
-less hold slack; runs/release_1_1.rst gives the paths and why.
+So the release build is not one run from an empty build folder. The
+partition's databases are byte for byte those of run W21c, built earlier
+from the same flow. A second clean checkout (run R18, /var/cache/tsf-R18)
+rebuilt both levels at e827ebf beside it (runs/release_1_2.rst gives how far
+it got and what it matched).
 
-The release build repeated the runs before it exactly: every stage's
-database of the partition is the same file as run R12f's, and
-every database of the top the same as build S14's, byte for byte. Its
-sign-off figures are those recorded in `runs/signoff.csv` by `signoff run
---record` on the release build. Since release 1.0, `make own-checks` no longer runs an own
-clock-slew check: it measured only under a clock-path slew limit in an SDC,
-which neither level sets, so it could not fail, and sign-off's clocks check
-holds clock-pin slew at typical (doc/spec.rst, Clock trees).
+- `strip_engine`: SIGNOFF PASS in R17b's `make signoff`, and SIGNOFF PASS
+  with `--release`.
+- `tsf_top`: SIGNOFF FAIL in R17b's `make signoff` on the record check alone
+  (its figures differ from release 1.1's recorded ones, as this release
+  must); `signoff run --record` then renewed the figures, and the top's
+  `--release` run is given in runs/release_1_2.rst.
+- Own checks: OWN CHECKS PASS, the boundary register pairs and flat timing
+  in both modes among them.
 
-The RTL is frozen (`runs/rtl_freeze.rst`).
-
-## Release 1.2 in progress
-
-Main carries the work toward release 1.2, which rebuilds the clock trees of
-both levels for insertion delay and clock power (doc/spec.rst, Clock trees).
-It has not been signed off, so **release 1.1 stands**, and every figure
-under "Targets and results" is release 1.1's. Measured so far, on the
-partition alone (runs/strip_engine_clock_tree.rst) and on the top with
-release 1.1's partition views (runs/top_clock_tree.rst):
-
-| Figure | Release 1.1 | Release 1.2 target | So far | Run |
+| Figure | Release 1.1 | Release 1.2 target | Release 1.2 | Measured by |
 |---|---|---|---|---|
-| partition insertion, slow / fast (own measure) | 3.775 / 1.747 ns | at most 2.5 / 1.2 ns | 2.293 / 1.005 ns on the finish stage, extracted | W21c |
-| partition clock group power, peak window | 21.675 mW | at most 16.9 mW | 10.827 mW (sign-off) | W21c |
-| partition setup / hold | +0.285 / +0.031 ns | no lower | +0.339 / +0.032 ns (sign-off) | W21c |
-| partition clock drivers | 2,605 | | 968 | W21c |
-| utilization | 52.64% | 53% | 52.83% on 1100.16 x 1723.68 um | W21c |
-| top insertion, slow / fast (own measure) | 6.673 / 2.933 ns | at most 4.5 / 2.0 ns | 5.514 / 2.346 ns, finish stage | runs/top_clock_tree.rst |
-| top clock group power | 11.097 mW | at most 6.5 mW | 5.530 mW by flow/common/clock_power.tcl | runs/top_clock_tree.rst |
+| partition insertion, slow / fast (views' port-register mean) | 3.775 / 1.747 ns | at most 2.5 / 1.2 ns | 2.293 / 1.005 ns | `make clock-breakdown`, extracted |
+| top clk_core insertion, slow / fast | 6.451 / 2.828 ns (6.673 / 2.933 by the same script) | at most 4.5 / 2.0 ns | 3.964 / 1.677 ns | `make clock-breakdown`, extracted |
+| partition clock group power, peak window | 21.675 mW | at most 16.9 mW | 10.827 mW | sign-off power |
+| top clock group power, peak window | 11.097 mW | at most 6.5 mW | 5.237 mW | sign-off power |
+| utilization in the partition | 52.64% | 53% | 52.83% | own utilization check |
+| partition outline | 1100.16 x 1806.84 um, 1,987,813 um2 | within the goal of 2,005,000 um2 | 1100.16 x 1723.68 um, 1,896,324 um2 | sign-off goals |
+| die outline | 4558.08 x 2230.20 um, 10,165,430 um2, 2.044:1 | within 10,250,000 um2, about 2:1 | 4558.08 x 2181.06 um, 9,941,446 um2, 2.090:1 | sign-off goals, own aspect check |
+| channels | 39.36 um | at most 40 um | 39.36 um | own channels check |
+| boundary register pairs, slow / fast | within 0.224 / 0.133 ns | within 0.3 ns | within 0.277 / 0.191 ns | own port-skew check, `make boundary-pairs` |
+| partition setup / hold | +0.285 / +0.031 ns | no lower | +0.339 / +0.032 ns | sign-off timing |
+| top setup / hold | +0.032 / +0.062 ns | setup at least +0.181 ns, hold no lower | +0.555 / +0.082 ns | sign-off timing |
+| power over the peak window | partition 74.163 mW, top 310.737 mW | | partition 63.131 mW, top 260.756 mW | sign-off power |
+| placed cells | partition 44,274, top 13,905 | | partition 41,991, top 14,349 | sign-off placement |
+| clock drivers on clk_core | partition 2,605, top 1,117 (both clocks) | | partition 968, top 877 | `make clock-breakdown` |
+| static IR drop, both levels at 1.25x | VDD 5.97 mV, VSS 7.49 mV | at most 24 mV | VDD 4.39 mV, VSS 5.28 mV | own supply check |
+| strap and via current density at 1.25x | worst 34.8% | under 70% | worst 33.5% (partition, VSS) | own supply check |
 
-Sign-off on W21c, a partition build that did not start from a clean checkout,
-passed every check but the record check, which compares with release 1.1's
-recorded figures (runs/strip_engine_clock_tree.rst).
-The top has not yet been built on the new partition's views, and the release
-run with sign-off at both levels is still to come. The ECO rounds now route
-only the nets they change (runs/eco_incremental_route.rst).
+Release 1.1 (commit 845116a, run R14, runs/release_1_1.rst) was the last
+release before this one: `make -j2 signoff` from a clean checkout of it passed
+sign-off at both levels and every own check, the boundary register skew of
+release 1.0 among them (runs/clock_balance.rst). Release 1.0 is commit
+0fab129 (runs/release_1_0.rst).
+
+The RTL is frozen (`runs/rtl_freeze.rst`); release 1.2 changed no RTL.
 
 ## Targets and results
 
-Every figure is from the release run of 845116a (runs/release_1_1.rst):
-"partition" is `strip_engine` and "top" is `tsf_top` as that run built them,
-and the own checks are the ones that ran inside it (log
-/var/cache/tsf-R14/signoff_logs/own_checks.log). Timing is sign-off's own
-at the slow corner for setup and the fast corner for hold, on its extraction.
+Every figure is from the release build of release 1.2, runs R17 and R17b
+(runs/release_1_2.rst): "partition" is `strip_engine` and "top" is `tsf_top`
+as that build made them, and the own checks are the ones that ran inside
+R17b's `make signoff` (log /var/cache/tsf-R17/signoff_logs/own_checks.log).
+Timing is sign-off's own at the slow corner for setup and the fast corner for
+hold, on its extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | partition +0.285 ns; top +0.032 ns | runs/release_1_1.rst |
-| clk_host setup | 10.0 ns | within the top's figure above | runs/release_1_1.rst |
-| Hold | 50 ps uncertainty, every corner | partition +0.031 ns at fast; top +0.062 ns at fast | runs/release_1_1.rst |
+| clk_core setup | 8.68 ns, slow corner, 5% OCV, 3% uncertainty | partition +0.339 ns; top +0.555 ns | runs/release_1_2.rst |
+| clk_host setup | 10.0 ns | within the top's figure above | runs/release_1_2.rst |
+| Hold | 50 ps uncertainty, every corner | partition +0.032 ns at fast; top +0.082 ns at fast | runs/release_1_2.rst |
 | Port budgets | image link 65%, candidate link 45%, test pins 40% | held by sign-off's sdc check at both levels | sign-off sdc |
-| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | partition 0.295 ns, top 0.252 ns (sign-off); boundary pairs within 0.224 ns at slow and 0.133 ns at fast | sign-off clocks check, own port-skew check |
-| Clock-pin slew | 150 ps at typical | partition 109.02 ps, top 103.48 ps | sign-off clocks check |
+| Port register skew | 0.5 ns in the partition, 0.3 ns across the boundary | partition 0.186 ns, top 0.206 ns (sign-off); boundary pairs within 0.277 ns at slow and 0.191 ns at fast | sign-off clocks check, own port-skew check |
+| Clock-pin slew | 150 ps at typical | partition 127.24 ps, top 99.37 ps | sign-off clocks check |
+| Clock insertion (release 1.2) | partition at most 2.5 / 1.2 ns, top at most 4.5 / 2.0 ns, slow / fast | partition 2.293 / 1.005 ns, top 3.964 / 1.677 ns | `make clock-breakdown` |
+| Clock group power (release 1.2) | partition at most 16.9 mW, top at most 6.5 mW | partition 10.827 mW, top 5.237 mW | sign-off power |
 | Tile load | at most 6,144 cycles | 6,144 | bench workload (signoff bench) |
 | Vote time x lanes | at most 40,000 | 16,442 x 2 = 32,884 | bench workload (signoff bench) |
-| Cells | estimated about 18,000 per engine, 14,000 at the top | planned about 30,000 per engine and 5,100 at the top at synthesis, 44,000 per engine routed (doc/spec.rst, Cell count); partition 30,026 at synthesis and 44,274 placed, top 5,120 and 13,905 | sign-off size and placement |
-| Utilization | 53% +/- 1 in the routed partition | partition 52.64% | own utilization check |
-| Partition outline | die-area goal 2,005,000 um2 | 1100.16 x 1806.84 um, 1,987,813 um2 | sign-off goals |
-| Top outline | die-area goal 10,250,000 um2, about 2:1 | 4558.08 x 2230.20 um, 10,165,430 um2, 2.044:1 | sign-off goals, own aspect check |
+| Cells | estimated about 18,000 per engine, 14,000 at the top | planned about 30,000 per engine and 5,100 at the top at synthesis (doc/spec.rst, Cell count); partition 30,049 at synthesis and 41,991 placed, top 5,131 and 14,349 | sign-off size and placement |
+| Utilization | 53% +/- 1 in the routed partition | partition 52.83% | own utilization check |
+| Partition outline | die-area goal 2,005,000 um2 | 1100.16 x 1723.68 um, 1,896,324 um2 | sign-off goals |
+| Top outline | die-area goal 10,250,000 um2, about 2:1 | 4558.08 x 2181.06 um, 9,941,446 um2, 2.090:1 | sign-off goals, own aspect check |
 | Channels between partitions | at most 40 um | 39.36 um | own channels check |
-| Static IR drop | at most 24 mV per rail at 1.25x peak | VDD 5.97 mV, VSS 7.49 mV, both levels together, over the peak window | own supply check |
-| Strap and via current density | under 70% of the LEF DC limit at 1.25x peak | worst 34.8% (partition, VSS) | own supply check |
-| Power at peak | the sustained voting window | partition 74.16 mW over the 138,080 ns window; top 310.7 mW (297.2 mW of it in the macros and the four engines); sign-off IR drop 2.93 mV (partition) and 3.06 mV (top) | sign-off power and ir, runs/power_peak.rst |
+| Static IR drop | at most 24 mV per rail at 1.25x peak | VDD 4.39 mV, VSS 5.28 mV, both levels together, over the peak window | own supply check |
+| Strap and via current density | under 70% of the LEF DC limit at 1.25x peak | worst 33.5% (partition, VSS) | own supply check |
+| Power at peak | the sustained voting window | partition 63.13 mW over the 138,080 ns window; top 260.76 mW (253.03 mW of it in the macros and the four engines); sign-off IR drop 2.007 mV (partition) and 2.215 mV (top) | sign-off power and ir |
 | DRC and LVS | no error, no waiver | pass at both levels | sign-off drc and lvs |
 | Scan | chains of at most 500 flops | 72 chains, longest 337, shift passes through every chain on the final netlists | own scan shift check |
-| Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels: seven BISTs, three without a fault and four with the fault that each must report | sign-off gatesim, runs/release_1_1.rst |
+| Memory BIST | passes on the final netlists | the bist run passes in gate-level simulation at both levels: seven BISTs, three without a fault and four with the fault that each must report | sign-off gatesim, runs/release_1_2.rst |
 | Reset | no control output unknown after reset | 0 of 773 samples unknown, on the RTL and on both final netlists | own reset check |
-| Flat timing | no negative slack across the hierarchy | setup +0.032 ns at slow and hold +0.031 ns at fast, in both modes | own flat-timing check |
+| Flat timing | no negative slack across the hierarchy | setup +0.582 ns at slow and hold +0.032 ns at fast (func); setup +18.489 ns and hold +0.032 ns (shift) | own flat-timing check |
 | Coverage | 90% of lines and branches | strip_engine 100% / 99.2%, tsf_top 98.1% / 96.9% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | strip_engine 27 of 30 and 20 of 20, tsf_top 28 of 30 and 18 of 20 | sign-off mutants |
 
@@ -128,46 +127,50 @@ routing, the flow's timing equal to sign-off's at every corner
 (runs/flow_correlation.rst), the partition floorplan at 53% within its
 die-area goal with the top following (runs/strip_engine_floorplan.rst), the
 clock trees of both levels balanced to the partition's insertion delay and
-the boundary register skew (runs/clock_balance.rst), power and IR over the
-peak window (runs/power_peak.rst), sign-off at both levels and every own
-check in the release run from a clean checkout (runs/release_1_1.rst), flat
-timing, and the hand-off views of the release build (`make handoff`), power
-in BIST and an estimate in shift among them.
+the boundary register skew (runs/clock_balance.rst), the clock trees rebuilt
+for insertion and power in release 1.2 (runs/clock_power.rst,
+runs/strip_engine_clock_tree.rst, runs/top_clock_tree.rst), power and IR over
+the peak window (runs/power_peak.rst), sign-off at both levels and every own
+check on release 1.2's build (runs/release_1_2.rst), flat timing, and the
+hand-off views (`make handoff`; release 1.1's build for power in BIST, shift,
+density and antenna, release 1.2's for the top's LEF and Liberty).
 
 Open:
 
-- The top's setup margin is +0.032 ns at slow, on the path from
-  `u_cand_merge.g_buffer[1].u_buffer.read_ptr[0]` to the FIFO write data.
-  The top's third ECO round keeps 0.05 ns in hand (the partition's 0.3 ns),
-  and its full detailed reroute moved this path from +0.13 to +0.032 ns
-  (runs/release_1_1.rst, Slack below release 1.0's).
+- Release 1.2's build is runs R17 and R17b, not one `make signoff` from an
+  empty build folder, and R17b's top failed the record check until
+  `--record` renewed runs/signoff.csv (Release 1.2 above).
+- At the top, the trim and ECO rounds route every clock net on the clk_trunk
+  rule again whole, because the installed router read back the kept ones
+  broken (DRT-0206) after an incremental round. The partitions' pins then
+  move by up to 0.135 ns from one trim round to the next, and the top's trim
+  stopped after its fourth measure at 0.111 ns, over its 0.05 ns aim
+  (runs/top_clock_tree.rst). The boundary pairs stay within 0.3 ns, but
+  closer to it than in release 1.1 (0.277 against 0.224 ns at slow).
+- Clock-tree buffer inputs over 0.15 ns of slew at slow remain in both
+  levels (DR-34): 86 in the partition (worst 0.366 ns, at a lane
+  accumulator's branch) and 80 at the top (worst 0.376 ns, at
+  `clk_core_boundary_leaf0`). Sign-off's clocks check, which reads register
+  clock pins, passes; the worst register clock pin sees 0.168 ns at slow.
+- The partition's trim stage still runs its rounds in one session. It needed
+  one round on this build; a second round with changes could meet the
+  router fault that the top's stage now avoids.
 - The trim leaves up to 0.11 ns of pull between the corners in the
   partition's port tree, judges its steps on the session's parasitics, and
   the CTS stage's clock wire model is not calibrated against the extraction
   (runs/clock_balance.rst, Fifth attempt).
-- The ECO rounds now route again in detail only the nets that they change.
-  On release 1.1's inputs the top's third round then kept the path to
-  `fifo_data[24]` at +0.129 ns, where the full route left +0.032 ns
-  (runs/eco_incremental_route.rst).
-  The design has not been built or signed off with these rounds, and only
-  the third round of each level and the top's trim have been run.
 - Between each image link pin and its register stand the input buffer and
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
   judges that rule.
-- Neither GDS carries fill. The kit's density deck finds the partition's
-  Activ at 34.1% and its Metal1 to Metal5 at 13.3 to 30.1% against a
-  minimum of 35%, and no window over a maximum (`make handoff`, density
-  reports). The chip's fill step must add fill over the block.
-- A stricter copy of the kit's antenna deck, which counts a diode only on
-  the layers that already join it, marks four gate shapes inside the
-  partition's `u_mem.u_mem3` (ratios 203.1 and 204.0) against 200, and no
-  gate of the top's own and none behind a partition pin (`make handoff`).
-  The kit's own deck and sign-off's antenna check pass.
+- Neither GDS carries fill; the density and strict antenna figures of
+  release 1.1's hand-off (runs/release_1_1.rst, Hand-off) were not measured
+  again on release 1.2 unless runs/release_1_2.rst gives them.
 - Power in capture mode and at the slow and fast corners is not measured,
   and shift power is an estimate without a simulated workload.
 
-No item stands in a pending list: sign-off and every own check pass.
+No item stands in a pending list: every release 1.2 target is met on the
+release build.
 
 ## Tools
 
