@@ -30,10 +30,9 @@ the figures in place.
 Release 1.2 (run R2) is the release that these notes describe: the build
 of runs R17 and R17b (runs/release_1_2.rst), with the clock trees of both
 levels rebuilt for insertion and power, a new partition outline and the top
-following it. The partition passed sign-off with `--release`, the top's
-sign-off failed only on its record check before `--record` renewed the
-figures (its `--release` run is in runs/release_1_2.rst), and every own check
-passed. Figures marked R1 are release 1.1's (a clean checkout of
+following it. Both levels passed sign-off with `--release` (the top's
+`make signoff` run had failed only on its record check, before `--record`
+renewed the figures), and every own check passed. Figures marked R1 are release 1.1's (a clean checkout of
 845116a, runs/release_1_1.rst) and were not measured again on release 1.2:
 the synthesis, which is the same (RTL and scripts unchanged), the port
 timing table, the power in BIST and shift, the density and antenna reports,

@@ -89,7 +89,10 @@ signoff run tsf_top.toml --record            SIGNOFF PARTIAL (the same checks); 
                                              (0240412)
 signoff run strip_engine.toml --release      SIGNOFF PASS strip_engine: 30 passed; not applicable:    /var/cache/tsf-R17/signoff_release/strip_engine
                                              frozen, rebuilt, levels, faults
-signoff run tsf_top.toml --release           see "The top's release run" below                        /var/cache/tsf-R17/signoff_release/tsf_top
+signoff run strip_engine.toml --record       SIGNOFF PASS strip_engine: 29 passed; not applicable:    /var/cache/tsf-R17/signoff_record/strip_engine
+(whole run)                                  frozen, rebuilt, levels, faults, record
+signoff run tsf_top.toml --release           SIGNOFF PASS tsf_top: 31 passed; not applicable:         /var/cache/tsf-R17/signoff_release/tsf_top
+                                             frozen, rebuilt, faults
 ============================================ ======================================================== ==============================================
 
 The record check compares a run's main figures with runs/signoff.csv within
@@ -100,8 +103,8 @@ partition failed on that alone, and so did R17b's top. The partition's
 figures were recorded from R17's build while R17b was started, so R17b's
 partition passed its record check; the top's could only be recorded once
 R17b had built it. The `--record` runs ran with ``--only`` on the checks that
-give the recorded figures, which renews those figures (the partition's whole
-`--record` run was also started and is given below if it ended). The
+give the recorded figures, which renews those figures; the partition's whole
+`--record` run, which wrote the same figures, followed. The
 `--release` runs are whole runs with every check, from clones of e827ebf
 (partition, with c4bd859's figures) and 0240412 (top) whose `build/` links to
 the same folder, each with its own `--out`.
@@ -270,8 +273,23 @@ FIFO write data path now has +0.928 ns.
 The top's release run
 ---------------------
 
-The top's `--release` run started at 02:07 from a clone of 0240412. Its
-verdict had not come when this record was written.
+The top's `--release` run ran from 02:07 to 02:28 from a clone of 0240412,
+with every check::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tsf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both `--release` runs note that the kit's extra rules were not run ("this is
+a release of over 10,000 cells"); the whole runs inside `make signoff` ran
+them and passed. The partition's whole `--record` run (02:03 to about 02:28)
+ended SIGNOFF PASS, 29 passed, and wrote the same runs/signoff.csv as the
+committed one (diff).
+
+**Release 1.2 is signed off** on this build: SIGNOFF PASS with `--release`
+at both levels, and OWN CHECKS PASS, the boundary pairs and flat timing in
+both modes among them, with every release 1.2 target met. What it is not is
+one `make signoff` from an empty build folder (How the release build was
+made).
 
 Test on the final netlists
 --------------------------

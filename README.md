@@ -48,8 +48,12 @@ it got and what it matched).
   with `--release`.
 - `tsf_top`: SIGNOFF FAIL in R17b's `make signoff` on the record check alone
   (its figures differ from release 1.1's recorded ones, as this release
-  must); `signoff run --record` then renewed the figures, and the top's
-  `--release` run is given in runs/release_1_2.rst.
+  must); `signoff run --record` then renewed the figures, and SIGNOFF PASS
+  with `--release`, 31 checks passed.
+
+**Release 1.2 is signed off** on that build: the sign-off command passes with
+`--release` at both levels and every own check passes, with every release
+1.2 target met (below).
 - Own checks: OWN CHECKS PASS, the boundary register pairs and flat timing
   in both modes among them.
 
