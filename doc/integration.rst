@@ -83,6 +83,7 @@ R2     release 1.2's build (runs R17 and R17b, runs/release_1_2.rst), its       
        make signoff and the --release runs of both levels
 OC-R2  the project's own checks inside R17b, and make boundary-pairs             /var/cache/tsf-R17/signoff_logs
 V-R2   make top-views-check on R2's routed top                                   /var/cache/tsf-R17/tsf_top/views_check
+H-R2   make handoff on R2's build, stopped in the top's density report           /var/cache/tsf-R17/handoff
 OC-R1  the project's own checks inside R1                                        /var/cache/tsf-R14/signoff_logs
 PT-R1  flow/common/corner_timing.tcl with PORT_TIMING on R1's top, each corner   /var/cache/tsf-R14/port_timing
        and mode in a session of its own
@@ -321,11 +322,11 @@ func peak window, each engine      63.13 mW, of it 30.59 mW in its SRAM macros  
 func peak window, top's own cells  7.73 mW                                         R2
 func peak window, FIFO macros      0.51 mW                                         R2
 func whole workload run, block     212.6 mW on the trial layouts                   W
-BIST, whole block                  112.72 mW over 64,000 ns of the second BIST run H-R1
-BIST, each engine                  23.16 mW, of it 17.07 mW in its SRAM macros     H-R1
-shift at 25 MHz, whole block       about 42.8 mW (estimate)                        H-R1
-shift at 25 MHz, each engine       about 9.45 mW (estimate)                        H-R1
-shift at 25 MHz, top's own cells   about 4.96 mW (estimate)                        H-R1
+BIST, whole block                  96.23 mW over 64,000 ns of the second BIST run  H-R2
+BIST, each engine                  20.51 mW                                        H-R2
+shift at 25 MHz, whole block       about 50.8 mW (estimate)                        H-R2
+shift at 25 MHz, each engine       about 12.07 mW (estimate)                       H-R2
+shift at 25 MHz, top's own cells   about 2.47 mW (estimate)                        H-R2
 capture and idle                   not measured
 ================================== =============================================== =====
 

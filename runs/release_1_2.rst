@@ -330,8 +330,45 @@ insertion as 3.586 to 3.964 ns at slow, 2.256 to 2.494 ns at typical and
 1.517 to 1.677 ns at fast (min and max clock tree path), and clk_host's as
 1.424 to 1.574, 0.896 to 0.990 and 0.602 to 0.665 ns.
 
-`make handoff` was started on the release build at 02:10, after its
-sign-off; it had not ended when this record was written.
+`make handoff` ran on the release build from 02:10, after its sign-off,
+from the release clone, and rebuilt no flow stage. Results in
+/var/cache/tsf-R17/handoff (log /var/cache/tsf-R17-handoff.log), against
+release 1.1's (runs/release_1_1.rst, Hand-off):
+
+=============================== ============================================ ============================================
+View or report                  Release 1.2                                  Release 1.1
+=============================== ============================================ ============================================
+netlists, partition             100,948 instances, 59,567 physical-only      108,489 instances, 64,944 physical-only
+netlists, top                   117,321 instances, 106,172 physical-only     104,441 instances, 93,555 physical-only
+power in BIST, partition        20.511 mW (clock 1.926 mW)                   23.156 mW
+power in BIST, top              96.231 mW (clock 5.226 mW)                   112.722 mW
+power in shift, estimate        12.072 mW each partition, 2.471 mW the       9.447 mW each partition, 4.962 mW the
+                                top's own cells, 50.759 mW in all            top's own cells, 42.750 mW in all
+density, partition              11 of 18 rules with markers, all minima:     11 of 18, the same rules
+                                Activ 33.8%, Metal1 to Metal5 14.0 to
+                                30.2% against 35%, TopMetal2 0% against
+                                25%, 800 um windows under 25% on Metal2 to
+                                Metal5
+=============================== ============================================ ============================================
+
+The strict antenna deck (no diode counted on a lower layer) marks 7 gate
+shapes in the partition on Ant.b of Metal4, Metal5, TopMetal1 and TopMetal2,
+the largest ratio 211.3 against 200, near (1046, 316) um in the partition's
+own coordinates; they were not traced to an instance (strip_engine/
+antenna.txt). Release 1.1 had 4 shapes in ``u_mem.u_mem3``, up to 204.0. The
+kit's own deck and sign-off's antenna check pass.
+
+The top's density report was still running at 03:00, 20 minutes after it
+started, with the top's strict antenna run behind it, and `make handoff` was
+stopped there to close the release: **the top's density and strict antenna
+reports were not made on release 1.2** (release 1.1's found 11 density
+minima and none of the top's own gates over the strict ratio). Every other
+hand-off view of both levels was written, the top's LEF and Liberty among
+them.
+
+The BIST window, 206,900 to 270,900 ns, lies inside the bench's second BIST
+run, as in release 1.1. The shift estimate rose at the partition (12.07
+against 9.45 mW); its cause was not analysed.
 
 Still open
 ----------

@@ -230,3 +230,12 @@ What is open
   latest register at slow, as in release 1.1. No gate copies were made.
 - Sign-off was not run on W20. Neither W21b nor W21c was built from a clean
   checkout, and the top was not rebuilt on their views.
+
+Release build
+-------------
+
+Run R17, `make -j2 signoff` from a clean checkout of 7a7d646 with an empty
+build folder, wrote every partition database from the floorplan to the final
+one byte for byte as run W21c did (md5sum), and so did run R18 at e827ebf.
+The partition's sign-off figures of the release are therefore W21c's, and
+its `--release` run passed (runs/release_1_2.rst).

@@ -136,8 +136,8 @@ for insertion and power in release 1.2 (runs/clock_power.rst,
 runs/strip_engine_clock_tree.rst, runs/top_clock_tree.rst), power and IR over
 the peak window (runs/power_peak.rst), sign-off at both levels and every own
 check on release 1.2's build (runs/release_1_2.rst), flat timing, and the
-hand-off views (`make handoff`; release 1.1's build for power in BIST, shift,
-density and antenna, release 1.2's for the top's LEF and Liberty).
+hand-off views (`make handoff` on release 1.2's build, all but the top's
+density and strict antenna reports).
 
 Open:
 
@@ -167,9 +167,12 @@ Open:
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
   judges that rule.
-- Neither GDS carries fill; the density and strict antenna figures of
-  release 1.1's hand-off (runs/release_1_1.rst, Hand-off) were not measured
-  again on release 1.2 unless runs/release_1_2.rst gives them.
+- Neither GDS carries fill. On release 1.2 the partition's density report
+  finds the same 11 minimum rules as release 1.1's, and the strict antenna
+  deck 7 partition gate shapes up to a ratio of 211.3 against 200 (the kit's
+  deck and sign-off pass); the top's density and strict antenna reports were
+  not made, as `make handoff` was stopped during them (runs/release_1_2.rst,
+  Hand-off).
 - Power in capture mode and at the slow and fast corners is not measured,
   and shift power is an estimate without a simulated workload.
 
