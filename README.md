@@ -41,8 +41,9 @@ release build (runs/release_1_2.rst) is:
 So the release build is not one run from an empty build folder. The
 partition's databases are byte for byte those of run W21c, built earlier
 from the same flow. A second clean checkout (run R18, /var/cache/tsf-R18)
-rebuilt both levels at e827ebf beside it (runs/release_1_2.rst gives how far
-it got and what it matched).
+rebuilt both levels at e827ebf beside it, with no sign-off: every database
+it wrote, 11 of the partition and 13 of the top, is the same file as the
+release build's (md5sum, runs/release_1_2.rst).
 
 - `strip_engine`: SIGNOFF PASS in R17b's `make signoff`, and SIGNOFF PASS
   with `--release`.
@@ -50,12 +51,12 @@ it got and what it matched).
   (its figures differ from release 1.1's recorded ones, as this release
   must); `signoff run --record` then renewed the figures, and SIGNOFF PASS
   with `--release`, 31 checks passed.
+- Own checks: OWN CHECKS PASS, the boundary register pairs and flat timing
+  in both modes among them.
 
 **Release 1.2 is signed off** on that build: the sign-off command passes with
 `--release` at both levels and every own check passes, with every release
 1.2 target met (below).
-- Own checks: OWN CHECKS PASS, the boundary register pairs and flat timing
-  in both modes among them.
 
 | Figure | Release 1.1 | Release 1.2 target | Release 1.2 | Measured by |
 |---|---|---|---|---|
