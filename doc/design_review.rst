@@ -381,7 +381,8 @@ Findings on the clock trees of release 1.2
 Release 1.2 rebuilds the clk_core trees of both levels for insertion and
 power (doc/spec.rst, Clock trees). The plan of that change was reviewed
 before the build, with the cases below. The statuses give the release
-build's figures (runs R17 and R17b, runs/release_1_2.rst).
+build's figures (run R19, whose databases are the same files as those of
+runs R17 and R17b; runs/release_1_2.rst).
 
 .. list-table::
    :header-rows: 1

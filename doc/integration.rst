@@ -27,16 +27,17 @@ Every measured figure in these notes stands once, in a table of its section,
 with the run that made it. The runs are listed below. A new build replaces
 the figures in place.
 
-Release 1.2 (run R2) is the release that these notes describe: the build
-of runs R17 and R17b (runs/release_1_2.rst), with the clock trees of both
-levels rebuilt for insertion and power, a new partition outline and the top
-following it. Both levels passed sign-off with `--release` (the top's
-`make signoff` run had failed only on its record check, before `--record`
-renewed the figures), and every own check passed. Figures marked R1 are release 1.1's (a clean checkout of
-845116a, runs/release_1_1.rst) and were not measured again on release 1.2:
-the synthesis, which is the same (RTL and scripts unchanged), the port
-timing table, the power in BIST and shift, the density and antenna reports,
-and the scan chains' lengths, which the own scan check confirmed (72 chains,
+Release 1.2 (run R2) is the release that these notes describe: its
+release build, run R19, one `make -j2 signoff` from a clean checkout of
+e081430 with an empty build folder (runs/release_1_2.rst), with the clock
+trees of both levels rebuilt for insertion and power, a new partition
+outline and the top following it. Both levels passed sign-off in that run,
+with `--record` and with `--release`, and every own check passed. Its
+databases are those of the earlier runs R17 and R17b byte for byte. Figures
+marked R1 are release 1.1's (a clean checkout of 845116a,
+runs/release_1_1.rst) and were not measured again on release 1.2: the
+synthesis, which is the same (RTL and scripts unchanged), the port timing
+table, and the scan chains' lengths, which the own scan check confirmed (72 chains,
 the longest 337). Figures still marked E, TE or R are release 1.0's
 (runs/release_1_0.rst): the pin places, which the floorplans set as before,
 and the tap currents.
@@ -79,11 +80,12 @@ TE-ir  tap currents summed from TE's IR results (Power)                         
 W      sign-off's power check on the trial layouts over the whole workload run   /var/cache/pw-out/tsf_top_whole
 R      make -j2 signoff from a clean checkout of 0fab129 (release 1.0)           /var/cache/tsf-release/signoff
 R1     make -j2 signoff from a clean checkout of 845116a (release 1.1)           /var/cache/tsf-R14/signoff
-R2     release 1.2's build (runs R17 and R17b, runs/release_1_2.rst), its         /var/cache/tsf-R17/signoff
-       make signoff and the --release runs of both levels
-OC-R2  the project's own checks inside R17b, and make boundary-pairs             /var/cache/tsf-R17/signoff_logs
-V-R2   make top-views-check on R2's routed top                                   /var/cache/tsf-R17/tsf_top/views_check
-H-R2   make handoff on R2's build, stopped in the top's density report           /var/cache/tsf-R17/handoff
+R2     make -j2 signoff from a clean checkout of e081430 (release 1.2, run R19,  /var/cache/tsf-R19/signoff
+       runs/release_1_2.rst), and the --record and --release runs of both levels
+OC-R2  the project's own checks inside R19, and make boundary-pairs              /var/cache/tsf-R19/signoff_logs
+V-R2   make top-views-check on R2's routed top                                   /var/cache/tsf-R19/tsf_top/views_check
+H-R2   make handoff on R2's build: views, BIST and shift power, density, strict  /var/cache/tsf-R19/handoff
+       antenna
 OC-R1  the project's own checks inside R1                                        /var/cache/tsf-R14/signoff_logs
 PT-R1  flow/common/corner_timing.tcl with PORT_TIMING on R1's top, each corner   /var/cache/tsf-R14/port_timing
        and mode in a session of its own
@@ -561,8 +563,8 @@ strip_engine GDS, netlists with and without physical-only cells, LEF, Liberty at
 - The maps and CSVs come from a power and IR run of the sign-off command on
   the final layout, and each level's `ir_activity.txt` gives the workload
   window, the power, the annotated pins and the commands behind them. For
-  release 1.1 they were built by `make handoff` into
-  /var/cache/tsf-R14/handoff (runs/release_1_1.rst), with the power in
+  release 1.2 they were built by `make handoff` into
+  /var/cache/tsf-R19/handoff (runs/release_1_2.rst, H-R2), with the power in
   BIST and shift and the density and antenna reports (Power, Open items).
 
 Guarantees and needs
@@ -608,11 +610,11 @@ chip-level change near the spine's east end should time it again.
 Also open:
 
 - fill: neither GDS carries any, and sign-off's DRC runs leave density out.
-  The kit's density deck (H-R1) finds the partition's Activ at 34.1% and its
-  Metal1 to Metal5 at 30.1, 19.1, 23.3, 24.2 and 13.3% against a minimum of
+  The kit's density deck (H-R2) finds the partition's Activ at 33.8% and its
+  Metal1 to Metal5 at 30.2, 19.4, 23.6, 24.8 and 14.0% against a minimum of
   35%, TopMetal2 at 0% against 25%, and some 800 um windows under 25% on
   Metal2 to Metal5. Over the whole block, partitions included, Activ is at
-  32.3% and Metal1 to Metal5 at 27.0, 16.5, 20.8, 20.6 and 12.5%, and 201
+  32.0% and Metal1 to Metal5 at 26.8, 16.5, 20.8, 20.6 and 12.5%, and 204
   windows of 800 um are under 25% on Metal1 to Metal5. No layer is over a
   maximum. The chip's fill step must add fill over the block.
 - antenna rules at the partition's inputs, which the top's antenna check
@@ -620,10 +622,11 @@ Also open:
   places a diode beside each partition input and beside each gate that a
   partition output drives. A stricter copy of the kit's antenna deck, which
   counts a diode only on the layers that already join it, marks no gate
-  behind a partition pin and none of the top's own (H-R1). It marks four
-  gate shapes of SRAM inputs in the partition, inside u_mem.u_mem3 near
-  x 830 and 861 um, y 187 to 194 um in the partition's coordinates, at
-  ratios of 203.1 and 204.0 against 200. The kit's own deck and sign-off's
+  behind a partition pin and none of the top's own (H-R2). It marks seven
+  gate shapes in the partition, the input of `channel_buf_234`
+  (sg13g2_buf_4) near (1046, 316) um in the partition's coordinates, on a
+  net that also runs to the SRAM pin `u_mem.u_mem1` A_BM[57], at ratios up
+  to 211.3 against 200. The kit's own deck and sign-off's
   antenna check pass both levels.
 - the hold delay cells between the image link pins and their registers,
   which the plan's rule of nothing but a buffer does not allow; sign-off

@@ -1,74 +1,86 @@
 Release 1.2: clock trees rebuilt for insertion and power
 ========================================================
 
-Release 1.2 is commit 0240412: the flow of e827ebf, which rebuilds the
-clk_core trees of both levels (doc/spec.rst, Clock trees;
-runs/strip_engine_clock_tree.rst, runs/top_clock_tree.rst), with
-runs/signoff.csv renewed from the release build by ``signoff run --record``
-(c4bd859 for the partition, 0240412 for the top). No RTL changed.
+Release 1.2 is commit e081430. Its flow is that of e827ebf, which rebuilds
+the clk_core trees of both levels (doc/spec.rst, Clock trees;
+runs/strip_engine_clock_tree.rst, runs/top_clock_tree.rst), and its
+runs/signoff.csv was renewed by ``signoff run --record`` on runs R17 and R17b
+(c4bd859 for the partition, 0240412 for the top). The commits after e827ebf
+change only records, documents and a report script that the flow does not
+call (flow/common/common_clock_path.py). No RTL changed.
 
-How the release build was made
-------------------------------
+The release run
+---------------
 
-The release build is two runs of `make -j2 signoff` in one clone under /work
-with `build/` linked to /var/cache/tsf-R17, which was empty at the start:
+Run R19 cloned e081430 into an empty working folder under /work, next to the
+locked limits, linked `build/` to an empty folder (/var/cache/tsf-R19) and
+ran::
 
-- **R17**, from a clean checkout of 7a7d646 (21:37). It built the partition
-  from RTL to GDS and views, signed it off (record check failed, below), and
-  built the top up to its ECO rounds. Meanwhile the top's trial build T21c,
-  on run W21c's identical partition, showed two faults at sign-off: four clock
-  buffers with a fanout of 16 and the north supply taps off the straps
-  (runs/top_clock_tree.rst, Sign-off of trial T21c). R17 was stopped.
-- **R17b**, the same clone moved to e827ebf (23:38). The partition's stages,
-  whose inputs are the same files at both commits, were not run again; the
-  partition was signed off again with the renewed record (c4bd859), the top
-  was rebuilt from its floorplan with the fanout split, the new taps and the
-  taller spine that the own aspect check asks for, and then signed off, and
-  the own checks ran.
+    make -j2 signoff
 
-The release build is therefore not one run from an empty build folder.
-**Run R18** stands for that: a clean checkout of e827ebf's flow with an empty
-build folder (/var/cache/tsf-R18, started at 23:36 on 16b52ec, whose
-partition flow is the same, and moved to e827ebf before its top started),
-`make -j2 signoff-tsf_top-build` at the lowest priority. Every database of
-both levels that it wrote, from the partition's floorplan to its final
-database and from the top's synthesis to its final database, is the same
-file as the release build's (md5sum, 11 partition and 13 top databases).
-R18 ran no sign-off; the release build's sign-off stands for its databases.
+It rebuilt both levels from RTL to GDS, with each level's clock trim stage
+and three timing ECO rounds, signed the partition off while the top was
+built, then signed the top off, and ran `make own-checks`. The console is
+/var/cache/tsf-R19.log and the logs are in /var/cache/tsf-R19/signoff_logs.
 
 Stage times
 -----------
 
 From the files' times in the build folder. The partition ran on 8 threads,
-the top on 4. Other runs shared the machine: the top's trial T21c and its
-sign-off during R17, and during R17b run R18 and a CI run, both at the
-lowest priority.
+the top on 4. Other runs shared the machine, at a lower priority: KLayout's
+density and strict antenna decks on run R17's top GDS during the partition's
+first stages, and `make handoff` from the top's sign-off on.
 
-============================================ ============ ============ ========
-Stage                                        Run          Ended        Minutes
-============================================ ============ ============ ========
-start                                        R17          21:37:19
-partition synthesis                          R17          21:37:58     0.7
-partition floorplan, grid, placement         R17          21:40:10     2.2
-partition clock tree (with the gate balance) R17          22:00:53     20.7
-partition global route                       R17          22:02:41     1.8
-partition detailed route                     R17          22:13:47     11.1
-partition clock trim and ECO round 1         R17          22:21:36     7.8
-partition ECO rounds 2 and 3                 R17          22:34:38     13.0
-partition finish, GDS and views              R17          22:37:07     2.5
-start                                        R17b         23:38:51
-partition sign-off (beside the top build)    R17b         23:54:32     15.7
-top floorplan, grid, placement               R17b         23:42:02     3.2
-top clock tree                               R17b         23:53:49     11.8
-top global and detailed route                R17b         00:13:19     19.5
-top clock trim, three rounds                 R17b         about 00:19  about 6
-top ECO rounds 1, 2 and 3                    R17b         00:32:32     about 13
-top finish and GDS                           R17b         00:33:39     1.1
-top sign-off                                 R17b         01:09:09     35.5
-own checks                                   R17b         01:22:28     13.3
-============================================ ============ ============ ========
+============================================ ============ ========
+Stage                                        Ended        Minutes
+============================================ ============ ========
+start                                        03:29:30
+partition synthesis                          03:30:16     0.8
+partition floorplan, grid, placement         03:32:50     2.6
+partition clock tree (with the gate balance) 03:52:41     19.9
+partition global route                       03:54:39     2.0
+partition detailed route                     04:07:15     12.6
+partition clock trim                         04:07:24     0.2
+partition ECO rounds 1, 2 and 3              04:28:45     21.4
+partition finish, GDS and views              04:31:23     2.6
+top synthesis, floorplan, grid, placement    04:35:21     3.9
+top clock tree                               04:47:09     11.8
+top global and detailed route                05:07:58     20.8
+top clock trim                               05:12:57     5.0
+top ECO rounds 1, 2 and 3                    05:26:31     13.6
+top finish and GDS                           05:27:55     1.4
+partition sign-off (beside the top build)    04:48:08     16.7
+top sign-off                                 05:56:47     28.9
+own checks                                   06:06:46     10.0
+============================================ ============ ========
 
-The top's synthesis netlist is R17's (22:37), whose inputs did not change.
+The whole run took 2 hours and 37 minutes, and it ended with "no sign-off
+step failed".
+
+The same as the runs before it
+------------------------------
+
+The flow repeats exactly at the pinned thread counts. Every database that R19
+wrote is the same file (md5sum) as the one of the same name in
+/var/cache/tsf-R17, the build of runs R17 and R17b that carried release 1.2's
+sign-off before (below): the partition's synthesis netlist, its abstract's
+LEF and Liberty, and its 11 databases from the floorplan to the final one,
+and the top's synthesis netlist and its 13 databases from the synthesis
+database to the final one, the trim rounds' and the three ECO rounds' among
+them. The GDS files have the same sizes and differ in 1,616 bytes
+(partition) and 2,172 bytes (top), the cells' dates;
+flow/common/gds_compare.py, which compares two layouts with KLayout's
+LayoutDiff, finds each pair the same (runs/gds_compare_release_1_2.txt; the
+script says DIFFERENT for the partition's GDS with one added Metal1 box, and
+fails on a file it cannot read).
+
+Runs R17 and R17b were two runs of `make -j2 signoff` in one clone: R17 from
+a clean checkout of 7a7d646, which built the partition and was stopped in the
+top's ECO rounds, and R17b at e827ebf in the same clone and build folder,
+which rebuilt the top from its floorplan and signed both levels off; run R18
+rebuilt the same databases from a clean checkout of e827ebf with no
+sign-off. R19 replaces that pair as the release build, and its own sign-off
+and own checks below are the release's.
 
 Verdicts
 --------
@@ -76,45 +88,47 @@ Verdicts
 ============================================ ======================================================== ==============================================
 Run                                          Verdict                                                  Results
 ============================================ ======================================================== ==============================================
-R17 make signoff, strip_engine               SIGNOFF FAIL: 29 passed; failed: record                  replaced by R17b's
-R17b make signoff, strip_engine              SIGNOFF PASS strip_engine: 30 passed; not applicable:    /var/cache/tsf-R17/signoff/strip_engine
+R19 make signoff, strip_engine               SIGNOFF PASS strip_engine: 30 passed; not applicable:    /var/cache/tsf-R19/signoff/strip_engine
                                              frozen, rebuilt, levels, faults
-R17b make signoff, tsf_top                   SIGNOFF FAIL tsf_top: 30 passed; failed: record; not     /var/cache/tsf-R17/signoff/tsf_top
-                                             applicable: frozen, rebuilt, faults
-R17b make signoff, own checks                OWN CHECKS PASS                                          /var/cache/tsf-R17/signoff_logs/own_checks.log
-signoff run strip_engine.toml --record       SIGNOFF PARTIAL (--only bench, size, placement,          /var/cache/tsf-R17/signoff_record/strip_engine
-                                             routing, power, slack, constrained, exceptions); 17
-                                             figures written (c4bd859)
-signoff run tsf_top.toml --record            SIGNOFF PARTIAL (the same checks); 18 figures written    /var/cache/tsf-R17/signoff_record/tsf_top
-                                             (0240412)
-signoff run strip_engine.toml --release      SIGNOFF PASS strip_engine: 30 passed; not applicable:    /var/cache/tsf-R17/signoff_release/strip_engine
+R19 make signoff, tsf_top                    SIGNOFF PASS tsf_top: 31 passed; not applicable:         /var/cache/tsf-R19/signoff/tsf_top
+                                             frozen, rebuilt, faults
+R19 make signoff, own checks                 OWN CHECKS PASS                                          /var/cache/tsf-R19/signoff_logs/own_checks.log
+signoff run strip_engine.toml --record       SIGNOFF PASS strip_engine: 29 passed; not applicable:    /var/cache/tsf-R19/signoff_record/strip_engine
+                                             frozen, rebuilt, levels, faults, record
+signoff run tsf_top.toml --record            SIGNOFF PASS tsf_top: 30 passed; not applicable:         /var/cache/tsf-R19/signoff_record/tsf_top
+                                             frozen, rebuilt, faults, record
+signoff run strip_engine.toml --release      SIGNOFF PASS strip_engine: 30 passed; not applicable:    /var/cache/tsf-R19/signoff_release/strip_engine
                                              frozen, rebuilt, levels, faults
-signoff run strip_engine.toml --record       SIGNOFF PASS strip_engine: 29 passed; not applicable:    /var/cache/tsf-R17/signoff_record/strip_engine
-(whole run)                                  frozen, rebuilt, levels, faults, record
-signoff run tsf_top.toml --release           SIGNOFF PASS tsf_top: 31 passed; not applicable:         /var/cache/tsf-R17/signoff_release/tsf_top
+signoff run tsf_top.toml --release           SIGNOFF PASS tsf_top: 31 passed; not applicable:         /var/cache/tsf-R19/signoff_release/tsf_top
                                              frozen, rebuilt, faults
 ============================================ ======================================================== ==============================================
 
-The record check compares a run's main figures with runs/signoff.csv within
-2%. Before this release the file held release 1.1's figures, and this
-release moves them by design (power 63.1 against 74.2 mW at the partition,
-260.8 against 310.7 mW at the top; cell area 6% lower at the partition). R17's
-partition failed on that alone, and so did R17b's top. The partition's
-figures were recorded from R17's build while R17b was started, so R17b's
-partition passed its record check; the top's could only be recorded once
-R17b had built it. The `--record` runs ran with ``--only`` on the checks that
-give the recorded figures, which renews those figures; the partition's whole
-`--record` run, which wrote the same figures, followed. The
-`--release` runs are whole runs with every check, from clones of e827ebf
-(partition, with c4bd859's figures) and 0240412 (top) whose `build/` links to
-the same folder, each with its own `--out`.
+The record check of each `make signoff` run compares its main figures with
+runs/signoff.csv within 2%, and passed at both levels: the file holds the
+figures recorded on runs R17 and R17b, and every figure of R19's sign-off
+reports equals that of R17b's (report.json of each level, compared item by
+item; only the checks' run times, the simulators' seconds, the folders named
+in notes, the GDS files' hashes and, at the top, the record check's outcome
+differ). The `--record`
+runs are whole runs with every check, from R19's clone (partition, 06:07 to
+06:24) and from a second clean clone of e081430 whose `build/` links to the
+same folder (top, 06:07 to 06:35), each with its own `--out`; each wrote
+runs/signoff.csv again, and the file is unchanged in both clones (git
+status). The `--release` runs followed from the same two clones, with every
+check (06:45 to 06:53 and 06:45 to 06:56).
+
+Before R19, runs R17 and R17b carried release 1.2's sign-off: R17's
+partition and R17b's top failed their record checks alone, as the csv still
+held release 1.1's figures, and `--record` on that build renewed them; the
+`--release` runs on it passed at both levels (30 and 31 checks passed).
 
 Figures
 -------
 
-Sign-off's figures of the release build against release 1.1's
+Sign-off's figures of the release build R19 against release 1.1's
 (runs/release_1_1.rst). Insertion and clock drivers are from ``make
-clock-breakdown`` on the release build (runs/clock_breakdown_release_1_2_*.txt).
+clock-breakdown`` on R19 (runs/clock_breakdown_release_1_2_*.txt), which
+printed the same tables as on R17b.
 
 ==================================== ===================== ===================== ===================== =====================
 Figure                               strip_engine, 1.2     strip_engine, 1.1     tsf_top, 1.2          tsf_top, 1.1
@@ -186,7 +200,8 @@ typical is 2.433 ns at the top by sign-off's clocks check (derated).
 Own checks
 ----------
 
-From the own checks of R17b (own_checks.log):
+From the own checks of R19 (own_checks.log); every result line is the same
+as in R17b's own checks:
 
 =================== ======================================================================
 Check               Result line
@@ -217,8 +232,9 @@ their mean at slow (0.041 at fast) and the candidate link's within 0.206 ns
 Boundary pairs
 --------------
 
-`make boundary-pairs OWN_DIR=build/own_pairs` on the release build's sign-off
-netlists and extractions; the table is ``runs/boundary_pairs_release_1_2.txt``.
+`make boundary-pairs OWN_DIR=build/own_pairs` on R19's sign-off netlists and
+extractions; the table is ``runs/boundary_pairs_release_1_2.txt``, the same as
+on R17b's.
 
 ======== ================ ================ ============================================================================
 Copy     release 1.1      release 1.2      release 1.2's worst pair at slow (launch to capture)
@@ -270,34 +286,36 @@ sg13g2_buf_1 and sg13g2_o21ai_1 drivers of 0.11 to 0.15 pF with about 1 ns of
 slew; with the top's repair held to 0.75 ns of slew (runs/top_repair.rst) the
 FIFO write data path now has +0.928 ns.
 
-The top's release run
----------------------
+The release runs
+----------------
 
-The top's `--release` run ran from 02:07 to 02:28 from a clone of 0240412,
-with every check::
+From the two clones of e081430, with every check::
 
+    strip_engine, 06:45 to 06:53:
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS strip_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    tsf_top, 06:45 to 06:56:
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS tsf_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Both `--release` runs note that the kit's extra rules were not run ("this is
 a release of over 10,000 cells"); the whole runs inside `make signoff` ran
-them and passed. The partition's whole `--record` run (02:03 to about 02:28)
-ended SIGNOFF PASS, 29 passed, and wrote the same runs/signoff.csv as the
-committed one (diff).
+them and passed.
 
-**Release 1.2 is signed off** on this build: SIGNOFF PASS with `--release`
-at both levels, and OWN CHECKS PASS, the boundary pairs and flat timing in
-both modes among them, with every release 1.2 target met. What it is not is
-one `make signoff` from an empty build folder (How the release build was
-made).
+**Release 1.2 is signed off** on R19: one `make -j2 signoff` from a clean
+checkout of e081430 with an empty build folder passed sign-off at both
+levels and every own check, the boundary pairs and flat timing in both modes
+among them; `--record` and `--release` then passed at both levels; and every
+release 1.2 target is met on that build.
 
 Test on the final netlists
 --------------------------
 
 Memory BIST. Sign-off's gatesim check runs every bench run on each level's
 final netlist. The bist run passed at both levels; apart from the clock line,
-the lines are the same at both levels and the same as release 1.1's
-(gatesim/final/run.test=bist.seed1.log)::
+the lines are the same at both levels, in R19's sign-off as in R17b's, and
+the same as release 1.1's (gatesim/final/run.test=bist.seed1.log)::
 
     run bist: 10 tiles, 2995 expected records
     BIST 1 ended at 64479.4 ns, bist_fail 0, 0 clk_core cycles after bist_done fell
@@ -320,20 +338,10 @@ netlists (XCHECK PASS above).
 Hand-off
 --------
 
-`make top-views-check` on the release build wrote the top's LEF and its
-Liberty at slow, typical and fast (build/handoff/tsf_top), read them back in
-OpenROAD and timed the image and candidate links through them against flat
-timing of the routed top at the same corner (runs/top_views_release_1_2.txt):
-every link's setup and hold slack lies within 0.009 ns of flat timing, against
-a tolerance of 0.020 ns (TOP VIEWS PASS). The Liberty gives clk_core's
-insertion as 3.586 to 3.964 ns at slow, 2.256 to 2.494 ns at typical and
-1.517 to 1.677 ns at fast (min and max clock tree path), and clk_host's as
-1.424 to 1.574, 0.896 to 0.990 and 0.602 to 0.665 ns.
-
-`make handoff` ran on the release build from 02:10, after its sign-off,
-from the release clone, and rebuilt no flow stage. Results in
-/var/cache/tsf-R17/handoff (log /var/cache/tsf-R17-handoff.log), against
-release 1.1's (runs/release_1_1.rst, Hand-off):
+`make handoff` ran in R19's clone from 05:37, during the top's sign-off, to
+06:54, and rebuilt no flow stage. Results in /var/cache/tsf-R19/handoff (log
+/var/cache/tsf-R19-handoff.log), against release 1.1's (runs/release_1_1.rst,
+Hand-off):
 
 =============================== ============================================ ============================================
 View or report                  Release 1.2                                  Release 1.1
@@ -345,26 +353,56 @@ power in BIST, top              96.231 mW (clock 5.226 mW)                   112
 power in shift, estimate        12.072 mW each partition, 2.471 mW the       9.447 mW each partition, 4.962 mW the
                                 top's own cells, 50.759 mW in all            top's own cells, 42.750 mW in all
 density, partition              11 of 18 rules with markers, all minima:     11 of 18, the same rules
-                                Activ 33.8%, Metal1 to Metal5 14.0 to
-                                30.2% against 35%, TopMetal2 0% against
-                                25%, 800 um windows under 25% on Metal2 to
-                                Metal5
+                                Activ 33.8%, Metal1 to Metal5 30.2, 19.4,
+                                23.6, 24.8 and 14.0% against 35%,
+                                TopMetal2 0% against 25%, 800 um windows
+                                under 25% on Metal2 to Metal5
+density, top (partitions in)    11 of 18 rules with markers, all minima:     11 of 18, the same rules
+                                Activ 32.0%, Metal1 to Metal5 26.8, 16.5,
+                                20.8, 20.6 and 12.5% against 35%, 204
+                                windows of 800 um under 25% on Metal1 to
+                                Metal5; no maximum exceeded
+strict antenna, partition       7 gate shapes over 200, the largest 211.3    4 gate shapes, up to 204.0
+strict antenna, top             the same 7 shapes, in the partition's cell;  none at the top's own gates
+                                none at the top's own gates
 =============================== ============================================ ============================================
 
-The strict antenna deck (no diode counted on a lower layer) marks 7 gate
-shapes in the partition on Ant.b of Metal4, Metal5, TopMetal1 and TopMetal2,
-the largest ratio 211.3 against 200, near (1046, 316) um in the partition's
-own coordinates; they were not traced to an instance (strip_engine/
-antenna.txt). Release 1.1 had 4 shapes in ``u_mem.u_mem3``, up to 204.0. The
-kit's own deck and sign-off's antenna check pass.
+Every view that both R19 and R17b's earlier `make handoff` wrote is the same
+file (md5sum): the netlists, the LEF and Liberty files of both levels, the
+SDC files, the IR maps and CSVs, the power reports in BIST and shift and the
+partition's density and antenna reports. The SPEF files differ only in their
+date line, the supply views' activity files in the folders they name, and
+the GDS copies as the build's GDS files do (above).
+The top's density and strict antenna reports, which R17b's hand-off did not
+reach, had been run on R17's top GDS beforehand (27 and 15 minutes, beside
+R19's partition stages); R19's give the same rules and marker counts.
 
-The top's density report was still running at 03:00, 20 minutes after it
-started, with the top's strict antenna run behind it, and `make handoff` was
-stopped there to close the release: **the top's density and strict antenna
-reports were not made on release 1.2** (release 1.1's found 11 density
-minima and none of the top's own gates over the strict ratio). Every other
-hand-off view of both levels was written, the top's LEF and Liberty among
-them.
+The strict antenna deck (no diode counted on a lower layer) marks 7 gate
+shapes on Ant.b of Metal4, Metal5, TopMetal1 and TopMetal2, at ratios up to
+211.3 against 200, near (1046, 316) um in the partition's coordinates. They
+are the input A of ``channel_buf_234`` (sg13g2_buf_4) on net ``net11563``,
+which ``place11564`` (sg13g2_buf_8) drives to that buffer and to the macro
+pin ``u_mem.u_mem1`` A_BM[57] over Metal2 to Metal5, with no diode (read
+from the final database with OpenROAD). The top's report finds the same
+shapes, all 28 markers in the cell strip_engine, and none at the top's own
+gates. The kit's own deck and sign-off's antenna check pass at both levels.
+
+`make top-views-check` wrote the top's view check in R19's build
+(runs/top_views_release_1_2.txt; the LEF and Liberty came from `make
+handoff`): every link's setup and hold slack through the views lies within
+0.009 ns of flat timing, against a tolerance of 0.020 ns (TOP VIEWS PASS).
+The Liberty gives clk_core's insertion as 3.586 to 3.964 ns at slow, 2.256 to
+2.494 ns at typical and 1.517 to 1.677 ns at fast (min and max clock tree
+path), and clk_host's as 1.424 to 1.574, 0.896 to 0.990 and 0.602 to
+0.665 ns. Called by itself after `make handoff`, the target stopped with
+"No rule to make target 'build/tsf_top/views_check/view_slow.txt'": make
+does not chain its hash rule twice, and here the LEF and Liberty files
+already stood without hash files. Naming the six figure files as targets
+first, then `make top-views-check`, ran it (/var/cache/tsf-R19-views.log). After
+the release commit, flow/handoff.mk names the figure files in static
+pattern rules; with that file, and the figure files and their hash files
+removed from R19's build, `make top-views-check` after `make handoff` wrote
+the same table again.
 
 The BIST window, 206,900 to 270,900 ns, lies inside the bench's second BIST
 run, as in release 1.1. The shift estimate rose at the partition (12.07
@@ -373,8 +411,6 @@ against 9.45 mW); its cause was not analysed.
 Still open
 ----------
 
-- The release build is R17 with R17b, not one run from an empty folder;
-  run R18 rebuilt the same databases from one (above).
 - The boundary pairs reach 0.277 ns at slow against 0.3 ns, because the top's
   trim has only sg13g2_buf_8 steps and cannot hasten a partition pin.
 - At the top every clock net on the clk_trunk rule is routed again whole in
@@ -386,8 +422,13 @@ Still open
   ``clk_core_boundary_leaf0/A`` (runs/clock_breakdown_release_1_2_*.txt). No
   gate or macro clock pin passes 0.15 ns at slow, and the worst register clock
   pin sees 0.168 ns (2 of 5,383 in the partition pass 0.15 ns).
-- The partition's trim stage runs its rounds in one session.
+- The partition's trim stage runs its rounds in one session (on R19 it
+  measured once and made no step).
 - The image link's hold delay cells between pins and registers, where the
   plan allows only a buffer (doc/integration.rst, Open items).
-- No fill in either GDS; power in capture mode and at the slow and fast
-  corners is not measured, and shift power is an estimate.
+- No fill in either GDS; the strict antenna deck's 7 shapes at
+  ``channel_buf_234``; power in capture mode and at the slow and fast corners
+  is not measured, and shift power is an estimate.
+- At the release commit, `make top-views-check` after `make handoff` needs
+  its figure files named first; flow/handoff.mk is mended after it
+  (Hand-off).

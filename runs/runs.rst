@@ -68,6 +68,7 @@ strip_engine      W21b: register band at 20%, sign-off         signoff   +0.391 
 strip_engine      C9: W21b placed, groups split beyond 1 mm    cts       0.00     0.00     0.00     not run   no   not recorded strip_engine_clock_tree.rst
 strip_engine      W21c: groups split beyond 1 mm, sign-off     signoff   +0.339   0        +0.032   0         0    674,937      strip_engine_clock_tree.rst
 strip_engine      R17: release 1.2 build, clean 7a7d646        signoff   +0.339   0        +0.032   0         0    674,937      release_1_2.rst
+strip_engine      R19: release 1.2, make signoff, clean        signoff   +0.339   0        +0.032   0         0    674,937      release_1_2.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -100,6 +101,7 @@ tsf_top           T21c: on W21c views, trim crash (signal 11)  trim             
 tsf_top           T21c: one session a round, DRT-0206          trim                                           stop not recorded top_clock_tree.rst
 tsf_top           T21c: NDR nets routed whole, sign-off        signoff   +0.562   0        +0.082   0         0    245,858      top_clock_tree.rst
 tsf_top           R17b: release 1.2 build, e827ebf             signoff   +0.555   0        +0.082   0         0    245,229      release_1_2.rst
+tsf_top           R19: release 1.2, make signoff, clean        signoff   +0.555   0        +0.082   0         0    245,229      release_1_2.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The
@@ -120,7 +122,9 @@ partition databases are R12f's byte for byte.
 
 The release 1.2 rows: R17 is `make signoff` from a clean checkout of
 7a7d646, whose partition is W21c's byte for byte, and R17b the top rebuilt on
-it at e827ebf (runs/release_1_2.rst). T21c is the top's trial build on run
+it at e827ebf. R19, the release build, is one `make signoff` from a clean
+checkout of e081430 with an empty build folder, and every database it wrote
+is R17's and R17b's byte for byte (runs/release_1_2.rst). T21c is the top's trial build on run
 W21c's partition: its sign-off failed on the electrical, ir, levels and
 record checks, which e827ebf fixes or which pass on the release build
 (runs/top_clock_tree.rst).

@@ -236,6 +236,7 @@ Release build
 
 Run R17, `make -j2 signoff` from a clean checkout of 7a7d646 with an empty
 build folder, wrote every partition database from the floorplan to the final
-one byte for byte as run W21c did (md5sum), and so did run R18 at e827ebf.
+one byte for byte as run W21c did (md5sum), and so did run R18 at e827ebf
+and the release build, run R19, a clean checkout of e081430.
 The partition's sign-off figures of the release are therefore W21c's, and
 its `--release` run passed (runs/release_1_2.rst).

@@ -23,40 +23,33 @@ macros at its east end.
 
 ## Release 1.2
 
-Release 1.2 is commit 0240412: the flow of e827ebf, which rebuilds the clock
+Release 1.2 is commit e081430: the flow of e827ebf, which rebuilds the clock
 trees of both levels for insertion delay and clock power (doc/spec.rst,
-Clock trees), with runs/signoff.csv renewed from the release build. Its
-release build (runs/release_1_2.rst) is:
+Clock trees), with runs/signoff.csv renewed by `signoff run --record`
+(0240412). Its release build is run R19 (runs/release_1_2.rst): one
+`make -j2 signoff` from a clean checkout of e081430 with an empty build
+folder (/var/cache/tsf-R19), 2 hours 37 minutes from RTL to the last own
+check.
 
-- run R17, `make -j2 signoff` from a clean checkout of 7a7d646 with an empty
-  build folder (/var/cache/tsf-R17), which built the partition to GDS and was
-  stopped in the top's ECO rounds once the top's trial build T21c had shown
-  two faults at sign-off (a fanout of 16 on four clock buffers, and the
-  north supply taps off the straps); and
-- run R17b, `make -j2 signoff` of e827ebf in the same clone and build
-  folder: the partition's stages, whose inputs are the same files, were not
-  run again, and the top was rebuilt from its floorplan with those fixes and
-  the taller spine that the own aspect check asks for.
-
-So the release build is not one run from an empty build folder. The
-partition's databases are byte for byte those of run W21c, built earlier
-from the same flow. A second clean checkout (run R18, /var/cache/tsf-R18)
-rebuilt both levels at e827ebf beside it, with no sign-off: every database
-it wrote, 11 of the partition and 13 of the top, is the same file as the
-release build's (md5sum, runs/release_1_2.rst).
-
-- `strip_engine`: SIGNOFF PASS in R17b's `make signoff`, and SIGNOFF PASS
-  with `--release`.
-- `tsf_top`: SIGNOFF FAIL in R17b's `make signoff` on the record check alone
-  (its figures differ from release 1.1's recorded ones, as this release
-  must); `signoff run --record` then renewed the figures, and SIGNOFF PASS
-  with `--release`, 31 checks passed.
+- `strip_engine`: SIGNOFF PASS in R19's `make signoff` (30 passed), SIGNOFF
+  PASS with `--record` (29 passed, runs/signoff.csv unchanged), and
+  SIGNOFF PASS (30 passed) with `--release`.
+- `tsf_top`: SIGNOFF PASS in R19's `make signoff` (31 passed), SIGNOFF PASS
+  with `--record` (30 passed, runs/signoff.csv unchanged), and
+  SIGNOFF PASS (31 passed) with `--release`.
 - Own checks: OWN CHECKS PASS, the boundary register pairs and flat timing
   in both modes among them.
+- `make handoff` on R19 wrote every hand-off view of both levels, the top's
+  LEF and Liberty at three corners and both levels' density and strict
+  antenna reports among them.
 
-**Release 1.2 is signed off** on that build: the sign-off command passes with
-`--release` at both levels and every own check passes, with every release
-1.2 target met (below).
+Every database R19 wrote is the same file as that of runs R17 and R17b,
+which carried release 1.2's sign-off before, and both GDS files are the same
+layouts (KLayout LayoutDiff, flow/common/gds_compare.py).
+
+**Release 1.2 is signed off** on R19: the sign-off command passes in
+`make signoff` and with `--release` at both levels, and every own check
+passes, with every release 1.2 target met (below).
 
 | Figure | Release 1.1 | Release 1.2 target | Release 1.2 | Measured by |
 |---|---|---|---|---|
@@ -87,10 +80,10 @@ The RTL is frozen (`runs/rtl_freeze.rst`); release 1.2 changed no RTL.
 
 ## Targets and results
 
-Every figure is from the release build of release 1.2, runs R17 and R17b
+Every figure is from the release build of release 1.2, run R19
 (runs/release_1_2.rst): "partition" is `strip_engine` and "top" is `tsf_top`
 as that build made them, and the own checks are the ones that ran inside
-R17b's `make signoff` (log /var/cache/tsf-R17/signoff_logs/own_checks.log).
+R19's `make signoff` (log /var/cache/tsf-R19/signoff_logs/own_checks.log).
 Timing is sign-off's own at the slow corner for setup and the fast corner for
 hold, on its extraction.
 
@@ -137,14 +130,11 @@ for insertion and power in release 1.2 (runs/clock_power.rst,
 runs/strip_engine_clock_tree.rst, runs/top_clock_tree.rst), power and IR over
 the peak window (runs/power_peak.rst), sign-off at both levels and every own
 check on release 1.2's build (runs/release_1_2.rst), flat timing, and the
-hand-off views (`make handoff` on release 1.2's build, all but the top's
-density and strict antenna reports).
+hand-off views (`make handoff` and `make top-views-check` on release 1.2's
+build R19).
 
 Open:
 
-- Release 1.2's build is runs R17 and R17b, not one `make signoff` from an
-  empty build folder, and R17b's top failed the record check until
-  `--record` renewed runs/signoff.csv (Release 1.2 above).
 - At the top, the trim and ECO rounds route every clock net on the clk_trunk
   rule again whole, because the installed router read back the kept ones
   broken (DRT-0206) after an incremental round. The partitions' pins then
@@ -168,12 +158,18 @@ Open:
   one or two hold delay cells, where the plan allows only a buffer. Sign-off
   passes the link's port budget with them, and no check of the project
   judges that rule.
-- Neither GDS carries fill. On release 1.2 the partition's density report
-  finds the same 11 minimum rules as release 1.1's, and the strict antenna
-  deck 7 partition gate shapes up to a ratio of 211.3 against 200 (the kit's
-  deck and sign-off pass); the top's density and strict antenna reports were
-  not made, as `make handoff` was stopped during them (runs/release_1_2.rst,
+- Neither GDS carries fill. On release 1.2 the density reports of both
+  levels find the same 11 minimum rules as release 1.1's, and the strict
+  antenna deck marks 7 gate shapes up to a ratio of 211.3 against 200, all at
+  the input of one partition buffer, `channel_buf_234`, and none at the top's
+  own gates (the kit's deck and sign-off pass; runs/release_1_2.rst,
   Hand-off).
+- At the release commit, `make top-views-check` called after `make handoff`
+  in the same build stops with "No rule to make target" for its figure
+  files, as make does not chain the hash rule twice; naming the six figure
+  files first ran it on R19. flow/handoff.mk on main now names them in
+  static pattern rules, tried on R19's build (runs/release_1_2.rst,
+  Hand-off); that change is not part of release 1.2.
 - Power in capture mode and at the slow and fast corners is not measured,
   and shift power is an estimate without a simulated workload.
 
