@@ -117,12 +117,17 @@ define top_views_session
 	grep -E '^(PINS|INSERTION|CORNER_TIMING|PORT_TIMING) ' $(TOP_VIEWS_DIR)/logs/$(notdir $(@:.txt=.log)) > $@
 endef
 
-$(TOP_VIEWS_DIR)/view_%.txt: $(call hashed,$(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)/tsf_top_%.lib flow/tsf_top/view_timing.tcl \
+# Static pattern rules: reached from the table's hash files, an implicit rule would need the
+# hash rule a second time in one chain, which make does not do, and the target stopped with "No
+# rule to make target" once the LEF and Liberty stood without hash files (after make handoff).
+$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/view_$(corner).txt): \
+    $(TOP_VIEWS_DIR)/view_%.txt: $(call hashed,$(TOP_VIEWS_LEF) $(TOP_VIEWS_LIBS)/tsf_top_%.lib flow/tsf_top/view_timing.tcl \
     $(TOP_VIEWS_SCRIPTS))
 	$(call top_views_session,BUILD_DIR=$(HANDOFF_TOP_BUILD) CORNER=$* LEF=$(TOP_VIEWS_LEF) LIB=$(TOP_VIEWS_LIBS)/tsf_top_$*.lib,\
 	    flow/tsf_top/view_timing.tcl)
 
-$(TOP_VIEWS_DIR)/flat_%.txt: $(call hashed,$(HANDOFF_TOP_DB) $(TOP_VIEWS_SPEFS) flow/common/corner_timing.tcl \
+$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/flat_$(corner).txt): \
+    $(TOP_VIEWS_DIR)/flat_%.txt: $(call hashed,$(HANDOFF_TOP_DB) $(TOP_VIEWS_SPEFS) flow/common/corner_timing.tcl \
     $(HANDOFF_PARTITION_VIEWS)/strip_engine.lef $(HANDOFF_PARTITION_VIEWS)/strip_engine_%.lib $(TOP_VIEWS_SCRIPTS))
 	$(call top_views_session,BUILD_DIR=$(HANDOFF_TOP_BUILD) LEVEL=tsf_top CORNER=$* DB=$(HANDOFF_TOP_DB) \
 	    ABSTRACT=$(HANDOFF_PARTITION_VIEWS) SPEF=$(TOP_VIEWS_SPEF)/$(TOP_VIEWS_SPEF_$*).spef,flow/common/corner_timing.tcl)
