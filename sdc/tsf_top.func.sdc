@@ -91,9 +91,10 @@ set_false_path -hold -from [get_ports rst_host_n] -to $host_reset_pins
 
 # CLOCK DOMAIN CROSSINGS
 # clk_core and clk_host are asynchronous. Every crossing enters the first stage of a
-# synchronizer and is bounded by the period of its launching clock, which keeps the
-# Gray pointer bits within one write or release apart. Hold has no meaning between the
-# two clocks.
+# synchronizer. As the specification states (Crossings), each crossing is constrained by
+# set_max_delay -ignore_clock_latency of one clk_core period with set_false_path -hold,
+# so that no bit of a Gray pointer reaches its synchronizer a whole sampling period
+# after another.
 proc bound_crossing {capture period} {
     set launch [get_fanin -to $capture -startpoints_only -only_cells -flat]
     set_max_delay $period -ignore_clock_latency -from $launch -to $capture
@@ -105,9 +106,9 @@ bound_crossing [get_pins {u_cand_fifo.u_write_sync.stage[0]*/D}] 8.68
 bound_crossing [get_pins {u_cand_fifo.u_core_alive_sync.stage[0]*/D}] 8.68
 
 # release pointer and host alive flag into clk_core
-bound_crossing [get_pins {u_cand_fifo.u_release_sync.stage[0]*/D}] 10.0
-bound_crossing [get_pins {u_cand_fifo.u_host_alive_sync.stage[0]*/D}] 10.0
+bound_crossing [get_pins {u_cand_fifo.u_release_sync.stage[0]*/D}] 8.68
+bound_crossing [get_pins {u_cand_fifo.u_host_alive_sync.stage[0]*/D}] 8.68
 
 # port-B BIST request into clk_host and its acknowledge into clk_core
 bound_crossing [get_pins {u_mbist_portb.u_request_sync.stage[0]*/D}] 8.68
-bound_crossing [get_pins {u_mbist.u_ack_sync.stage[0]*/D}] 10.0
+bound_crossing [get_pins {u_mbist.u_ack_sync.stage[0]*/D}] 8.68

@@ -80,7 +80,9 @@ module link_rx (
 
     // A word accepted in the cycle after the receiver closes stays in the input
     // register, which a closed receiver does not load, so that register is also
-    // the skid register and skid_full marks its word as not yet parsed.
+    // the skid register and skid_full marks its word as not yet parsed. While
+    // ready_copy is 1 the input register loads at the next edge, so a word in it
+    // is parsed then even under a hold that has just risen.
     reg         expect_header;
     reg         skid_full;
     reg         kind_tile;
@@ -90,7 +92,7 @@ module link_rx (
     wire in_word      = in_valid & ready_seen;
     wire word_present = in_word | skid_full;
     wire hold         = tile_busy | bist_hold;
-    wire consume      = word_present & ~(expect_header & hold);
+    wire consume      = word_present & (ready_copy | ~(expect_header & hold));
 
     // HEADER DECODE
 
