@@ -446,11 +446,12 @@ BIST sequence:
 1. Hold scan_en and test_mode at 0, keep both clocks running and both resets
    released.
 2. Drive bist_start to 1 for at least one clk_core cycle, and back to 0
-   before the BIST ends. A bist_start still high when the BIST ends raises a
+   before the BIST ends. bist_start is sampled from the third clk_core edge
+   after the release of rst_core_n. A bist_start still high when the BIST ends raises a
    new request, so a level held high repeats the BIST.
-3. img_ready falls after the last word of the packet in progress, or two
-   cycles after the request between packets, and stays low until the BIST
-   ends. The host must keep taking records.
+3. img_ready falls at the next packet boundary and stays low until the BIST
+   ends. The words still taken after the request are given in the Interfaces
+   note, section Memory BIST. The host must keep taking records.
 4. The BIST starts once the block is between packets with no tile loaded or
    voting and every record, end-of-tile records included, has been taken by
    the host. bist_done falls as it starts.
@@ -461,7 +462,7 @@ BIST sequence:
 ================================================= ================================== =====
 BIST figure                                       Value                              Run
 ================================================= ================================== =====
-passing BIST, bist_done low to high               7,396 to 7,397 clk_core cycles     TB
+passing BIST, bist_done low to high               7,395 to 7,397 clk_core cycles     TB
                                                   (64.2 us)
 ================================================= ================================== =====
 

@@ -39,8 +39,8 @@ and ready are both 1. A sender never withdraws a word once valid is 1, except
 through a reset. The block withdraws a record on cand_data only at a reset
 (see Requests that meet). img_ready, cand_valid, cand_last and cand_data come
 straight from flip-flops. cand_data[63] is the same register as cand_last.
-cand_data and cand_last keep the last record while cand_valid is 0 and mean
-nothing then.
+cand_data and cand_last mean nothing while cand_valid is 0. They keep the
+last record then, except at a core reset.
 
 Scan chain numbering. `scan_in[16*s+c]` and `scan_out[16*s+c]` are chain c
 (0 to 15) of `u_strip<s>`. Bits 64 to 70 are the top's clk_core chains and bit
@@ -164,7 +164,8 @@ Address Name      Fields                                      Range       Reset 
 ======= ========= =========================================== =========== ==========================
 
 - All fields of a register word are checked, the unused slope fields too. A
-  word with one field out of range is dropped whole.
+  word with one field out of range is dropped whole. Value bits outside the
+  fields are reserved.
 - A register word is written into the top's register in the cycle after it
   is accepted. When a packet writes one register twice, the later word wins.
 - At every accepted tile header the top copies all five registers into every
@@ -214,13 +215,18 @@ candidate record of its tile.
 Memory BIST
 -----------
 
-bist_start is sampled at every clk_core edge. A 1 while no BIST runs raises a
-request, and a 1 while a BIST runs is ignored. A request raised while one is
-pending is taken into it.
+bist_start is sampled from the third clk_core edge after the release of
+rst_core_n. A 1 while no BIST runs raises a request, and a 1 while a BIST runs
+is ignored. A BIST runs up to and including the edge at which bist_done rises.
+A request raised while one is pending is taken into it.
 
-- From the request the receiver closes at the next packet boundary, two
-  cycles after the request when it is between packets, and img_ready stays 0
-  until one cycle after bist_done rises.
+- From the request the receiver closes at the next packet boundary. A word
+  taken at the edge that samples the request is parsed, and a packet that it
+  opens completes with img_ready at 1. After the last word of the packet in
+  progress or so opened, or after the request's edge when no packet is open,
+  one more word is taken if img_valid is 1 at the next edge. That word is
+  held unparsed until the BIST ends. img_ready is 0 from the edge after it
+  and stays 0 until one cycle after bist_done rises.
 - The BIST starts when the receiver is between packets with img_ready
   already 0, no tile is loaded or voting, and every record written into the
   FIFO has been taken by the host. bist_done falls as it starts.
@@ -259,7 +265,7 @@ wr_last      in    6     last column of the write within the half (wr_first <= w
 cfg_valid    in    1     shadow register write
 cfg_addr     in    3     register address (0 to 4, as the top's 8'h00 to 8'h04)
 cfg_data     in    40    register value, as at the top
-seq_start    in    1     one-cycle pulse: vote the loaded tile
+seq_start    in    1     one-cycle pulse: vote the loaded tile; may be taken at the edge that takes the tile's last write
 seq_busy     out   1     1 from the cycle after seq_start is taken until hit_last has been sent
 hit_valid    out   1     a hit transfer in this cycle, which uses one credit
 hit_last     out   1     with hit_valid: the end-of-tile marker, with no candidate
@@ -289,7 +295,10 @@ scan_out     out   16    scan chain outputs
   (i + a) mod 2, and the inverse checkerboard is its complement. The top
   drives only the backgrounds 0 and 1, and seq_busy is left open there.
 - A read of a macro takes two cycles from the pin registers to the collar's
-  read register, and a collar's fail bit follows one cycle after that.
+  read register, and a collar's fail bit follows one cycle after that. A
+  write or BIST access taken at the edge that takes a change of bist_enable,
+  or at the next edge, is dropped.
+- The shadow registers reset to the top's reset values.
 - A seq_start while seq_busy is 1 is outside the partition's use. The top
   never sends one, and no run shows it.
 
@@ -312,7 +321,8 @@ Requests that meet
      - config, back2back, workload, stalls
    * - any word sent right after a tile's last pixel word
      - Accepted into the input register, and held there unparsed until the
-       tile's end-of-tile record is in the FIFO. A word sent after the last
+       tile's end-of-tile record is in the FIFO, or until the BIST ends when a
+       BIST request is pending as the end-of-tile record enters the FIFO. A word sent after the last
        word of any packet while a BIST request is pending is held in the same
        way until the BIST ends.
      - back2back, bist
@@ -335,6 +345,15 @@ Requests that meet
      - The request waits. The packet completes, and a tile in progress loads,
        votes and sends every record before the BIST starts. Nothing is lost.
      - bist
+   * - bist_start at the edge that takes a word between packets
+     - The word is parsed. A header opens its packet, which completes with
+       img_ready at 1, and a tile so opened loads, votes and sends every
+       record, the end-of-tile record included, before the BIST starts. After
+       a one-word packet (a bad marker or type, a tile header of length 0, an
+       empty configuration header) a word taken at the next edge is held
+       unparsed until the BIST ends. No word is lost, and nothing is taken
+       while img_valid is 0.
+     - bist_boundary
    * - bist_start with records queued behind a stalled host
      - The BIST waits until the host has taken every record, the end-of-tile
        record included.

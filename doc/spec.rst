@@ -137,7 +137,8 @@ the last row's scan the engine sends the end-of-tile marker (`hit_last`).
 `LANES` is 2, 3 or 4, set in the RTL default of `strip_engine` and never
 overridden at the instance. A row takes ny * P * 8 cycles, so an 8 x 8 grid
 takes 128 cycles a row and 8,192 a tile at 4 lanes, 192 and 12,288 at 3, and
-256 and 16,384 at 2. Five or six lanes would still need 16 passes a row on an
+256 and 16,384 at 2. Rows of a single pass (ny * P = 1) alternate between 8
+and 9 cycles. Five or six lanes would still need 16 passes a row on an
 8-wide grid (DR-7). The plan is 4, and the first synthesis confirms the value.
 
 Fixed write latency
@@ -298,6 +299,8 @@ sender that never pauses loads a full tile in 6,144 cycles.
 
 The receiver stops at the end of a tile packet until the end-of-tile record is
 in the FIFO, and at the end of any packet while a BIST request is pending.
+While img_ready's copy is 1 the input register loads at the next edge, so the
+word in it is parsed then, also under a BIST request that has just arrived.
 
 Clocks and resets
 -----------------
@@ -495,7 +498,7 @@ two edges of the reset's own clock, which only adds margin.
 ================ ==================================================================================
 Reset            What is seen
 ================ ==================================================================================
-rst_core_n alone img_ready is low from assertion until 3 to 8 cycles after release. Engines, merger
+rst_core_n alone img_ready is low from assertion until the third clk_core edge after release. Engines, merger
                  and configuration return to their reset values, and a tile in progress is lost
                  with no end-of-tile record. On the host side, cand_valid falls within 4 clk_host
                  cycles of assertion and records in the FIFO are discarded.

@@ -41,8 +41,10 @@ A run passes when its last line is BENCH PASS.
 Runs
 ----
 
-The times are those of `tb/run_bench.sh` at RTL. The twelve runs take about
-8.4 s of simulation together in sign-off.
+The times are those of `tb/run_bench.sh` at RTL on the RTL of the freeze.
+The twelve runs then took about 8.4 s of simulation together in sign-off. The
+eight BISTs that release 1.3 adds to the bist run took it from 1.72 s to
+2.68 s in `tb/run_bench.sh bist` on the machine of release 1.3's build.
 
 ============ ===== ==============================================================
 Run          Time  Covers
@@ -57,8 +59,9 @@ config       0.3 s small grids and extreme slopes, every field out of range,
 backpressure 1.3 s a host at 50%, alternating and in bursts, a 9,000-cycle host
                    stall, and the densest full tile (192 candidates a row)
 bist         1.1 s BIST requested when idle, behind queued records, during a load
-                   and while running, a load with test_mode high, and four BISTs
-                   with test_mode high that must fail
+                   and while running, a load with test_mode high, four BISTs
+                   with test_mode high that must fail, and eight BISTs requested
+                   at the edge that takes a word between packets (below)
 edges        0.4 s the DR-5 grains at both tile edges and every strip boundary,
                    tracks across the boundaries, a sweep of 86 widths with a peak
                    on the last column, and dense pixels on a full grid with slopes
@@ -107,6 +110,30 @@ empty.
   zeros, so a collar that never reports, a macro enabled in test mode, or a
   march that never reads stored data ends with bist_fail = 0.
 
+BIST requests at a packet boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of the bist run (`bist_boundary` in model/gen_cases.py) drives
+bist_start at the edge that takes a word while the receiver is open between
+packets, with no BIST pending, the FIFO drained and the host taking every
+record, on one-row tiles:
+
+- a tile header, whose tile must load, vote and send its records before the
+  BIST starts;
+- a bad marker, a tile header of length 0 and an empty configuration header,
+  each followed at the next edge by a tile header, and each followed by idle
+  cycles instead;
+- a tile header of a wrong length, whose 192 words must be dropped.
+
+The model's records of each tile, its end-of-tile record and error count
+included, are compared. On release 1.2's `link_rx` the run fails at the first
+of these requests (img_ready low in the middle of a tile packet). Run alone on
+that RTL, each request shows the fault except the empty configuration header
+followed by a tile header and the three followed by idle cycles. While
+img_valid is 0 the bench keeps img_data at the last word, so the word that
+the input register loads again is the word already there, and these four
+cannot show a word overwritten by another value.
+
 Figures
 -------
 
@@ -128,9 +155,10 @@ the candidate count and the load and vote cycles.
 Coverage and gate-level runs
 ----------------------------
 
-CI runs coverage at both levels with the mutants. On the frozen RTL, all twelve
-runs together reach 100% of lines and 99.2% of branches in strip_engine, and
-98.1% and 96.9% in tsf_top (runs/rtl_freeze.rst). What is left is in the BIST
+CI runs coverage at both levels with the mutants. On release 1.3's RTL and
+cases, all twelve runs together reach 100% of lines and 99.2% of branches in
+strip_engine, and 98.1% and 96.9% in tsf_top, as on the RTL of the freeze
+(runs/rtl_freeze.rst). What is left is in the BIST
 logic: the mismatch branches, which need a macro defect that the kit's model
 cannot take, and default arms of state cases.
 
@@ -145,14 +173,22 @@ runs/release_1_1.rst, Test on the final netlists).
 Mutants
 -------
 
-Results of `signoff run CONFIG --only mutants` with the default draw:
+Results of `signoff run CONFIG --only lock,design,bench,mutants,coverage`
+(the function checks of `make ci`) with the default draw, on release 1.3's
+RTL and cases:
 
 ============== ================== ======================
 Level          All (26 of 30)     Control (14 of 20)
 ============== ================== ======================
 strip_engine   27 of 30           20 of 20
-tsf_top        28 of 30           16 of 20
+tsf_top        28 of 30           17 of 20
 ============== ================== ======================
+
+On release 1.2's RTL and cases the same draw gives tsf_top 28 of 30 and 18
+of 20. The one control mutant more that survives is `mbist.v:89`, pass never
+reset (below): the command's equivalence proof set it aside on release 1.2's
+RTL and stops without a proof on release 1.3's, in two runs. No test can
+catch it, since nothing reads pass before the start of a BIST clears it.
 
 At the strip_engine level, edges catches the slot mask in `peak_find` at a
 width of 78 and bist catches `u_mem1` enabled in test mode. At the tsf_top
@@ -173,7 +209,7 @@ simulation.
 
 strip_engine:
 
-- `vote_seq.v:241`, v1 stuck at 1 in `men_next`. The mutant also reads the
+- `vote_seq.v:273`, v1 stuck at 1 in `men_next`. The mutant also reads the
   macros while the sequencer is idle. Such a read only reloads `rd_word`, and
   the next vote read reloads it before its word moves on. A vote read that is
   skipped for a row outside the tile is zeroed by its live flag whatever
@@ -191,7 +227,7 @@ strip_engine:
 
 tsf_top:
 
-- `hit_queue.v:137`, credit_q never reset in `u_strip2`. credit_q is the pin
+- `hit_queue.v:89`, credit_q never reset in `u_strip2`. credit_q is the pin
   register of hit_credit and is still clocked in reset. The merger holds
   hit_credit low from the assertion of the reset, so credit_q is 0 after the
   first edge. reset_core resets with every engine out of credits and then
@@ -200,14 +236,11 @@ tsf_top:
   five registers into the shadow registers at every accepted tile header, so
   an engine never votes on a reset value. reset_core resets at a width of 190
   and then checks a tile at the reset width of 384.
-- `link_rx.v:152`, layer never reset. Every accepted tile header clears the
-  word, row and layer counts, and the first word accepted after a core reset is
-  a header.
-- `mbist.v:90`, pass never reset. The start of a BIST clears pass, which
+- `mbist.v:89`, pass never reset. The start of a BIST clears pass, which
   nothing reads before that.
-- `vote_seq.v:408`, v2 never reset in `u_strip2`. v2 copies v1 at every edge,
+- `vote_seq.v:455`, v2 never reset in `u_strip2`. v2 copies v1 at every edge,
   and v1 is held at 0 in reset, so v2 is 0 from the first edge of the reset.
-- `cand_fifo.v:138`, core_alive_seen stuck at 1 in empty. When the host side
+- `cand_fifo.v:142`, core_alive_seen stuck at 1 in empty. When the host side
   sees the core side go down, the read pointer and the synchronized write
   pointer differ for one more clk_host cycle, so one extra word is read. The
   framer drops every read while the core side is not seen alive, and the read

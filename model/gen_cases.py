@@ -437,6 +437,8 @@ def bist():
 
     case.config([(THRESHOLD, 7), (GEOMETRY, geometry_value(384, 4))])
     case.tile(case.noise(4, 0.25))
+
+    bist_boundary(case, 7)
     return case
 
 
@@ -625,6 +627,53 @@ def malformed():
     case.tile(case.noise(rows, 0.3))
     assert [t.errors for t in case.tiles] == [6, 5, 8, 3, 255, 0], [t.errors for t in case.tiles]
     return case
+
+
+def bist_boundary(case, bists):
+    """BIST requests sampled at the edge that takes a packet's first word between packets.
+
+    `bists` is the number of BISTs that the case has run before."""
+    case.config([(THRESHOLD, 7), (GRID, grid_value(4, 4)), (GEOMETRY, geometry_value(384, 1))])
+    first = len(case.tiles)
+
+    def request():
+        nonlocal bists
+        case.command(DRAIN)
+        case.command(BIST)
+        bists += 1
+
+    # a tile header: the tile loads, votes and sends its records before the BIST starts
+    request()
+    case.tile(case.noise(1, 0.3))
+    case.command(BIST_WAIT, 0, bists)
+
+    # one-word packets followed at the next edge by a tile header, which waits for the BIST
+    request()
+    case.word(0x5A00_0000_0000_0000)
+    case.tile(case.noise(1, 0.3))
+    request()
+    case.bad_tile(0)
+    case.tile(case.noise(1, 0.3))
+    request()
+    case.config([])
+    case.tile(case.noise(1, 0.3))
+
+    # one-word packets followed by idle cycles, img_data still holding the word
+    for send in (lambda: case.word(0x5A00_0000_0000_0000), lambda: case.bad_tile(0),
+                 lambda: case.config([])):
+        request()
+        send()
+        case.command(BIST_WAIT, 0, bists)
+        case.tile(case.noise(1, 0.3))
+
+    # a tile header of a wrong length: its words are dropped before the BIST starts
+    request()
+    case.bad_tile(96 * 2)
+    case.tile(case.noise(1, 0.3))
+    case.command(BIST_WAIT, 0, bists)
+    case.tile(case.noise(1, 0.3))
+    errors = [t.errors for t in case.tiles[first:]]
+    assert errors == [0, 1, 1, 0, 1, 1, 0, 1, 0], errors
 
 
 def small_tile(case, rows=4, density=0.3):
