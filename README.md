@@ -76,7 +76,9 @@ sign-off at both levels and every own check, the boundary register skew of
 release 1.0 among them (runs/clock_balance.rst). Release 1.0 is commit
 0fab129 (runs/release_1_0.rst).
 
-The RTL is frozen (`runs/rtl_freeze.rst`); release 1.2 changed no RTL.
+The RTL was frozen for release 1.0 (`runs/rtl_freeze.rst`). Release 1.3
+changes one line of `link_rx`, and the top was laid out again on release
+1.2's partition rather than changed by an ECO.
 
 ## Targets and results
 
@@ -236,8 +238,8 @@ database than the one handed off. None of these files is committed.
 
 ## Functional ECO
 
-No ECO has been applied. The outputs of `make eco` are the frozen layout
-unchanged at both levels.
+No ECO has been applied. The frozen design is the last release's, and the
+outputs of `make eco` are its layout unchanged at both levels.
 
 The frozen RTL, testbench and flow scripts are never edited, so that make
 rebuilds the frozen databases. A functional ECO is made on a copy of the
