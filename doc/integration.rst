@@ -75,7 +75,8 @@ Run    What ran                                                                 
 E      whole sign-off of partition build E, after its third ECO round            /var/cache/tsf-E/signoff/strip_engine
 TE     whole sign-off of the top built on build E's views, after two ECO rounds  /var/cache/tsf-E/signoff/tsf_top
 TB     the testbench runs inside TE's sign-off, on RTL                           /var/cache/tsf-E/signoff/tsf_top/bench
-TE-pin terminals listed from TE's routed database with OpenROAD                  /var/cache/tsf-E/tsf_top/final.odb
+P-R3   every signal pin of R3's final top database, by flow/common/pin_list.tcl  /var/cache/tsf-R20/handoff/tsf_top/pins.txt
+       and pin_table.py (make handoff)
 TE-ir  tap currents summed from TE's IR results (Power)                          /var/cache/tsf-E/signoff/tsf_top/ir
 W      sign-off's power check on the trial layouts over the whole workload run   /var/cache/pw-out/tsf_top_whole
 R      make -j2 signoff from a clean checkout of 0fab129 (release 1.0)           /var/cache/tsf-release/signoff
@@ -248,9 +249,9 @@ south-west corner.
 ================= ===== ================== ============================= ========= ======
 Edge              Pins  Layers             Centres                       Pitch     Run
 ================= ===== ================== ============================= ========= ======
-west, x 0.39      68    Metal3, Metal5     y 1913.52 to 2138.64 um       3.36 um   TE-pin
-east, x 4557.69   69    Metal3, Metal5     y 1911.84 to 2140.32 um       3.36 um   TE-pin
-north, y 2229.81  149   Metal2, Metal4     x 525.60 to 3045.60 um        2.88 um   TE-pin
+west, x 0.39      68    Metal3, Metal5     y 1847.58 to 2072.70 um       3.36 um   P-R3
+east, x 4557.69   69    Metal3, Metal5     y 1845.90 to 2074.38 um       3.36 um   P-R3
+north, y 2180.67  149   Metal2, Metal4     x 525.60 to 3045.60 um        2.88 um   P-R3
 south             none
 ================= ===== ================== ============================= ========= ======
 
@@ -259,12 +260,12 @@ West edge, from south to north:
 ==================== ================================ ============================ ======
 Pins                 Layer                            Centre y                     Run
 ==================== ================================ ============================ ======
-rst_core_n           Metal3                           1913.52 um                   TE-pin
-img_ready            Metal5                           1916.88 um                   TE-pin
-img_valid            Metal3                           1920.24 um                   TE-pin
-img_data[i], i < 32  Metal5 for even i, else Metal3   1923.60 + 3.36 i um          TE-pin
-clk_core             Metal5                           2031.12 um                   TE-pin
-img_data[i], i > 31  Metal3 for even i, else Metal5   2034.48 + 3.36 (i - 32) um   TE-pin
+rst_core_n           Metal3                           1847.58 um                   P-R3
+img_ready            Metal5                           1850.94 um                   P-R3
+img_valid            Metal3                           1854.30 um                   P-R3
+img_data[i], i < 32  Metal5 for even i, else Metal3   1857.66 + 3.36 i um          P-R3
+clk_core             Metal5                           1965.18 um                   P-R3
+img_data[i], i > 31  Metal3 for even i, else Metal5   1968.54 + 3.36 (i - 32) um   P-R3
 ==================== ================================ ============================ ======
 
 East edge, from south to north:
@@ -272,13 +273,13 @@ East edge, from south to north:
 ==================== ================================ ============================ ======
 Pins                 Layer                            Centre y                     Run
 ==================== ================================ ============================ ======
-rst_host_n           Metal3                           1911.84 um                   TE-pin
-cand_ready           Metal5                           1915.20 um                   TE-pin
-cand_valid           Metal3                           1918.56 um                   TE-pin
-cand_last            Metal5                           1921.92 um                   TE-pin
-cand_data[i], i < 32 Metal3 for even i, else Metal5   1925.28 + 3.36 i um          TE-pin
-clk_host             Metal3                           2032.80 um                   TE-pin
-cand_data[i], i > 31 Metal5 for even i, else Metal3   2036.16 + 3.36 (i - 32) um   TE-pin
+rst_host_n           Metal3                           1845.90 um                   P-R3
+cand_ready           Metal5                           1849.26 um                   P-R3
+cand_valid           Metal3                           1852.62 um                   P-R3
+cand_last            Metal5                           1855.98 um                   P-R3
+cand_data[i], i < 32 Metal3 for even i, else Metal5   1859.34 + 3.36 i um          P-R3
+clk_host             Metal3                           1966.86 um                   P-R3
+cand_data[i], i > 31 Metal5 for even i, else Metal3   1970.22 + 3.36 (i - 32) um   P-R3
 ==================== ================================ ============================ ======
 
 North edge, from west to east. Each engine's chains sit above the engine
@@ -291,13 +292,13 @@ bist_fail.
 ========================== ====================== ============================ ======
 Pins                       Layers                 First and last centre x      Run
 ========================== ====================== ============================ ======
-scan_in, scan_out [15:0]   in Metal2, out Metal4  525.60 to 614.88 um          TE-pin
-scan_in, scan_out [31:16]  in Metal2, out Metal4  1666.08 to 1755.36 um        TE-pin
-controls                   Metal2 and Metal4 in   2249.28 to 2260.80 um        TE-pin
+scan_in, scan_out [15:0]   in Metal2, out Metal4  525.60 to 614.88 um          P-R3
+scan_in, scan_out [31:16]  in Metal2, out Metal4  1666.08 to 1755.36 um        P-R3
+controls                   Metal2 and Metal4 in   2249.28 to 2260.80 um        P-R3
                            turn, from Metal2
-scan_in, scan_out [71:64]  in Metal4, out Metal2  2263.68 to 2306.88 um        TE-pin
-scan_in, scan_out [47:32]  in Metal2, out Metal4  2803.68 to 2892.96 um        TE-pin
-scan_in, scan_out [63:48]  in Metal2, out Metal4  2956.32 to 3045.60 um        TE-pin
+scan_in, scan_out [71:64]  in Metal4, out Metal2  2263.68 to 2306.88 um        P-R3
+scan_in, scan_out [47:32]  in Metal2, out Metal4  2803.68 to 2892.96 um        P-R3
+scan_in, scan_out [63:48]  in Metal2, out Metal4  2956.32 to 3045.60 um        P-R3
 ========================== ====================== ============================ ======
 
 The block's signals use Metal1 to Metal5 and its grid TopMetal1 and

@@ -166,6 +166,19 @@ $(HANDOFF_TOP)/final_physical.v $(HANDOFF_TOP)/final_logical.v &: \
     $(call hashed,$(HANDOFF_TOP_DB) $(HANDOFF_NETLIST_SCRIPTS))
 	$(call handoff_netlists,tsf_top,$(HANDOFF_TOP_DB))
 
+# PIN PLACES
+# Every signal pin of the top as the final database holds it, and a summary by edge, from which
+# the Integration notes' Pins tables are written.
+HANDOFF_PIN_SCRIPTS := flow/common/pin_list.tcl flow/common/pin_table.py
+
+handoff-views: $(HANDOFF_TOP)/pins.txt
+
+$(HANDOFF_TOP)/pins.txt: $(call hashed,$(HANDOFF_TOP_DB) $(HANDOFF_PIN_SCRIPTS))
+	@mkdir -p $(@D) build/tsf_top/logs
+	ODB=$(HANDOFF_TOP_DB) OUT=$(@D)/pin_list.txt timeout 600 $(HANDOFF_OPENROAD) flow/common/pin_list.tcl \
+	    > build/tsf_top/logs/pin_list.log 2>&1 || { tail -20 build/tsf_top/logs/pin_list.log; exit 1; }
+	python3 flow/common/pin_table.py $(@D)/pin_list.txt > $@.tmp && mv $@.tmp $@
+
 # SUPPLY MAPS
 # The maps, the IR results and the activity come from the last sign-off run, which must have
 # checked the database handed off. Drop and current are drawn at 1.25 times the power of the

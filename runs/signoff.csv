@@ -21,17 +21,17 @@ tsf_top,bench_load_cycles,6144
 tsf_top,bench_peak_end_ns,463973
 tsf_top,bench_peak_start_ns,325893
 tsf_top,bench_vote_cycles,16442
-tsf_top,cell_area_um2,245229
+tsf_top,cell_area_um2,247428
 tsf_top,core_area_um2,9.88612e+06
 tsf_top,die_area_um2,9.94145e+06
 tsf_top,excepted_endpoints,120
 tsf_top,exceptions,36
-tsf_top,hold_slack_ns,0.08238
-tsf_top,max_delays_ns,168.26
+tsf_top,hold_slack_ns,0.080224
+tsf_top,max_delays_ns,158.385
 tsf_top,period_ns,8.68
-tsf_top,power_mw,260.756
-tsf_top,setup_slack_ns,0.554511
-tsf_top,synth_cells,5131
+tsf_top,power_mw,261.17
+tsf_top,setup_slack_ns,0.709543
+tsf_top,synth_cells,5146
 tsf_top,timed_endpoints,9843
 tsf_top,vote_lane_cycles,32884
-tsf_top,wire_length_um,1.46486e+06
+tsf_top,wire_length_um,1.47545e+06
