@@ -497,7 +497,9 @@ against the requirements and the plan alone. Its findings follow.
        0.15 ns at slow (worst 0.366 ns, at a lane accumulator's branch) and
        80 of 842 at the top (worst 0.376 ns, clk_core_boundary_leaf0/A).
        No gate or macro clock pin does; 2 partition register clock pins do,
-       at 0.168 ns. Not fixed in this release.
+       at 0.168 ns. Not fixed in this release. On release 1.3's build (run
+       R20, runs/release_1_3.rst) the partition is unchanged and the top
+       has 50 of 837 over 0.15 ns, the worst 0.529 ns at the same pin.
      - slew report at every clock-tree input pin at slow and typical on
        the extracted partition and top
    * - DR-35

@@ -13,11 +13,11 @@ finder specification.
 ================================ ============================================ =====
 Item                             Value                                        Run
 ================================ ============================================ =====
-block outline                    4558.08 x 2181.06 um, 9,941,446 um2          R2
-spine height                     434.70 um along the north edge               R2
-partition outline                1100.16 x 1723.68 um                         R2
-placed cells                     14,349 at the top, 41,991 in each partition  R2
-logic cells at synthesis         125,224 over both levels                     R1
+block outline                    4558.08 x 2181.06 um, 9,941,446 um2          R3
+spine height                     434.70 um along the north edge               R3
+partition outline                1100.16 x 1723.68 um                         R3
+placed cells                     14,351 at the top, 41,991 in each partition  R3
+logic cells at synthesis         125,239 over both levels                     R3
 ================================ ============================================ =====
 
 Figures
@@ -27,47 +27,39 @@ Every measured figure in these notes stands once, in a table of its section,
 with the run that made it. The runs are listed below. A new build replaces
 the figures in place.
 
-Release 1.2 (run R2) is the release that these notes describe: its
-release build, run R19, one `make -j2 signoff` from a clean checkout of
-e081430 with an empty build folder (runs/release_1_2.rst), with the clock
-trees of both levels rebuilt for insertion and power, a new partition
-outline and the top following it. Both levels passed sign-off in that run,
-with `--record` and with `--release`, and every own check passed. Its
-databases are those of the earlier runs R17 and R17b byte for byte. Figures
-marked R1 are release 1.1's (a clean checkout of 845116a,
-runs/release_1_1.rst) and were not measured again on release 1.2: the
-synthesis, which is the same (RTL and scripts unchanged), the port timing
-table, and the scan chains' lengths, which the own scan check confirmed (72 chains,
+Release 1.3 (run R3) is the release that these notes describe: its
+release build, run R20, one `make -j2 signoff` from a clean checkout of
+5fcec79 with an empty build folder, and the `--record` and `--release` runs
+from clean checkouts of ba47b7e and 130d509 on the same build
+(runs/release_1_3.rst). Release 1.3 mends the image link receiver at a BIST
+request and bounds the crossings into clk_core at 8.68 ns; the top was laid
+out again, and the partition is release 1.2's design. Both levels pass
+sign-off with `--release`, and every own check passed. Figures marked R1
+are release 1.1's (a clean checkout of 845116a, runs/release_1_1.rst) and
+were not measured again: the port timing table and the scan chains'
+lengths, which the own scan check confirmed (72 chains,
 the longest 337). Figures still marked E, TE or R are release 1.0's
-(runs/release_1_0.rst): the pin places, which the floorplans set as before,
-and the tap currents.
+(runs/release_1_0.rst): the tap currents.
 
-Interface changes from release 1.1
+Interface changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================================ ============================ ============================ =====
-Item                             Release 1.1                  Release 1.2                  Run
-================================ ============================ ============================ =====
-clk_core insertion, slow         6.451 ns                     3.870 ns                     R2
-clk_core insertion, typical      4.097 ns                     2.433 ns                     R2
-clk_core insertion, fast         2.828 ns                     1.631 ns                     R2
-clk_host insertion, slow / fast  1.693 / 0.720 ns             1.580 / 0.667 ns             R2
-block outline                    4558.08 x 2230.20 um         4558.08 x 2181.06 um         R2
-block area                       10,165,430 um2               9,941,446 um2                R2
-spine height                     400.68 um                    434.70 um                    R2
-north supply taps (TopMetal2)    VDD 2184.08, VSS 2208.08 um  VDD 2135.08, VSS 2159.08 um  R2
-partition outline                1100.16 x 1806.84 um         1100.16 x 1723.68 um         R2
-================================ ============================ ============================ =====
+- The image link: a word taken at the edge that samples a BIST request
+  between packets is parsed, and a packet that it opens completes before
+  the receiver closes (Interfaces, Memory BIST and Requests that meet). On
+  release 1.2 such a word could be lost.
+- The clock insertion of the Clocks section moved with the new top layout,
+  by +0.020 ns at slow and +0.008 ns at fast for clk_core and +0.043 /
+  +0.023 ns for clk_host. The outline, spine, supply taps and pins are
+  release 1.2's.
 
 The chip clocks the deserializer's link flops to the block's clk_core
-insertion, so its tree to them must move by 2.58 ns at slow and 1.20 ns at
-fast. The insertion is sign-off's mean clock arrival at the block's clk_core
-registers, with the late derate; the top's Liberty gives 3.586 to 3.964 ns at
-slow and 1.517 to 1.677 ns at fast as the min and max clock tree path (V-R2),
-and the own measure without derate reads 3.964 / 1.677 ns to the mean of the
-top's 1,571 clk_core registers (runs/clock_breakdown_release_1_2_tsf_top.txt).
-The pins keep their names and sides; their places on the new outline were
-not compared with release 1.1's.
+insertion (Clocks). The insertion is sign-off's mean clock arrival at the
+block's clk_core registers, with the late derate; the top's Liberty gives
+3.599 to 3.978 ns at slow and 1.522 to 1.683 ns at fast as the min and max
+clock tree path (V-R3), and the own measure without derate reads 3.978 /
+1.683 ns to the mean of the top's 1,571 clk_core registers
+(runs/clock_breakdown_release_1_3_tsf_top.txt).
 
 ====== ========================================================================= ======================================
 Run    What ran                                                                  Results
@@ -81,12 +73,12 @@ TE-ir  tap currents summed from TE's IR results (Power)                         
 W      sign-off's power check on the trial layouts over the whole workload run   /var/cache/pw-out/tsf_top_whole
 R      make -j2 signoff from a clean checkout of 0fab129 (release 1.0)           /var/cache/tsf-release/signoff
 R1     make -j2 signoff from a clean checkout of 845116a (release 1.1)           /var/cache/tsf-R14/signoff
-R2     make -j2 signoff from a clean checkout of e081430 (release 1.2, run R19,  /var/cache/tsf-R19/signoff
-       runs/release_1_2.rst), and the --record and --release runs of both levels
-OC-R2  the project's own checks inside R19, and make boundary-pairs              /var/cache/tsf-R19/signoff_logs
-V-R2   make top-views-check on R2's routed top                                   /var/cache/tsf-R19/tsf_top/views_check
-H-R2   make handoff on R2's build: views, BIST and shift power, density, strict  /var/cache/tsf-R19/handoff
-       antenna
+R3     make -j2 signoff from a clean checkout of 5fcec79 (release 1.3, run R20,  /var/cache/tsf-R20/signoff
+       runs/release_1_3.rst), and the --record and --release runs of both levels
+OC-R3  the project's own checks inside R20, and make boundary-pairs              /var/cache/tsf-R20/signoff_logs
+V-R3   make top-views-check on R3's routed top                                   /var/cache/tsf-R20/tsf_top/views_check
+H-R3   make handoff on R3's build: views, BIST and shift power, density, strict  /var/cache/tsf-R20/handoff
+       antenna, pin list
 OC-R1  the project's own checks inside R1                                        /var/cache/tsf-R14/signoff_logs
 PT-R1  flow/common/corner_timing.tcl with PORT_TIMING on R1's top, each corner   /var/cache/tsf-R14/port_timing
        and mode in a session of its own
@@ -98,7 +90,7 @@ V-R1   the block views' rules of make handoff and make top-views-check on R1's  
 Timing is sign-off's at the slow corner (1.08 V, 125 C) for setup and at the
 fast corner (1.32 V, -40 C) for hold, with its extraction. Power, IR drop and
 currents are at the typical corner (1.2 V, 25 C) in mode func. Both levels of
-R1 passed sign-off, and what stays open is listed under Open items.
+R3 pass sign-off, and what stays open is listed under Open items.
 
 Clocks
 ------
@@ -118,8 +110,8 @@ mean.
 ========= ============ ============ ============ ================================= =====
 Clock     Slow         Typical      Fast         Spread at slow                    Run
 ========= ============ ============ ============ ================================= =====
-clk_core  3.870 ns     2.433 ns     1.631 ns     0.115 ns over 83 port registers   R2
-clk_host  1.580 ns     0.993 ns     0.667 ns     0.206 ns over 107 port registers  R2
+clk_core  3.890 ns     2.449 ns     1.639 ns     0.086 ns over 83 port registers   R3
+clk_host  1.623 ns     1.023 ns     0.690 ns     0.137 ns over 107 port registers  R3
 ========= ============ ============ ============ ================================= =====
 
 - Every register uses the rising edge. The two clocks are asynchronous to
@@ -320,16 +312,16 @@ section IR drop).
 Mode and part                      Power                                           Run
 ================================== =============================================== =====
 length of the peak window          138,080 ns (15,908 clk_core cycles)             TB
-func peak window, whole block      260.8 mW, with 100% of 37,048 pins annotated    R2
-func peak window, each engine      63.13 mW, of it 30.59 mW in its SRAM macros     R2
-func peak window, top's own cells  7.73 mW                                         R2
-func peak window, FIFO macros      0.51 mW                                         R2
+func peak window, whole block      261.2 mW, with 100% of 37,071 pins annotated    R3
+func peak window, each engine      63.13 mW, of it 30.59 mW in its SRAM macros     R3
+func peak window, top's own cells  8.14 mW                                         R3
+func peak window, FIFO macros      0.51 mW                                         R3
 func whole workload run, block     212.6 mW on the trial layouts                   W
-BIST, whole block                  96.23 mW over 64,000 ns of the second BIST run  H-R2
-BIST, each engine                  20.51 mW                                        H-R2
-shift at 25 MHz, whole block       about 50.8 mW (estimate)                        H-R2
-shift at 25 MHz, each engine       about 12.07 mW (estimate)                       H-R2
-shift at 25 MHz, top's own cells   about 2.47 mW (estimate)                        H-R2
+BIST, whole block                  96.59 mW over 64,000 ns of the second BIST run  H-R3
+BIST, each engine                  20.51 mW                                        H-R3
+shift at 25 MHz, whole block       about 51.8 mW (estimate)                        H-R3
+shift at 25 MHz, each engine       about 12.07 mW (estimate)                       H-R3
+shift at 25 MHz, top's own cells   about 3.50 mW (estimate)                        H-R3
 capture and idle                   not measured
 ================================== =============================================== =====
 
@@ -365,9 +357,9 @@ VSS  north  3418.56 um   2159.08 um   37.0 mA                 TE-ir
 ==== ====== ============ ============ ======================= ======
 
 The tap currents are release 1.0's (TE-ir) and were not summed again on
-release 1.1 or 1.2. Release 1.2's peak power is 15% lower (260.8 against
-307.9 mW), and its north taps lie at the y given here (R2), 49 um lower than
-release 1.0's with the lower die. The
+release 1.1, 1.2 or 1.3. Release 1.3's peak power is 15% lower (261.2
+against 307.9 mW), and its north taps lie at the y given here (R3), 49 um
+lower than release 1.0's with the lower die. The
 IR analysis feeds each tap as an 18 x 18 um source box at an ideal
 supply. A tap's current is the sum over the resistors that join a TopMetal2
 node inside its box to any other node, from the current file of that
@@ -378,9 +370,9 @@ nearly all the power, stand along the south edge.
 ================================== ========================================= ================ =====
 Check                              Measured                                  Limit            Run
 ================================== ========================================= ================ =====
-static IR drop, both levels, 1.25x VDD 4.39 mV, VSS 5.28 mV                  24 mV per rail   OC-R2
-static IR drop, top alone, 1x      2.215 mV (0.18%)                          1%               R2
-strap and via current, 1.25x       worst 33.5% (partition, VSS)              70% of DC limit  OC-R2
+static IR drop, both levels, 1.25x VDD 4.39 mV, VSS 5.28 mV                  24 mV per rail   OC-R3
+static IR drop, top alone, 1x      2.217 mV (0.18%)                          1%               R3
+strap and via current, 1.25x       worst 33.5% (partition, VSS)              70% of DC limit  OC-R3
 TopMetal2 at the taps, 1.25x       2.57 mA/um, 16.0% of 16 mA/um (VDD)       70% of DC limit  OC-R1
 ================================== ========================================= ================ =====
 
@@ -514,20 +506,19 @@ registers stand from the partitions' port registers.
 ============================================= ===================== ============================== =========
 Figure                                        Abstract              Flat                           Run
 ============================================= ===================== ============================== =========
-partition insertion, slow                     2.293 ns              2.215 to 2.267 ns (4 copies)   R2, OC-R2
-partition insertion, typical                  not read                not measured                   R2
-partition insertion, fast                     1.005 ns              0.968 to 0.989 ns (4 copies)   R2, OC-R2
-setup, slow                                   +0.555 ns             +0.582 ns                      R2, OC-R2
-hold, fast                                    +0.082 ns             +0.032 ns                      R2, OC-R2
-boundary register pairs, slow                 not seen              0.192 to 0.277 ns apart        OC-R2
-boundary register pairs, fast                 not seen              0.159 to 0.191 ns apart        OC-R2
+partition insertion, slow                     2.293 ns              2.216 to 2.271 ns (4 copies)   R3, OC-R3
+partition insertion, typical                  not read                not measured                   R3
+partition insertion, fast                     1.005 ns              0.968 to 0.996 ns (4 copies)   R3, OC-R3
+setup, slow                                   +0.710 ns             +0.582 ns                      R3, OC-R3
+hold, fast                                    +0.080 ns             +0.032 ns                      R3, OC-R3
+boundary register pairs, slow                 not seen              0.144 to 0.281 ns apart        OC-R3
+boundary register pairs, fast                 not seen              0.144 to 0.188 ns apart        OC-R3
 ============================================= ===================== ============================== =========
 
-- The worst setup path lies at the top on the views and flat alike, from
-  u_cand_merge.g_buffer[1].u_buffer.read_ptr[0] to the FIFO write data
-  register fifo_data[24]. Flat, the worst hold path lies inside the
-  partitions and is that of the partition's own run, into the scan data pin
-  of g_lane[0].u_fetch.rd_word[65].
+- On the views the worst setup path runs from a partition pin of u_strip3
+  to the port scan_out[50] (R3). Flat, the worst setup path ends inside the
+  partitions, at the BIST enable of the macro u_mem.u_mem3, and the worst
+  hold path too, at the scan data pin of u_strip2/u_hits.pend[38] (OC-R3).
 - The flat check reads the platform's cell Liberty (revision 0.1.3), as
   sign-off does. The run record Flow timing against sign-off's found that the
   kit's own revision 0.1.4 times the partition's worst path 0.13 ns slower.
@@ -547,7 +538,7 @@ tsf_top      GDS with the partitions and macros merged, netlists with and withou
              physical-only cells, LEF, Liberty at slow, typical and fast, SPEF at
              slow, typical and fast, SDC of the modes func and shift, IR-drop and
              current-density maps and CSVs at 1.25x, power in BIST and shift,
-             density and strict antenna reports
+             density and strict antenna reports, pin list
 strip_engine GDS, netlists with and without physical-only cells, LEF, Liberty at
              slow, typical and fast, SPEF at slow, typical and fast, SDC of the
              modes func and shift, IR-drop and current-density maps and CSVs,
@@ -565,9 +556,10 @@ strip_engine GDS, netlists with and without physical-only cells, LEF, Liberty at
 - The maps and CSVs come from a power and IR run of the sign-off command on
   the final layout, and each level's `ir_activity.txt` gives the workload
   window, the power, the annotated pins and the commands behind them. For
-  release 1.2 they were built by `make handoff` into
-  /var/cache/tsf-R19/handoff (runs/release_1_2.rst, H-R2), with the power in
-  BIST and shift and the density and antenna reports (Power, Open items).
+  release 1.3 they were built by `make handoff` into
+  /var/cache/tsf-R20/handoff (runs/release_1_3.rst, H-R3), with the power in
+  BIST and shift, the density and antenna reports and the top's pin list
+  (Power, Pins, Open items).
 
 Guarantees and needs
 --------------------
@@ -597,22 +589,16 @@ The block needs:
 Open items
 ----------
 
-Both levels pass sign-off in release 1.1 (run R1): the partition passed 30
-checks and the top 31, with and without the release bars, and the other
-checks do not apply. The project's own checks in the same run pass, the
-boundary register skew among them (every boundary pair within 0.224 ns at
-slow and 0.133 ns at fast against 0.3 ns, under Partition views), so the
-design is signed off.
-
-The top's setup margin is small: +0.032 ns at slow, on the path from
-u_cand_merge.g_buffer[1].u_buffer.read_ptr[0] to the FIFO write data. The
-chip team's own extraction of the block may read it differently, and any
-chip-level change near the spine's east end should time it again.
+Both levels pass sign-off in release 1.3 (run R3) with the release bars:
+the partition 30 checks and the top 31, and the other checks do not apply.
+The project's own checks in the same build pass, the boundary register skew
+among them (every boundary pair within 0.281 ns at slow and 0.188 ns at
+fast against 0.3 ns, under Partition views), so the design is signed off.
 
 Also open:
 
 - fill: neither GDS carries any, and sign-off's DRC runs leave density out.
-  The kit's density deck (H-R2) finds the partition's Activ at 33.8% and its
+  The kit's density deck (H-R3) finds the partition's Activ at 33.8% and its
   Metal1 to Metal5 at 30.2, 19.4, 23.6, 24.8 and 14.0% against a minimum of
   35%, TopMetal2 at 0% against 25%, and some 800 um windows under 25% on
   Metal2 to Metal5. Over the whole block, partitions included, Activ is at
@@ -624,12 +610,15 @@ Also open:
   places a diode beside each partition input and beside each gate that a
   partition output drives. A stricter copy of the kit's antenna deck, which
   counts a diode only on the layers that already join it, marks no gate
-  behind a partition pin and none of the top's own (H-R2). It marks seven
-  gate shapes in the partition, the input of `channel_buf_234`
+  behind a partition pin and no standard cell of the top (H-R3). It marks
+  seven gate shapes in the partition, the input of `channel_buf_234`
   (sg13g2_buf_4) near (1046, 316) um in the partition's coordinates, on a
   net that also runs to the SRAM pin `u_mem.u_mem1` A_BM[57], at ratios up
-  to 211.3 against 200. The kit's own deck and sign-off's
-  antenna check pass both levels.
+  to 211.3 against 200 (nine, up to 214.0, in the top's report), and at the
+  top two gate shapes inside the FIFO macro `u_cand_fifo.u_fifo_mem_hi` at
+  205.2 on Metal3, near its pins A_ADDR[8] and A_BIST_ADDR[8]; their net
+  was not traced. The kit's own deck and sign-off's antenna check pass both
+  levels.
 - the hold delay cells between the image link pins and their registers,
   which the plan's rule of nothing but a buffer does not allow; sign-off
   passes the link's port budget with them

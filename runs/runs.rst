@@ -69,6 +69,7 @@ strip_engine      C9: W21b placed, groups split beyond 1 mm    cts       0.00   
 strip_engine      W21c: groups split beyond 1 mm, sign-off     signoff   +0.339   0        +0.032   0         0    674,937      strip_engine_clock_tree.rst
 strip_engine      R17: release 1.2 build, clean 7a7d646        signoff   +0.339   0        +0.032   0         0    674,937      release_1_2.rst
 strip_engine      R19: release 1.2, make signoff, clean        signoff   +0.339   0        +0.032   0         0    674,937      release_1_2.rst
+strip_engine      R20: release 1.3, make signoff, clean        signoff   +0.339   0        +0.032   0         0    674,937      release_1_3.rst
 tsf_top           stand-in partition, case held in repair      placement +1.142                               no                tsf_top_first_place.rst
 tsf_top           stand-in partition, parasitics first         placement +0.057                               no                tsf_top_first_place.rst
 tsf_top           partition abstract, spine 332.64 um          placement +0.507   0        -0.149   2,001     no   169,750      tsf_top_spine.rst
@@ -102,6 +103,7 @@ tsf_top           T21c: one session a round, DRT-0206          trim             
 tsf_top           T21c: NDR nets routed whole, sign-off        signoff   +0.562   0        +0.082   0         0    245,858      top_clock_tree.rst
 tsf_top           R17b: release 1.2 build, e827ebf             signoff   +0.555   0        +0.082   0         0    245,229      release_1_2.rst
 tsf_top           R19: release 1.2, make signoff, clean        signoff   +0.555   0        +0.082   0         0    245,229      release_1_2.rst
+tsf_top           R20: release 1.3, make signoff, clean        signoff   +0.710   0        +0.080   0         0    247,428      release_1_3.rst
 ================= ============================================ ========= ======== ======== ======== ========= ==== ============ ===========================
 
 Overflow is from a global route run on the placed or clock-tree database. The
@@ -128,6 +130,13 @@ is R17's and R17b's byte for byte (runs/release_1_2.rst). T21c is the top's tria
 W21c's partition: its sign-off failed on the electrical, ir, levels and
 record checks, which e827ebf fixes or which pass on the release build
 (runs/top_clock_tree.rst).
+
+The release 1.3 rows are run R20, one `make signoff` from a clean checkout
+of 5fcec79 on a machine with no earlier build: the partition rebuilt by
+release 1.2's flow with release 1.2's figures, and the top laid out again
+with the mended link receiver and the crossing bounds of 8.68 ns. The top's
+`make signoff` failed its record check alone, which `--record` renewed
+(runs/release_1_3.rst).
 
 Build V's top row is a sign-off run that fails on its record check alone:
 its cell area lies 2.2% over release 1.0's recorded figure
